@@ -1,0 +1,132 @@
+=========================
+Terek-DCE design review
+=========================
+
+The plan was reviewed before any design work, by working concrete cases
+through it and recomputing its budgets. Each finding below has a failing
+case, and the plan was fixed as shown. R11 was found later, while the
+throughput of the specification was derived.
+
+Bench runs are named by their plusarg (``+test=NAME``) and belong to the
+top-level testbench. The latency check is ``tests/latency``. Both are written
+with the RTL, and none of them has been run yet. The placed and routed runs
+and the clock-tree figures are recorded in the first full pass of the flow,
+which has not been made yet. Nothing in this table has been verified so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Fill and compute alternated, so a stream of tiles ran at 0.83 taps a
+       cycle. A 64 x 32 tile with a 9-pixel halo has 644 full output pixels
+       (5,796 taps), against 1,024 fill beats and about 135 cycles of drain
+       and handshakes.
+     - serious
+     - The banks hold a sliding window of 32 rows, addressed as a ring. Rows
+       leaving the window are refilled during the job on bank ports that the
+       pick leaves idle, and a fill beat waits at most 4 cycles. Samples
+       outside the window read zero, so results never depend on fill timing.
+     - Bench runs ``workload`` (``taps_per_cycle`` with rows refilled) and
+       ``fillstall`` (all samples on the fill's bank pair).
+   * - R2
+     - Three conflict-free beats back to back reached the im2col write port
+       after 13, 14, 14, 15, 15 and 16 cycles, and a continuous burst settled
+       at 21.
+     - serious
+     - ``offs_ready`` is paced by a tap-token count (one a cycle, at most two
+       held, two per beat). A lone beat takes 13 and 14 cycles and a paced
+       stream at most 15.
+     - ``tests/latency`` on back-to-back beats with disjoint banks, and bench
+       run ``workload`` for the rate.
+   * - R3
+     - A STATUS read straight after START returned the previous job's state
+       (BUSY 0, DONE 1), so a driver polling for not-busy stopped at once.
+     - serious
+     - Four-phase request and acknowledge. The APB side sets BUSY and clears
+       DONE when it accepts START.
+     - Bench run ``start_status``, START and then a STATUS read at every
+       phase of ``apb_pclk`` against ``clk``.
+   * - R4
+     - The interpolator range was given as [-128, 126], but four neighbors at
+       127 with mask 255 give 126.504, which rounds to 127.
+     - moderate
+     - The range is [-128, 127]. The sum fits 16 bits and the masked product
+       24 bits, signed.
+     - Bench run ``extremes``, all neighbors at 127 and at -128 with mask 255
+       and any fractions.
+   * - R5
+     - Every SRAM input needs 50 ps of hold at every corner. Buffers would
+       cost about five an input on 1,000 pins (some 5,000 cells) and up to
+       180 ps on the bank pin path, and scan hold adds about 2,500 more.
+     - moderate
+     - The SRAM clock pins hang one buffer level above the register leaves,
+       about 50 ps early. The placed cell count is checked after hold repair.
+     - Placed and routed runs (hold buffers, SRAM clock arrival against the
+       leaves, placed cells), recorded in the first full pass.
+   * - R6
+     - The block took the whole 3% IR budget, while the chip's own drop above
+       the block's pins adds to it.
+     - moderate
+     - None. The 3% is the block's own limit, measured from its M9 pins, and
+       the chip's grid above those pins lies outside the block. The
+       integration notes state the feed that the block assumes.
+     - Sign-off ir at the workload's power, and ``integration.rst``.
+   * - R7
+     - Port registers on separately gated unit branches spread by about
+       84 ps, against a window of 5% of the period (42 ps) around the mean.
+     - moderate
+     - Every core-clock port register sits on one balanced subtree, ungated
+       or behind clock gates of equal depth.
+     - Port-register spread at the clock-tree stage and sign-off timing,
+       first full pass.
+   * - R8
+     - A START or WLOAD written during a core reset completed on APB and was
+       lost, so the host waited on a core with no job. A core reset in
+       mid-job was invisible on the APB side.
+     - serious
+     - CORE_READY crosses to the APB side. A request write holds
+       ``apb_pready`` low until acknowledged, or completes with
+       ``apb_pslverr`` while CORE_READY is low. The sticky CORE_RESET bit
+       records a core reset and raises ``irq``.
+     - Bench run ``core_reset``, START and WLOAD at every ``apb_pclk`` offset
+       across both edges of a core reset.
+   * - R9
+     - BUSY, DONE and ERROR crossed on three synchronizers, so one read could
+       see DONE without ERROR, or neither BUSY nor DONE.
+     - moderate
+     - The core holds a status word stable and flips one toggle. The APB side
+       captures the whole word on the synchronized toggle.
+     - Bench run ``error_phase``, an error job with the toggle swept across
+       the ``apb_pclk`` edge.
+   * - R10
+     - With the ready flops reset by the leaf stage of the reset tree,
+       ``fill_ready`` stayed high in the first cycle in which the fill path
+       was already in reset, and a beat was lost.
+     - moderate
+     - ``fill_ready``, ``offs_ready`` and ``out_valid`` are cleared from the
+       first reset stage and rise only from state that has left reset.
+     - Bench run ``core_reset``, every port checked in every cycle from
+       assertion to the end of release, with traffic on all ports.
+   * - R11
+     - The 32-row window fills the whole 32-row ring, so the refill of the
+       next row can start only after the last tap of the row leaving the
+       window has been accepted. This costs about 37 cycles per output row
+       (32 fill and about 5 pipeline cycles), so a 64-pixel row of 576 taps
+       runs at 576 / 613 = 0.94 taps a cycle at best.
+     - moderate
+     - None. The bound still clears 0.9, and a smaller window would change the
+       results for full-range offsets.
+     - The figure of bench run ``workload``.
+
+The review also worked these cases and found no fault: the arbiter loop, the
+SRAM read to the crossbar, the PE stages, the clock-gate enables and the port
+paths at 842 ps, the outline of about 224 x 140 um with its macros, channels
+and keep-out, the pin density per edge, the Q7.4 extremes, a sample with all
+four neighbors outside the tile, a full window or ROB, and long output
+backpressure.

@@ -1,0 +1,807 @@
+=====================
+Terek-DCE interface
+=====================
+
+Terek-DCE has three valid/ready streams on the core clock (fill, offset and
+output), an APB3 register file and a level interrupt on the APB clock, and
+scan ports. This document gives what is seen at those ports and registers.
+The arithmetic that turns taps into output values is defined in the
+specification (``specification.rst``, section Function), and ``COLUMNS`` is
+written C below.
+
+Ports
+=====
+
+The reset value is the value that an output holds during the reset of its own
+domain and until the logic behind it raises it again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 6 7 11 10 49
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Reset value
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     -
+     - core clock, 842 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     -
+     - core reset, synchronous, active low
+   * - ``fill_valid``
+     - in
+     - 1
+     - ``clk``
+     -
+     - fill beat offered
+   * - ``fill_ready``
+     - out
+     - 1
+     - ``clk``
+     - 0
+     - fill beat can be taken
+   * - ``fill_data``
+     - in
+     - 128
+     - ``clk``
+     -
+     - fill beat, pixels or weights
+   * - ``offs_valid``
+     - in
+     - 1
+     - ``clk``
+     -
+     - offset beat offered
+   * - ``offs_ready``
+     - out
+     - 1
+     - ``clk``
+     - 0
+     - offset beat can be taken
+   * - ``offs_data``
+     - in
+     - 64
+     - ``clk``
+     -
+     - two taps
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk``
+     - 0
+     - output beat offered
+   * - ``out_ready``
+     - in
+     - 1
+     - ``clk``
+     -
+     - output beat can be taken
+   * - ``out_data``
+     - out
+     - 32
+     - ``clk``
+     - 0
+     - output beat
+   * - ``apb_pclk``
+     - in
+     - 1
+     -
+     -
+     - APB clock, 5 ns, asynchronous to ``clk``
+   * - ``apb_presetn``
+     - in
+     - 1
+     - ``apb_pclk``
+     -
+     - APB reset, synchronous, active low
+   * - ``apb_psel``
+     - in
+     - 1
+     - ``apb_pclk``
+     -
+     - APB select
+   * - ``apb_penable``
+     - in
+     - 1
+     - ``apb_pclk``
+     -
+     - APB access phase
+   * - ``apb_pwrite``
+     - in
+     - 1
+     - ``apb_pclk``
+     -
+     - APB write
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``apb_pclk``
+     -
+     - byte address, bits [1:0] ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``apb_pclk``
+     -
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``apb_pclk``
+     - 0
+     - read data, valid in the cycle that completes a read
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``apb_pclk``
+     - 0
+     - access completes
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``apb_pclk``
+     - 0
+     - refused request, valid in the cycle that completes a write
+   * - ``irq``
+     - out
+     - 1
+     - ``apb_pclk``
+     - 0
+     - level interrupt
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     -
+     - scan shift enable, 0 in functional use
+   * - ``test_mode``
+     - in
+     - 1
+     - shift
+     -
+     - test mode, 0 in functional use
+   * - ``scan_in``
+     - in
+     - 8
+     - shift
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - shift
+     - 0
+     - scan chain outputs, tied low in the RTL until the chains are inserted
+
+A transfer takes place on a rising ``clk`` edge at which valid and ready are
+both high. A source holds valid and its data until the transfer, and the block
+does so on the output stream. Ready may rise and fall at any time. Both resets
+are synchronous and are sampled on the rising edge of their own clock.
+
+Timing budgets
+==============
+
+Each budget is the part of the period that belongs outside the block. What is
+left inside is the period minus the budget, before the clock uncertainty and
+the register's setup. Each input is driven by ``BUFx4_ASAP7_75t_R`` and each
+output carries 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 10 13 13 14
+
+   * - Interface
+     - Ports
+     - Mode
+     - Input delay
+     - Output delay
+     - Left inside
+   * - Fill
+     - ``fill_valid``, ``fill_data``, ``fill_ready``
+     - func
+     - 463 ps
+     - 379 ps
+     - 379 ps in, 463 ps out
+   * - Offset
+     - ``offs_valid``, ``offs_data``, ``offs_ready``
+     - func
+     - 337 ps
+     - 379 ps
+     - 505 ps in, 463 ps out
+   * - Output
+     - ``out_ready``, ``out_valid``, ``out_data``
+     - func
+     - 463 ps
+     - 379 ps
+     - 379 ps in, 463 ps out
+   * - Core reset
+     - ``rst_n``
+     - func
+     - 463 ps
+     -
+     - 379 ps
+   * - APB
+     - ``apb_*``
+     - func
+     - 2.5 ns
+     - 2.5 ns
+     - 2.5 ns
+   * - Interrupt
+     - ``irq``
+     - func
+     -
+     - 2.5 ns
+     - 2.5 ns
+   * - Test
+     - ``scan_en``, ``test_mode``, ``scan_in``
+     - func
+     - 463 ps
+     -
+     - held constant by case analysis
+   * - Every port
+     - all
+     - shift
+     - 3 ns
+     - 3 ns
+     - 7 ns
+
+``out_ready`` has an input delay of 463 ps because it comes from a neighbor
+whose own output budget is 379 ps (842 - 379).
+
+Streams
+=======
+
+Fill beats of a job
+-------------------
+
+A feature pixel is a 64-bit word with channel ``i`` (0 to 7) as an INT8 in bits
+``[8i+7:8i]``. A fill beat carries two horizontally adjacent pixels of one
+strip row, the pixel of column ``2j`` in bits [63:0] and that of column
+``2j+1`` in bits [127:64]. Every strip row is sent as exactly 32 beats,
+``j`` = 0 to 31 from left to right, and the rows follow in order from 0 to
+``STRIP_H - 1``. A job therefore takes exactly ``32 * STRIP_H`` fill beats.
+Columns at or beyond ``STRIP_W`` are stored but always read as zero.
+
+Fill beats of a weight load
+---------------------------
+
+A weight load sends ``9 * BLOCKS`` weight words of 256 bits, each as two
+beats, bits [127:0] first and bits [255:128] second, so the load takes exactly
+``18 * BLOCKS`` beats. Word ``w = 9b + k`` holds block ``b`` and kernel tap
+``k``, and the words are sent in order of ``w``. Byte ``8c + i`` of a word
+(bits ``[8(8c+i)+7 : 8(8c+i)]``) is the INT8 weight of output channel
+``b*C + c`` for input channel ``i``. Bytes with ``c >= C`` are ignored, so with
+C = 3 bits [255:192] of each word are unused.
+
+Offset beats
+------------
+
+An offset beat holds tap 0 in bits [31:0] and tap 1 in bits [63:32], and tap 0
+is the earlier tap. A tap word holds ``dx`` in bits [11:0] and ``dy`` in bits
+[23:12], both signed Q7.4 in two's complement (the value divided by 16 gives
+pixels), and the mask ``m`` in bits [31:24], unsigned UQ0.8 (``m`` / 256). For
+example, the tap word ``0xC0FC3026`` has ``dx = 0x026`` (+2.375 pixels),
+``dy = 0xFC3`` (-3.8125 pixels) and a mask of 192 (0.75).
+
+Within a job the taps run in order of output row ``v``, then batch, then
+kernel tap ``k`` = 0 to 8, then pixel ``r`` = 0 to 7. A job has
+``OUT_H * OUT_BATCHES * 72`` taps, which is exactly
+``OUT_H * OUT_BATCHES * 36`` offset beats.
+
+Output beats
+------------
+
+In requantized mode (``RAW = 0``) bits ``[8c+7:8c]`` of a beat hold the INT8
+result of output channel ``b*C + c``, for ``c`` = 0 to C - 1, and the bytes
+above are zero (bits [31:24] when C = 3). Each batch gives, for each block
+``b`` = 0 to ``BLOCKS - 1`` in turn, one beat for each pixel ``r`` = 0 to 7. In
+raw mode (``RAW = 1``) a beat holds one INT32 accumulator in two's complement,
+and each batch gives, for each block in turn, the beats of pixel ``r`` = 0 to
+7 and within a pixel of column ``c`` = 0 to C - 1. Batches come out in their
+arrival order. A job sends ``OUT_H * OUT_BATCHES * BLOCKS * 8`` beats in
+requantized mode and C times as many in raw mode.
+
+When the ports are ready
+------------------------
+
+Outside a job and outside a weight load, ``fill_ready``, ``offs_ready`` and
+``out_valid`` are low. A weight load raises ``fill_ready`` only for its
+``18 * BLOCKS`` beats. During a job:
+
+- Fill rows 0 to 31 are accepted as soon as the job has started. Fill row
+  ``R`` of 32 or more is accepted only when every output row ``v`` with
+  ``T(v) <= R - 32`` has had all its taps accepted, where
+  ``T(v) = Y0 + S*v - 12``.
+- The first tap of output row ``v`` is accepted only once every strip row up
+  to ``min(T(v) + 31, STRIP_H - 1)`` has been written. Taps within a row are
+  not held again.
+- ``offs_ready`` follows a tap-token count that gains one token a cycle, holds
+  at most two, and spends two per beat. After an idle period the port takes
+  two beats back to back and then one beat every two cycles, so it accepts at
+  most ``n div 2 + 1`` beats in any ``n`` consecutive cycles.
+- ``offs_ready`` is also low while the issue window, the reorder buffer or
+  the im2col buffer is full.
+- After the last fill beat of the job ``fill_ready`` stays low, and after the
+  last offset beat ``offs_ready`` stays low.
+
+Because each stream waits for the other at row boundaries, the host must
+drive the fill and offset streams independently. A host that sends all of one
+stream before the other can deadlock. Without contention, a tap reaches the
+im2col buffer at most 15 cycles after its handshake. The job ends (DONE) once
+all its fill and offset beats have been accepted and its last output beat has
+been transferred.
+
+Registers
+=========
+
+The registers are 32 bits wide. All accesses complete with zero wait states
+except a request write (CTRL with START or WLOAD set). Unused bits read 0 and
+ignore writes. Unmapped addresses read 0 and ignore writes, with
+``apb_pslverr`` low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 44
+
+   * - Offset
+     - Name
+     - Access
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - block code and ``COLUMNS``
+   * - 0x004
+     - CTRL
+     - WO, reads 0
+     - START and WLOAD requests
+   * - 0x008
+     - STATUS
+     - RO and W1C
+     - BUSY, DONE, ERROR, CORE_RESET, CORE_READY
+   * - 0x00C
+     - IRQ_ENABLE
+     - RW
+     - interrupt enables
+   * - 0x010
+     - STRIP
+     - RW
+     - strip width and height
+   * - 0x014
+     - OUTPUT
+     - RW
+     - batches per row and output rows
+   * - 0x018
+     - GEOMETRY
+     - RW
+     - origin and stride
+   * - 0x01C
+     - MODE
+     - RW
+     - blocks and raw mode
+   * - 0x080 + 4n, n = 0 to 27
+     - QUANT[n]
+     - RW
+     - scale and shift of output channel ``n``
+
+All 28 QUANT registers exist for either value of C. A job uses
+QUANT[0] to QUANT[BLOCKS * C - 1].
+
+ID (0x000)
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 16 48
+
+   * - Field
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - CODE
+     - [31:16]
+     - RO
+     - 0x7DCE
+     - block code
+   * - COLUMNS
+     - [15:8]
+     - RO
+     - C
+     - array columns
+   * - REVISION
+     - [7:0]
+     - RO
+     - 0x01
+     - revision
+
+The register reads 0x7DCE0401 with C = 4 and 0x7DCE0301 with C = 3.
+
+CTRL (0x004)
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 16 48
+
+   * - Field
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - START
+     - [0]
+     - WO
+     - 0
+     - start a job with the current job registers
+   * - WLOAD
+     - [1]
+     - WO
+     - 0
+     - load ``BLOCKS`` blocks of weights from the fill stream
+
+STATUS (0x008)
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 16 48
+
+   * - Field
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - BUSY
+     - [0]
+     - RO
+     - 0
+     - a request has been accepted and its operation has not ended
+   * - DONE
+     - [1]
+     - W1C
+     - 0
+     - the last operation ended
+   * - ERROR
+     - [2]
+     - W1C
+     - 0
+     - the last operation ended with an error
+   * - CORE_RESET
+     - [3]
+     - W1C
+     - 0
+     - sticky, the core has been reset
+   * - CORE_READY
+     - [4]
+     - RO
+     - live
+     - the core is out of reset and can take a request
+
+IRQ_ENABLE (0x00C)
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 16 48
+
+   * - Field
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - DONE
+     - [0]
+     - RW
+     - 0
+     - interrupt on STATUS.DONE
+   * - ERROR
+     - [1]
+     - RW
+     - 0
+     - interrupt on STATUS.ERROR
+   * - CORE_RESET
+     - [2]
+     - RW
+     - 1
+     - interrupt on STATUS.CORE_RESET
+
+``irq`` is high while any of STATUS.DONE, STATUS.ERROR and STATUS.CORE_RESET
+is set together with its enable. A write to IRQ_ENABLE acts at once.
+
+STRIP (0x010)
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 16 48
+
+   * - Field
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - STRIP_W
+     - [6:0]
+     - RW
+     - 0
+     - strip width in pixels, 1 to 64
+   * - STRIP_H
+     - [26:16]
+     - RW
+     - 0
+     - strip height in rows, 1 to 2047
+
+OUTPUT (0x014)
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 16 48
+
+   * - Field
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - OUT_BATCHES
+     - [3:0]
+     - RW
+     - 0
+     - batches of 8 output pixels per row, 1 to 8
+   * - OUT_H
+     - [26:16]
+     - RW
+     - 0
+     - output rows, 1 to 2047
+
+GEOMETRY (0x018)
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 16 48
+
+   * - Field
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - X0
+     - [7:0]
+     - RW
+     - 0
+     - column origin, signed
+   * - Y0
+     - [15:8]
+     - RW
+     - 0
+     - row origin, signed
+   * - STRIDE2
+     - [16]
+     - RW
+     - 0
+     - stride ``S`` is 2 when set and 1 when clear
+
+MODE (0x01C)
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 16 48
+
+   * - Field
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - BLOCKS
+     - [2:0]
+     - RW
+     - 0
+     - output-channel blocks of C channels, 1 to 7
+   * - RAW
+     - [8]
+     - RW
+     - 0
+     - send raw INT32 accumulators instead of requantized bytes
+
+QUANT[n] (0x080 + 4n)
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 16 48
+
+   * - Field
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - SCALE
+     - [15:0]
+     - RW
+     - 0
+     - unsigned scale of output channel ``n``
+   * - SHIFT
+     - [20:16]
+     - RW
+     - 0
+     - right shift of output channel ``n``, 0 to 31
+
+Requests and status
+===================
+
+A write to CTRL with START or WLOAD set is a request. It is refused at once,
+with ``apb_pslverr`` high and no effect, when both bits are set, when BUSY is
+1 or when CORE_READY is 0. A CTRL write with neither bit set has no effect and
+completes normally. An accepted request sets BUSY, clears DONE and ERROR and
+raises the request level, and the write holds ``apb_pready`` low until the
+core's acknowledge arrives. It then completes with ``apb_pslverr`` low. The
+handshake has four phases (request up, acknowledge up, request down,
+acknowledge down), and a new request waits for the acknowledge to fall. If
+CORE_READY falls while the write waits, the write completes with
+``apb_pslverr`` high, BUSY is cleared and CORE_RESET is set.
+
+The core captures STRIP, OUTPUT, GEOMETRY, MODE and QUANT when it takes a
+request, so a register write while a job or a weight load runs affects only
+the next one. A weight load uses MODE.BLOCKS. The core takes only a request
+level that it has seen rise after its own reset.
+
+The core ends a START at once with ERROR and DONE set when STRIP_W is not in
+1 to 64, STRIP_H is 0, OUT_BATCHES is not in 1 to 8, OUT_H is 0, BLOCKS is
+not in 1 to 7, or BLOCKS is greater than the number of blocks loaded by the
+last weight load since the core reset (0 after a core reset). A WLOAD with
+BLOCKS not in 1 to 7 likewise ends at once with ERROR and DONE. An operation
+that ends in error accepts no stream beat.
+
+The core keeps a status word (busy, done, error), holds it stable and then
+flips one toggle. The APB side captures the whole word when the synchronized
+toggle changes, so the three bits change together in one ``apb_pclk`` cycle.
+BUSY is set when a request is accepted and afterwards follows the captured
+word. A STATUS read after a request write has completed never shows the state
+of an earlier operation. It shows BUSY set until the new operation ends, and
+then BUSY clear with DONE set. CORE_READY crosses on its own synchronizer, and
+its fall sets CORE_RESET and clears BUSY. DONE and ERROR keep their values
+across a core reset.
+
+Resets
+======
+
+Core reset
+----------
+
+``rst_n`` is registered at the port and spread by a registered tree of three
+stages. ``fill_ready``, ``offs_ready`` and ``out_valid`` are gated by the first
+stage, so they are low from the first ``clk`` edge that samples ``rst_n`` low,
+through the release, until state that has itself left reset raises them
+again. A beat transferred at that first edge belongs to the dropped job. No
+transfer is accepted while the logic behind a port is in reset.
+
+A core reset drops the running job or weight load, all transfers in flight and
+the loaded weights, so a START before the next weight load ends in ERROR.
+``out_data`` reads 0 after a core reset until the first output beat. The APB
+side keeps working. It sees CORE_READY fall, sets CORE_RESET, clears BUSY and
+raises ``irq`` (the CORE_RESET enable is set by default). CORE_READY rises
+again a few ``apb_pclk`` cycles after ``rst_n`` is released. ``rst_n`` must be
+held low for at least 16 ``clk`` cycles, so that the fall of CORE_READY always
+reaches the APB side.
+
+The sources of the fill and offset streams are expected to be reset with the
+core or to withdraw their beats. A beat still offered after a core reset is
+taken as the first beat of the next operation that accepts beats on that
+port.
+
+APB reset
+---------
+
+While ``apb_presetn`` is low, ``apb_pready`` and ``apb_prdata`` are 0 and
+``irq`` is 0. An access in progress then waits, and after the release it is
+carried out as a new access, so a request write is then accepted or refused by
+the rules above. The registers return to their reset values. ``irq`` stays low
+after the release until a status bit and its enable raise it again.
+
+A running job or weight load continues in the core and finishes. Until the
+core next changes its status word, at the end of that operation, STATUS reads
+as after reset with BUSY, DONE, ERROR and CORE_RESET at 0 and CORE_READY
+live. A core reset that happens while the APB domain is in reset does not set
+CORE_RESET. A START or WLOAD written while the core still runs the earlier
+operation is accepted (BUSY reads 0) and held with ``apb_pready`` low until
+that operation ends, and then the core takes it.
+
+When both resets are applied together, as at power-up, CORE_RESET reads 0
+after the release.
+
+First access after a reset
+--------------------------
+
+After a core reset the stream ports stay quiet until an operation starts, and
+the first beat of that operation on each port is transferred normally. The
+first request after a core reset must wait for CORE_READY. One written while
+CORE_READY still reads 0 is refused with ``apb_pslverr`` high and has no
+effect. The synchronizer latency decides whether a request written in the
+first ``apb_pclk`` cycles after the release is refused or accepted, and either
+outcome is allowed. A request is never accepted and then lost.
+
+After an APB reset the first access completes with zero wait states. A read
+returns the reset values, except that CORE_READY shows the core's current
+state, because the synchronizers into the APB domain have no reset. The
+streams are not affected by an APB reset.
+
+Requests that meet
+==================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource. Where it says that the order is free, either order may be seen and
+both are correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - A fill beat and a sample need the same bank in one cycle.
+     - The sample is picked first. The fill beat waits at most 4 cycles, and
+       then its two banks are kept out of the next pick, so it is written by
+       its fifth cycle. ``fill_ready`` may be low meanwhile. The order is free
+       and the results do not depend on it.
+   * - A fill row would overwrite a window row that an accepted tap still
+       needs.
+     - The row is not accepted until every output row whose window holds the
+       old row has had all its taps accepted, and it is not written until
+       those taps have read the banks. Those taps read the old row.
+   * - START or WLOAD while BUSY is 1.
+     - Refused at once with ``apb_pslverr`` high and no effect. The running
+       operation is not disturbed.
+   * - START or WLOAD during a core reset.
+     - Refused with ``apb_pslverr`` high while CORE_READY reads 0. A request
+       accepted just before the APB side sees CORE_READY fall completes with
+       ``apb_pslverr`` high, BUSY cleared and CORE_RESET set. The core ignores
+       a request level that rose before its reset.
+   * - A job or weight load is running when the core is reset.
+     - It is dropped, BUSY is cleared, CORE_RESET is set and ``irq`` rises
+       while its enable is set. DONE is not set for the dropped operation.
+   * - Any APB access during an APB reset.
+     - ``apb_pready`` is 0 and the access waits. It is carried out as a new
+       access after the release.
+   * - A STATUS read in the cycle in which the APB side captures a new status
+       word.
+     - The read returns the whole old word, and the next read returns the
+       whole new one. A read never mixes the two.
+   * - A W1C write to STATUS in the cycle in which a status update sets the
+       same bit.
+     - The update wins and the bit stays set. Bits that the update does not
+       touch are cleared as written.
+   * - A register write while a job or weight load runs.
+     - The running operation keeps the values it captured. The write affects
+       only the next operation. IRQ_ENABLE acts at once.
+   * - The issue window or the reorder buffer is full.
+     - ``offs_ready`` is low until an entry frees. No tap is lost, and the
+       results are unchanged.
+   * - ``out_ready`` is held low.
+     - ``out_valid`` and ``out_data`` hold until the transfer. The array, the
+       im2col buffer and the reorder buffer fill in turn, and then
+       ``offs_ready`` falls. Fill continues only as the row rules allow. No
+       result is lost, however long the stall.
+   * - A core reset in mid-traffic.
+     - The ready and valid outputs fall after the first edge that samples
+       ``rst_n`` low. Everything in flight is dropped, and the APB side keeps
+       working.
+   * - An APB reset in mid-traffic.
+     - The core finishes its operation and the streams carry on. STATUS and
+       ``irq`` behave as given under APB reset.
+   * - A request written in the first ``apb_pclk`` cycles after a core
+       reset ends.
+     - Refused with ``apb_pslverr`` high while CORE_READY still reads 0,
+       otherwise accepted. The order is free, and in neither case is the
+       request lost.

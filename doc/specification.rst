@@ -1,0 +1,729 @@
+=========================
+Terek-DCE specification
+=========================
+
+Terek-DCE is the modulated deformable-convolution engine of the camera NPU.
+It samples an 8-channel INT8 feature tile at fractional positions given by an
+offset stream, scales each bilinear sample by a mask, and runs the samples
+through an output-stationary INT8 systolic array of 8 rows by 4 columns with
+per-channel requantization. The block is hardened flat on the ASAP7 kit and
+closes at 1.188 GHz (842 ps) at the SS corner (0.63 V, 100 C). The chip places
+it four times.
+
+Each figure in this document is either an estimate from the plan or derived
+here from the specification's numbers. Nothing has been measured yet. The
+first synthesis replaces the cell and area estimates, and the first full pass
+of the flow replaces the timing, power and IR estimates. The ports, registers
+and stream formats are specified in ``interface.rst``.
+
+Operation
+=========
+
+A job
+-----
+
+A job computes a band of output rows from a strip of the input that is at most
+64 columns wide. The host first loads the weight buffer over the fill stream
+(a WLOAD request), writes the job registers over APB and sets START. It then
+streams the strip's rows on the fill stream and the offsets on the offset
+stream, two taps a beat, and reads output beats from the output stream. The
+two input streams must be driven independently, because each one waits for
+the other at row boundaries.
+
+Output row ``v`` holds ``OUT_BATCHES`` batches of 8 output pixels. Within a
+batch the 72 taps arrive tap-major (for kernel tap ``k`` = 0 to 8, for pixel
+``r`` = 0 to 7), which is the order in which the array consumes them. In the
+sustained workload a row is 64 output pixels, so it carries 8 x 72 = 576 taps.
+
+The eight feature banks hold a window of 32 strip rows, addressed as a ring.
+The window of output row ``v`` starts at strip row ``T(v) = Y0 + S*v - 12``,
+and the job moves down one output row at a time. Rows that drop out of the
+window are replaced by the next rows of the fill stream. A sample outside the
+window or outside the strip reads as zero, so the result never depends on fill
+timing. With offsets within 8 pixels and a 3 x 3 kernel, a window that starts
+12 rows above the kernel's first row holds all the samples.
+
+Each accepted tap becomes a sample address and four neighbor reads. The issue
+window picks up to two samples a cycle whose banks do not overlap, the
+interpolator forms the masked bilinear sample, and the reorder buffer (ROB)
+puts the samples back in tap order before they are written to the im2col
+buffer. The array reads the im2col buffer and the weight buffer, and the
+requantizer turns each finished accumulator into an output byte.
+
+Function
+--------
+
+The reference model (``model/dce_model.py``) computes exactly the following,
+and the block must match it bit for bit. For tap ``k`` of pixel ``u``
+(``u = 8*batch + r``) in output row ``v``, with ``kx = k mod 3``,
+``ky = k div 3``, offsets ``dx`` and ``dy`` in sixteenths of a pixel and mask
+``m``::
+
+    px = 16*(X0 + S*u + kx) + dx        x0 = floor(px / 16)   fx = px - 16*x0
+    py = 16*(Y0 + S*v + ky) + dy        y0 = floor(py / 16)   fy = py - 16*y0
+
+    neighbor (x0,   y0)     w00 = (16 - fx)(16 - fy)
+    neighbor (x0+1, y0)     w10 = fx (16 - fy)
+    neighbor (x0,   y0+1)   w01 = (16 - fx) fy
+    neighbor (x0+1, y0+1)   w11 = fx fy
+
+A neighbor ``(x, y)`` reads its stored pixel when ``0 <= x < STRIP_W``,
+``0 <= y < STRIP_H`` and ``T(v) <= y <= T(v) + 31``. Otherwise all its eight
+channels read as zero. For each channel ``i``::
+
+    Sum_i    = w00 p00_i + w10 p10_i + w01 p01_i + w11 p11_i
+    Prod_i   = Sum_i * m
+    sample_i = sat8(rne(Prod_i / 2^16))
+
+The rounding ``rne`` is to nearest with ties to even, and ``sat8`` clamps to
+[-128, 127]. For output block ``b``, pixel ``r`` and array column ``c``
+(output channel ``oc = b*COLUMNS + c``), the accumulator and the requantized
+output are::
+
+    acc[r][c] = sum over k = 0..8, i = 0..7 of sample(r, k)_i * weight(9b + k, c, i)
+    y         = sat8(rne(acc[r][c] * SCALE[oc] / 2^SHIFT[oc]))
+
+Here ``weight(w, c, i)`` is byte ``8c + i`` of weight word ``w``. With
+``SHIFT = 0`` no rounding takes place, and unlike in the interpolator,
+``sat8`` can act in the requantizer. In raw
+mode (``RAW = 1``) the accumulator itself is sent as a 32-bit two's-complement
+word.
+
+Pipeline
+--------
+
+Cycle numbers count from the offset handshake of a tap, with no bank
+conflict and with space in the im2col buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - offset port
+     - handshake, raw beat registered, ``offs_ready`` paced by the tap tokens
+   * - 1 to 2
+     - address generation
+     - base position of (pixel, k), offset added, integer and 4-bit fraction
+       split, four neighbors, tile bounds, bank selects, word addresses, bank
+       mask, ROB tag
+   * - 3
+     - window write
+     - entry enters the 4-entry issue window
+   * - 4
+     - pick and issue
+     - oldest entry and the oldest non-overlapping one drive the bank pins
+   * - 5
+     - bank read
+     - SRAM access, raw words registered
+   * - 6
+     - crossbar
+     - 8 bank words to 2 samples x 4 neighbors, out-of-tile neighbors forced
+       to zero
+   * - 7 to 8
+     - bilinear
+     - four weighted neighbors summed per lane, exact
+   * - 9
+     - mask
+     - product with the UQ0.8 mask, exact
+   * - 10
+     - round
+     - round half to even to INT8
+   * - 11
+     - ROB write
+     - sample stored under its tag
+   * - 12
+     - ROB retire
+     - in-order head read, one word a cycle
+   * - 13
+     - im2col write
+     - word written to the 128 x 64 buffer
+
+Units and cell budget
+---------------------
+
+The cell estimates are the plan's and add up to about 50,000 cells. The
+sizing parameter is ``COLUMNS``, planned at 4 and allowed from 3 to 4. It is
+set once, after the first synthesis, to the value that comes nearest 50,000
+placed cells, and the output beat, the weight word and the requantizer follow
+it. Placement adds scan hold buffers and repair buffers, so the first placed
+count is checked against that choice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 12 24
+
+   * - Unit
+     - Module
+     - Cells
+     - Contents
+   * - Offset ingest and address generation
+     - ``dce_addrgen``
+     - 3k
+     - two taps a cycle, position counters
+   * - Conflict arbiter and reorder buffer
+     - ``dce_arbiter``, ``dce_rob``
+     - 7k
+     - window, pick-two, bank pin muxes, 16-entry ROB
+   * - Feature buffer and fill
+     - ``dce_featbuf``
+     - in control
+     - 8 bank wrappers, fill write path
+   * - Crossbar and interpolator
+     - ``dce_interp``
+     - 14k
+     - 16 lanes in two sample slots
+   * - Im2col buffer and array
+     - ``dce_array``, ``dce_pe``
+     - 21k
+     - 8 x COLUMNS PEs, skew and drain registers
+   * - Requantization, control, APB
+     - ``dce_requant``, ``dce_ctrl``, ``dce_apb``, ``dce_sync``
+     - 5k
+     - per-channel scale and shift, clock-domain crossings
+
+Memories
+========
+
+Each macro sits behind a wrapper (``dce_sram_bank``, ``dce_sram_im2col``,
+``dce_sram_weight``). The kit ships only typical timing for them, so any
+figure that rests on their timing is an estimate, and sign-off derates them by
+10%. Before derating, clock-to-output is 218 ps and setup is 50 ps. The macro
+pins are on M4 along the west edge of each macro, and the macros block only
+M1 to M4, so signals can leave a pin channel on M5 to M7 over the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 26 18 12 16
+
+   * - Use
+     - Count
+     - Kit macro
+     - Size (um)
+     - Area (um2)
+     - Ports
+   * - Feature banks
+     - 8
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 702 each
+     - 1RW
+   * - Im2col buffer
+     - 1
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 281
+     - 1R1W
+   * - Weight buffer
+     - 1
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 1,556
+     - 1RW
+
+The ten macros cover 7,455 um2. The weight buffer holds one 256-bit word per
+kernel tap for each of up to 7 output-channel blocks (63 of its 64 words). A
+word holds the INT8 weights of 8 input channels for each of the COLUMNS output
+channels. It is loaded before START and is read by the array during the job.
+
+Bank mapping
+------------
+
+Strip row ``y`` is stored in ring slot ``y mod 32``, and pixel ``(x, y)`` is
+stored in::
+
+    bank = (x mod 4) + 4 (y mod 2)
+    word = 16 ((y mod 32) div 2) + (x div 4)
+
+The ring has an even number of rows, so a row keeps its bank class wherever
+it lands, and row ``y + 32`` overwrites row ``y``. The four neighbors of a
+sample always fall in four different banks. A sample whose neighbors are all
+inside the tile uses column classes ``x0 mod 4`` and ``(x0 + 1) mod 4`` in both
+row classes, so two such samples can issue together only when their ``x0``
+differ by 2 (mod 4). A neighbor outside the tile uses no bank. A fill beat
+carries two horizontally adjacent pixels, which land at one word of two banks
+of one row class (banks 0 and 1, 2 and 3, 4 and 5, or 6 and 7).
+
+Worked example
+--------------
+
+Take the workload job (``X0 = -1``, ``Y0 = 11``, ``S = 1``) and the tap of
+output row 2, pixel 5 and kernel tap 4 (``kx = ky = 1``). Its offsets are
+dx = +2.375 pixels (38 sixteenths) and dy = -3.8125 pixels (-61 sixteenths),
+and its mask is 192 (0.75). This is the tap word ``0xC0FC3026``. Then
+``px = 16 (-1 + 5 + 1) + 38 = 118`` and ``py = 16 (11 + 2 + 1) - 61 = 163``, so
+the sample lies at ``x0 = 7``, ``fx = 6`` and ``y0 = 10``, ``fy = 3``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Neighbor
+     - Weight
+     - Bank
+     - Word
+   * - (7, 10)
+     - w00 = 10 x 13 = 130
+     - 3 + 0 = 3
+     - 16 x 5 + 1 = 81
+   * - (8, 10)
+     - w10 = 6 x 13 = 78
+     - 0 + 0 = 0
+     - 16 x 5 + 2 = 82
+   * - (7, 11)
+     - w01 = 10 x 3 = 30
+     - 3 + 4 = 7
+     - 81
+   * - (8, 11)
+     - w11 = 6 x 3 = 18
+     - 0 + 4 = 4
+     - 82
+
+The weights add to 256. The window of output row 2 is rows 1 to 32, so all
+four neighbors are read. If channel 0 holds 100, -20, 50 and 7 at the four
+neighbors in table order, the sum is 13,066 and the masked product is
+2,508,672, which is 38.28 after division by 2^16 and rounds to 38. The sample
+uses column classes 3 and 0, so a sample with ``x0`` of 1, 5, 9 and so on
+(classes 1 and 2) can issue beside it in the same cycle. A sample at
+``x0 = 63`` would have its right neighbors in column 64, outside the strip, so
+they read zero and take no bank.
+
+Arithmetic and widths
+=====================
+
+Offsets are signed Q7.4 (12 bits) and the mask is UQ0.8. The widths follow
+the worst-case bound of *Custom Optimization Algorithms for Efficient
+Hardware Implementation*, Section 6.2.4 (Overflow errors), where the largest
+absolute value of each intermediate variable is bounded beforehand to fix its
+integer bits. For a weighted sum, the bound is the 1-norm of the weights times
+the largest input.
+
+The bilinear weights are non-negative and add to 256, so their 1-norm is 256
+and ``|S| <= 256 x 128``. Because the weights are non-negative, the signed
+range is tighter, from 256 x (-128) to 256 x 127. The mask multiplies that by
+at most 255, the PE multiplies two INT8 values, and an accumulator adds 72
+products (9 kernel taps x 8 channels).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Value
+     - Bound
+     - Width
+   * - Sample position ``px``
+     - 16 (-128) - 2048 = -4096 to 16 (127 + 2 x 63 + 2) + 2047 = 6127
+     - 14 bits signed
+   * - Sample position ``py``
+     - -4096 to 16 (127 + 2 x 2046 + 2) + 2047 = 69,583
+     - 18 bits signed
+   * - Bilinear sum ``Sum``
+     - -32,768 to 32,512
+     - 16 bits signed
+   * - ``Sum`` times mask
+     - -8,355,840 to 8,290,560
+     - 24 bits signed
+   * - Interpolator result
+     - -127.5 rounds to -128, 126.504 rounds to 127
+     - INT8, saturation does not act
+   * - PE product
+     - -16,256 to 128 x 128 = 16,384
+     - 16 bits signed
+   * - Accumulator, 72 products
+     - 72 x 16,384 = 1,179,648
+     - 22 bits, INT32 is kept
+   * - Requantizer product
+     - 1,179,648 x 65,535 = 77,308,231,680
+     - 38 bits signed
+
+The interpolator's extremes are four neighbors at 127 with mask 255 (126.504,
+which rounds to 127) and four at -128 with mask 255 (-127.5, a tie, which
+rounds to the even value -128). The accumulators stay INT32 because raw mode
+sends them unrequantized to be added outside the engine, for layers with more
+than 8 input channels. Ties round to even throughout, so 2.5 becomes 2, 3.5
+becomes 4 and -2.5 becomes -2.
+
+Window and fill
+===============
+
+Fill row ``R`` is written to ring slot ``R mod 32``, which still holds row
+``R - 32``. The window of an output row covers all 32 slots, so two rules keep
+the results independent of fill timing:
+
+- Fill row ``R`` is accepted only when every output row ``v`` with
+  ``T(v) <= R - 32`` has had all its taps accepted. Rows below 32 are accepted
+  as soon as the job has started.
+- The accepted row is written into the banks only when no accepted tap whose
+  window contains row ``R - 32`` still has to read the banks.
+
+The first tap of output row ``v`` is accepted only once every strip row up to
+``min(T(v) + 31, STRIP_H - 1)`` has been written (the batch start rule). Taps
+within a row are not held again.
+
+A fill beat uses the two banks that the pick leaves idle in its cycle. The
+test is made after the pick, from the registered bank pair of the beat, and
+stays out of the pick loop. A beat that has waited 4 cycles sets a registered
+bit that keeps its two banks out of the next pick, so a beat is written at the
+latest in its fifth cycle.
+
+Arbiter, reorder buffer and array
+=================================
+
+The issue window holds 4 entries in age order. Each cycle, slot A takes the
+oldest valid entry and slot B the oldest later entry whose bank mask does not
+overlap that of A. Both issue, the window compacts, and up to two new entries
+enter behind. The pairwise overlap bits are computed when an entry enters and
+kept in flops, so the loop from the valid bits through the pick and the
+compaction back to the valid bits is a few gate levels. The bank pins are
+driven from the pick in the same cycle. This loop sets the block's frequency,
+and no stage may be added to it, because the ROB is sized to the latency.
+
+Each sample carries a ROB tag allocated in tap order, and a tap enters the
+window only when a ROB slot is free. The 16-entry ROB retires in order, one
+word a cycle, into the im2col buffer whenever the buffer has space.
+
+The array has 8 rows and COLUMNS columns. Row ``r`` takes the taps of pixel
+``r`` of the batch and presents one channel a cycle from an 8-stage shift
+register, passing it east. Column ``c`` receives the weights of its output
+channel from the weight buffer, one INT8 a cycle, passing them south. PE
+``(r, c)`` multiplies in one stage and accumulates in the next, and it hands
+its sum to a drain register when its 72nd product lands. The drain feeds the
+requantizer while the next batch accumulates. With B output-channel blocks the
+array replays each batch B times from the im2col buffer.
+
+Throughput
+==========
+
+With one output-channel block the array consumes one 8-channel tap per cycle,
+and the tap tokens pace the offset port at the same rate, so one tap a cycle
+is the ceiling. The window can issue about 1.5 samples a cycle in the
+sustained workload, and the ROB covers 16 taps in flight against about 12 at
+one tap a cycle, so bank conflicts cost little. The loss that matters is the
+refill at each row boundary.
+
+The window of a row fills the whole 32-row ring. At stride 1 the row that
+enters the window of row ``v + 1`` (``R = T(v) + 32``) overwrites the row
+that leaves it, so it can be accepted only after the last tap of row ``v``
+has been accepted, and row ``v + 1`` cannot start until it has been written.
+If the last tap of row ``v`` is accepted in cycle ``t``, that tap is picked
+and drives the bank pins in cycle ``t + 4``, after which no sample needs row
+``R - 32``. The 32 beats of row ``R`` are then written, one a cycle, in
+cycles ``t + 5`` to ``t + 36``, into banks that no sample is using. In cycle
+``t + 37`` the written-row count is updated and the batch start rule
+releases ``offs_ready``, so the first tap of row ``v + 1`` is accepted in
+cycle ``t + 38`` at the earliest.
+
+About 37 cycles are lost per output row (32 fill cycles and about 5 pipeline
+cycles), so the sustained rate is bounded by::
+
+    576 / (576 + 37) = 0.940 taps per cycle
+
+This clears the goal of 0.9 by about 4%, which covers bank conflicts and fill
+beats that wait. A stride-2 job brings in two rows per output row, so it loses
+about 69 cycles a row and is bounded near 0.89. The goal is set for the
+stride-1 workload. The measured figure is the workload run's
+``FIGURE taps_per_cycle``, taken in the steady state of the strip while rows
+are refilled. It has not been measured yet.
+
+Latency and offset pacing
+=========================
+
+A lone beat reaches the im2col buffer 13 cycles after its handshake with its
+first tap and 14 cycles with its second, against the specification's 15. The
+im2col buffer takes one word a cycle, so beats that follow each other closely
+queue at its write port. Without pacing, a third beat accepted in cycle 2
+would write its second tap in cycle 18, 16 cycles after its handshake.
+
+``offs_ready`` therefore follows a tap-token count. The count gains one token a
+cycle and holds at most two, and a beat spends two. After an idle period the
+port takes two beats back to back and then one beat every two cycles, which is
+the array's rate. In any ``n`` consecutive cycles it accepts at most
+``n div 2 + 1`` beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 31 31
+
+   * - Beat
+     - Accepted in cycle
+     - Im2col writes
+     - Latency
+   * - 0
+     - 0
+     - 13, 14
+     - 13, 14
+   * - 1
+     - 1
+     - 15, 16
+     - 14, 15
+   * - 2
+     - 3
+     - 17, 18
+     - 14, 15
+   * - 3
+     - 5
+     - 19, 20
+     - 14, 15
+
+A paced stream settles at 14 and 15 cycles and stays within 15 while there is
+no contention. ``offs_ready`` is also low while the window, the ROB or the
+im2col buffer is full, while the batch start rule holds the next row, and
+outside a job.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 26 22 24
+
+   * - Clock
+     - Port
+     - Period
+     - Setup and hold uncertainty
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 842 ps (1.188 GHz)
+     - 25 ps and 8 ps
+     - datapath and all 10 SRAMs
+   * - ``apb_pclk``
+     - ``apb_pclk``
+     - 5 ns, asynchronous to ``clk``
+     - 150 ps and 8 ps
+     - APB registers and ``irq``
+   * - shift
+     - both clock ports
+     - 10 ns, in phase
+     - 150 ps and 8 ps
+     - scan shift
+
+The core clock is eight times the 148.5 MHz camera pixel clock. Both resets
+are synchronous and active low, and the chip delivers each one synchronous to
+its own clock. ``rst_n`` is registered at the port (stage 1) and spread by a
+registered tree (stage 2 and the leaf stage 3). The ready and valid outputs of
+the streams are gated by stage 1, so they are low from the first edge that
+samples ``rst_n`` low. A reset of one domain leaves the other working. The
+domains meet in four crossings, each a two-flop synchronizer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 18 30
+
+   * - Crossing
+     - Direction
+     - Scheme
+   * - request level (START, WLOAD), with the job registers captured under it
+     - APB to core
+     - synchronizer, qualified
+   * - acknowledge level
+     - core to APB
+     - synchronizer
+   * - core-ready level, cleared by a core reset and set once the tree has
+       released
+     - core to APB
+     - synchronizer
+   * - status toggle, with the status word (busy, done, error) held stable
+       before it flips
+     - core to APB
+     - synchronizer, qualified
+
+Requests use a four-phase handshake on levels, so a reset of either domain
+alone leaves the pair consistent. The synchronizers into the APB domain have
+no reset, so they are current in the first cycle after an APB reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 38 34
+
+   * - Mode
+     - SDC
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - functional
+     - ``clk`` 842 ps, ``apb_pclk`` 5 ns, asynchronous
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - scan shift
+     - ``clk`` and ``apb_pclk`` at 10 ns, in phase, timed together
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+Scan and clock gating
+=====================
+
+Scan is full, on eight chains of nearly equal length, built from ``SDFHx1``
+flops. These have only a QN output, so the chains invert. The chains stay in
+one clock domain except one, which crosses from the APB flops to the core
+flops through a lockup latch. No chain ends on the first stage of a
+synchronizer. Shift runs at 100 MHz. After test mode both resets must be
+applied before functional use.
+
+Clock gates are ``ICGx1`` cells with SE driven by ``scan_en``. Synthesis infers
+them from enable registers, so each enable comes straight from a flop rather
+than from deep logic. The operand registers of each interpolator lane and
+each array column are gated by a valid bit registered one cycle earlier,
+which also isolates the operands. Idle and quarter-load power rest on this
+gating.
+
+Floorplan
+=========
+
+The core is a rectangle of width 1.6 times its height at 54% starting
+utilization, counting cells and macros. With ``A`` the cell area plus the
+macro area::
+
+    W = sqrt(1.6 A / 0.54)        H = W / 1.6
+
+The plan's estimate of about 9,500 um2 of cells and 7,455 um2 of macros gives
+``A`` = 16,955 um2, a core of 31,400 um2, and an outline of about
+224 x 140 um. The macros take 24% of the core, and the cells fill about 40% of
+the rest. The first synthesis replaces the cell area in this estimate, and the
+outline is frozen at RTL freeze.
+
+::
+
+                            north (no pins, not to scale)
+      y=140 +--------------------------------------------------------------+
+            |B4>|<B5  B6>|<B7  |                      | weight     | keep- |
+            |R180 MX R180 MX   |  interpolator        | buffer R0  | out   |
+            |(north bank row)  |  lanes 8 to 15       |            | 14x14 |
+       y=98 +------------------+                      +------------+-------+
+     W      | ingest,  window, |  ROB   im2col MY     |   8 x 4 array      |  E
+     fill_* | address  pick,   |                      |   drain            |  out_*
+     offs_* | gen,     bank    |                      |   requant     ->   |
+            | fill     muxes,  |  lanes 0 to 7        |                    |
+       y=42 +------------------+  APB, CDC            |                    |
+            |B0>|<B1  B2>|<B3  |                      |                    |
+            |MY  R0   MY  R0   |                      |                    |
+        y=0 +--------------------------------------------------------------+
+            x=0            ~75                                          x=224
+               south: clk, rst_n, apb_*, irq, scan_* (east of the banks)
+
+The banks sit in two rows of four, flush with the north and south edges. The
+south row holds the even strip rows (banks 0 to 3) and the north row the odd
+ones (banks 4 to 7). In each row the banks form mirrored pairs whose pins face
+a shared channel (marked ``>|<``). The south row is placed R0 and MY, and the
+north row R180 and MX, so that the address and control pins, which sit at the
+top of an unflipped macro, face the band between the rows. That band holds the
+issue window, the bank muxes and the crossbar, so each bank is within reach
+of the pick in one cycle. The interpolator lies east of the banks, then the
+ROB and the im2col buffer, then the array under the weight buffer, and the
+requantizer at the east edge. The weight buffer is placed R0, flush with the
+north edge and west of the keep-out, with its pins facing west. The im2col
+buffer is mirrored (MY) so that its pins face the array, because its read data
+leaves about 240 ps into the cycle while its write data comes from a register
+that can be placed beside it.
+
+The fill and offset pins (196) sit on the west edge between the bank rows,
+next to the ingest logic, about 0.29 um apart on average. The output pins (34)
+sit on the east edge below the keep-out. The clock, reset, APB, interrupt and
+scan pins (104) sit on the south edge east of the south bank row. The 14 x 14
+um keep-out in the northeast corner is reserved for the NPU's thermal and
+process monitor. It holds no cells and no M1 to M7 shapes, and only the M8
+and M9 grid crosses it.
+
+Power grid and IR drop
+======================
+
+Signals are routed on M1 to M7. The grid runs on M8 (horizontal) and M9
+(vertical), with the block's supply pins on the M9 stripes. Via stacks bring
+the supply down to the M1 cell rails and to the M4 power pins of the macros.
+Static IR drop must stay within 3% per rail, measured from the block's M9
+pins. At the typical corner (0.70 V) that is 21 mV, and at 0.63 V it is
+18.9 mV.
+
+The drop on one net is the sum of four terms, each fed from the nearest
+feed point:
+
+- along an M9 stripe from its pin,
+- along an M8 stripe between M9 crossings,
+- through a via stack from M8 to the rail or the macro pin,
+- along an M1 rail between two via stacks.
+
+A rail or a stripe segment of length ``L``, fed at both ends, with resistance
+``r`` per um and a uniform load of ``i`` per um, drops ``r i L^2 / 8`` at its
+middle. A via stack drops its series resistance times the current of the rail
+segments that it feeds. The load per um follows from the power density, which
+is the power divided by the supply and by the area that draws it. The pitches
+of the stacks and stripes are then chosen so that the four terms together stay
+below the limit with margin, and the layer resistances are the kit's.
+
+The specification gives the macro powers: 1.5 mW per bank, 1.0 mW for the
+im2col buffer and 2.5 mW for the weight buffer, 15.5 mW in all (22.1 mA at
+0.70 V). Per unit area the im2col buffer is the densest load, at about
+5.1 uA per um2, against 3.1 for a bank and 2.3 for the weight buffer, so the
+grid over it needs the densest via stacks. Cell power has not been measured.
+It comes from the workload run's activity at the first placement. Until then
+the grid is sized on a planning assumption of cell power equal to the macro
+power, which spreads about 0.9 uA per um2 over the cell area. These figures
+are estimates, and the drop itself is measured by sign-off at the workload's
+power.
+
+Clock tree
+==========
+
+The clock enters at the south edge and runs on a trunk to the middle of the
+die, and gated branches serve each unit. Every core-clock port register (fill,
+offset, output and the ``rst_n`` capture) sits on one balanced subtree,
+ungated or behind clock gates of equal depth, because sign-off holds their
+arrivals within 5% of the period (42 ps) of the mean. The SRAM clock pins hang
+on the register tree one buffer level above the register leaves, so they are
+clocked about 50 ps early. Each SRAM input needs 50 ps of hold at all
+corners, and the early clock meets it with skew instead of about five hold
+buffers an input, which would add some 5,000 cells and up to 180 ps on the
+bank pin path. The bank pin path has the setup slack to pay for it, and the
+SRAM read paths gain the same 50 ps.
+
+Targets
+=======
+
+The table lists the specification's targets and the figure that the plan or
+this document gives for each. No figure has been measured yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Target
+     - Limit
+     - Plan or derived
+   * - Core clock at SS, 5% OCV
+     - 842 ps
+     - closed by sign-off timing, not run
+   * - Hold at SS and FF
+     - 8 ps uncertainty
+     - not run
+   * - Port register arrival spread
+     - within 42 ps of the mean
+     - one balanced subtree (plan)
+   * - Sustained throughput
+     - at least 0.9 taps per cycle
+     - at most 0.94 (derived)
+   * - Offset port to im2col write
+     - at most 15 cycles
+     - 13 and 14 lone, 14 and 15 paced (derived)
+   * - Placed cells
+     - about 50,000, ceiling 100,000
+     - about 50,000 (plan)
+   * - SLVT share
+     - at most 28% of cells
+     - not run
+   * - Static IR drop per rail
+     - at most 3%
+     - not run
+   * - Idle standard-cell power
+     - at most 15% of full load
+     - not run
+   * - Quarter-load standard-cell power
+     - at most 40% of full load
+     - not run
+   * - Outline
+     - width 1.6 x height, 54% utilization
+     - about 224 x 140 um (plan)
+   * - Array columns
+     - 3 to 4
+     - 4 (plan)
