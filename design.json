@@ -1,0 +1,100 @@
+{
+  "top": "terek_dce",
+  "files": [
+    "rtl/dce_sync.sv",
+    "rtl/dce_sram_bank.sv",
+    "rtl/dce_sram_im2col.sv",
+    "rtl/dce_sram_weight.sv",
+    "rtl/dce_pe.sv",
+    "rtl/dce_ctrl.sv",
+    "rtl/dce_apb.sv",
+    "rtl/dce_addrgen.sv",
+    "rtl/dce_arbiter.sv",
+    "rtl/dce_rob.sv",
+    "rtl/dce_featbuf.sv",
+    "rtl/dce_interp.sv",
+    "rtl/dce_array.sv",
+    "rtl/dce_requant.sv",
+    "rtl/terek_dce.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.842,
+      "target_ns": 0.842
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "terek_dce_tb",
+    "files": [
+      "tb/tb_apb_master.sv",
+      "tb/tb_port_checker.sv",
+      "tb/tb_stream_sink.sv",
+      "tb/tb_stream_source.sv",
+      "tb/terek_dce_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=quarter",
+      "+test=idle",
+      "+test=edges",
+      "+test=extremes",
+      "+test=raw",
+      "+test=backpressure",
+      "+test=fillstall",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=start_status",
+      "+test=error_phase"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dce_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "taps_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Custom Optimization Algorithms for Efficient Hardware Implementation, Section 6.2.4"
+    ]
+  }
+}

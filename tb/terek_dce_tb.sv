@@ -1,0 +1,1374 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of terek_dce
+module terek_dce_tb;
+
+  // register map
+  localparam logic [11:0] AddressId = 12'h000;
+  localparam logic [11:0] AddressControl = 12'h004;
+  localparam logic [11:0] AddressStatus = 12'h008;
+  localparam logic [11:0] AddressIrqEnable = 12'h00C;
+  localparam logic [11:0] AddressStrip = 12'h010;
+  localparam logic [11:0] AddressOutput = 12'h014;
+  localparam logic [11:0] AddressGeometry = 12'h018;
+  localparam logic [11:0] AddressMode = 12'h01C;
+  localparam logic [11:0] AddressQuant = 12'h080;
+  localparam int QuantRegisters = 28;
+
+  localparam logic [31:0] Start = 32'h1;
+  localparam logic [31:0] WeightLoad = 32'h2;
+
+  localparam logic [31:0] Busy = 32'h01;
+  localparam logic [31:0] Done = 32'h02;
+  localparam logic [31:0] Error = 32'h04;
+  localparam logic [31:0] CoreReset = 32'h08;
+  localparam logic [31:0] CoreReady = 32'h10;
+
+  localparam int PaceFull = 0;
+  localparam int PaceInterval = 1;
+  localparam int PaceRandom = 2;
+  localparam int ReadyAlways = 0;
+  localparam int ReadyRandom = 1;
+  localparam int ReadyStalls = 2;
+
+  // edges after rst_n is sampled high until the logic behind the ports has left reset
+  localparam int ReleaseEdges = 3;
+
+  localparam int MaxRegisterWrites = 64;
+  localparam int MaxWeightBeats = 256;
+  localparam int MaxFillBeats = 16384;
+  localparam int MaxOffsetBeats = 16384;
+  localparam int MaxOutputBeats = 16384;
+
+  // ports
+  logic         clk;
+  logic         rst_n;
+  logic         fill_valid;
+  logic         fill_ready;
+  logic [127:0] fill_data;
+  logic         offs_valid;
+  logic         offs_ready;
+  logic [63:0]  offs_data;
+  logic         out_valid;
+  logic         out_ready;
+  logic [31:0]  out_data;
+  logic         apb_pclk;
+  logic         apb_presetn;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         irq;
+  logic         scan_en;
+  logic         test_mode;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  // bench state
+  longint clock_cycle;
+  int     clock_half_ps;
+  logic   quiet_expected;
+  logic [2:0] irq_enable_shadow;
+  bit     apb_waits_allowed;
+  string  test_name;
+  int     watchdog_cycles;
+  int     columns;
+
+  // core clock
+  initial begin
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.842;
+    end
+    clock_half_ps = $rtoi(period_ns * 500.0 + 0.5);
+    clk = 1'b0;
+    clock_cycle = 0;
+    forever begin
+      #(clock_half_ps * 1ps);
+      clock_cycle = clock_cycle + 1;
+      clk = 1'b1;
+      #(clock_half_ps * 1ps);
+      clk = 1'b0;
+    end
+  end
+
+  terek_dce dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .fill_valid  (fill_valid),
+    .fill_ready  (fill_ready),
+    .fill_data   (fill_data),
+    .offs_valid  (offs_valid),
+    .offs_ready  (offs_ready),
+    .offs_data   (offs_data),
+    .out_valid   (out_valid),
+    .out_ready   (out_ready),
+    .out_data    (out_data),
+    .apb_pclk    (apb_pclk),
+    .apb_presetn (apb_presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .irq         (irq),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  tb_apb_master u_apb (
+    .clock_cycle (clock_cycle),
+    .apb_pclk    (apb_pclk),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  tb_stream_source #(.WIDTH(128)) u_fill (
+    .clk   (clk),
+    .valid (fill_valid),
+    .data  (fill_data),
+    .ready (fill_ready)
+  );
+
+  tb_stream_source #(.WIDTH(64)) u_offs (
+    .clk   (clk),
+    .valid (offs_valid),
+    .data  (offs_data),
+    .ready (offs_ready)
+  );
+
+  tb_stream_sink u_out (
+    .clk         (clk),
+    .clock_cycle (clock_cycle),
+    .valid       (out_valid),
+    .data        (out_data),
+    .ready       (out_ready)
+  );
+
+  tb_port_checker u_checker (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .clock_cycle    (clock_cycle),
+    .quiet_expected (quiet_expected),
+    .fill_ready     (fill_ready),
+    .offs_ready     (offs_ready),
+    .out_valid      (out_valid),
+    .out_ready      (out_ready),
+    .out_data       (out_data),
+    .scan_out       (scan_out),
+    .apb_pclk       (apb_pclk),
+    .apb_presetn    (apb_presetn),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .irq            (irq)
+  );
+
+  // case data
+  logic [31:0]  case_counts[0:4];
+  logic [43:0]  case_registers[0:MaxRegisterWrites-1];
+  logic [127:0] case_weights[0:MaxWeightBeats-1];
+  logic [127:0] case_fill[0:MaxFillBeats-1];
+  logic [63:0]  case_offsets[0:MaxOffsetBeats-1];
+  logic [31:0]  case_outputs[0:MaxOutputBeats-1];
+  string        case_name;
+  int           register_writes;
+  int           weight_beats;
+  int           fill_beats;
+  int           offset_beats;
+  int           output_beats;
+  int           case_out_batches;
+  int           case_out_h;
+  logic [31:0]  case_strip;
+  logic [31:0]  case_output;
+  logic [31:0]  case_mode;
+
+  // offset port monitor
+  int     offsets_accepted;
+  int     measure_first_beat;
+  int     measure_last_beat;
+  longint measure_start_cycle;
+  longint measure_end_cycle;
+  real    measure_start_ns;
+  real    measure_end_ns;
+
+  int     offsets_held;
+  int     longest_offset_hold;
+
+  always @(posedge clk) begin
+    if (offs_valid && !offs_ready) begin
+      offsets_held = offsets_held + 1;
+      if (offsets_held > longest_offset_hold) begin
+        longest_offset_hold = offsets_held;
+      end
+    end else begin
+      offsets_held = 0;
+    end
+    if (offs_valid && offs_ready) begin
+      offsets_accepted = offsets_accepted + 1;
+      if (offsets_accepted == measure_first_beat) begin
+        measure_start_cycle = clock_cycle;
+        measure_start_ns = $realtime;
+      end
+      if (offsets_accepted == measure_last_beat) begin
+        measure_end_cycle = clock_cycle;
+        measure_end_ns = $realtime;
+      end
+    end
+  end
+
+  // first rise of irq
+  longint irq_rise_cycle;
+
+  always @(posedge apb_pclk) begin
+    if (irq === 1'b1 && irq_rise_cycle < 0) begin
+      irq_rise_cycle = u_apb.cycle;
+    end
+  end
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL: %s (test %s, clk cycle %0d, APB cycle %0d, %0t)", message, test_name, clock_cycle,
+             u_apb.cycle, $realtime);
+    $finish;
+    // $finish takes effect when this process yields
+    wait (1'b0);
+  endtask
+
+  // registers
+  function automatic logic [31:0] register_mask(input logic [11:0] address);
+    logic [11:0] word;
+    word = {address[11:2], 2'b00};
+    if (word == AddressIrqEnable) begin
+      return 32'h0000_0007;
+    end else if (word == AddressStrip) begin
+      return 32'h07FF_007F;
+    end else if (word == AddressOutput) begin
+      return 32'h07FF_000F;
+    end else if (word == AddressGeometry) begin
+      return 32'h0001_FFFF;
+    end else if (word == AddressMode) begin
+      return 32'h0000_0107;
+    end else if (word >= AddressQuant && word < AddressQuant + 4 * QuantRegisters) begin
+      return 32'h001F_FFFF;
+    end
+    return 32'h0;
+  endfunction
+
+  function automatic int register_default(input logic [11:0] address);
+    return ({address[11:2], 2'b00} == AddressIrqEnable) ? 32'h4 : 32'h0;
+  endfunction
+
+  task automatic register_write(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    logic error;
+    u_apb.access(1'b1, address, value, 0, unused, error);
+    if ({address[11:2], 2'b00} == AddressIrqEnable) begin
+      irq_enable_shadow = value[2:0];
+    end
+    if (error !== 1'b0) begin
+      fail($sformatf("write of %08h to 0x%03h completed with apb_pslverr %b", value, address, error));
+    end
+    if (u_apb.wait_states != 0 && !apb_waits_allowed) begin
+      fail($sformatf("write to 0x%03h took %0d wait states", address, u_apb.wait_states));
+    end
+  endtask
+
+  task automatic register_read(input logic [11:0] address, output logic [31:0] value);
+    logic error;
+    u_apb.access(1'b0, address, 32'h0, 0, value, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("read of 0x%03h completed with apb_pslverr %b", address, error));
+    end
+    if (u_apb.wait_states != 0 && !apb_waits_allowed) begin
+      fail($sformatf("read of 0x%03h took %0d wait states", address, u_apb.wait_states));
+    end
+  endtask
+
+  task automatic register_check(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    register_read(address, value);
+    if (value !== expected) begin
+      fail($sformatf("%s: 0x%03h reads %08h, expected %08h", what, address, value, expected));
+    end
+  endtask
+
+  // STATUS
+  function automatic string status_text(input logic [31:0] status);
+    return $sformatf("%08h (BUSY %b, DONE %b, ERROR %b, CORE_RESET %b, CORE_READY %b)", status, status[0],
+                     status[1], status[2], status[3], status[4]);
+  endfunction
+
+  task automatic status_read(output logic [31:0] status);
+    register_read(AddressStatus, status);
+    if (status[31:5] != 0 || (status[0] && status[1]) || (status[2] && !status[1])) begin
+      fail($sformatf("inconsistent STATUS %s", status_text(status)));
+    end
+  endtask
+
+  task automatic status_check(input logic [31:0] expected, input string what);
+    logic [31:0] status;
+    status_read(status);
+    if (status !== expected) begin
+      fail($sformatf("%s: STATUS %s, expected %08h", what, status_text(status), expected));
+    end
+  endtask
+
+  task automatic status_poll(input logic [31:0] mask, input logic [31:0] value, input int gap_cycles,
+                             input int poll_limit, input string what, output logic [31:0] status);
+    int polls;
+    polls = 0;
+    forever begin
+      status_read(status);
+      if ((status & mask) == value) begin
+        break;
+      end
+      polls = polls + 1;
+      if (polls > poll_limit) begin
+        fail($sformatf("%s: STATUS still %s after %0d reads", what, status_text(status), polls));
+      end
+      u_apb.wait_cycles(gap_cycles);
+    end
+  endtask
+
+  // irq against a STATUS word that no longer changes
+  task automatic irq_follows(input logic [31:0] status, input string what);
+    irq_check(|(status[3:1] & irq_enable_shadow), what);
+  endtask
+
+  task automatic irq_check(input logic expected, input string what);
+    u_apb.wait_cycles(2);
+    if (irq !== expected) begin
+      fail($sformatf("%s: irq is %b, expected %b", what, irq, expected));
+    end
+  endtask
+
+  task automatic request(input logic [31:0] bits, input int stretch_ps, output logic error);
+    logic [31:0] unused;
+    quiet_expected = 1'b0;
+    u_apb.access(1'b1, AddressControl, bits, stretch_ps, unused, error);
+    if (error === 1'bx) begin
+      fail("request write completed with unknown apb_pslverr");
+    end
+  endtask
+
+  task automatic request_accepted(input logic [31:0] bits, input string what);
+    logic error;
+    request(bits, 0, error);
+    if (error) begin
+      fail($sformatf("%s refused with apb_pslverr 1", what));
+    end
+  endtask
+
+  task automatic request_refused(input logic [31:0] bits, input string what);
+    logic error;
+    request(bits, 0, error);
+    if (!error) begin
+      fail($sformatf("%s completed with apb_pslverr 0, expected a refusal", what));
+    end
+  endtask
+
+  // waits in core clock cycles
+  task automatic wait_until_offsets(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (u_offs.sent < count) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (waited > limit) begin
+        fail($sformatf("offset beat %0d not accepted in %0d cycles", count, limit));
+      end
+    end
+  endtask
+
+  task automatic wait_until_fill(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (u_fill.sent < count) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (waited > limit) begin
+        fail($sformatf("fill beat %0d not accepted in %0d cycles", count, limit));
+      end
+    end
+  endtask
+
+  task automatic wait_until_outputs(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (u_out.received < count) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (waited > limit) begin
+        fail($sformatf("output beat %0d not transferred in %0d cycles", count, limit));
+      end
+    end
+  endtask
+
+  // cases
+  function automatic int data_lines(input string path);
+    int handle;
+    int lines;
+    string line;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return -1;
+    end
+    lines = 0;
+    while ($fgets(line, handle) > 0) begin
+      if (line.len() > 0 && ((line[0] >= "0" && line[0] <= "9") || (line[0] >= "a" && line[0] <= "f")
+                             || (line[0] >= "A" && line[0] <= "F"))) begin
+        lines = lines + 1;
+      end
+    end
+    $fclose(handle);
+    return lines;
+  endfunction
+
+  task automatic check_lines(input string file, input int expected);
+    int lines;
+    lines = data_lines({"tests/cases/", case_name, "/", file});
+    if (lines < 0) begin
+      fail($sformatf("case %s: %s missing", case_name, file));
+    end else if (lines != expected) begin
+      fail($sformatf("case %s: %s has %0d lines, expected %0d", case_name, file, lines, expected));
+    end
+  endtask
+
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    case_name = name;
+    check_lines("counts.hex", 5);
+    $readmemh({folder, "counts.hex"}, case_counts);
+    register_writes = int'(case_counts[0]);
+    weight_beats = int'(case_counts[1]);
+    fill_beats = int'(case_counts[2]);
+    offset_beats = int'(case_counts[3]);
+    output_beats = int'(case_counts[4]);
+    if (register_writes < 4 || register_writes > MaxRegisterWrites || weight_beats < 18
+        || weight_beats > MaxWeightBeats || weight_beats % 18 != 0 || fill_beats < 32
+        || fill_beats > MaxFillBeats || offset_beats < 36 || offset_beats > MaxOffsetBeats
+        || output_beats < 8 || output_beats > MaxOutputBeats) begin
+      fail($sformatf("case %s: counts out of range (%0d %0d %0d %0d %0d)", name, register_writes,
+                     weight_beats, fill_beats, offset_beats, output_beats));
+    end
+    check_lines("regs.hex", register_writes);
+    check_lines("weights.hex", weight_beats);
+    check_lines("fill.hex", fill_beats);
+    check_lines("offs.hex", offset_beats);
+    check_lines("out.hex", output_beats);
+    $readmemh({folder, "regs.hex"}, case_registers, 0, register_writes - 1);
+    $readmemh({folder, "weights.hex"}, case_weights, 0, weight_beats - 1);
+    $readmemh({folder, "fill.hex"}, case_fill, 0, fill_beats - 1);
+    $readmemh({folder, "offs.hex"}, case_offsets, 0, offset_beats - 1);
+    $readmemh({folder, "out.hex"}, case_outputs, 0, output_beats - 1);
+
+    case_strip = 32'h0;
+    case_output = 32'h0;
+    case_mode = 32'h0;
+    for (int i = 0; i < register_writes; i++) begin
+      case (case_registers[i][43:32])
+        AddressStrip: case_strip = case_registers[i][31:0];
+        AddressOutput: case_output = case_registers[i][31:0];
+        AddressMode: case_mode = case_registers[i][31:0];
+        default: ;
+      endcase
+    end
+    case_out_batches = int'(case_output[3:0]);
+    case_out_h = int'(case_output[26:16]);
+    if (case_out_batches < 1 || case_out_h < 1 || offset_beats != case_out_h * case_out_batches * 36
+        || weight_beats != 18 * int'(case_mode[2:0]) || fill_beats != 32 * int'(case_strip[26:16])) begin
+      fail($sformatf("case %s: regs.hex does not match counts.hex", name));
+    end
+  endtask
+
+  task automatic write_case_registers();
+    logic [11:0] address;
+    logic [31:0] value;
+    for (int i = 0; i < register_writes; i++) begin
+      address = case_registers[i][43:32];
+      value = case_registers[i][31:0];
+      register_write(address, value);
+      register_check(address, value & register_mask(address), $sformatf("case %s register", case_name));
+    end
+  endtask
+
+  task automatic queue_weights();
+    for (int i = 0; i < weight_beats; i++) begin
+      u_fill.push(case_weights[i]);
+    end
+  endtask
+
+  task automatic queue_job_streams();
+    for (int i = 0; i < fill_beats; i++) begin
+      u_fill.push(case_fill[i]);
+    end
+    for (int i = 0; i < offset_beats; i++) begin
+      u_offs.push(case_offsets[i]);
+    end
+  endtask
+
+  task automatic queue_job_outputs();
+    for (int i = 0; i < output_beats; i++) begin
+      u_out.expect_beat(case_outputs[i]);
+    end
+  endtask
+
+  task automatic set_pacing(input int fill_mode, input int offs_mode, input int offs_interval);
+    u_fill.set_pacing(fill_mode, 1);
+    u_offs.set_pacing(offs_mode, offs_interval);
+  endtask
+
+  // operations
+  task automatic weight_load();
+    logic [31:0] status;
+    int first;
+    first = u_fill.sent;
+    queue_weights();
+    request_accepted(WeightLoad, "WLOAD");
+    status_poll(Busy, 32'h0, 8, 20000, "weight load", status);
+    if (status !== (Done | CoreReady)) begin
+      fail($sformatf("weight load ended with STATUS %s", status_text(status)));
+    end
+    if (u_fill.sent - first != weight_beats) begin
+      fail($sformatf("weight load took %0d fill beats, expected %0d", u_fill.sent - first, weight_beats));
+    end
+    quiet_expected = 1'b1;
+    irq_follows(status, "interrupt after the weight load");
+    register_write(AddressStatus, Done);
+    status_check(CoreReady, "DONE cleared after the weight load");
+    irq_follows(CoreReady, "interrupt after DONE was cleared");
+  endtask
+
+  task automatic job_end(input bit clear_done);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    forever begin
+      status_read(status);
+      if (status == (Done | CoreReady)) begin
+        break;
+      end
+      if (status != (Busy | CoreReady)) begin
+        fail($sformatf("job of case %s: STATUS %s while running", case_name, status_text(status)));
+      end
+      polls = polls + 1;
+      if (polls > 20000) begin
+        fail($sformatf("job of case %s: no DONE after %0d reads", case_name, polls));
+      end
+      u_apb.wait_cycles(16);
+    end
+    if (u_out.outstanding() != 0) begin
+      fail($sformatf("job of case %s: DONE with %0d output beats missing", case_name, u_out.outstanding()));
+    end
+    if (u_fill.pending() != 0 || u_offs.pending() != 0) begin
+      fail($sformatf("job of case %s: DONE with %0d fill and %0d offset beats not taken", case_name,
+                     u_fill.pending(), u_offs.pending()));
+    end
+    quiet_expected = 1'b1;
+    irq_follows(status, "interrupt after the job");
+    if (clear_done) begin
+      register_write(AddressStatus, Done);
+      status_check(CoreReady, "DONE cleared after the job");
+      irq_follows(CoreReady, "interrupt after DONE was cleared");
+    end
+  endtask
+
+  task automatic run_job(input int fill_mode, input int offs_mode, input int offs_interval, input int ready_mode);
+    set_pacing(fill_mode, offs_mode, offs_interval);
+    u_out.start_case(case_name, ready_mode);
+    queue_job_streams();
+    queue_job_outputs();
+    request_accepted(Start, "START");
+    job_end(1'b1);
+  endtask
+
+  task automatic prologue();
+    logic [31:0] value;
+    logic [31:0] status;
+    @(posedge apb_pclk);
+    register_read(AddressId, value);
+    columns = int'(value[11:8]);
+    if (value !== (32'h7DCE_0001 | (columns << 8)) || (columns != 3 && columns != 4)) begin
+      fail($sformatf("ID reads %08h", value));
+    end
+    status_poll(CoreReady, CoreReady, 2, 200, "core ready after reset", status);
+    if (status !== CoreReady) begin
+      fail($sformatf("STATUS after reset %s", status_text(status)));
+    end
+    register_check(AddressIrqEnable, 32'h4, "IRQ_ENABLE default");
+    irq_check(1'b0, "after reset");
+  endtask
+
+  // reset with both domains at power-up
+  // The core leaves reset well before the APB domain, so the core-ready level has settled
+  // before the APB side starts to watch it for a fall. Resets, like every other input, change
+  // on falling edges.
+  task automatic power_up_reset();
+    fork
+      begin
+        repeat (8) @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (8) @(negedge apb_pclk);
+        apb_presetn = 1'b1;
+      end
+    join
+  endtask
+
+  // workload and quarter load
+  task automatic throughput_job(input int offs_interval);
+    real taps_per_cycle;
+    load_case("workload");
+    write_case_registers();
+    weight_load();
+    set_pacing(PaceFull, (offs_interval > 1) ? PaceInterval : PaceFull, offs_interval);
+    u_out.start_case(case_name, ReadyAlways);
+    offsets_accepted = 0;
+    measure_first_beat = case_out_batches * 36;
+    measure_last_beat = offset_beats;
+    measure_start_cycle = -1;
+    measure_end_cycle = -1;
+    queue_job_streams();
+    queue_job_outputs();
+    request_accepted(Start, "START");
+    job_end(1'b1);
+    if (measure_start_cycle < 0 || measure_end_cycle <= measure_start_cycle) begin
+      fail("throughput window not seen");
+    end
+    taps_per_cycle = real'(2 * (measure_last_beat - measure_first_beat))
+                     / real'(measure_end_cycle - measure_start_cycle);
+    $display("steady state: rows 1 to %0d, %0d taps in %0d cycles", case_out_h - 1,
+             2 * (measure_last_beat - measure_first_beat), measure_end_cycle - measure_start_cycle);
+    if (offs_interval > 1) begin
+      $display("quarter load: %.3f taps per cycle", taps_per_cycle);
+    end else begin
+      $display("FIGURE taps_per_cycle %.3f", taps_per_cycle);
+    end
+    $display("FIGURE window_start_ns %.3f", measure_start_ns);
+    $display("FIGURE window_end_ns %.3f", measure_end_ns);
+  endtask
+
+  task automatic test_workload();
+    prologue();
+    throughput_job(1);
+  endtask
+
+  task automatic test_quarter();
+    prologue();
+    throughput_job(8);
+  endtask
+
+  // registers and idle
+  task automatic register_test();
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] written[5 + QuantRegisters];
+    logic [11:0] unmapped[6] = '{12'h020, 12'h040, 12'h07C, 12'h0F0, 12'h100, 12'hFFC};
+    register_check(AddressControl, 32'h0, "CTRL");
+    register_write(AddressControl, 32'h0);
+    request_refused(Start | WeightLoad, "CTRL write with START and WLOAD");
+    quiet_expected = 1'b1;
+    status_check(CoreReady, "after a refused request");
+    register_write(AddressStatus, 32'hFFFF_FFFF);
+    status_check(CoreReady, "after W1C of nothing");
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int n = 0; n < 5 + QuantRegisters; n++) begin
+        address = (n < 5) ? AddressIrqEnable + 12'(4 * n) : AddressQuant + 12'(4 * (n - 5));
+        value = (pass == 0) ? $urandom() : ~written[n];
+        written[n] = value;
+        register_write(address, value);
+        register_check(address, value & register_mask(address), "register read back");
+      end
+    end
+    for (int n = 0; n < 6; n++) begin
+      register_write(unmapped[n], $urandom());
+      register_check(unmapped[n], 32'h0, "unmapped address");
+    end
+    register_write(AddressStrip | 12'h003, 32'h0123_4567);
+    register_check(AddressStrip | 12'h002, 32'h0123_4567 & register_mask(AddressStrip), "byte address bits");
+    register_check(AddressId, 32'h7DCE_0001 | (columns << 8), "ID");
+    irq_check(1'b0, "register test");
+  endtask
+
+  task automatic test_idle();
+    real start_ns;
+    prologue();
+    register_test();
+    register_write(AddressIrqEnable, 32'h7);
+    load_case("workload");
+    write_case_registers();
+    set_pacing(PaceFull, PaceFull, 1);
+    u_out.start_case(case_name, ReadyAlways);
+    repeat (4) @(posedge clk);
+    start_ns = $realtime;
+    repeat (4000) @(posedge clk);
+    $display("idle: 4000 cycles without traffic");
+    $display("FIGURE window_start_ns %.3f", start_ns);
+    $display("FIGURE window_end_ns %.3f", $realtime);
+    @(posedge apb_pclk);
+    status_check(CoreReady, "after idle");
+    irq_check(1'b0, "after idle");
+  endtask
+
+  // stream pacing runs
+  task automatic test_random_pacing(input string name);
+    prologue();
+    load_case(name);
+    write_case_registers();
+    set_pacing(PaceRandom, PaceRandom, 1);
+    weight_load();
+    run_job(PaceRandom, PaceRandom, 1, ReadyRandom);
+  endtask
+
+  // The stalls must reach back to the offset port, which shows that the buffers between
+  // filled up.
+  task automatic test_backpressure();
+    prologue();
+    load_case("workload");
+    write_case_registers();
+    weight_load();
+    longest_offset_hold = 0;
+    run_job(PaceFull, PaceFull, 1, ReadyStalls);
+    $display("backpressure: offs_ready held low for up to %0d cycles", longest_offset_hold);
+    if (longest_offset_hold < 100) begin
+      fail("output stalls never held the offset port for 100 cycles");
+    end
+  endtask
+
+  task automatic test_fillstall();
+    prologue();
+    load_case("fillstall");
+    write_case_registers();
+    weight_load();
+    run_job(PaceFull, PaceFull, 1, ReadyAlways);
+  endtask
+
+  // core reset
+  // Holds rst_n low while the APB side keeps reading. The streams are reloaded in the reset
+  // with the weights and the job, so that every port requests a transfer from the reset
+  // through the first cycle after release. Returns right after an APB edge in that cycle.
+  bit     core_release_due;
+  bit     core_release_done;
+  real    core_release_ns;
+  real    core_recovery_ns;
+
+  task automatic core_reset_mid_traffic(input int reset_cycles, input string what);
+    logic [31:0] status;
+    bit saw_not_ready;
+    saw_not_ready = 1'b0;
+    core_release_due = 1'b0;
+    core_release_done = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    fork
+      begin
+        repeat (3) @(negedge clk);
+        u_fill.drop();
+        u_offs.drop();
+        u_out.drop();
+        queue_weights();
+        queue_job_streams();
+        queue_job_outputs();
+        u_out.start_case(case_name, ReadyAlways);
+        repeat (reset_cycles - 16) @(negedge clk);
+        core_release_due = 1'b1;
+        repeat (16) @(negedge clk);
+        rst_n = 1'b1;
+        core_release_ns = $realtime;
+        repeat (ReleaseEdges + 1) @(posedge clk);
+        core_release_done = 1'b1;
+      end
+      begin
+        @(posedge apb_pclk);
+        register_check(AddressId, 32'h7DCE_0001 | (columns << 8), {what, ": ID during the core reset"});
+        status_poll(CoreReset, CoreReset, 0, 100, {what, ": CORE_RESET"}, status);
+        saw_not_ready = !status[4];
+        irq_check(1'b1, {what, ": CORE_RESET interrupt"});
+        while (!core_release_due) begin
+          status_read(status);
+          if (status[2:0] != 3'b000 || !status[3]) begin
+            fail($sformatf("%s: STATUS %s during the core reset", what, status_text(status)));
+          end
+          if (!status[4]) begin
+            saw_not_ready = 1'b1;
+          end
+        end
+        wait (core_release_done);
+        @(posedge apb_pclk);
+      end
+    join
+    if (!saw_not_ready) begin
+      fail($sformatf("%s: CORE_READY never read 0 during the core reset", what));
+    end
+  endtask
+
+  // The first request after release is normally refused, because core-ready has not yet
+  // crossed. It must then have no effect, and a retry must be taken.
+  task automatic reload_after_reset(input string what);
+    logic [31:0] status;
+    logic error;
+    int attempts;
+    int fill_before;
+    real attempt_ns;
+    fill_before = u_fill.sent;
+    attempts = 0;
+    forever begin
+      attempt_ns = $realtime;
+      request(WeightLoad, 0, error);
+      if (!error) begin
+        break;
+      end
+      status_read(status);
+      if (status[2:0] != 3'b000 || u_fill.sent != fill_before) begin
+        fail($sformatf("%s: refused WLOAD had an effect, STATUS %s", what, status_text(status)));
+      end
+      attempts = attempts + 1;
+      if (attempts > 100) begin
+        fail($sformatf("%s: WLOAD refused %0d times after the core reset", what, attempts));
+      end
+    end
+    if (attempt_ns - core_release_ns > core_recovery_ns) begin
+      core_recovery_ns = attempt_ns - core_release_ns;
+    end
+    $display("%s: WLOAD refused %0d times after release, taken when written %.1f ns after it", what, attempts,
+             attempt_ns - core_release_ns);
+    status_poll(Busy, 32'h0, 8, 2000, {what, ": reload"}, status);
+    if (status !== (Done | CoreReset | CoreReady)) begin
+      fail($sformatf("%s: reload ended with STATUS %s", what, status_text(status)));
+    end
+    if (u_fill.sent - fill_before != weight_beats) begin
+      fail($sformatf("%s: reload took %0d fill beats", what, u_fill.sent - fill_before));
+    end
+    quiet_expected = 1'b1;
+    irq_check(1'b1, {what, ": interrupt after reload"});
+    register_write(AddressStatus, Done | Error | CoreReset);
+    status_check(CoreReady, {what, ": STATUS cleared"});
+    irq_check(1'b0, {what, ": interrupt cleared"});
+    request_accepted(Start, {what, ": START after reload"});
+    job_end(1'b1);
+  endtask
+
+  // One request written at a chosen offset from a core reset. offset_ps is the time from the
+  // write's setup edge to the clock edge that drives rst_n low.
+  int sweep_refused;
+  int sweep_dropped;
+  int sweep_completed;
+
+  task automatic sweep_point(input logic [31:0] operation, input int offset_ps, input int reset_cycles);
+    logic [31:0] status;
+    logic [31:0] unused;
+    logic error;
+    longint write_ps;
+    longint fall_ps;
+    longint delay_ps;
+    int lead_cycles;
+    longint done_cycle;
+    int fill_at_release;
+    int offs_at_release;
+    bit must_complete;
+    string what;
+
+    @(negedge clk);
+    u_fill.drop();
+    u_offs.drop();
+    queue_weights();
+    for (int i = 0; i < offset_beats; i++) begin
+      u_offs.push(case_offsets[i]);
+    end
+    @(posedge apb_pclk);
+    irq_rise_cycle = -1;
+    lead_cycles = (offset_ps < 0) ? 2 - offset_ps / 5000 : 2;
+    write_ps = u_apb.last_rise_ps + (lead_cycles + 1) * 5000;
+    fall_ps = write_ps + offset_ps;
+    delay_ps = fall_ps - longint'($realtime * 1000.0 + 0.5);
+    if (delay_ps <= 0) begin
+      fail("core reset sweep: reset scheduled in the past");
+    end
+    what = $sformatf("%s written %0d ps before rst_n falls", (operation == Start) ? "START" : "WLOAD",
+                     offset_ps);
+    fork
+      begin
+        #(delay_ps * 1ps);
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (reset_cycles) @(negedge clk);
+        rst_n = 1'b1;
+        @(posedge clk);
+        fill_at_release = u_fill.sent;
+        offs_at_release = u_offs.sent;
+      end
+      begin
+        repeat (lead_cycles) @(posedge apb_pclk);
+        quiet_expected = 1'b0;
+        u_apb.access(1'b1, AddressControl, operation, 0, unused, error);
+        done_cycle = u_apb.done_cycle;
+      end
+    join
+
+    status_poll(CoreReset, CoreReset, 0, 100, {what, ": CORE_RESET"}, status);
+    status_poll(CoreReady | Busy, CoreReady, 2, 2000, {what, ": recovery"}, status);
+    must_complete = !error && irq_rise_cycle >= 0 && irq_rise_cycle < done_cycle;
+
+    if (error) begin
+      sweep_refused = sweep_refused + 1;
+      if (status[2:0] != 3'b000) begin
+        fail($sformatf("%s: refused, but STATUS %s", what, status_text(status)));
+      end
+    end else if (must_complete) begin
+      sweep_completed = sweep_completed + 1;
+      if (operation == WeightLoad) begin
+        if (status !== (Done | CoreReset | CoreReady) || u_fill.sent - fill_at_release != weight_beats) begin
+          fail($sformatf("%s: taken after the reset, but STATUS %s and %0d weight beats", what,
+                         status_text(status), u_fill.sent - fill_at_release));
+        end
+      end else if (status !== (Done | Error | CoreReset | CoreReady)) begin
+        fail($sformatf("%s: taken after the reset without weights, but STATUS %s", what, status_text(status)));
+      end
+    end else begin
+      sweep_dropped = sweep_dropped + 1;
+    end
+    if (!must_complete && (u_fill.sent != fill_at_release || u_offs.sent != offs_at_release)) begin
+      fail($sformatf("%s: %0d fill and %0d offset beats taken after release for a request that the reset ended",
+                     what, u_fill.sent - fill_at_release, u_offs.sent - offs_at_release));
+    end
+    if (operation == Start && (u_fill.sent != fill_at_release || u_offs.sent != offs_at_release)) begin
+      fail($sformatf("%s: stream beats taken by a job without weights", what));
+    end
+    irq_check(1'b1, {what, ": CORE_RESET interrupt"});
+    quiet_expected = 1'b1;
+    register_write(AddressStatus, Done | Error | CoreReset);
+    status_check(CoreReady, {what, ": STATUS cleared"});
+    irq_check(1'b0, {what, ": interrupt cleared"});
+  endtask
+
+  task automatic test_core_reset();
+    int period_ps;
+    int reset_cycles;
+    prologue();
+    register_write(AddressIrqEnable, 32'h7);
+    load_case("small");
+    write_case_registers();
+
+    // reset while a job runs
+    weight_load();
+    set_pacing(PaceFull, PaceFull, 1);
+    u_out.start_case(case_name, ReadyAlways);
+    queue_job_streams();
+    queue_job_outputs();
+    request_accepted(Start, "START");
+    wait_until_offsets(offset_beats / 2, 20000);
+    core_reset_mid_traffic(80, "core reset in a job");
+    reload_after_reset("core reset in a job");
+
+    // reset while weights load
+    u_fill.set_pacing(PaceInterval, 6);
+    queue_weights();
+    request_accepted(WeightLoad, "WLOAD");
+    wait_until_fill(u_fill.sent + weight_beats / 3, 2000);
+    core_reset_mid_traffic(80, "core reset in a weight load");
+    u_fill.set_pacing(PaceFull, 1);
+    reload_after_reset("core reset in a weight load");
+
+    // requests across both edges of a core reset
+    register_write(AddressIrqEnable, 32'h4);
+    period_ps = 2 * clock_half_ps;
+    reset_cycles = 16;
+    sweep_refused = 0;
+    sweep_dropped = 0;
+    sweep_completed = 0;
+    // The sweep runs from 10 ns before rst_n falls until 15 ns after the first request was
+    // taken in the resets above, so that both refusals and requests taken after release occur.
+    for (int offset = -(reset_cycles * period_ps + $rtoi(core_recovery_ns * 1000.0) + 15000); offset <= 10000;
+         offset += period_ps / 2) begin
+      sweep_point(WeightLoad, offset, reset_cycles);
+      sweep_point(Start, offset, reset_cycles);
+    end
+    $display("core reset sweep: %0d requests refused, %0d taken before the reset, %0d taken after it",
+             sweep_refused, sweep_dropped, sweep_completed);
+    if (sweep_refused == 0 || sweep_completed == 0) begin
+      fail("core reset sweep did not reach both a refusal and a request taken after release");
+    end
+
+    // normal job afterwards
+    u_fill.set_pacing(PaceFull, 1);
+    @(negedge clk);
+    u_fill.drop();
+    u_offs.drop();
+    @(posedge apb_pclk);
+    register_write(AddressIrqEnable, 32'h4);
+    weight_load();
+    run_job(PaceFull, PaceFull, 1, ReadyRandom);
+  endtask
+
+  // APB reset
+  task automatic test_apb_reset();
+    logic [31:0] value;
+    longint release_cycle;
+    int first_job_beats;
+    prologue();
+    load_case("small");
+    write_case_registers();
+    register_write(AddressIrqEnable, 32'h7);
+    weight_load();
+    set_pacing(PaceFull, PaceFull, 1);
+    u_out.start_case(case_name, ReadyAlways);
+    queue_job_streams();
+    queue_job_outputs();
+    request_accepted(Start, "START");
+    wait_until_outputs(2, 20000);
+    @(negedge clk);
+    u_out.hold(1500);
+
+    // reset with a read waiting in it
+    @(negedge apb_pclk);
+    apb_presetn = 1'b0;
+    apb_waits_allowed = 1'b1;
+    fork
+      begin
+        repeat (4) @(negedge apb_pclk);
+        apb_presetn = 1'b1;
+        irq_enable_shadow = 3'h4;
+        release_cycle = u_apb.cycle + 1;
+      end
+      begin
+        @(posedge apb_pclk);
+        register_read(AddressId, value);
+      end
+    join
+    if (value !== (32'h7DCE_0001 | (columns << 8)) || u_apb.done_cycle < release_cycle) begin
+      fail($sformatf("read of ID in the APB reset: %08h, completed in APB cycle %0d, release in %0d", value,
+                     u_apb.done_cycle, release_cycle));
+    end
+    apb_waits_allowed = 1'b0;
+    irq_check(1'b0, "after the APB reset");
+
+    // defaults while the job still runs
+    if (u_out.outstanding() == 0) begin
+      fail("job ended before the register defaults were read");
+    end
+    status_check(CoreReady, "STATUS after the APB reset");
+    register_check(AddressId, 32'h7DCE_0001 | (columns << 8), "ID after the APB reset");
+    register_check(AddressControl, 32'h0, "CTRL after the APB reset");
+    for (int n = 0; n < 5 + QuantRegisters; n++) begin
+      logic [11:0] address;
+      address = (n < 5) ? AddressIrqEnable + 12'(4 * n) : AddressQuant + 12'(4 * (n - 5));
+      register_check(address, register_default(address), "default after the APB reset");
+    end
+    if (u_out.outstanding() == 0) begin
+      fail("job ended before the register defaults were read");
+    end
+
+    // access whose setup phase is sampled with the first high apb_presetn
+    @(negedge apb_pclk);
+    apb_presetn = 1'b0;
+    repeat (3) @(negedge apb_pclk);
+    apb_presetn = 1'b1;
+    apb_waits_allowed = 1'b1;
+    u_apb.drive_now = 1'b1;
+    register_write(AddressIrqEnable, 32'h3);
+    apb_waits_allowed = 1'b0;
+    register_check(AddressIrqEnable, 32'h3, "IRQ_ENABLE written in the first cycle after the APB reset");
+
+    // START while the old job runs is held until it ends
+    write_case_registers();
+    first_job_beats = output_beats;
+    queue_job_streams();
+    queue_job_outputs();
+    u_apb.wait_limit = 20000;
+    request_accepted(Start, "START held by the running job");
+    u_apb.wait_limit = 4000;
+    if (u_out.received < first_job_beats) begin
+      fail($sformatf("START taken after only %0d of %0d beats of the running job", u_out.received,
+                     first_job_beats));
+    end
+    job_end(1'b0);
+    irq_check(1'b1, "DONE interrupt");
+    register_write(AddressStatus, Done);
+    status_check(CoreReady, "DONE cleared");
+    irq_check(1'b0, "DONE interrupt cleared");
+  endtask
+
+  // START and STATUS across clock phases
+  // Every other job has its registers overwritten while it runs, which must not change it.
+  task automatic test_start_status();
+    int phases;
+    logic [31:0] status;
+    prologue();
+    register_write(AddressIrqEnable, 32'h3);
+    load_case("small");
+    write_case_registers();
+    weight_load();
+    set_pacing(PaceFull, PaceFull, 1);
+    phases = 32;
+    for (int phase = 0; phase < phases; phase++) begin
+      u_out.start_case(case_name, ReadyAlways);
+      queue_job_streams();
+      queue_job_outputs();
+      @(posedge apb_pclk);
+      u_apb.align_to_clock(phase * 2 * clock_half_ps / phases + 1, clock_half_ps);
+      @(posedge apb_pclk);
+      request_accepted(Start, "START");
+      status_read(status);
+      if (status !== (Busy | CoreReady)) begin
+        fail($sformatf("STATUS read right after START at phase %0d/%0d: %s", phase, phases, status_text(status)));
+      end
+      irq_check(1'b0, "DONE interrupt after START");
+      request_refused(Start, "START while busy");
+      request_refused(WeightLoad, "WLOAD while busy");
+      status_check(Busy | CoreReady, "after refused requests");
+      if (phase % 2 == 1) begin
+        for (int i = 0; i < register_writes; i++) begin
+          register_write(case_registers[i][43:32], ~case_registers[i][31:0]);
+        end
+      end
+      job_end(1'b0);
+      irq_check(1'b1, "DONE interrupt");
+      if (phase % 2 == 1) begin
+        write_case_registers();
+      end
+      if (phase % 2 == 0) begin
+        register_write(AddressStatus, Done);
+        status_check(CoreReady, "DONE cleared");
+        irq_check(1'b0, "DONE interrupt cleared");
+      end
+    end
+  endtask
+
+  // error endings across clock phases
+  int fill_base;
+  int offs_base;
+
+  // Reads follow back to back, one every two APB cycles. idle_cycles shifts them by one cycle
+  // in every other call, so that a word that is wrong for a single cycle is also read.
+  task automatic error_point(input logic [31:0] operation, input int stretch_ps, input int idle_cycles,
+                             input string what);
+    logic [31:0] status;
+    logic error;
+    int polls;
+    @(posedge apb_pclk);
+    request(operation, stretch_ps, error);
+    if (error) begin
+      fail($sformatf("%s: refused", what));
+    end
+    u_apb.wait_cycles(idle_cycles);
+    polls = 0;
+    forever begin
+      status_read(status);
+      if (status == (Done | Error | CoreReady)) begin
+        break;
+      end
+      if (status != (Busy | CoreReady)) begin
+        fail($sformatf("%s: STATUS %s", what, status_text(status)));
+      end
+      polls = polls + 1;
+      if (polls > 100) begin
+        fail($sformatf("%s: no ERROR after %0d reads", what, polls));
+      end
+    end
+    if (u_fill.sent != fill_base || u_offs.sent != offs_base || u_out.received != 0) begin
+      fail($sformatf("%s: stream beats transferred by a job that ended in ERROR", what));
+    end
+    irq_check(1'b1, {what, ": ERROR interrupt"});
+    quiet_expected = 1'b1;
+    register_write(AddressStatus, Done | Error);
+    status_check(CoreReady, {what, ": STATUS cleared"});
+    irq_check(1'b0, {what, ": interrupt cleared"});
+  endtask
+
+  task automatic test_error_phase();
+    int phases;
+    int stretch;
+    logic [31:0] bad_value;
+    logic [11:0] bad_address;
+    string bad_text;
+    prologue();
+    register_write(AddressIrqEnable, 32'h2);
+    load_case("small");
+    write_case_registers();
+    set_pacing(PaceFull, PaceFull, 1);
+    u_out.start_case(case_name, ReadyAlways);
+    queue_job_streams();
+    fill_base = u_fill.sent;
+    offs_base = u_offs.sent;
+    phases = 48;
+
+    for (int phase = 0; phase < phases; phase++) begin
+      stretch = phase * 5000 / phases + 37;
+      error_point(Start, stretch, phase % 2, $sformatf("START before any weight load, stretch %0d ps", stretch));
+    end
+
+    register_write(AddressMode, case_mode & 32'hFFFF_FFF8);
+    for (int phase = 0; phase < phases; phase += 3) begin
+      stretch = phase * 5000 / phases + 37;
+      error_point(WeightLoad, stretch, phase % 2, $sformatf("WLOAD with BLOCKS 0, stretch %0d ps", stretch));
+    end
+    register_write(AddressMode, case_mode);
+
+    @(negedge clk);
+    u_fill.drop();
+    u_offs.drop();
+    @(posedge apb_pclk);
+    weight_load();
+    @(negedge clk);
+    queue_job_streams();
+    fill_base = u_fill.sent;
+    offs_base = u_offs.sent;
+
+    for (int phase = 0; phase < phases; phase++) begin
+      stretch = phase * 5000 / phases + 37;
+      bad_address = AddressStrip;
+      bad_value = case_strip;
+      case (phase % 9)
+        0: begin
+          bad_value[6:0] = 7'd0;
+          bad_text = "STRIP_W 0";
+        end
+        1: begin
+          bad_value[6:0] = 7'd65;
+          bad_text = "STRIP_W 65";
+        end
+        2: begin
+          bad_value[26:16] = 11'd0;
+          bad_text = "STRIP_H 0";
+        end
+        3: begin
+          bad_address = AddressOutput;
+          bad_value = case_output;
+          bad_value[3:0] = 4'd0;
+          bad_text = "OUT_BATCHES 0";
+        end
+        4: begin
+          bad_address = AddressOutput;
+          bad_value = case_output;
+          bad_value[3:0] = 4'd9;
+          bad_text = "OUT_BATCHES 9";
+        end
+        5: begin
+          bad_address = AddressOutput;
+          bad_value = case_output;
+          bad_value[26:16] = 11'd0;
+          bad_text = "OUT_H 0";
+        end
+        6: begin
+          bad_address = AddressMode;
+          bad_value = case_mode;
+          bad_value[2:0] = 3'd0;
+          bad_text = "BLOCKS 0";
+        end
+        7: begin
+          bad_address = AddressMode;
+          bad_value = case_mode;
+          bad_value[2:0] = 3'(case_mode[2:0] + 1);
+          bad_text = "BLOCKS above the loaded blocks";
+        end
+        default: begin
+          bad_address = AddressMode;
+          bad_value = case_mode;
+          bad_value[2:0] = 3'd7;
+          bad_text = "BLOCKS 7 with fewer loaded";
+        end
+      endcase
+      register_write(bad_address, bad_value);
+      error_point(Start, stretch, phase % 2, $sformatf("START with %s, stretch %0d ps", bad_text, stretch));
+      register_write(AddressStrip, case_strip);
+      register_write(AddressOutput, case_output);
+      register_write(AddressMode, case_mode);
+    end
+
+    // a good job still runs
+    queue_job_outputs();
+    request_accepted(Start, "START of a good job");
+    job_end(1'b1);
+  endtask
+
+  // watchdog
+  task automatic watchdog();
+    repeat (watchdog_cycles) @(posedge clk);
+    fail($sformatf("watchdog after %0d cycles: fill beats taken %0d (%0d waiting), offset beats %0d (%0d waiting), output beats %0d (%0d expected)",
+                   watchdog_cycles, u_fill.sent, u_fill.pending(), u_offs.sent, u_offs.pending(), u_out.received,
+                   u_out.outstanding()));
+  endtask
+
+  // test sequence
+  initial begin
+    int seed;
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 8'h00;
+    quiet_expected = 1'b1;
+    irq_enable_shadow = 3'h4;
+    apb_waits_allowed = 1'b0;
+    columns = 0;
+    core_release_ns = 0.0;
+    core_recovery_ns = 0.0;
+    offsets_accepted = 0;
+    offsets_held = 0;
+    longest_offset_hold = 0;
+    measure_first_beat = -1;
+    measure_last_beat = -1;
+    measure_start_cycle = -1;
+    measure_end_cycle = -1;
+    measure_start_ns = 0.0;
+    measure_end_ns = 0.0;
+    irq_rise_cycle = -1;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    case (test_name)
+      "workload", "edges", "extremes", "raw", "fillstall": watchdog_cycles = 100000;
+      "quarter": watchdog_cycles = 150000;
+      "idle": watchdog_cycles = 40000;
+      "backpressure": watchdog_cycles = 200000;
+      default: watchdog_cycles = 400000;
+    endcase
+    fork
+      watchdog();
+    join_none
+
+    power_up_reset();
+    case (test_name)
+      "workload": test_workload();
+      "quarter": test_quarter();
+      "idle": test_idle();
+      "edges": test_random_pacing("edges");
+      "extremes": test_random_pacing("extremes");
+      "raw": test_random_pacing("raw");
+      "backpressure": test_backpressure();
+      "fillstall": test_fillstall();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "start_status": test_start_status();
+      "error_phase": test_error_phase();
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    if (u_checker.core_resets == 0 || u_checker.apb_resets == 0) begin
+      fail("reset checks never armed");
+    end
+    $display("FIGURE cycles %0d", clock_cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
