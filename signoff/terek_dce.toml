@@ -40,3 +40,5 @@ reason = "scan flops, chains and the clock gates' test enables are added after s
 
 [power]
 workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

@@ -23,7 +23,6 @@ module tb_apb_master (
   int     first_rise_ps;
 
   // last access
-  longint setup_cycle;
   longint done_cycle;
   int     wait_states;
   bit     transfer_open;
@@ -51,7 +50,6 @@ module tb_apb_master (
     last_rise_ps = 0;
     stretch_ps = 0;
     wait_limit = 4000;
-    setup_cycle = 0;
     done_cycle = 0;
     wait_states = 0;
     transfer_open = 1'b0;
@@ -100,7 +98,6 @@ module tb_apb_master (
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = write_data;
-    setup_cycle = cycle + 1;
     @(posedge apb_pclk);
     @(negedge apb_pclk);
     apb_penable = 1'b1;

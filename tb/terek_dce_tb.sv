@@ -827,18 +827,24 @@ module terek_dce_tb;
     int attempts;
     int fill_before;
     real attempt_ns;
+    bit ready_seen;
     fill_before = u_fill.sent;
     attempts = 0;
+    ready_seen = 1'b0;
     forever begin
       attempt_ns = $realtime;
       request(WeightLoad, 0, error);
       if (!error) begin
         break;
       end
+      if (ready_seen) begin
+        fail($sformatf("%s: WLOAD refused after STATUS read CORE_READY 1 and BUSY 0", what));
+      end
       status_read(status);
       if (status[2:0] != 3'b000 || u_fill.sent != fill_before) begin
         fail($sformatf("%s: refused WLOAD had an effect, STATUS %s", what, status_text(status)));
       end
+      ready_seen = status[4];
       attempts = attempts + 1;
       if (attempts > 100) begin
         fail($sformatf("%s: WLOAD refused %0d times after the core reset", what, attempts));
@@ -865,8 +871,9 @@ module terek_dce_tb;
     job_end(1'b1);
   endtask
 
-  // One request written at a chosen offset from a core reset. offset_ps is the time from the
-  // write's setup edge to the clock edge that drives rst_n low.
+  // One request written at a chosen offset from a core reset. rst_n falls on the first falling
+  // clk edge at least offset_ps after the write's setup phase is sampled, so a negative offset
+  // puts the write into the reset or after it.
   int sweep_refused;
   int sweep_dropped;
   int sweep_completed;
@@ -1336,12 +1343,14 @@ module terek_dce_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    // a few times the cycles that each run takes
     case (test_name)
-      "workload", "edges", "extremes", "raw", "fillstall": watchdog_cycles = 100000;
-      "quarter": watchdog_cycles = 150000;
-      "idle": watchdog_cycles = 40000;
-      "backpressure": watchdog_cycles = 200000;
-      default: watchdog_cycles = 400000;
+      "workload", "idle", "fillstall", "apb_reset": watchdog_cycles = 20000;
+      "edges", "extremes", "raw": watchdog_cycles = 30000;
+      "quarter": watchdog_cycles = 50000;
+      "start_status", "error_phase": watchdog_cycles = 80000;
+      "backpressure": watchdog_cycles = 150000;
+      default: watchdog_cycles = 300000;
     endcase
     fork
       watchdog();
