@@ -1,6 +1,7 @@
 # Synthesis and scan insertion of terek_dce
 
-COLUMNS ?= 4
+# Empty keeps the RTL's own COLUMNS; a number overrides it for a trial
+SYNTH_COLUMNS ?=
 SYNTH_TOP ?= terek_dce
 SYNTH_DIR ?= $(if $(BUILD_DIR),$(BUILD_DIR),build/terek_dce)
 SYNTH_FILE_LIST ?= rtl/files.f
@@ -14,7 +15,7 @@ SYNTH_LIBERTY := $(foreach vt,$(SYNTH_VTS),$(addprefix $(SYNTH_DIR)/lib/asap7sc7
 	INVBUF_$(vt)_SS_nldm_220122.lib SEQ_$(vt)_SS_nldm_220123.lib))
 SYNTH_MACRO_LIBERTY := $(addprefix $(SYNTH_PLATFORM)/lib/NLDM/,fakeram_256x64.lib fakeregfile_128x64.lib fakeram7_64x256.lib)
 
-SYNTH_ENV = TMPDIR=/tmp SYNTH_TOP=$(SYNTH_TOP) SYNTH_FILE_LIST=$(SYNTH_FILE_LIST) COLUMNS=$(COLUMNS) \
+SYNTH_ENV = TMPDIR=/tmp SYNTH_TOP=$(SYNTH_TOP) SYNTH_FILE_LIST=$(SYNTH_FILE_LIST) SYNTH_COLUMNS=$(SYNTH_COLUMNS) \
 	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_MACRO_LIBERTY="$(SYNTH_MACRO_LIBERTY)"
 SCAN_ENV = SYNTH_DIR=$(SYNTH_DIR) SYNTH_TOP=$(SYNTH_TOP) SYNTH_PLATFORM=$(SYNTH_PLATFORM)
 
@@ -32,10 +33,10 @@ $(SYNTH_DIR)/lib/%.lib: $(SYNTH_PLATFORM)/lib/NLDM/%.lib
 	mkdir -p $(@D)
 	cp $< $@
 
-# Rebuild when COLUMNS changes
+# Rebuild when SYNTH_COLUMNS changes
 $(SYNTH_DIR)/columns: FORCE
 	mkdir -p $(@D)
-	echo $(COLUMNS) | cmp -s - $@ || echo $(COLUMNS) > $@
+	echo '$(SYNTH_COLUMNS)' | cmp -s - $@ || echo '$(SYNTH_COLUMNS)' > $@
 
 FORCE:
 

@@ -16,7 +16,11 @@ foreach library [concat $cell_libraries $macro_libraries] {
 }
 
 # RTL
-read_slang -F $::env(SYNTH_FILE_LIST) --top $top -G COLUMNS=$::env(COLUMNS) --keep-hierarchy --ignore-assertions
+set parameters {}
+if {$::env(SYNTH_COLUMNS) ne ""} {
+    lappend parameters -G COLUMNS=$::env(SYNTH_COLUMNS)
+}
+read_slang -F $::env(SYNTH_FILE_LIST) --top $top {*}$parameters --keep-hierarchy --ignore-assertions
 hierarchy -check -top $top
 
 # Synchronizer instances

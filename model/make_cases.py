@@ -355,7 +355,7 @@ def summarize(name, job, counts, outputs):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the Terek-DCE test cases.")
-    parser.add_argument("--columns", type=int, default=4, choices=[3, 4])
+    parser.add_argument("--columns", type=int, default=3, choices=[3, 4])
     parser.add_argument("--out", type=Path, default=DEFAULT_OUT)
     arguments = parser.parse_args()
 

@@ -1,7 +1,8 @@
 // Terek-DCE, the modulated deformable-convolution engine: top level
 
 module terek_dce #(
-    parameter int COLUMNS = 4
+    // Three columns come nearest the planned 50,000 cells (70.8k synthesized, against 76.4k with four)
+    parameter int COLUMNS = 3
 ) (
     // Core clock and reset
     input  logic         clk,
