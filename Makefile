@@ -1,0 +1,15 @@
+# Terek-DCE block build
+
+DESIGN ?= terek_dce
+THREADS ?= 8
+BUILD_DIR ?= build/$(DESIGN)
+export TMPDIR ?= /tmp
+
+.PHONY: all clean
+all: place
+
+include flow/synth.mk
+include flow/pnr.mk
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# The checks that every landing runs, in order, with a closing count.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "ci: $name: $*"
+    local started=$SECONDS
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED ($((SECONDS - started)) s); last lines of $log_dir/$name.log:"
+        tail -25 "$log_dir/$name.log"
+    fi
+}
+
+# Function
+step model python3 model/test_model.py
+step lint scripts/lint_rtl.sh
+step signoff_function signoff run signoff/terek_dce.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-function
+step latency tests/latency/run_latency.sh 15
+
+# Flow through global placement
+step synthesis make synth THREADS="$threads"
+step slvt tclsh scripts/slvt_share.tcl build/terek_dce/1_synth.v
+step placement make global_place THREADS="$threads"
+step floorplan_targets make check-floorplan THREADS="$threads"
+step signoff_early signoff run signoff/terek_dce.toml --early build/terek_dce/3_1_gpl.odb -j "$threads"
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
