@@ -1,0 +1,89 @@
+# Terek-DCE
+
+Terek-DCE is the modulated deformable-convolution engine of an automotive camera NPU. It takes a
+stream of fractional sample offsets and masks, reads an 8-channel INT8 feature tile from eight
+SRAM banks at those positions, forms the masked bilinear samples, and runs them through an
+output-stationary INT8 array (8 rows by COLUMNS = 3 columns, INT32 accumulators) with
+per-channel requantization or a raw INT32 output. It is hardened flat on ASAP7 for 842 ps
+(1.188 GHz) at SS, 0.63 V, 100 C, with ten SRAM macros, and the chip places it four times.
+
+The specification is `doc/specification.rst`, the ports and registers are in
+`doc/interface.rst`, the plan review is `doc/design_review.rst`, and the notes for chip
+integration are `doc/integration.rst`.
+
+<img src="runs/img/place_02.png" width="480" alt="Placed layout, run place_02">
+
+Placed layout of run `place_02` (banks in two rows on the west, weight buffer in the north-east
+beside the keep-out, im2col buffer in the middle of the east half).
+
+## Targets and results
+
+Figures come from the run or commit named in the last column. Nothing is routed yet, so every
+timing figure is at placement with ideal clocks, and every power figure is an estimate on the
+placed design (typical corner, placement parasitics, SRAM views that are typical-only).
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock at SS | 842 ps | placed setup WNS -2.0 ps, TNS -2.4 ps (ideal clocks) | `runs/place_02.rst`, commit 47c4614 |
+| Hold at FF | 0 ps, 8 ps uncertainty | placed +9.9 ps (ideal clocks, SRAM clocks 50 ps early) | `runs/place_02.rst` |
+| Sustained throughput | at least 0.9 taps per cycle | 0.951 | bench run `test=workload`, `signoff run --only bench` |
+| Offset port to im2col write | at most 15 cycles | 14 | `tests/latency/run_latency.sh` |
+| SLVT share | at most 28% of cells | 9.3% placed, 23% synthesized | `runs/place_02.rst`, `scripts/slvt_share.tcl` |
+| Idle standard-cell power | at most 15% of full load | 6.0% (1.81 of 30.0 mW, estimate before the clock tree) | `runs/place_02.rst` |
+| Quarter-load standard-cell power | at most 40% of full load | 31.4% (9.43 of 30.0 mW, estimate before the clock tree) | `runs/place_02.rst` |
+| Cells | about 50,000 placed | 76,091 placed, 70,766 synthesized | `runs/place_02.rst` |
+| Starting utilization | 54% | 54.4% | floorplan of `place_02` |
+| Outline | width 1.6 times height | die 231.552 x 144.720 um | floorplan of `place_02` |
+| Static IR drop | at most 3% per rail | not run (needs the routed design) | |
+| Full sign-off | SIGNOFF PASS | not run; only lock, design, bench, coverage and mutants | |
+
+## Running it
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs the model self-check, RTL lint, `signoff run --only lock,design,bench,coverage,mutants`,
+the latency check, synthesis, the SLVT check, the flow through global placement, the floorplan
+target check and `signoff run --early` on the placed database, and ends with a count of passed
+and failed steps. Other targets: `make synth`, `make floorplan`, `make place` (stages redo
+themselves when the content of their inputs changes), and `scripts/power_ratios.sh DATABASE`.
+`THREADS` pins the thread count (default 8).
+
+Tools the project needs, as installed on the build machine: the `signoff` command (the project's
+sign-off), OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout,
+Python 3, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them |
+| `sim/` | simulation models of the three SRAM macros |
+| `model/` | bit-exact reference model and the generator of `tests/cases/` |
+| `tb/` | self-checking top-level testbench (twelve runs) |
+| `tests/` | generated cases and the latency check |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | the Tcl flow: synthesis, scan, floorplan, power grid, placement |
+| `scripts/` | own checks: lint, SLVT share, floorplan targets, power ratios, CI |
+| `signoff/` | sign-off configuration and the locked limits |
+| `runs/` | run table and records |
+| `doc/` | specification, interface, design review, integration notes |
+
+## Closed and open
+
+Figures above are from commit 47c4614 and the runs named.
+
+Closed:
+- Specification, interface, review table, reference model, RTL and testbench; the bench passes
+  all twelve runs, and sign-off's lock, design, bench, coverage and mutants checks pass.
+- Synthesis with inferred clock gates and scan flops, floorplan, power grid, and placement at full
+  size with COLUMNS = 3, placed setup at SS within 42 ps of the period.
+
+Open:
+- Placed cells are 76,091 against the plan's 50,000; the interpolator (29.7k synthesized cells
+  against 14k planned) and the array are the largest parts.
+- Scan chains are stitched in a simple order, not yet by placement.
+- Clock tree, routing, GDS, hand-off views and the full sign-off run in both modes have not been
+  made, so IR drop, DRC, LVS, routed timing and routed power are not measured.
+- Coverage and mutants pass, with mutant survivors noted in the mutants report.
