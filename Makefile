@@ -10,6 +10,7 @@ all: place
 
 include flow/synth.mk
 include flow/pnr.mk
+include flow/ci.mk
 
 clean:
 	rm -rf $(BUILD_DIR)

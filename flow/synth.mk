@@ -33,24 +33,36 @@ $(SYNTH_DIR)/lib/%.lib: $(SYNTH_PLATFORM)/lib/NLDM/%.lib
 	mkdir -p $(@D)
 	cp $< $@
 
-# Rebuild when SYNTH_COLUMNS changes
-$(SYNTH_DIR)/columns: FORCE
-	mkdir -p $(@D)
-	echo '$(SYNTH_COLUMNS)' | cmp -s - $@ || echo '$(SYNTH_COLUMNS)' > $@
+# Each stage reruns when the content of its inputs changes, not their dates.
+SYNTH_STAMPS := $(SYNTH_DIR)/stamps
+SYNTH_INPUTS = flow/synth.tcl flow/abc.sh $(SYNTH_FILE_LIST) $(SYNTH_SOURCES) $(SYNTH_LIBERTY) \
+	SYNTH_COLUMNS=$(SYNTH_COLUMNS)
 
 FORCE:
 
-$(SYNTH_DIR)/1_synth.v: flow/synth.tcl $(SYNTH_FILE_LIST) $(SYNTH_SOURCES) $(SYNTH_LIBERTY) $(SYNTH_DIR)/columns
+$(SYNTH_STAMPS)/synth.hash: $(SYNTH_LIBERTY) FORCE
+	@flow/lib/stamp.sh $@ $(SYNTH_INPUTS)
+
+$(SYNTH_DIR)/1_synth.v: $(SYNTH_STAMPS)/synth.hash
 	$(SYNTH_ENV) SYNTH_OUT=$(SYNTH_DIR) yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
 
-$(SYNTH_DIR)/units/synth_units.txt: flow/synth.tcl $(SYNTH_FILE_LIST) $(SYNTH_SOURCES) $(SYNTH_LIBERTY) $(SYNTH_DIR)/columns
+$(SYNTH_STAMPS)/synth_units.hash: $(SYNTH_LIBERTY) FORCE
+	@flow/lib/stamp.sh $@ $(SYNTH_INPUTS)
+
+$(SYNTH_DIR)/units/synth_units.txt: $(SYNTH_STAMPS)/synth_units.hash
 	mkdir -p $(@D)
 	$(SYNTH_ENV) SYNTH_OUT=$(@D) SYNTH_BY_UNIT=1 yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 
-$(SYNTH_DIR)/1_swap.odb: $(SYNTH_DIR)/1_synth.v flow/scan_swap.tcl
+$(SYNTH_STAMPS)/scan_swap.hash: $(SYNTH_DIR)/1_synth.v FORCE
+	@flow/lib/stamp.sh $@ $(SYNTH_DIR)/1_synth.v flow/scan_swap.tcl
+
+$(SYNTH_DIR)/1_swap.odb: $(SYNTH_STAMPS)/scan_swap.hash
 	$(SCAN_ENV) openroad -no_init -no_splash -exit flow/scan_swap.tcl > $(SYNTH_DIR)/scan_swap.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/scan_swap.log; exit 1; }
 
-$(SYNTH_DIR)/1_scan.v: $(SYNTH_DIR)/1_swap.odb flow/scan_stitch.tcl
+$(SYNTH_STAMPS)/scan_stitch.hash: $(SYNTH_DIR)/1_swap.odb FORCE
+	@flow/lib/stamp.sh $@ $(SYNTH_DIR)/1_swap.odb $(SYNTH_DIR)/synchronizers.txt flow/scan_stitch.tcl
+
+$(SYNTH_DIR)/1_scan.v: $(SYNTH_STAMPS)/scan_stitch.hash
 	$(SCAN_ENV) openroad -no_init -no_splash -exit flow/scan_stitch.tcl > $(SYNTH_DIR)/scan_stitch.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/scan_stitch.log; exit 1; }
