@@ -7,6 +7,7 @@ module tb_port_checker (
   input  longint      clock_cycle,
   input  logic        quiet_expected,
   input  logic        fill_ready,
+  input  logic        offs_valid,
   input  logic        offs_ready,
   input  logic        out_valid,
   input  logic        out_ready,
@@ -97,6 +98,28 @@ module tb_port_checker (
       core_reset_acted = 1'b1;
     end else if (core_release_age < 1000) begin
       core_release_age = core_release_age + 1;
+    end
+  end
+
+  // offset pacing
+  // At most n div 2 + 1 beats in any n consecutive cycles, checked over the last 64 beats.
+  longint offset_beat_cycles[$];
+
+  always @(posedge clk) begin
+    if (rst_n && offs_valid && offs_ready) begin
+      foreach (offset_beat_cycles[j]) begin
+        longint span;
+        int beats;
+        span = clock_cycle - offset_beat_cycles[j] + 1;
+        beats = offset_beat_cycles.size() - j + 1;
+        if (beats > span / 2 + 1) begin
+          fail($sformatf("offset port took %0d beats in %0d cycles", beats, span));
+        end
+      end
+      offset_beat_cycles.push_back(clock_cycle);
+      if (offset_beat_cycles.size() > 64) begin
+        void'(offset_beat_cycles.pop_front());
+      end
     end
   end
 

@@ -166,6 +166,7 @@ module terek_dce_tb;
     .clock_cycle    (clock_cycle),
     .quiet_expected (quiet_expected),
     .fill_ready     (fill_ready),
+    .offs_valid     (offs_valid),
     .offs_ready     (offs_ready),
     .out_valid      (out_valid),
     .out_ready      (out_ready),
@@ -750,11 +751,187 @@ module terek_dce_tb;
     if (longest_offset_hold < 100) begin
       fail("output stalls never held the offset port for 100 cycles");
     end
+
+    // With the reorder buffer full, the last taps of a row wait in front of the window while
+    // the fill row that replaces their top row is accepted but must not yet be written.
+    made_case();
+    write_case_registers();
+    weight_load();
+    run_job(PaceFull, PaceFull, 1, ReadyStalls);
+  endtask
+
+  // Bench-made job for the fill against the pick
+  // The window of output row v starts 32 rows above it, so rows 0 to 31 are filled while the
+  // early rows sample. Most samples sit at x0 = 1 (mod 4), which overlaps both bank pairs of
+  // every fill beat and every other such sample, so fill beats wait out their 4 cycles and the
+  // issue window fills up. From row 32 on, the last 16 taps of a row all read columns 0 and 1 of
+  // the top window row, which the next fill row replaces once those taps have read it.
+  localparam int MadeStripWidth = 64;
+  localparam int MadeStripHeight = 40;
+  localparam int MadeOutputRows = 40;
+  localparam int MadeX0 = 2;
+  localparam int MadeY0 = -20;
+
+  logic [63:0] made_pixels[0:64*MadeStripHeight-1];
+
+  function automatic int made_window_top(input int row);
+    return MadeY0 + row - 12;
+  endfunction
+
+  function automatic int made_pixel(input int x, input int y, input int row, input int channel);
+    logic [63:0] word;
+    if (x < 0 || x >= MadeStripWidth || y < 0 || y >= MadeStripHeight || y < made_window_top(row)
+        || y > made_window_top(row) + 31) begin
+      return 0;
+    end
+    word = made_pixels[64 * y + x];
+    return int'(signed'(word[8*channel +: 8]));
+  endfunction
+
+  // one channel of one tap: bilinear sum, mask, round half to even, saturate
+  function automatic int made_sample(input int row, input int pixel, input int k, input logic [31:0] tap,
+                                     input int channel);
+    int px;
+    int py;
+    int x0;
+    int y0;
+    int fx;
+    int fy;
+    int sum;
+    int product;
+    int quotient;
+    int rest;
+    px = 16 * (MadeX0 + pixel + k % 3) + int'(signed'(tap[11:0]));
+    py = 16 * (MadeY0 + row + k / 3) + int'(signed'(tap[23:12]));
+    x0 = px >>> 4;
+    y0 = py >>> 4;
+    fx = px - 16 * x0;
+    fy = py - 16 * y0;
+    sum = (16 - fx) * (16 - fy) * made_pixel(x0, y0, row, channel)
+        + fx * (16 - fy) * made_pixel(x0 + 1, y0, row, channel)
+        + (16 - fx) * fy * made_pixel(x0, y0 + 1, row, channel)
+        + fx * fy * made_pixel(x0 + 1, y0 + 1, row, channel);
+    product = sum * int'(tap[31:24]);
+    quotient = product >>> 16;
+    rest = product - quotient * 65536;
+    if (rest > 32768 || (rest == 32768 && quotient % 2 != 0)) begin
+      quotient = quotient + 1;
+    end
+    if (quotient > 127) begin
+      quotient = 127;
+    end else if (quotient < -128) begin
+      quotient = -128;
+    end
+    return quotient;
+  endfunction
+
+  function automatic int made_weight(input int k, input int column, input int channel);
+    int position;
+    logic [127:0] beat;
+    position = 8 * column + channel;
+    beat = case_weights[2 * k + position / 16];
+    return int'(signed'(beat[8 * (position % 16) +: 8]));
+  endfunction
+
+  task automatic made_case();
+    logic [31:0] taps[72];
+    int base_x;
+    int base_y;
+    int x;
+    int y;
+    int fx;
+    int fy;
+    int mask;
+    int low;
+    int high;
+    int accumulator;
+
+    case_name = "made fill stall";
+    case_strip = (MadeStripHeight << 16) | MadeStripWidth;
+    case_output = (MadeOutputRows << 16) | 1;
+    case_mode = 32'h101;
+    case_out_batches = 1;
+    case_out_h = MadeOutputRows;
+    case_registers[0] = {AddressStrip, case_strip};
+    case_registers[1] = {AddressOutput, case_output};
+    case_registers[2] = {AddressGeometry, 16'h0000, 8'(MadeY0), 8'(MadeX0)};
+    case_registers[3] = {AddressMode, case_mode};
+    for (int c = 0; c < columns; c++) begin
+      case_registers[4 + c] = {AddressQuant + 12'(4 * c), 32'($urandom())};
+    end
+    register_writes = 4 + columns;
+
+    weight_beats = 18;
+    for (int i = 0; i < weight_beats; i++) begin
+      case_weights[i] = {$urandom(), $urandom(), $urandom(), $urandom()};
+    end
+
+    fill_beats = 32 * MadeStripHeight;
+    for (int i = 0; i < 64 * MadeStripHeight; i++) begin
+      made_pixels[i] = {$urandom(), $urandom()};
+    end
+    for (int i = 0; i < fill_beats; i++) begin
+      case_fill[i] = {made_pixels[2 * i + 1], made_pixels[2 * i]};
+    end
+
+    offset_beats = 0;
+    output_beats = 0;
+    for (int row = 0; row < MadeOutputRows; row++) begin
+      low = (made_window_top(row) > 0) ? made_window_top(row) : 0;
+      high = row - 2;
+      for (int k = 0; k < 9; k++) begin
+        for (int pixel = 0; pixel < 8; pixel++) begin
+          base_x = MadeX0 + pixel + k % 3;
+          base_y = MadeY0 + row + k / 3;
+          fx = 0;
+          fy = 0;
+          mask = 255;
+          if (row >= 32 && k >= 7) begin
+            x = 0;
+            y = made_window_top(row);
+          end else begin
+            case ($urandom_range(7))
+              0: x = 2 * $urandom_range(31);
+              1: x = 4 * $urandom_range(14) + 3;
+              default: x = 4 * $urandom_range(14) + 1;
+            endcase
+            y = (high >= low) ? $urandom_range(high, low) : base_y;
+            if ($urandom_range(3) == 0) begin
+              fx = $urandom_range(15);
+              fy = $urandom_range(15);
+              mask = $urandom_range(255);
+            end
+          end
+          taps[8 * k + pixel] = {8'(mask), 12'(16 * (y - base_y) + fy), 12'(16 * (x - base_x) + fx)};
+        end
+      end
+      for (int t = 0; t < 72; t += 2) begin
+        case_offsets[offset_beats] = {taps[t + 1], taps[t]};
+        offset_beats = offset_beats + 1;
+      end
+      for (int pixel = 0; pixel < 8; pixel++) begin
+        for (int c = 0; c < columns; c++) begin
+          accumulator = 0;
+          for (int k = 0; k < 9; k++) begin
+            for (int i = 0; i < 8; i++) begin
+              accumulator += made_sample(row, pixel, k, taps[8 * k + pixel], i) * made_weight(k, c, i);
+            end
+          end
+          case_outputs[output_beats] = 32'(accumulator);
+          output_beats = output_beats + 1;
+        end
+      end
+    end
   endtask
 
   task automatic test_fillstall();
     prologue();
     load_case("fillstall");
+    write_case_registers();
+    weight_load();
+    run_job(PaceFull, PaceFull, 1, ReadyAlways);
+
+    made_case();
     write_case_registers();
     weight_load();
     run_job(PaceFull, PaceFull, 1, ReadyAlways);
@@ -1144,6 +1321,10 @@ module terek_dce_tb;
         for (int i = 0; i < register_writes; i++) begin
           register_write(case_registers[i][43:32], ~case_registers[i][31:0]);
         end
+        // A wider strip changes no sample of this case, but a one-pixel strip zeroes most of them.
+        if (phase % 4 == 3) begin
+          register_write(AddressStrip, {case_strip[31:7], 7'd1});
+        end
       end
       job_end(1'b0);
       irq_check(1'b1, "DONE interrupt");
@@ -1345,7 +1526,8 @@ module terek_dce_tb;
     end
     // a few times the cycles that each run takes
     case (test_name)
-      "workload", "idle", "fillstall", "apb_reset": watchdog_cycles = 20000;
+      "workload", "idle", "apb_reset": watchdog_cycles = 20000;
+      "fillstall": watchdog_cycles = 40000;
       "edges", "extremes", "raw": watchdog_cycles = 30000;
       "quarter": watchdog_cycles = 50000;
       "start_status", "error_phase": watchdog_cycles = 80000;
