@@ -8,10 +8,11 @@ case, and the plan was fixed as shown. R11 was found later, while the
 throughput of the specification was derived.
 
 Bench runs are named by their plusarg (``+test=NAME``) and belong to the
-top-level testbench. The latency check is ``tests/latency``. Both are written
-with the RTL, and none of them has been run yet. The placed and routed runs
-and the clock-tree figures are recorded in the first full pass of the flow,
-which has not been made yet. Nothing in this table has been verified so far.
+top-level testbench. All twelve exist and pass in the sign-off bench check.
+The latency check is ``tests/latency``, and it passes at 14 cycles. The
+design has been placed (run ``place_02``) but has no clock tree or routing
+yet, so the items that need those are recorded in the first full pass of the
+flow, which has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -32,34 +33,39 @@ which has not been made yet. Nothing in this table has been verified so far.
        leaving the window are refilled during the job on bank ports that the
        pick leaves idle, and a fill beat waits at most 4 cycles. Samples
        outside the window read zero, so results never depend on fill timing.
-     - Bench runs ``workload`` (``taps_per_cycle`` with rows refilled) and
-       ``fillstall`` (all samples on the fill's bank pair).
+     - Bench runs ``workload`` (0.951 taps per cycle with rows 32 to 35
+       refilled) and ``fillstall``, which pass. ``fillstall`` and
+       ``backpressure`` also run a job made in the testbench that fills the
+       issue window and holds fill beats against the pick for their full 4
+       cycles, which covers the fill hold. The committed ``fillstall`` case
+       itself never triggers a hold.
    * - R2
      - Three conflict-free beats back to back reached the im2col write port
        after 13, 14, 14, 15, 15 and 16 cycles, and a continuous burst settled
        at 21.
      - serious
      - ``offs_ready`` is paced by a tap-token count (one a cycle, at most two
-       held, two per beat). A lone beat takes 13 and 14 cycles and a paced
-       stream at most 15.
-     - ``tests/latency`` on back-to-back beats with disjoint banks, and bench
-       run ``workload`` for the rate.
+       held, two per beat). The crossbar reads the SRAM outputs directly, so
+       a lone beat takes 12 and 13 cycles and a paced stream 13 and 14.
+     - ``tests/latency`` on back-to-back beats with disjoint banks, which
+       measures 14 cycles at worst and passes, and bench run ``workload``
+       for the rate (0.951).
    * - R3
      - A STATUS read straight after START returned the previous job's state
        (BUSY 0, DONE 1), so a driver polling for not-busy stopped at once.
      - serious
      - Four-phase request and acknowledge. The APB side sets BUSY and clears
        DONE when it accepts START.
-     - Bench run ``start_status``, START and then a STATUS read at every
-       phase of ``apb_pclk`` against ``clk``.
+     - Bench run ``start_status`` (passes), START and then a STATUS read at
+       every phase of ``apb_pclk`` against ``clk``.
    * - R4
      - The interpolator range was given as [-128, 126], but four neighbors at
        127 with mask 255 give 126.504, which rounds to 127.
      - moderate
      - The range is [-128, 127]. The sum fits 16 bits and the masked product
        24 bits, signed.
-     - Bench run ``extremes``, all neighbors at 127 and at -128 with mask 255
-       and any fractions.
+     - Bench run ``extremes`` (passes), all neighbors at 127 and at -128 with
+       mask 255 and any fractions.
    * - R5
      - Every SRAM input needs 50 ps of hold at every corner. Buffers would
        cost about five an input on 1,000 pins (some 5,000 cells) and up to
@@ -68,7 +74,10 @@ which has not been made yet. Nothing in this table has been verified so far.
      - The SRAM clock pins hang one buffer level above the register leaves,
        about 50 ps early. The placed cell count is checked after hold repair.
      - Placed and routed runs (hold buffers, SRAM clock arrival against the
-       leaves, placed cells), recorded in the first full pass.
+       leaves, placed cells), with the first full pass. Not yet covered,
+       because the clock tree and routing are not built. Run ``place_02``
+       repaired hold with the SRAM clocks 50 ps early under ideal clocks and
+       placed 76,091 cells.
    * - R6
      - The block took the whole 3% IR budget, while the chip's own drop above
        the block's pins adds to it.
@@ -76,7 +85,8 @@ which has not been made yet. Nothing in this table has been verified so far.
      - None. The 3% is the block's own limit, measured from its M9 pins, and
        the chip's grid above those pins lies outside the block. The
        integration notes state the feed that the block assumes.
-     - Sign-off ir at the workload's power, and ``integration.rst``.
+     - Sign-off ir at the workload's power, not yet run because it needs
+       the routed design. The feed is stated in ``integration.rst``.
    * - R7
      - Port registers on separately gated unit branches spread by about
        84 ps, against a window of 5% of the period (42 ps) around the mean.
@@ -84,7 +94,8 @@ which has not been made yet. Nothing in this table has been verified so far.
      - Every core-clock port register sits on one balanced subtree, ungated
        or behind clock gates of equal depth.
      - Port-register spread at the clock-tree stage and sign-off timing,
-       first full pass.
+       with the first full pass. Not yet covered, because the clock tree is
+       not built.
    * - R8
      - A START or WLOAD written during a core reset completed on APB and was
        lost, so the host waited on a core with no job. A core reset in
@@ -94,16 +105,16 @@ which has not been made yet. Nothing in this table has been verified so far.
        ``apb_pready`` low until acknowledged, or completes with
        ``apb_pslverr`` while CORE_READY is low. The sticky CORE_RESET bit
        records a core reset and raises ``irq``.
-     - Bench run ``core_reset``, START and WLOAD at every ``apb_pclk`` offset
-       across both edges of a core reset.
+     - Bench run ``core_reset`` (passes), START and WLOAD at every
+       ``apb_pclk`` offset across both edges of a core reset.
    * - R9
      - BUSY, DONE and ERROR crossed on three synchronizers, so one read could
        see DONE without ERROR, or neither BUSY nor DONE.
      - moderate
      - The core holds a status word stable and flips one toggle. The APB side
        captures the whole word on the synchronized toggle.
-     - Bench run ``error_phase``, an error job with the toggle swept across
-       the ``apb_pclk`` edge.
+     - Bench run ``error_phase`` (passes), an error job with the toggle swept
+       across the ``apb_pclk`` edge.
    * - R10
      - With the ready flops reset by the leaf stage of the reset tree,
        ``fill_ready`` stayed high in the first cycle in which the fill path
@@ -111,8 +122,8 @@ which has not been made yet. Nothing in this table has been verified so far.
      - moderate
      - ``fill_ready``, ``offs_ready`` and ``out_valid`` are cleared from the
        first reset stage and rise only from state that has left reset.
-     - Bench run ``core_reset``, every port checked in every cycle from
-       assertion to the end of release, with traffic on all ports.
+     - Bench run ``core_reset`` (passes), every port checked in every cycle
+       from assertion to the end of release, with traffic on all ports.
    * - R11
      - The 32-row window fills the whole 32-row ring, so the refill of the
        next row can start only after the last tap of the row leaving the
@@ -122,7 +133,11 @@ which has not been made yet. Nothing in this table has been verified so far.
      - moderate
      - None. The bound still clears 0.9, and a smaller window would change the
        results for full-range offsets.
-     - The figure of bench run ``workload``.
+     - Bench run ``workload`` measures 0.951 (2,880 taps in 3,028 cycles)
+       over rows 1 to 5 of a six-row job. Only four of those rows wait for a
+       refill, so its bound is 2,880 / (2,880 + 4 x 37) = 0.951, and the
+       figure is consistent with it. A long strip, in which every row
+       waits, is bounded at 0.940.
 
 The review also worked these cases and found no fault: the arbiter loop, the
 SRAM read to the crossbar, the PE stages, the clock-gate enables and the port

@@ -5,16 +5,21 @@ Terek-DCE integration notes
 Terek-DCE is delivered as a flat hard block (module ``terek_dce``) that the
 chip places four times, once for each deformable-convolution engine of the
 NPU. All four instances are the same layout with the same ``COLUMNS`` value,
-which is fixed after the first synthesis (4 is planned, 3 is allowed). None
-of the figures below has been measured yet. Sizes and power are the plan's
-estimates, and any timing figure that rests on the SRAM macros is an
-estimate, because the kit has only typical timing for them.
+which was set to 3 after the first synthesis (3 and 4 are allowed). The
+outline and power figures below come from the first placement (run
+``place_02``, commit ``47c4614``). The block has no clock tree or routing
+yet, so they are pre-route estimates. Any timing figure that rests on the
+SRAM macros is also an estimate, because the kit has only typical timing for
+them.
 
 Outline and pins
 ================
 
-The block is a rectangle of width 1.6 times height, estimated at about
-224 x 140 um. The outline is frozen at RTL freeze and may move until then.
+The block is a rectangle of width 1.6 times height. The floorplan of run
+``place_02`` gives a pre-route outline of 231.552 x 144.720 um, with the core
+2.16 um inside it (227.232 x 140.400 um) at 54.4% starting utilization. The
+plan had estimated about 224 x 140 um. The outline is frozen at RTL freeze
+from the final netlist and may move until then.
 
 .. list-table::
    :header-rows: 1
@@ -88,9 +93,39 @@ those pins is not included and must be budgeted by the chip on top of it.
 
 The IR analysis uses the specification's macro powers, 1.5 mW for each of
 the eight feature banks, 1.0 mW for the im2col buffer and 2.5 mW for the
-weight buffer, 15.5 mW in all. Standard-cell power has not been measured
-yet. It will come from the sustained-workload run at the first placement, and
-the idle and quarter-load runs give the power ratios that are handed over.
+weight buffer, 15.5 mW in all, with the standard-cell power of the
+sustained-workload run.
+
+Standard-cell power has been estimated on the placed design of run
+``place_02`` (``scripts/power_ratios.sh``), at the typical corner with
+placement parasitics and the gate-level activity of the testbench's
+workload, quarter-load and idle runs. These are pre-route estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Run
+     - Standard cells
+     - Ratio to workload
+     - Limit
+   * - Sustained workload
+     - 30.0 mW
+     -
+     -
+   * - Quarter load
+     - 9.43 mW
+     - 31.4%
+     - at most 40%
+   * - Idle
+     - 1.81 mW
+     - 6.0%
+     - at most 15%
+
+The block has no clock tree yet, so the tree's power is missing from every
+run and the idle ratio is optimistic. The macros' Liberty models give about
+36.5 mW in each run, but they are typical-only, so that figure is an
+estimate too.
 
 Keep-out
 ========
@@ -126,5 +161,6 @@ Hand-off views
      - the block's constraints for the ``func`` and ``shift`` modes
 
 The views are built by ``make`` from the routed database. None has been
-produced yet, and the power ratios from the idle, quarter-load and sustained
-runs are handed over with them once measured.
+produced yet. The power ratios from the idle, quarter-load and sustained
+runs are handed over with them once measured on the routed block with its
+clock tree, and until then the pre-route estimates above stand.

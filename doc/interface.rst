@@ -6,8 +6,9 @@ Terek-DCE has three valid/ready streams on the core clock (fill, offset and
 output), an APB3 register file and a level interrupt on the APB clock, and
 scan ports. This document gives what is seen at those ports and registers.
 The arithmetic that turns taps into output values is defined in the
-specification (``specification.rst``, section Function), and ``COLUMNS`` is
-written C below.
+specification (``specification.rst``, section Function). ``COLUMNS``, the
+number of array columns, is written C below. The parameter allows 3 or 4,
+and the block is built with C = 3.
 
 Ports
 =====
@@ -280,7 +281,8 @@ beats, bits [127:0] first and bits [255:128] second, so the load takes exactly
 ``k``, and the words are sent in order of ``w``. Byte ``8c + i`` of a word
 (bits ``[8(8c+i)+7 : 8(8c+i)]``) is the INT8 weight of output channel
 ``b*C + c`` for input channel ``i``. Bytes with ``c >= C`` are ignored, so with
-C = 3 bits [255:192] of each word are unused.
+C = 3 only bytes 0 to 23 are used and bits [255:192] of each word are
+ignored.
 
 Offset beats
 ------------
@@ -394,7 +396,9 @@ ignore writes. Unmapped addresses read 0 and ignore writes, with
      - scale and shift of output channel ``n``
 
 All 28 QUANT registers exist for either value of C. A job uses
-QUANT[0] to QUANT[BLOCKS * C - 1].
+QUANT[0] to QUANT[BLOCKS * C - 1]. With C = 3 and up to 7 blocks that is at
+most QUANT[0] to QUANT[20] (21 output channels), and QUANT[21] to QUANT[27]
+can be written and read back but no job uses them.
 
 ID (0x000)
 ----------
@@ -424,7 +428,8 @@ ID (0x000)
      - 0x01
      - revision
 
-The register reads 0x7DCE0401 with C = 4 and 0x7DCE0301 with C = 3.
+The register reads 0x7DCE0301 with C = 3, as built, and 0x7DCE0401 with
+C = 4.
 
 CTRL (0x004)
 ------------

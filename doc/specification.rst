@@ -5,16 +5,18 @@ Terek-DCE specification
 Terek-DCE is the modulated deformable-convolution engine of the camera NPU.
 It samples an 8-channel INT8 feature tile at fractional positions given by an
 offset stream, scales each bilinear sample by a mask, and runs the samples
-through an output-stationary INT8 systolic array of 8 rows by 4 columns with
+through an output-stationary INT8 systolic array of 8 rows by 3 columns with
 per-channel requantization. The block is hardened flat on the ASAP7 kit and
 closes at 1.188 GHz (842 ps) at the SS corner (0.63 V, 100 C). The chip places
 it four times.
 
-Each figure in this document is either an estimate from the plan or derived
-here from the specification's numbers. Nothing has been measured yet. The
-first synthesis replaces the cell and area estimates, and the first full pass
-of the flow replaces the timing, power and IR estimates. The ports, registers
-and stream formats are specified in ``interface.rst``.
+Each figure in this document is an estimate from the plan, a figure derived
+here from the specification's numbers, or a measurement, which names the run
+or commit that made it. The design has been synthesized and placed (run
+``place_02``, commit ``47c4614``), but it has no clock tree or routing yet.
+Its timing and power figures are therefore pre-route estimates, and the first
+full pass of the flow replaces them. The ports, registers and stream formats
+are specified in ``interface.rst``.
 
 Operation
 =========
@@ -93,7 +95,9 @@ Pipeline
 --------
 
 Cycle numbers count from the offset handshake of a tap, with no bank
-conflict and with space in the im2col buffer.
+conflict and with space in the im2col buffer. The crossbar reads the SRAM
+outputs directly, without a register in between, so the bank read and the
+crossbar share cycle 5.
 
 .. list-table::
    :header-rows: 1
@@ -117,28 +121,25 @@ conflict and with space in the im2col buffer.
      - pick and issue
      - oldest entry and the oldest non-overlapping one drive the bank pins
    * - 5
-     - bank read
-     - SRAM access, raw words registered
-   * - 6
-     - crossbar
-     - 8 bank words to 2 samples x 4 neighbors, out-of-tile neighbors forced
-       to zero
-   * - 7 to 8
+     - bank read and crossbar
+     - SRAM access, and the 8 bank words go to 2 samples x 4 neighbors, with
+       out-of-tile neighbors forced to zero, registered
+   * - 6 to 7
      - bilinear
      - four weighted neighbors summed per lane, exact
-   * - 9
+   * - 8
      - mask
      - product with the UQ0.8 mask, exact
-   * - 10
+   * - 9
      - round
      - round half to even to INT8
-   * - 11
+   * - 10
      - ROB write
      - sample stored under its tag
-   * - 12
+   * - 11
      - ROB retire
      - in-order head read, one word a cycle
-   * - 13
+   * - 12
      - im2col write
      - word written to the 128 x 64 buffer
 
@@ -146,11 +147,14 @@ Units and cell budget
 ---------------------
 
 The cell estimates are the plan's and add up to about 50,000 cells. The
-sizing parameter is ``COLUMNS``, planned at 4 and allowed from 3 to 4. It is
+sizing parameter is ``COLUMNS``, planned at 4 and allowed from 3 to 4. It was
 set once, after the first synthesis, to the value that comes nearest 50,000
 placed cells, and the output beat, the weight word and the requantizer follow
-it. Placement adds scan hold buffers and repair buffers, so the first placed
-count is checked against that choice.
+it. After the interpolator rework (commit ``ee1d74d``) synthesis gave 70,766
+cells with three columns and 76,409 with four. Both are far above 50,000 and
+three is nearer, so ``COLUMNS`` is 3, the default in ``rtl/terek_dce.sv``.
+Placement adds scan hold buffers and repair buffers, so the placed count is
+checked against that choice.
 
 .. list-table::
    :header-rows: 1
@@ -184,6 +188,13 @@ count is checked against that choice.
      - ``dce_requant``, ``dce_ctrl``, ``dce_apb``, ``dce_sync``
      - 5k
      - per-channel scale and shift, clock-domain crossings
+
+The measured counts are well above the plan. Run ``place_02`` (commit
+``47c4614``) has 70,766 synthesized cells, of which 9,534 are flops and 120
+are clock gates, and 76,091 placed cells plus 4,335 tap cells. A flat
+synthesis at four columns, counted by unit, puts about 29.7k cells in the
+interpolator and about 29k in the array, against 14k and 21k in the table.
+The design has about 9,500 flops, where the plan counted about 2,900.
 
 Memories
 ========
@@ -227,7 +238,9 @@ M1 to M4, so signals can leave a pin channel on M5 to M7 over the macros.
 The ten macros cover 7,455 um2. The weight buffer holds one 256-bit word per
 kernel tap for each of up to 7 output-channel blocks (63 of its 64 words). A
 word holds the INT8 weights of 8 input channels for each of the COLUMNS output
-channels. It is loaded before START and is read by the array during the job.
+channels. With three columns a word uses bytes 0 to 23, and 7 blocks give at
+most 21 output channels. The buffer is loaded before START and is read by the
+array during the job.
 
 Bank mapping
 ------------
@@ -400,7 +413,7 @@ Throughput
 With one output-channel block the array consumes one 8-channel tap per cycle,
 and the tap tokens pace the offset port at the same rate, so one tap a cycle
 is the ceiling. The window can issue about 1.5 samples a cycle in the
-sustained workload, and the ROB covers 16 taps in flight against about 12 at
+sustained workload, and the ROB covers 16 taps in flight against about 11 at
 one tap a cycle, so bank conflicts cost little. The loss that matters is the
 refill at each row boundary.
 
@@ -417,25 +430,42 @@ releases ``offs_ready``, so the first tap of row ``v + 1`` is accepted in
 cycle ``t + 38`` at the earliest.
 
 About 37 cycles are lost per output row (32 fill cycles and about 5 pipeline
-cycles), so the sustained rate is bounded by::
+cycles). In a long strip every output row waits for one refill, so the
+sustained rate is bounded by::
 
     576 / (576 + 37) = 0.940 taps per cycle
 
 This clears the goal of 0.9 by about 4%, which covers bank conflicts and fill
 beats that wait. A stride-2 job brings in two rows per output row, so it loses
 about 69 cycles a row and is bounded near 0.89. The goal is set for the
-stride-1 workload. The measured figure is the workload run's
-``FIGURE taps_per_cycle``, taken in the steady state of the strip while rows
-are refilled. It has not been measured yet.
+stride-1 workload.
+
+The measured figure is the ``FIGURE taps_per_cycle`` of the bench's workload
+run (``+test=workload``). That job has six output rows of 64 pixels, a strip
+of 36 rows, ``Y0 = 11`` and ``S = 1``, so ``T(v) = v - 1``. The bench counts
+from the acceptance of the last offset beat of output row 0 to that of the
+job's last beat, which covers rows 1 to 5 (2,880 taps). Rows 0 to 31 are
+accepted as soon as the job starts, and the window of row 1 ends at row 31,
+so row 1 waits for no refill. Only rows 32 to 35 are refilled inside the
+measured span, one before each of rows 2 to 5. With four refills in five rows
+the same arithmetic bounds the measurement by::
+
+    2880 / (2880 + 4 x 37) = 0.951 taps per cycle
+
+The run measured 2,880 taps in 3,028 cycles, which is 0.951 taps per cycle
+(sign-off bench check). That is 148 cycles above one tap a cycle, or 37 for
+each of the four refills, so the figure is consistent with the bound. It lies
+above 0.940 only because its span holds one refill fewer than rows. A longer
+strip would settle toward 0.940, which still clears 0.9.
 
 Latency and offset pacing
 =========================
 
-A lone beat reaches the im2col buffer 13 cycles after its handshake with its
-first tap and 14 cycles with its second, against the specification's 15. The
+A lone beat reaches the im2col buffer 12 cycles after its handshake with its
+first tap and 13 cycles with its second, against the specification's 15. The
 im2col buffer takes one word a cycle, so beats that follow each other closely
-queue at its write port. Without pacing, a third beat accepted in cycle 2
-would write its second tap in cycle 18, 16 cycles after its handshake.
+queue at its write port. Without pacing, a fourth beat accepted in cycle 3
+would write its second tap in cycle 19, 16 cycles after its handshake.
 
 ``offs_ready`` therefore follows a tap-token count. The count gains one token a
 cycle and holds at most two, and a beat spends two. After an idle period the
@@ -453,25 +483,28 @@ the array's rate. In any ``n`` consecutive cycles it accepts at most
      - Latency
    * - 0
      - 0
-     - 13, 14
-     - 13, 14
+     - 12, 13
+     - 12, 13
    * - 1
      - 1
-     - 15, 16
      - 14, 15
+     - 13, 14
    * - 2
      - 3
-     - 17, 18
-     - 14, 15
+     - 16, 17
+     - 13, 14
    * - 3
      - 5
-     - 19, 20
-     - 14, 15
+     - 18, 19
+     - 13, 14
 
-A paced stream settles at 14 and 15 cycles and stays within 15 while there is
-no contention. ``offs_ready`` is also low while the window, the ROB or the
-im2col buffer is full, while the batch start rule holds the next row, and
-outside a job.
+A paced stream settles at 13 and 14 cycles and stays within 15 while there is
+no contention. The latency check (``tests/latency/run_latency.sh``) drives
+back-to-back beats whose taps use disjoint banks and measures 13 cycles for
+the first tap of a beat and 14 for the second, so 14 at worst.
+
+``offs_ready`` is also low while the window, the ROB or the im2col buffer is
+full, while the batch start rule holds the next row, and outside a job.
 
 Clocks, resets and modes
 ========================
@@ -572,17 +605,46 @@ gating.
 Floorplan
 =========
 
-The core is a rectangle of width 1.6 times its height at 54% starting
-utilization, counting cells and macros. With ``A`` the cell area plus the
-macro area::
+The block is a rectangle of width 1.6 times its height, and the core starts
+at 54% utilization, counting cells and macros. With ``A`` the cell area plus
+the macro area, the core is about::
 
     W = sqrt(1.6 A / 0.54)        H = W / 1.6
 
-The plan's estimate of about 9,500 um2 of cells and 7,455 um2 of macros gives
+The plan's estimate of about 9,500 um2 of cells and 7,455 um2 of macros gave
 ``A`` = 16,955 um2, a core of 31,400 um2, and an outline of about
-224 x 140 um. The macros take 24% of the core, and the cells fill about 40% of
-the rest. The first synthesis replaces the cell area in this estimate, and the
-outline is frozen at RTL freeze.
+224 x 140 um. The floorplan of run ``place_02`` (commit ``47c4614``) measured
+9,895 um2 of cells, so ``A`` = 17,350 um2 and the formula gives about
+227 x 142 um. The flow applies the ratio to the die, keeps the core 2.16 um
+inside it, and rounds the core height to whole rows that put the north bank
+pins on track. The table compares the result with the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Floorplan
+     - Plan estimate
+     - Run ``place_02``
+   * - Cell area
+     - 9,500 um2
+     - 9,895 um2 (10,392 um2 after repair)
+   * - Macro area
+     - 7,455 um2
+     - 7,455 um2
+   * - Die
+     -
+     - 231.552 x 144.720 um
+   * - Core
+     - about 224 x 140 um
+     - 227.232 x 140.400 um
+   * - Starting utilization
+     - 54%
+     - 54.4%
+
+At the floorplan the macros take 23% of the core, and the cells fill about
+40% of the rest. The outline is frozen at RTL freeze from the final netlist,
+so the present figure is that of the floorplan of ``place_02``.
 
 ::
 
@@ -592,7 +654,7 @@ outline is frozen at RTL freeze.
             |R180 MX R180 MX   |  interpolator        | buffer R0  | out   |
             |(north bank row)  |  lanes 8 to 15       |            | 14x14 |
        y=98 +------------------+                      +------------+-------+
-     W      | ingest,  window, |  ROB   im2col MY     |   8 x 4 array      |  E
+     W      | ingest,  window, |  ROB   im2col MY     |   8 x 3 array      |  E
      fill_* | address  pick,   |                      |   drain            |  out_*
      offs_* | gen,     bank    |                      |   requant     ->   |
             | fill     muxes,  |  lanes 0 to 7        |                    |
@@ -600,7 +662,7 @@ outline is frozen at RTL freeze.
             |B0>|<B1  B2>|<B3  |                      |                    |
             |MY  R0   MY  R0   |                      |                    |
         y=0 +--------------------------------------------------------------+
-            x=0            ~75                                          x=224
+            x=0            ~75                                          x=227
                south: clk, rst_n, apb_*, irq, scan_* (east of the banks)
 
 The banks sit in two rows of four, flush with the north and south edges. The
@@ -656,12 +718,21 @@ The specification gives the macro powers: 1.5 mW per bank, 1.0 mW for the
 im2col buffer and 2.5 mW for the weight buffer, 15.5 mW in all (22.1 mA at
 0.70 V). Per unit area the im2col buffer is the densest load, at about
 5.1 uA per um2, against 3.1 for a bank and 2.3 for the weight buffer, so the
-grid over it needs the densest via stacks. Cell power has not been measured.
-It comes from the workload run's activity at the first placement. Until then
-the grid is sized on a planning assumption of cell power equal to the macro
-power, which spreads about 0.9 uA per um2 over the cell area. These figures
-are estimates, and the drop itself is measured by sign-off at the workload's
-power.
+grid over it needs the densest via stacks.
+
+The plan sized the grid on an assumption of cell power equal to the macro
+power, which spreads about 0.9 uA per um2 over the core outside the macros.
+Cell power has since been estimated on the placed design of run
+``place_02`` with ``scripts/power_ratios.sh``, at the typical corner with
+placement parasitics and the gate-level activity of the bench's runs. The
+workload draws 30.0 mW of standard-cell power (42.9 mA at 0.70 V). Spread
+over the 24,448 um2 of core outside the macros, that is about 1.8 uA per
+um2, about twice the planning figure and still below every macro's density.
+The design has no clock tree yet, so the tree's power is missing from this
+figure. The macros' own Liberty models give about 36.5 mW in each run, but
+they are typical-only, and the IR analysis keeps the specification's macro
+powers above. All these figures are estimates, and the drop itself is
+measured by sign-off at the workload's power.
 
 Clock tree
 ==========
@@ -681,49 +752,67 @@ SRAM read paths gain the same 50 ps.
 Targets
 =======
 
-The table lists the specification's targets and the figure that the plan or
-this document gives for each. No figure has been measured yet.
+The table lists the specification's targets, the figure that the plan or
+this document gives for each, and what has been measured so far. Timing is
+at placement with ideal clocks, and power is a pre-route estimate without a
+clock tree.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 30 36
+   :widths: 22 20 26 32
 
    * - Target
      - Limit
      - Plan or derived
+     - Measured
    * - Core clock at SS, 5% OCV
      - 842 ps
-     - closed by sign-off timing, not run
+     - closed by sign-off timing
+     - placed setup WNS -2.0 ps, TNS -2.4 ps (``place_02``), sign-off not
+       run
    * - Hold at SS and FF
      - 8 ps uncertainty
-     - not run
+     -
+     - placed +9.9 ps at FF (``place_02``), sign-off not run
    * - Port register arrival spread
      - within 42 ps of the mean
      - one balanced subtree (plan)
+     - not run, no clock tree
    * - Sustained throughput
      - at least 0.9 taps per cycle
-     - at most 0.94 (derived)
+     - 0.940 for a long strip, 0.951 for the workload run's span (derived)
+     - 0.951 (bench run ``workload``, sign-off bench check)
    * - Offset port to im2col write
      - at most 15 cycles
-     - 13 and 14 lone, 14 and 15 paced (derived)
+     - 12 and 13 lone, 13 and 14 paced (derived)
+     - 14 at worst (``tests/latency``)
    * - Placed cells
      - about 50,000, ceiling 100,000
      - about 50,000 (plan)
+     - 76,091 and 4,335 taps (``place_02``)
    * - SLVT share
      - at most 28% of cells
-     - not run
+     -
+     - 9.3% placed, 23% synthesized (commit ``47c4614``)
    * - Static IR drop per rail
      - at most 3%
-     - not run
+     -
+     - not run, needs routing
    * - Idle standard-cell power
      - at most 15% of full load
-     - not run
+     -
+     - 6.0%, 1.81 of 30.0 mW (``place_02``), an optimistic estimate
+       because the clock tree's power is missing
    * - Quarter-load standard-cell power
      - at most 40% of full load
-     - not run
+     -
+     - 31.4%, 9.43 of 30.0 mW (``place_02``), estimate
    * - Outline
      - width 1.6 x height, 54% utilization
      - about 224 x 140 um (plan)
+     - die 231.552 x 144.720 um, 54.4% (``place_02``)
    * - Array columns
      - 3 to 4
      - 4 (plan)
+     - 3, from 70,766 synthesized cells against 76,409 at four (commit
+       ``ee1d74d``)

@@ -10,7 +10,7 @@ module dce_interp (
     input  logic                 clk,
     input  logic                 rst_leaf_n,
 
-    // Bank read, registered at cycle 5
+    // SRAM read data, cycle 5
     input  logic [7:0][63:0]     bank_data,
     input  logic [1:0]           slot_valid,
     input  logic [1:0][3:0][2:0] slot_neighbor_bank,
@@ -20,7 +20,7 @@ module dce_interp (
     input  logic [1:0][7:0]      slot_mask,
     input  logic [1:0][3:0]      slot_rob_tag,
 
-    // Samples for the reorder buffer, cycle 11
+    // Samples for the reorder buffer, cycle 10
     output logic [1:0]           sample_valid,
     output logic [1:0][3:0]      sample_rob_tag,
     output logic [1:0][63:0]     sample_data
@@ -95,7 +95,7 @@ module dce_interp (
             end
         end
 
-        // Crossbar, cycle 6
+        // Crossbar, cycle 5
         // Neighbors are (x0, y0), (x0+1, y0), (x0, y0+1) and (x0+1, y0+1), in that order.
         logic [3:0][7:0][7:0] neighbor_pixel;
         logic [3:0]           fraction_x_crossbar;
@@ -184,7 +184,7 @@ module dce_interp (
 
         for (genvar i = 0; i < 8; i++) begin : g_lane
 
-            // Row blend, cycle 7
+            // Row blend, cycle 6
             // A row blend lies within [-2048, 2032], so 12 bits.
             logic signed [11:0] row_upper;
             logic signed [11:0] row_lower;
@@ -198,7 +198,7 @@ module dce_interp (
                 end
             end
 
-            // Column blend, cycle 8
+            // Column blend, cycle 7
             // The four weights add to 256, so the sum lies in [-32768, 32512].
             logic signed [15:0] sum;
 
@@ -208,7 +208,7 @@ module dce_interp (
                 end
             end
 
-            // Mask product, cycle 9
+            // Mask product, cycle 8
             // Row k is digit k times the sum at weight 4^k. A negative row is inverted, and its +1 sits
             // in the empty low bits of the next row. The product fits 24 bits, so every carry above bit
             // 23 is dropped. Only the top byte stays in carry-save form; the low 16 bits are added here
@@ -261,7 +261,7 @@ module dce_interp (
                 end
             end
 
-            // Round half to even, cycle 10
+            // Round half to even, cycle 9
             logic signed [7:0] quotient;
             logic              round_up;
             logic [7:0]        rounded;
