@@ -61,7 +61,9 @@ foreach input [list $floorplan_odb $placed_odb $setup_file] {
 # Flow settings, read in an interpreter of their own with placeholders for the build environment
 interp create settings
 foreach name {BUILD_DIR NETLIST THREADS FLOW_HOME} {
-    settings eval [list set ::env($name) unset]
+    if {![settings eval [list info exists ::env($name)]]} {
+        settings eval [list set ::env($name) unset]
+    }
 }
 settings eval [list source $setup_file]
 proc setting {name} {
@@ -160,15 +162,9 @@ foreach net [$block getNets] {
             }
         }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set box [$wire getBBox]
-        if {$box ne "NULL" && [overlaps [box_list $box] $keepout]} {
-            incr intruders
-        }
-    }
 }
-item [expr {$intruders == 0}] "keep-out free of M1-M7 shapes" "$intruders shapes inside"
+item [expr {$intruders == 0}] "keep-out free of M1-M7 shapes" "$intruders supply shapes inside"
+puts "NOTE  signal wires are not traced here; the routing obstructions below keep them out"
 
 set placement_blocked 0
 foreach blockage [$block getBlockages] {

@@ -1,4 +1,4 @@
-# Stage helpers: constraint reading with checks, stage end
+# Stage helpers: constraints, checks and the stage end
 
 proc report_file {name} {
     file mkdir $::build_dir/reports
@@ -93,8 +93,8 @@ proc check_macros {} {
     puts "macros: [llength $macros] legal"
 }
 
-# Every supply pin on its net, and both nets whole from the M9 pins down
-proc check_supplies {} {
+# Every supply pin on its net and, once the cells stand on rows, both nets whole from the M9 pins down
+proc check_supplies {{legal 1}} {
     global_connect
     set open {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -109,8 +109,10 @@ proc check_supplies {} {
     if {[llength $open] > 0} {
         error "[llength $open] supply pins are unconnected: [lrange $open 0 9]"
     }
-    foreach net {VDD VSS} {
-        check_power_grid -net $net
+    if {$legal} {
+        foreach net {VDD VSS} {
+            check_power_grid -net $net
+        }
     }
 }
 

@@ -30,6 +30,7 @@ buffer_ports
 global_placement -timing_driven -routability_driven -density $place_density \
     -keep_resize_below_overflow $keep_resize_overflow -pad_left $cell_padding -pad_right $cell_padding
 
+# Cells are not on their rows until legalization, so only the supply connections are checked here.
 check_macros
-check_supplies
+check_supplies 0
 stage_end 3_1_gpl
