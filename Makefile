@@ -10,6 +10,7 @@ all: place
 
 include flow/synth.mk
 include flow/pnr.mk
+include flow/scan.mk
 include flow/ci.mk
 
 clean:

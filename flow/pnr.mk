@@ -36,8 +36,8 @@ $(BUILD_DIR)/3_1_gpl.odb: $(STAMP_DIR)/global_place.hash
 	@mkdir -p $(BUILD_DIR)/logs
 	$(RUN_OPENROAD) -log $(BUILD_DIR)/logs/3_1_gpl.log $(PNR_DIR)/global_place.tcl
 
-$(STAMP_DIR)/place.hash: $(BUILD_DIR)/3_1_gpl.odb FORCE
-	@flow/lib/stamp.sh $@ $(BUILD_DIR)/3_1_gpl.odb $(FUNC_SDC) $(PNR_DIR)/setup.tcl \
+$(STAMP_DIR)/place.hash: $(BUILD_DIR)/3_2_scan.odb FORCE
+	@flow/lib/stamp.sh $@ $(BUILD_DIR)/3_2_scan.odb $(FUNC_SDC) $(PNR_DIR)/setup.tcl \
 	    $(PNR_DIR)/place.tcl $(FLOW_LIBRARY) THREADS=$(THREADS)
 
 $(BUILD_DIR)/3_place.odb: $(STAMP_DIR)/place.hash

@@ -5,7 +5,7 @@ source $flow_dir/lib/platform.tcl
 source $flow_dir/lib/stage.tcl
 set_thread_count $threads
 
-read_db $build_dir/3_1_gpl.odb
+read_db $build_dir/3_2_scan.odb
 read_timing_views
 set_parasitic_estimates
 set_cell_restrictions
