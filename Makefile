@@ -11,6 +11,7 @@ all: place
 include flow/synth.mk
 include flow/pnr.mk
 include flow/scan.mk
+include flow/cts.mk
 include flow/ci.mk
 
 clean:

@@ -60,8 +60,12 @@ set_input_delay {*}$core_clock -max 463 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 
 # Scan data
-set_input_delay {*}$core_clock -max 463 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
+# Chain 0 starts on the APB flops, so its input is timed to apb_pclk.
+set core_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$core_clock -max 463 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_input_delay {*}$apb_clock -max 463 [get_ports {scan_in[0]}]
+set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[0]}]
 set_output_delay {*}$core_clock -max 379 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 

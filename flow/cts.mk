@@ -1,0 +1,20 @@
+# Clock tree stage
+
+CLOCK_LIBRARY := $(FLOW_LIBRARY) flow/lib/clock_tree.tcl
+
+.PHONY: cts clock-report
+
+cts: $(BUILD_DIR)/4_cts.odb
+
+$(STAMP_DIR)/cts.hash: $(BUILD_DIR)/3_place.odb FORCE
+	@flow/lib/stamp.sh $@ $(BUILD_DIR)/3_place.odb $(FUNC_SDC) $(PNR_DIR)/setup.tcl \
+	    $(PNR_DIR)/clock.tcl $(CLOCK_LIBRARY) THREADS=$(THREADS)
+
+$(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/cts.hash
+	@mkdir -p $(BUILD_DIR)/logs
+	$(RUN_OPENROAD) -log $(BUILD_DIR)/logs/4_cts.log $(PNR_DIR)/clock.tcl
+
+# Insertion delay, skew by group, port register spread and SRAM advance of the built tree
+clock-report: $(BUILD_DIR)/4_cts.odb
+	BUILD_DIR=$(BUILD_DIR) CLOCK_ODB=$< THREADS=$(THREADS) $(OPENROAD) -no_init -exit -threads $(THREADS) \
+	    scripts/clock_report.tcl
