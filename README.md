@@ -72,18 +72,32 @@ Python 3, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 ## Closed and open
 
-Figures above are from commit 47c4614 and the runs named.
+Figures above are from commit 47c4614 and the runs named; `runs/runs.csv` lists every recorded
+run. The README's test command passed on a clean clone of commit 39c6ad8 with an empty HOME
+(9 steps passed, 0 failed, about 25 minutes at 8 threads).
 
 Closed:
-- Specification, interface, review table, reference model, RTL and testbench; the bench passes
-  all twelve runs, and sign-off's lock, design, bench, coverage and mutants checks pass.
-- Synthesis with inferred clock gates and scan flops, floorplan, power grid, and placement at full
-  size with COLUMNS = 3, placed setup at SS within 42 ps of the period.
+- Specification, interface, review table, reference model, RTL and testbench. The bench passes
+  all twelve runs, and sign-off's lock, design, bench, coverage and mutants checks pass (30 of 30
+  mutants caught, 19 of 20 in control logic).
+- Synthesis with inferred clock gates and scan flops, floorplan, power grid, placement at full
+  size with COLUMNS = 3, placed setup at SS within 42 ps of the period (`place_02`).
+- Scan chains stitched by placement after global placement, and a shift check through every
+  chain (`scan_01`).
+- Power ratios estimated on the placed design from gate-level activity (`place_02`).
 
 Open:
-- Placed cells are 76,091 against the plan's 50,000; the interpolator (29.7k synthesized cells
-  against 14k planned) and the array are the largest parts.
-- Scan chains are stitched in a simple order, not yet by placement.
-- Clock tree, routing, GDS, hand-off views and the full sign-off run in both modes have not been
-  made, so IR drop, DRC, LVS, routed timing and routed power are not measured.
-- Coverage and mutants pass, with mutant survivors noted in the mutants report.
+- Placed cells are 76,091 against the plan's 50,000. The interpolator (29.7k synthesized cells
+  against 14k planned) and the array are the largest parts; COLUMNS = 3 is the value within 3 to
+  4 that comes nearest the plan.
+- The clock tree is a first pass (`cts_01`): setup WNS -42.6 ps at SS, and the SRAM clock pins
+  arrive after the register mean instead of 50 ps before it, which costs 1,664 hold buffers.
+  The designed trunk and port-register subtree are not built yet.
+- Routing, GDS, the hand-off views and the full sign-off run in both modes have not been made, so
+  IR drop, DRC, LVS, routed timing and routed power are not measured.
+- Mutant survivor 100 (the 64-cycle spacing after a job ends in `dce_ctrl`) changes only how long
+  a START held after an APB reset waits, which the specification does not bound, so no test can
+  catch it.
+- The locked limits give `irq` the catch-all port budget (379 ps out) while the specification
+  gives it the APB budget (2.5 ns); the SDC uses 2.5 ns, which satisfies both.
+- RTL freeze has not been declared, so the outline is not yet locked.
