@@ -48,8 +48,8 @@ read_constraints $func_sdc
 unset_case_analysis $test_ports
 estimate_parasitics -placement
 
-# SRAM clock taps
-tap_macro_clocks $sram_clock_pins clk $sram_clock_advance BUFx4_ASAP7_75t_L
+# SRAM clock branches
+build_macro_branches $sram_clock_pins clk $sram_clock_advance
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
