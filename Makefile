@@ -12,6 +12,7 @@ include flow/synth.mk
 include flow/pnr.mk
 include flow/scan.mk
 include flow/cts.mk
+include flow/route.mk
 include flow/ci.mk
 
 clean:

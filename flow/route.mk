@@ -1,0 +1,40 @@
+# Routing, finishing and GDS stages
+
+STREAM_SCRIPT := flow/lib/stream_gds.py
+ROUTE_LIBRARY := $(FLOW_LIBRARY) flow/lib/timing.tcl
+
+.PHONY: route finish gds
+
+route: $(BUILD_DIR)/5_route.odb
+
+finish: $(BUILD_DIR)/6_final.odb
+
+gds: $(BUILD_DIR)/6_final.gds
+
+# Each stage reruns when the content of its inputs changes.
+$(STAMP_DIR)/route.hash: $(BUILD_DIR)/4_cts.odb FORCE
+	@flow/lib/stamp.sh $@ $(BUILD_DIR)/4_cts.odb $(FUNC_SDC) $(PNR_DIR)/setup.tcl \
+	    $(PNR_DIR)/route.tcl $(ROUTE_LIBRARY) THREADS=$(THREADS)
+
+$(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/route.hash
+	@mkdir -p $(BUILD_DIR)/logs
+	$(RUN_OPENROAD) -log $(BUILD_DIR)/logs/5_route.log $(PNR_DIR)/route.tcl
+
+$(STAMP_DIR)/finish.hash: $(BUILD_DIR)/5_route.odb FORCE
+	@flow/lib/stamp.sh $@ $(BUILD_DIR)/5_route.odb $(FUNC_SDC) $(PNR_DIR)/setup.tcl \
+	    $(PNR_DIR)/finish.tcl $(ROUTE_LIBRARY)
+
+$(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/finish.hash
+	@mkdir -p $(BUILD_DIR)/logs
+	$(RUN_OPENROAD) -log $(BUILD_DIR)/logs/6_final.log $(PNR_DIR)/finish.tcl
+
+$(BUILD_DIR)/6_final.def: $(BUILD_DIR)/6_final.odb
+
+$(STAMP_DIR)/gds.hash: $(BUILD_DIR)/6_final.def FORCE
+	@flow/lib/stamp.sh $@ $(BUILD_DIR)/6_final.def $(STREAM_SCRIPT)
+
+$(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds.hash
+	@mkdir -p $(BUILD_DIR)/logs
+	$(KLAYOUT) -zz -r $(STREAM_SCRIPT) -rd design=$(DESIGN) \
+	    -rd def_file=$(BUILD_DIR)/6_final.def -rd gds_file=$@ \
+	    > $(BUILD_DIR)/logs/6_final_gds.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/6_final_gds.log; exit 1; }
