@@ -18,14 +18,15 @@ beside the keep-out, im2col buffer in the middle of the east half).
 
 ## Targets and results
 
-Figures come from the run or commit named in the last column. Nothing is routed yet, so every
-timing figure is at placement with ideal clocks, and every power figure is an estimate on the
-placed design (typical corner, placement parasitics, SRAM views that are typical-only).
+Figures come from the run or commit named in the last column. The placed figures are with ideal
+clocks; the first routed pass (`route_01`, on the clock tree of `cts_01`) is given where it
+exists. Every power figure is an estimate on the placed design (typical corner, placement
+parasitics, SRAM views that are typical-only).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 842 ps | placed setup WNS -2.0 ps, TNS -2.4 ps (ideal clocks) | `runs/place_02.rst`, commit 47c4614 |
-| Hold at FF | 0 ps, 8 ps uncertainty | placed +9.9 ps (ideal clocks, SRAM clocks 50 ps early) | `runs/place_02.rst` |
+| Core clock at SS | 842 ps | placed setup WNS -2.0 ps, TNS -2.4 ps (ideal clocks); routed -34.7 ps, TNS -355.4 ps (extracted) | `runs/place_02.rst` (47c4614), `runs/route_01.rst` |
+| Hold at FF | 0 ps, 8 ps uncertainty | placed +9.9 ps (ideal clocks); routed -14.4 ps on two `scan_in` paths | `runs/place_02.rst`, `runs/route_01.rst` |
 | Sustained throughput | at least 0.9 taps per cycle | 0.951 | bench run `test=workload`, `signoff run --only bench` |
 | Offset port to im2col write | at most 15 cycles | 14 | `tests/latency/run_latency.sh` |
 | SLVT share | at most 28% of cells | 9.3% placed, 23% synthesized | `runs/place_02.rst`, `scripts/slvt_share.tcl` |
@@ -35,6 +36,7 @@ placed design (typical corner, placement parasitics, SRAM views that are typical
 | Starting utilization | 54% | 54.4% | floorplan of `place_02` |
 | Outline | width 1.6 times height | die 231.552 x 144.720 um | floorplan of `place_02` |
 | Static IR drop | at most 3% per rail | not run (needs the routed design) | |
+| Routing | no overflow, no DRC marker | global route 0 overflow; detailed route 0 violations, but 202 markers from a fresh check after fill | `runs/route_01.rst` |
 | Full sign-off | SIGNOFF PASS | not run; only lock, design, bench, coverage and mutants | |
 
 ## Running it
@@ -93,8 +95,11 @@ Open:
 - The clock tree is a first pass (`cts_01`): setup WNS -42.6 ps at SS, and the SRAM clock pins
   arrive after the register mean instead of 50 ps before it, which costs 1,664 hold buffers.
   The designed trunk and port-register subtree are not built yet.
-- Routing, GDS, the hand-off views and the full sign-off run in both modes have not been made, so
-  IR drop, DRC, LVS, routed timing and routed power are not measured.
+- A first route to GDS exists (`route_01`, on the `cts_01` tree): setup -34.7 ps and hold
+  -14.4 ps after extraction, 202 markers from the router's checker after fill (cause not found),
+  and the grid's via stacks break M5.W.3 (an M5 landing of ten times the minimum width), which
+  the grid's connection must change. The full sign-off run in both modes, `make signoff`, the
+  hand-off views, IR drop, the kit's DRC deck, LVS and routed power have not been run.
 - Mutant survivor 100 (the 64-cycle spacing after a job ends in `dce_ctrl`) changes only how long
   a START held after an APB reset waits, which the specification does not bound, so no test can
   catch it.
