@@ -79,9 +79,14 @@ module dce_featbuf (
 
     assign column_pair = port_column[0] ? 4'b1100 : 4'b0011;
 
+    // A buffer is loaded in every cycle that the port is ready, with or without a beat, and counts
+    // only once its valid flag is set by a beat. While ready is set, the buffer that write_select
+    // names holds no beat, so a load without a beat overwrites nothing. The load enable thus comes
+    // from registers alone: the fill_valid port reaches no clock gate, whose clock leaves early in
+    // the tree and left the port's input budget no time.
     always_ff @(posedge clk) begin
         for (int b = 0; b < 2; b++) begin
-            if (fire && write_select == 1'(b)) begin
+            if (fill_ready && write_select == 1'(b)) begin
                 buffer_data[b] <= fill_data;
                 buffer_banks[b] <= port_row[0] ? {column_pair, 4'b0000} : {4'b0000, column_pair};
                 buffer_word[b] <= {port_row[4:1], port_column[4:1]};
@@ -123,9 +128,20 @@ module dce_featbuf (
     logic [127:0] head_data;
     logic         pop;
 
+    // The beat data leave through copies of read_select, one for each bank and one for each half
+    // of the weight beat, so that no register drives the select of all 256 data multiplexers.
+    (* keep *) logic [7:0] read_select_bank;
+    (* keep *) logic [1:0] read_select_load;
+    logic [7:0][63:0]      bank_write_data;
+
     assign head_valid = buffer_valid[read_select];
     assign head_weight = buffer_weight[read_select];
-    assign head_data = buffer_data[read_select];
+    for (genvar h = 0; h < 2; h++) begin : g_load_half
+        assign head_data[64*h +: 64] = buffer_data[read_select_load[h]][64*h +: 64];
+    end
+    for (genvar i = 0; i < 8; i++) begin : g_bank_data
+        assign bank_write_data[i] = buffer_data[read_select_bank[i]][64*(i%2) +: 64];
+    end
 
     assign fill_request = head_valid & !head_weight & buffer_writable[read_select];
     assign fill_banks = buffer_banks[read_select];
@@ -138,6 +154,8 @@ module dce_featbuf (
             buffer_valid <= '0;
             write_select <= 1'b0;
             read_select <= 1'b0;
+            read_select_bank <= '0;
+            read_select_load <= '0;
         end else begin
             for (int b = 0; b < 2; b++) begin
                 if (fire && write_select == 1'(b)) begin
@@ -151,6 +169,8 @@ module dce_featbuf (
             end
             if (pop) begin
                 read_select <= !read_select;
+                read_select_bank <= ~read_select_bank;
+                read_select_load <= ~read_select_load;
             end
         end
     end
@@ -295,14 +315,14 @@ module dce_featbuf (
         logic [7:0] address;
 
         assign enable = bank_read[i] | fill_write[i];
-        assign address = bank_read[i] ? bank_address[i] : buffer_word[read_select];
+        assign address = bank_read[i] ? bank_address[i] : buffer_word[read_select_bank[i]];
 
         dce_sram_bank u_bank (
             .clk          (clk),
             .enable       (enable),
             .write_enable (fill_write[i]),
             .address      (address),
-            .write_data   (head_data[64*(i%2) +: 64]),
+            .write_data   (bank_write_data[i]),
             .read_data    (bank_data[i])
         );
     end
