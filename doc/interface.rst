@@ -90,8 +90,8 @@ domain and until the logic behind it raises it again.
      - out
      - 32
      - ``clk``
-     - 0
-     - output beat
+     - unknown
+     - output beat, valid only with ``out_valid``
    * - ``apb_pclk``
      - in
      - 1
@@ -180,8 +180,9 @@ domain and until the logic behind it raises it again.
      - out
      - 8
      - shift
-     - 0
-     - scan chain outputs, tied low in the RTL until the chains are inserted
+     - unknown
+     - scan chain outputs, tied low in the RTL; in the netlist each follows the last flop of its
+       chain, so outside test mode it carries that flop's state, which can be unknown
 
 A transfer takes place on a rising ``clk`` edge at which valid and ready are
 both high. A source holds valid and its data until the transfer, and the block
@@ -694,7 +695,8 @@ transfer is accepted while the logic behind a port is in reset.
 
 A core reset drops the running job or weight load, all transfers in flight and
 the loaded weights, so a START before the next weight load ends in ERROR.
-``out_data`` reads 0 after a core reset until the first output beat. The APB
+``out_data`` is unknown after a core reset until the first output beat, because
+the output queue has no reset, so it must be read only with ``out_valid``. The APB
 side keeps working. It sees CORE_READY fall, sets CORE_RESET, clears BUSY and
 raises ``irq`` (the CORE_RESET enable is set by default). CORE_READY rises
 again a few ``apb_pclk`` cycles after ``rst_n`` is released. ``rst_n`` must be

@@ -82,6 +82,7 @@ foreach inst [$block getInsts] {
 }
 set on_chain {}
 set lengths {}
+set lockup_total 0
 set result [open $::env(SCAN_CHAINS) w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
@@ -93,6 +94,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length 0
     set inversions 0
     set lockups 0
+    set last_flop ""
     while {1} {
         lassign [scan_successor $net] next inverted
         incr inversions $inverted
@@ -115,6 +117,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         } else {
             incr length
             incr inversions
+            set last_flop [$inst getName]
             set net [[$inst findITerm QN] getNet]
         }
         if {$net eq "NULL"} {
@@ -122,9 +125,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             exit 1
         }
     }
+    # A first synchronizer stage at a chain's end would drive scan_out, so it would no longer
+    # feed only its second stage.
+    if {[regexp {\.stage1(\\?\[[0-9]+\\?\])?$} $last_flop]} {
+        puts "trace_chains: FAIL: chain $chain ends on the synchronizer stage $last_flop"
+        exit 1
+    }
+    incr lockup_total $lockups
     lappend lengths $length
     puts $result "$chain $length [expr {$inversions % 2}] $lockups"
-    puts "trace_chains: chain $chain, $length flops, $inversions inversions, $lockups lockup latches"
+    puts "trace_chains: chain $chain, $length flops, $inversions inversions, $lockups lockup latches, ends on $last_flop"
 }
 close $result
 
@@ -139,4 +149,9 @@ if {[lindex $lengths end] - [lindex $lengths 0] > 1} {
     puts "trace_chains: FAIL: chain lengths from [lindex $lengths 0] to [lindex $lengths end] differ by more than one"
     exit 1
 }
-puts "trace_chains: $flops scan flops on $chain_count chains"
+# The only change of clock along the chains is the APB flops' end of chain 0.
+if {$lockup_total != 1} {
+    puts "trace_chains: FAIL: $lockup_total lockup latches on the chains, where one is expected"
+    exit 1
+}
+puts "trace_chains: $flops scan flops on $chain_count chains, one lockup latch"
