@@ -1,12 +1,56 @@
 #!/usr/bin/env bash
-# Idle and quarter-load standard-cell power against the workload, from gate-level activity on the placed design
+# Idle and quarter-load standard-cell power against the workload, from gate-level activity on the placed or routed design
 set -uo pipefail
+
+usage() {
+    cat <<'EOF'
+usage: scripts/power_ratios.sh [--spef FILE] [--build DIR] [DATABASE]
+
+DATABASE defaults to build/terek_dce/3_place.odb. A placed database is read with placement
+parasitics and ideal clocks, and its results go to build/power. A routed database (one with wires,
+such as 6_final.odb) is read with the SPEF beside it (6_final.spef) or the one given by --spef,
+with propagated clocks, and its results go to build/power-routed. --build names another folder.
+THREADS (at most 4) sets the threads of the gate-level bench.
+
+A routed run fails when its SPEF is missing or is not read in full: on a syntax error, on a loaded
+net without parasitics, on any read_spef warning but pins not found, or when the nets left partly
+read by pins not found hold more than 0.1% of the SPEF's nets or of its capacitance. It was seen
+to fail on two cut copies of a routed run's 6_final.spef. Cut after the *END of net 39,673 of
+81,970, it left 42,297 loaded nets without parasitics, and cut inside a net, it gave a syntax
+error (STA-1670).
+EOF
+}
 
 # A database named on the command line counts from the caller's folder.
 database=build/terek_dce/3_place.odb
-if [ $# -gt 0 ]; then
-    database=$(realpath -m -- "$1")
-fi
+spef=""
+build=""
+while [ $# -gt 0 ]; do
+    case $1 in
+        --spef)
+            [ $# -ge 2 ] || { usage >&2; exit 1; }
+            spef=$(realpath -m -- "$2")
+            shift 2
+            ;;
+        --build)
+            [ $# -ge 2 ] || { usage >&2; exit 1; }
+            build=$(realpath -m -- "$2")
+            shift 2
+            ;;
+        -h|--help)
+            usage
+            exit 0
+            ;;
+        -*)
+            usage >&2
+            exit 1
+            ;;
+        *)
+            database=$(realpath -m -- "$1")
+            shift
+            ;;
+    esac
+done
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-4}
@@ -17,11 +61,11 @@ fi
 if [ "$threads" -gt 4 ]; then
     threads=4
 fi
-build=build/power
 runs=(workload quarter idle)
 idle_limit=15
 quarter_limit=40
 annotation_limit=90
+partial_limit=0.1
 run_timeout=1800
 started=$SECONDS
 
@@ -64,20 +108,115 @@ if ! [[ "$period_ps" =~ ^[0-9]+(\.[0-9]+)?$ ]]; then
 fi
 period_ns=$(awk -v period="$period_ps" 'BEGIN { printf "%.4f", period / 1000 }')
 
-mkdir -p "$build/cells" "$build/check" "$build/runs"
-echo "power_ratios: $database, clk $period_ps ps, $threads threads"
-
 # Netlist
-# Taps, fill and decaps have no logic and are left out.
-netlist=$build/netlist.v
-rm -f "$netlist"
-if ! POWER_DATABASE="$database" POWER_NETLIST="$netlist" \
-        openroad -no_init -no_splash -exit scripts/power/write_netlist.tcl > "$build/write_netlist.log" 2>&1; then
-    log_tail "$build/write_netlist.log"
+# Taps, fill and decaps have no logic and are left out. The database tells whether it is routed,
+# and that chooses the parasitics and the build folder, so the netlist is written aside first.
+scratch=$(mktemp -d)
+trap 'rm -rf "$scratch"' EXIT
+if ! POWER_DATABASE="$database" POWER_NETLIST="$scratch/netlist.v" \
+        openroad -no_init -no_splash -exit scripts/power/write_netlist.tcl > "$scratch/write_netlist.log" 2>&1; then
+    log_tail "$scratch/write_netlist.log"
     fail "netlist not written"
 fi
-grep -q '^module terek_dce ' "$netlist" 2>/dev/null || fail "$netlist holds no terek_dce"
+grep -q '^module terek_dce ' "$scratch/netlist.v" 2>/dev/null || fail "the netlist of $database holds no terek_dce"
+routed_nets=$(awk '$1 == "write_netlist:" && $2 == "routed" && $3 == "nets" { print $4 }' "$scratch/write_netlist.log")
+[[ "$routed_nets" =~ ^[0-9]+$ ]] || fail "no count of routed nets from $database"
+
+if [ "$routed_nets" -gt 0 ]; then
+    mode=routed
+    spef=${spef:-${database%.odb}.spef}
+    [ -s "$spef" ] || fail "$database is routed and its SPEF $spef is missing or empty"
+    spef_nets=$(grep -c '^\*D_NET ' "$spef")
+    [ "$spef_nets" -gt 0 ] || fail "$spef holds no net"
+else
+    mode=placed
+    [ -z "$spef" ] || fail "$database is not routed, so a SPEF cannot belong to it"
+fi
+if [ -z "$build" ]; then
+    build=build/power
+    if [ "$mode" = routed ]; then
+        build=build/power-routed
+    fi
+fi
+
+mkdir -p "$build/cells" "$build/check" "$build/runs"
+netlist=$build/netlist.v
+mv "$scratch/netlist.v" "$netlist"
+mv "$scratch/write_netlist.log" "$build/write_netlist.log"
+echo "power_ratios: $database ($mode), clk $period_ps ps, $threads threads, output in $build"
+if [ "$mode" = routed ]; then
+    echo "power_ratios: parasitics from $spef ($spef_nets nets)"
+fi
 grep '^write_netlist:' "$build/write_netlist.log"
+
+# Extracted parasitics
+# The SPEF is read and checked once before the bench, so that a bad one fails early. read_spef
+# takes a node named after its net for an instance pin when an instance has that name too, and
+# drops it as a pin not found (STA-1652), so such a net is only partly read.
+check_parasitics() {
+    local log=$1
+    local parasitics=$2
+    [ -f "$parasitics" ] || fail "$log: no annotation of $spef"
+    grep -q '^run_power: clk propagated 1$' "$log" || fail "$log: clk is not propagated"
+    grep -q '^run_power: apb_pclk propagated 1$' "$log" || fail "$log: apb_pclk is not propagated"
+    local other
+    other=$(grep '\[WARNING' "$log" | grep -vc 'STA-1652')
+    if [ "$other" -gt 0 ]; then
+        grep '\[WARNING' "$log" | grep -v 'STA-1652' | head -n 5
+        fail "$log: $other warnings besides pins not found"
+    fi
+    pins_missing=$(grep -c '\[WARNING STA-1652\]' "$log")
+    local field value
+    for field in unannotated dangling partial; do
+        value=$(awk -v key="$field" '$1 == key { print $2; count++ } END { if (count != 1) exit 1 }' "$parasitics") \
+            || fail "$parasitics has no single $field count"
+        declare -g "nets_$field=$value"
+    done
+    if [ "$nets_unannotated" -gt 0 ]; then
+        grep -m 5 '^unannotated_net ' "$parasitics"
+        fail "$nets_unannotated loaded nets have no parasitics in $spef"
+    fi
+    partial_pct=$(awk -v partial="$nets_partial" -v total="$spef_nets" 'BEGIN { printf "%.3f", 100 * partial / total }')
+    if ! awk -v value="$partial_pct" -v limit="$partial_limit" 'BEGIN { exit !(value <= limit) }'; then
+        grep -m 5 '^partial_net ' "$parasitics"
+        fail "$nets_partial nets ($partial_pct%) are partly read from $spef, against at most $partial_limit%"
+    fi
+}
+
+if [ "$mode" = routed ]; then
+    check_start=$SECONDS
+    rm -f "$build/parasitics.rpt"*
+    if ! POWER_DATABASE="$database" POWER_SDC="$sdc" POWER_SPEF="$spef" POWER_REPORT="$build/parasitics.rpt" \
+            openroad -no_init -no_splash -exit -threads 1 scripts/power/run_power.tcl > "$build/parasitics.log" 2>&1; then
+        log_tail "$build/parasitics.log"
+        fail "$spef not read"
+    fi
+    check_parasitics "$build/parasitics.log" "$build/parasitics.rpt.parasitics"
+
+    # Capacitance of the partly read nets
+    # Their SPEF totals bound what the reader lost, and they are held to the same share. Names are
+    # compared without the SPEF's escapes.
+    capacitance=$(awk -v list="$build/parasitics.rpt.parasitics" '
+        BEGIN { while ((getline line < list) > 0) { split(line, field, " "); if (field[1] == "partial_net") wanted[field[2]] = 1 } }
+        $1 == "*C_UNIT" { scale = ($3 == "PF") ? 1000 : ($3 == "FF") ? 1 : 0; scale *= $2 }
+        $1 == "*NAME_MAP" { in_map = 1; next }
+        in_map && /^\*[0-9]+ / { name = $2; gsub(/\\/, "", name); if (name in wanted) mapped[$1] = 1; next }
+        in_map && NF > 0 { in_map = 0 }
+        $1 == "*D_NET" {
+            total += $3
+            name = $2; gsub(/\\/, "", name)
+            if (($2 in mapped) || (name in wanted)) { partial += $3; found++ }
+        }
+        END { if (!scale || total <= 0) exit 1; printf "%.2f %.2f %d", total * scale, partial * scale, found }' "$spef") \
+        || fail "no capacitance unit or no net capacitance in $spef"
+    read -r spef_fF partial_fF partial_found <<< "$capacitance"
+    [ "$partial_found" -eq "$nets_partial" ] || fail "found $partial_found of the $nets_partial partly read nets in $spef"
+    partial_cap_pct=$(awk -v partial="$partial_fF" -v total="$spef_fF" 'BEGIN { printf "%.3f", 100 * partial / total }')
+    if ! awk -v value="$partial_cap_pct" -v limit="$partial_limit" 'BEGIN { exit !(value <= limit) }'; then
+        fail "the partly read nets hold $partial_fF fF ($partial_cap_pct% of $spef_fF fF), against at most $partial_limit%"
+    fi
+    echo "power_ratios: $spef read, $nets_partial nets ($partial_fF fF) partly read, $pins_missing pins not found ($((SECONDS - check_start)) s)"
+fi
 
 # Cell models
 # The kit ships behavioral Verilog for the RVT cells only. Its LVT and SLVT cells are logically the
@@ -210,7 +349,8 @@ done
 # Each run has its own OpenROAD session, so that no activity is left over from another run.
 pids=()
 for name in "${runs[@]}"; do
-    POWER_DATABASE="$database" POWER_SDC="$sdc" POWER_ACTIVITY="$build/runs/$name.vcd" \
+    rm -f "$build/runs/$name.power.rpt"*
+    POWER_DATABASE="$database" POWER_SDC="$sdc" POWER_SPEF="$spef" POWER_ACTIVITY="$build/runs/$name.vcd" \
         POWER_SCOPE=power_bench/u_bench/dut POWER_REPORT="$build/runs/$name.power.rpt" \
         openroad -no_init -no_splash -exit -threads 1 scripts/power/run_power.tcl > "$build/runs/$name.power.log" 2>&1 &
     pids+=($!)
@@ -247,6 +387,16 @@ for name in "${runs[@]}"; do
         || fail "$report.annotation has no vcd count"
 done
 
+# Parasitics of each run
+# Every run must have read the SPEF exactly as the first check did.
+if [ "$mode" = routed ]; then
+    for name in "${runs[@]}"; do
+        check_parasitics "$build/runs/$name.power.log" "$build/runs/$name.power.rpt.parasitics"
+        cmp -s "$build/parasitics.rpt.parasitics" "$build/runs/$name.power.rpt.parasitics" \
+            || fail "test=$name read $spef otherwise than the first check"
+    done
+fi
+
 # Switching of the clk net, the same in every run
 clock_fF=$(awk '$1 == "Total" && $2 == "capacitance:" { count = split($3, range, "-"); print range[count]; found++ }
         END { if (found != 1) exit 1 }' "$build/runs/workload.power.rpt.clock_net") \
@@ -269,7 +419,13 @@ annotation_verdict=$(verdict "$lowest_annotation" "$annotation_limit" min)
 
 {
     echo "Standard-cell power of $database"
-    echo "TT corner (0.7 V, 25 C), placement parasitics, clk at $period_ps ps, activity of the gate-level runs"
+    if [ "$mode" = routed ]; then
+        echo "TT corner (0.7 V, 25 C), extracted parasitics of $spef, propagated clocks,"
+        echo "clk at $period_ps ps, activity of the gate-level runs on the routed netlist"
+    else
+        echo "TT corner (0.7 V, 25 C), placement parasitics, ideal clocks, clk at $period_ps ps,"
+        echo "activity of the gate-level runs on the placed netlist"
+    fi
     echo
     printf '%-10s %23s %11s %12s %11s %10s\n' run "window (ns)" "total (mW)" "macros (mW)" "cells (mW)" annotated
     for name in "${runs[@]}"; do
@@ -281,10 +437,23 @@ annotation_verdict=$(verdict "$lowest_annotation" "$annotation_limit" min)
     printf '%-22s %7s%% %7s%% %7s\n' "idle / workload" "$idle_pct" "$idle_limit" "$idle_verdict"
     printf '%-22s %7s%% %7s%% %7s\n' "quarter / workload" "$quarter_pct" "$quarter_limit" "$quarter_verdict"
     printf '%-22s %7s%% %7s%% %7s\n' "pins annotated (least)" "$lowest_annotation" "$annotation_limit" "$annotation_verdict"
-    echo
-    echo "Before the tree is built, the clk port drives its $clock_fF fF of sinks directly, and no cell is"
-    echo "booked for that net. Its switching, about $clock_mw mW in every run, and the tree's own power are"
-    echo "not in the cell figures above."
+    if [ "$mode" = routed ]; then
+        printf '%-22s %7s%% %7s%% %7s\n' "nets partly read" "$partial_pct" "$partial_limit" pass
+        printf '%-22s %7s%% %7s%% %7s\n' "their capacitance" "$partial_cap_pct" "$partial_limit" pass
+        echo
+        echo "The SPEF holds $spef_nets nets and $spef_fF fF. Every loaded net was annotated, and $nets_dangling drivers"
+        echo "without a load were left without parasitics. read_spef did not find $pins_missing pins (STA-1652), and"
+        echo "$nets_partial nets, with $partial_fF fF in the SPEF, were partly read."
+        awk '$1 == "partial_net" { print "    " $2 }' "$build/parasitics.rpt.parasitics"
+        echo
+        echo "The clk port drives $clock_fF fF up to the first buffer of the tree, and no cell is booked"
+        echo "for that net. Its switching, about $clock_mw mW in every run, is not in the cell figures above."
+    else
+        echo
+        echo "Before the tree is built, the clk port drives its $clock_fF fF of sinks directly, and no cell is"
+        echo "booked for that net. Its switching, about $clock_mw mW in every run, and the tree's own power are"
+        echo "not in the cell figures above."
+    fi
     echo
     echo "run time $((SECONDS - started)) s"
 } | tee "$build/summary.txt"
