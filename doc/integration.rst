@@ -140,27 +140,149 @@ leaves M1 to M7 open over the keep-out.
 Hand-off views
 ==============
 
+The chip takes the block as the views in the table below. ``make views``
+writes them from the final database into the folder ``views`` of the build
+(``build/terek_dce/views`` by default), and writes a view again only when the
+content of its inputs has changed. All of them come from the one database, so
+the netlists, the abstract, the timing models and the layout describe the same
+block. Because ``make views`` first brings the final database up to date, on a
+new checkout it runs the whole flow.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 36 34
 
    * - View
-     - Contents
-   * - GDS
-     - full layout of the block, including the SRAM macros
+     - File
+     - Corner or mode
    * - Abstract LEF
-     - outline, pins, obstructions, with M1 to M7 open over the keep-out
-   * - Liberty, SS and FF
-     - timing model of the block at SS (0.63 V, 100 C) and FF, an estimate
-       because the SRAM timing is typical-only and derated by 10%
+     - ``terek_dce.lef``
+     - all
+   * - Liberty timing model
+     - ``terek_dce_ss.lib``
+     - SS, 0.63 V, 100 C
+   * - Liberty timing model
+     - ``terek_dce_tt.lib``
+     - TT, 0.70 V, 25 C
+   * - Liberty timing model
+     - ``terek_dce_ff.lib``
+     - FF, 0.77 V, 0 C
    * - Netlist
-     - the routed gate-level netlist with the scan chains
-   * - SPEF
-     - parasitics extracted from the routed block
-   * - SDC
-     - the block's constraints for the ``func`` and ``shift`` modes
+     - ``terek_dce.v``
+     - all
+   * - Netlist with supply pins
+     - ``terek_dce_power.v``
+     - all
+   * - DEF
+     - ``terek_dce.def``
+     - all
+   * - Parasitics (SPEF)
+     - ``terek_dce.spef``
+     - the single extraction corner of the kit
+   * - GDS
+     - ``terek_dce.gds``
+     - all
+   * - Constraints
+     - ``terek_dce_func.sdc``, ``terek_dce_shift.sdc``
+     - ``func`` and ``shift``
+   * - Constraints of the timing models
+     - ``terek_dce_model.sdc``
+     - ``func`` without input drivers
 
-The views are built by ``make`` from the routed database. None has been
-produced yet. The power ratios from the idle, quarter-load and sustained
-runs are handed over with them once measured on the routed block with its
-clock tree, and until then the pre-route estimates above stand.
+Abstract
+--------
+
+The abstract is written by ``write_abstract_lef`` in OpenROAD, with each layer
+that the block uses obstructed over the whole outline. The chip places four
+copies and reaches each one only at its pins, so its router never has to fit a
+wire between the shapes inside the block, and the abstract stays small (about
+54 kB). We then cut the keep-out out of these obstructions again on M1 to M7
+and on the implant layers, because the chip places and wires the monitor
+there. Over the keep-out only M8 and M9 are obstructed. VDD and VSS are pins
+on the M9 straps.
+
+Timing models
+-------------
+
+Each Liberty file is written by ``write_timing_model`` of OpenSTA in an
+OpenROAD session that loads only its own corner, together with the extracted
+SPEF. With several corners in one session the fast model would carry the slow
+clock-to-output and hide hold faults at the chip. The models are written from
+``terek_dce_model.sdc``, which is ``constraints/func.sdc`` without its
+``set_driving_cell``. Otherwise the delay of the driving cell on the clock
+port enters every arc, which at SS made the clock latency and the
+clock-to-output 26 to 31 ps longer. The models carry no OCV derate and no
+clock uncertainty, so the chip applies its own drivers, derates and
+uncertainty to them.
+
+The clock pin ``clk`` carries the clock tree latency of the block as a minimum
+and a maximum, so the chip can balance its own tree against it. Inputs have
+setup and hold against ``clk``, and each output has a clock-to-output table
+over its load. Because the registers see an edge 221 to 378 ps after it
+reaches ``clk`` at SS, the hold figures are large. For example, ``fill_valid``
+must stay stable for 190.8 ps after a rising edge at ``clk``. VDD and VSS are
+supply pins (``pg_pin``) at the corner's voltage. ``write_timing_model`` lists
+them as plain inputs, so the flow converts them.
+
+The kit has Liberty for every cell at TT, so a TT model is built as well. The
+SRAM macros have a single typical view, which the flow uses at all three
+corners, so any arc through an SRAM is an estimate in the SS and FF models.
+The Liberty area is the sum of the cell and macro areas (18,297 um2), not the
+outline (33,510 um2). The models cover the ``func`` mode only.
+
+Note that each output has a single clock-to-output table, taken from its
+latest path, so a hold check at the chip against a model is optimistic by the
+spread between the earliest and the latest path to that output. At FF the
+earliest path to ``fill_ready`` reaches the port at 300.5 ps after the edge at
+``clk`` and the latest at 353.5 ps, while the model gives 349.9 ps for a 5 fF
+load. Hold at the outputs of the block must be checked with that margin, or in
+flat timing with the netlist and the SPEF.
+
+Netlists, layout and constraints
+--------------------------------
+
+Both netlists are written from the final database and leave out the filler and
+tap cells. ``terek_dce_power.v`` also connects VDD and VSS on all cells and
+macros. The DEF, the SPEF and the GDS are copies of the final files of the
+flow. The SPEF holds the single extraction corner of the kit, which the flow
+reads at all timing corners. The two SDC files are the constraints of the
+block as they stand. They source ``sdc.tcl`` of the sign-off command, which
+sets each port delay against the mean clock arrival at the registers of the
+routed tree.
+
+First build
+-----------
+
+So far the views have been built once, from the routed database of run
+``route_01``, which is not signed off (setup WNS -34.7 ps at SS). Each model
+read back in OpenSTA and in Yosys with its 334 signal pins and the area above,
+and the abstract read back in OpenROAD as a 231.552 x 144.720 um block with
+334 signal pins, two supply pins and the keep-out open. The table gives a few
+arcs of that build. Setup and hold are the worse of a rising and a falling
+``fill_valid``, and clock-to-output is as OpenSTA computes it for a 5 fF load
+on ``fill_ready``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - ``clk`` latency (rise), min and max
+     - ``fill_valid`` setup and hold
+     - ``fill_ready`` clock-to-output, rise and fall
+   * - SS
+     - 220.7 and 378.5 ps
+     - 4.6 and 190.8 ps
+     - 612.5 and 623.2 ps
+   * - TT
+     - 169.4 and 285.5 ps
+     - -7.4 and 149.6 ps
+     - 445.1 and 453.8 ps
+   * - FF
+     - 139.7 and 232.8 ps
+     - -17.0 and 123.7 ps
+     - 349.9 and 358.7 ps
+
+The power ratios of the idle, quarter-load and sustained runs are handed over
+with the views. Until they are measured on the routed block with its clock
+tree, the pre-route estimates under Power stand.
