@@ -1,6 +1,6 @@
 # Clock tree stage
 
-CLOCK_LIBRARY := $(FLOW_LIBRARY) flow/lib/clock_tree.tcl
+CLOCK_LIBRARY := $(FLOW_LIBRARY) flow/lib/clock_tree.tcl flow/lib/timing.tcl
 
 .PHONY: cts clock-report
 
@@ -14,7 +14,10 @@ $(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/cts.hash
 	@mkdir -p $(BUILD_DIR)/logs
 	$(RUN_OPENROAD) -log $(BUILD_DIR)/logs/4_cts.log $(PNR_DIR)/clock.tcl
 
-# Insertion delay, skew by group, port register spread and SRAM advance of the built tree
-clock-report: $(BUILD_DIR)/4_cts.odb
-	BUILD_DIR=$(BUILD_DIR) CLOCK_ODB=$< THREADS=$(THREADS) $(OPENROAD) -no_init -exit -threads $(THREADS) \
+# Insertion delay, skew by group, port register spread and SRAM advance of the built tree, or of
+# another database given as CLOCK_ODB
+CLOCK_ODB ?= $(BUILD_DIR)/4_cts.odb
+
+clock-report: $(CLOCK_ODB)
+	BUILD_DIR=$(BUILD_DIR) CLOCK_ODB=$(CLOCK_ODB) THREADS=$(THREADS) $(OPENROAD) -no_init -exit -threads $(THREADS) \
 	    scripts/clock_report.tcl

@@ -58,10 +58,12 @@ proc mean_register_arrival {clock} {
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
+# The output net takes a name apart from the buffer's, since Verilog allows no net and instance
+# of one name in a module, and the SPEF of route_01 could not place such nets' pins.
 proc place_clock_buffer {master name input_net x y} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block $master $name]
-    set output_net [odb::dbNet_create $block $name]
+    set output_net [odb::dbNet_create $block ${name}_net]
     $output_net setSigType CLOCK
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -86,7 +88,7 @@ proc pin_location {iterm} {
 proc remove_clock_buffer {name} {
     set block [ord::get_db_block]
     odb::dbInst_destroy [$block findInst $name]
-    odb::dbNet_destroy [$block findNet $name]
+    odb::dbNet_destroy [$block findNet ${name}_net]
 }
 
 proc pin_arrival {iterm} {
@@ -118,7 +120,9 @@ proc nearest_clock_net {candidates x y latest} {
 proc build_macro_branches {iterms root advance} {
     set db [ord::get_db]
     set branch_master [$db findMaster BUFx12f_ASAP7_75t_L]
-    set pin_master [$db findMaster BUFx4_ASAP7_75t_L]
+    # A BUFx4 gave the im2col buffer's write clock pin 64 ps of slew at SS (cts_02), over the
+    # 60 ps that sign-off allows at the typical corner, so the pin buffer is a BUFx6f.
+    set pin_master [$db findMaster BUFx6f_ASAP7_75t_L]
     set stage_delay 22.0
     set tolerance [expr {$stage_delay / 2}]
 
@@ -190,4 +194,185 @@ proc build_macro_branches {iterms root advance} {
         puts [format "%s at %.1f ps after %d trim stages" $name [pin_arrival [dict get $branch iterm]] \
             [dict get $branch stages]]
     }
+}
+
+# Registers below a clock gate, through the buffers of its branch
+proc gated_registers {gate} {
+    set found {}
+    set pending [list [driven_net $gate]]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            if {[is_clock_buffer $inst]} {
+                lappend pending [driven_net $inst]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
+# Clock port at the root of a pin's clock net, up through buffers
+proc clock_port_of {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "" || ![is_clock_buffer $driver]} {
+            return ""
+        }
+        set net "NULL"
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                set net [$input getNet]
+            }
+        }
+    }
+    return ""
+}
+
+proc mean_pin_arrival {iterms} {
+    set total 0.0
+    foreach iterm $iterms {
+        set total [expr {$total + [pin_arrival $iterm]}]
+    }
+    return [expr {$total / [llength $iterms]}]
+}
+
+# Branches of a clock's tree: each clock gate, and each leaf buffer of the ungated tree with
+# registers on its net, with the input pin ahead of it and its registers' clock pins
+proc clock_branches {clock} {
+    set block [ord::get_db_block]
+    set branches [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set input [$inst findITerm CLK]
+        if {[clock_port_of $input] ne $clock} continue
+        set pins [gated_registers $inst]
+        if {[llength $pins] == 0} continue
+        dict set branches [$inst getName] [dict create input $input pins $pins]
+    }
+    foreach candidate [ungated_clock_nets $clock] {
+        set net [lindex $candidate 0]
+        set pins {}
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+                      && ![[[$iterm getInst] getMaster] isBlock]
+                      && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                lappend pins $iterm
+            }
+        }
+        if {[llength $pins] == 0 || $driver eq ""} continue
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                dict set branches [$driver getName] [dict create input $iterm pins $pins]
+            }
+        }
+    }
+    return $branches
+}
+
+# Useful skew
+# Clock gates and leaf buffers stand where the tree builder's estimates put them, so a branch whose
+# registers capture failing paths can often arrive later. Each round gives one more buffer ahead of
+# every branch whose registers end a failing setup path while every path they launch keeps the
+# delay of that buffer and a guard band. Hold misses that this opens are left to hold repair.
+proc skew_for_setup {clock rounds guard} {
+    set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set stage_delay 15.0
+    set branches [clock_branches $clock]
+    set moved [dict create]
+    for {set round 0} {$round < $rounds} {incr round} {
+        set chosen {}
+        dict for {name branch} $branches {
+            set capture_slack 1e9
+            set launch_slack 1e9
+            foreach iterm [dict get $branch pins] {
+                set inst_name [[$iterm getInst] getName]
+                set data [get_pins -quiet $inst_name/D]
+                set output [get_pins -quiet $inst_name/QN]
+                if {[llength $output] == 0} {
+                    set output [get_pins -quiet $inst_name/Q]
+                }
+                if {[llength $data] == 0 || [llength $output] == 0} continue
+                set capture_slack [expr {min($capture_slack, [get_property $data slack_max])}]
+                set launch_slack [expr {min($launch_slack, [get_property $output slack_max])}]
+            }
+            if {$capture_slack < 0 && $launch_slack > $stage_delay + $guard} {
+                lappend chosen $name
+            }
+        }
+        if {[llength $chosen] == 0} break
+        foreach name $chosen {
+            set input [dict get $branches $name input]
+            set stages [expr {[dict exists $moved $name] ? [dict get $moved $name] + 1 : 1}]
+            lassign [[$input getInst] getLocation] x y
+            set input_net [$input getNet]
+            $input disconnect
+            set output_net [place_clock_buffer $buffer_master clock_skew_[regsub -all {[^A-Za-z0-9]+} $name _]_$stages \
+                $input_net $x $y]
+            $input connect $output_net
+            dict set moved $name $stages
+        }
+        estimate_parasitics -placement
+        puts [format "useful skew round %d: %d branches delayed, setup %.1f ps" $round [llength $chosen] \
+            [sta::format_time [sta::worst_slack_scene [sta::find_scene ss] max] 1]]
+    }
+    set inserted [tcl::mathop::+ 0 {*}[dict values $moved]]
+    puts "useful skew: $inserted buffers ahead of [dict size $moved] branches"
+}
+
+# Root delay
+# A clock whose registers arrive well before another clock's gets buffers at its port, so that the
+# paths between the two domains, which scan capture pulses in phase, see little skew.
+proc delay_clock_root {clock reference tolerance} {
+    set block [ord::get_db_block]
+    set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set port [$block findBTerm $clock]
+    lassign [pin_location_of_bterm $port] x y
+    set target [mean_register_arrival $reference]
+    set stages 0
+    for {set round 0} {$round < 40} {incr round} {
+        set early [expr {$target - [mean_register_arrival $clock]}]
+        if {$early <= $tolerance} break
+        set port_net [$port getNet]
+        set loads {}
+        foreach iterm [$port_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        incr stages
+        set output_net [place_clock_buffer $buffer_master clock_root_delay_${clock}_$stages $port_net $x $y]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output_net
+        }
+        estimate_parasitics -placement
+    }
+    puts [format "%s: %d root buffers, register mean %.1f ps against %.1f ps of %s" $clock $stages \
+        [mean_register_arrival $clock] $target $reference]
+}
+
+proc pin_location_of_bterm {bterm} {
+    foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    error "port [$bterm getName] has no pin shape"
 }

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/lib/platform.tcl
 source $flow_dir/lib/stage.tcl
 source $flow_dir/lib/clock_tree.tcl
+source $flow_dir/lib/timing.tcl
 set_thread_count $threads
 
 read_db $build_dir/3_place.odb
@@ -13,7 +14,7 @@ set_cell_restrictions
 set block [ord::get_db_block]
 
 # Constraints, ideal clocks
-read_constraints $func_sdc
+read_constraints [repair_constraints $func_sdc]
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 
@@ -44,9 +45,12 @@ clock_tree_synthesis \
 # Port delays count from the mean clock arrival at the registers, so the SDC is read again now that
 # the tree exists.
 set ::clock_tree_built 1
-read_constraints $func_sdc
+read_constraints [repair_constraints $func_sdc]
 unset_case_analysis $test_ports
 estimate_parasitics -placement
+
+# APB root delay
+delay_clock_root apb_pclk clk $branch_tolerance
 
 # SRAM clock branches
 build_macro_branches $sram_clock_pins clk $sram_clock_advance
@@ -54,7 +58,10 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# Timing repair at both corners
+# Useful skew, then timing repair at both corners
+# Six rounds allow a branch up to about 90 ps of delay. The guard keeps launching paths 10 ps clear.
+skew_for_setup clk 6 10
+
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

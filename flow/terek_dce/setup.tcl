@@ -43,7 +43,9 @@ set strap_pitch 10.8
 set m9_strap_width 0.544
 set m9_strap_offset 2.7
 set m8_strap_width 0.32
-set upper_cut_pitch 0.114
+# Five cuts at 0.108 um give a 456 nm M5 landing in the grid's via stacks. At 0.114 um the landing
+# is 480 nm, an even multiple of the M5 minimum width, which the kit's rule M5.W.3 forbids.
+set upper_cut_pitch 0.108
 
 # Placement
 # Global placement keeps its timing-driven buffering while the overflow is below keep_resize_overflow.
@@ -53,4 +55,6 @@ set place_density 0.60
 set cell_padding 1
 set keep_resize_overflow 1.0
 set sram_clock_advance 50
+set branch_tolerance 8
 set hold_margin 10
+set eco_hold_margin 4
