@@ -13,6 +13,8 @@ include flow/pnr.mk
 include flow/scan.mk
 include flow/cts.mk
 include flow/route.mk
+include flow/views.mk
+include flow/signoff.mk
 include flow/ci.mk
 
 clean:

@@ -3,25 +3,45 @@
 STREAM_SCRIPT := flow/lib/stream_gds.py
 ROUTE_LIBRARY := $(FLOW_LIBRARY) flow/lib/timing.tcl
 
-.PHONY: route finish gds
+.PHONY: global_route route eco finish gds
+
+global_route: $(BUILD_DIR)/5_1_grt.odb
 
 route: $(BUILD_DIR)/5_route.odb
+
+eco: $(BUILD_DIR)/5_3_eco.odb
 
 finish: $(BUILD_DIR)/6_final.odb
 
 gds: $(BUILD_DIR)/6_final.gds
 
 # Each stage reruns when the content of its inputs changes.
-$(STAMP_DIR)/route.hash: $(BUILD_DIR)/4_cts.odb FORCE
+$(STAMP_DIR)/global_route.hash: $(BUILD_DIR)/4_cts.odb FORCE
 	@flow/lib/stamp.sh $@ $(BUILD_DIR)/4_cts.odb $(FUNC_SDC) $(PNR_DIR)/setup.tcl \
-	    $(PNR_DIR)/route.tcl $(ROUTE_LIBRARY) THREADS=$(THREADS)
+	    $(PNR_DIR)/grt.tcl $(ROUTE_LIBRARY) THREADS=$(THREADS)
+
+$(BUILD_DIR)/5_1_grt.odb: $(STAMP_DIR)/global_route.hash
+	@mkdir -p $(BUILD_DIR)/logs
+	$(RUN_OPENROAD) -log $(BUILD_DIR)/logs/5_1_grt.log $(PNR_DIR)/grt.tcl
+
+$(STAMP_DIR)/route.hash: $(BUILD_DIR)/5_1_grt.odb FORCE
+	@flow/lib/stamp.sh $@ $(BUILD_DIR)/5_1_grt.odb $(PNR_DIR)/setup.tcl \
+	    $(PNR_DIR)/route.tcl $(FLOW_LIBRARY) THREADS=$(THREADS)
 
 $(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/route.hash
 	@mkdir -p $(BUILD_DIR)/logs
 	$(RUN_OPENROAD) -log $(BUILD_DIR)/logs/5_route.log $(PNR_DIR)/route.tcl
 
-$(STAMP_DIR)/finish.hash: $(BUILD_DIR)/5_route.odb FORCE
+$(STAMP_DIR)/eco.hash: $(BUILD_DIR)/5_route.odb FORCE
 	@flow/lib/stamp.sh $@ $(BUILD_DIR)/5_route.odb $(FUNC_SDC) $(PNR_DIR)/setup.tcl \
+	    $(PNR_DIR)/eco.tcl $(ROUTE_LIBRARY) THREADS=$(THREADS)
+
+$(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.hash
+	@mkdir -p $(BUILD_DIR)/logs
+	$(RUN_OPENROAD) -log $(BUILD_DIR)/logs/5_3_eco.log $(PNR_DIR)/eco.tcl
+
+$(STAMP_DIR)/finish.hash: $(BUILD_DIR)/5_3_eco.odb FORCE
+	@flow/lib/stamp.sh $@ $(BUILD_DIR)/5_3_eco.odb $(FUNC_SDC) $(PNR_DIR)/setup.tcl \
 	    $(PNR_DIR)/finish.tcl $(ROUTE_LIBRARY)
 
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/finish.hash

@@ -162,3 +162,17 @@ proc stage_end {stage} {
     close $fp
     puts "stage $stage written: [dict get $counts cell] cells, [format %.2f [expr {100.0 * $used / $core}]]% utilization"
 }
+
+# Every net with two or more pins must carry wires after detailed routing.
+proc check_routed {} {
+    set unrouted {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            lappend unrouted [$net getName]
+        }
+    }
+    if {[llength $unrouted] > 0} {
+        error "[llength $unrouted] nets are unrouted: [lrange $unrouted 0 9]"
+    }
+}

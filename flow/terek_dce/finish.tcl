@@ -6,7 +6,7 @@ source $flow_dir/lib/stage.tcl
 source $flow_dir/lib/timing.tcl
 set_thread_count $threads
 
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_3_eco.odb
 set block [ord::get_db_block]
 
 # Filler cells

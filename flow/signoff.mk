@@ -1,0 +1,11 @@
+# Sign-off of the whole block: every stage to GDS, the hand-off views, the sign-off command and the
+# project's own checks
+
+SIGNOFF_OUT ?= build/signoff/terek_dce
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff
+
+signoff: gds views
+	BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
+	    scripts/signoff_all.sh

@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# Sign-off command and own checks on a finished build, with a closing count
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=${BUILD_DIR:-build/terek_dce}
+threads=${THREADS:-8}
+signoff_out=${SIGNOFF_OUT:-build/signoff/terek_dce}
+# --record renews runs/signoff.csv after a change that moves the figures
+signoff_flags=${SIGNOFF_FLAGS:-}
+log_dir=$build/signoff_logs
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "signoff: $name: $*"
+    local started=$SECONDS
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "signoff: $name passed ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "signoff: $name FAILED ($((SECONDS - started)) s); last lines of $log_dir/$name.log:"
+        tail -25 "$log_dir/$name.log"
+    fi
+    tail -3 "$log_dir/$name.log" | sed 's/^/    /'
+}
+
+for file in 1_synth.v 6_final.odb 6_final.v 6_final.spef 6_final.gds; do
+    if [ ! -f "$build/$file" ]; then
+        echo "signoff: $build/$file not found; run make gds first" >&2
+        exit 1
+    fi
+done
+
+# Sign-off command, every check in both modes at every corner
+# SIGNOFF OPEN (open items all on the pending list) exits 0 as well, so the verdict line is kept.
+step signoff_command signoff run signoff/terek_dce.toml -D build="$build" -j "$threads" --out "$signoff_out" $signoff_flags
+
+# Own checks
+step latency tests/latency/run_latency.sh 15
+step slvt_synthesis tclsh scripts/slvt_share.tcl "$build/1_synth.v"
+step slvt_final tclsh scripts/slvt_share.tcl "$build/6_final.odb"
+step floorplan_targets env BUILD_DIR="$build" PLACED_ODB="$build/6_final.odb" \
+    openroad -no_init -exit -threads "$threads" scripts/check_floorplan.tcl
+step clock_tree env BUILD_DIR="$build" CLOCK_ODB="$build/6_final.odb" \
+    openroad -no_init -exit -threads "$threads" scripts/clock_report.tcl
+step scan_shift env SCAN_SHIFT_DIR="$build/scan_shift" scripts/scan_shift.sh "$build/6_final.odb"
+step four_state scripts/four_state.sh "$build/6_final.v"
+step power_ratios env THREADS="$threads" scripts/power_ratios.sh "$build/6_final.odb"
+
+echo "signoff: verdict of the sign-off command: $(grep -h '^SIGNOFF' "$log_dir/signoff_command.log" | tail -1)"
+echo "signoff: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
