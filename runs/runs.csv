@@ -5,3 +5,7 @@ scan_01,cac9b08,3,3_place,-0.7,-1.5,10.0,,,76136,,31903.4,scan_01.rst
 cts_01,c3e226a,3,4_cts,-42.6,-157,9.3,,,80406,58.1,31903.4,cts_01.rst
 cts_02,384d0a1,3,4_cts,-53.5,-117.0,5.4,,,79947,58.0,31903.4,cts_02.rst
 route_01,c3e226a (route files of the next commit),3,6_final,-34.7,-355.4,-14.4,0,202,80954,58.26,31903.4,route_01.rst
+cts_03,9b41919 (with the grid and SRAM tap changes of cd5a6bc and the routing stages of 442f3bf),3,5_1_grt,-57.8,-1406.5,-5.2,0,,82194,56.83,32886.9,cts_03.rst
+cts_04,cd5a6bc (branch balance in a working copy),3,4_cts,-42.0,-270.1,2.5,,,,,32886.9,cts_04.rst
+synth_booth,cd5a6bc (-booth in a copy of the synthesis script),3,3_place,-0.5,-0.9,9.5,,,75804,,,synth_booth.rst
+route_02,c995e0a (RTL of 9b41919),3,6_final,-36.7,-247.9,-8.5,0,0,83406,57.11,32886.9,route_02.rst
