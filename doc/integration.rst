@@ -6,20 +6,18 @@ Terek-DCE is delivered as a flat hard block (module ``terek_dce``) that the
 chip places four times, once for each deformable-convolution engine of the
 NPU. All four instances are the same layout with the same ``COLUMNS`` value,
 which was set to 3 after the first synthesis (3 and 4 are allowed). The
-outline and power figures below come from the first placement (run
-``place_02``, commit ``47c4614``). The block has no clock tree or routing
-yet, so they are pre-route estimates. Any timing figure that rests on the
-SRAM macros is also an estimate, because the kit has only typical timing for
-them.
+outline and power figures below come from the first full pass to GDS (run
+``route_02``), which is not signed off: the README lists what is still open.
+Any timing figure that rests on the SRAM macros is an estimate, because the
+kit has only typical timing for them.
 
 Outline and pins
 ================
 
-The block is a rectangle of width 1.6 times height. The floorplan of run
-``place_02`` gives a pre-route outline of 231.552 x 144.720 um, with the core
-2.16 um inside it (227.232 x 140.400 um) at 54.4% starting utilization. The
-plan had estimated about 224 x 140 um. The outline is frozen at RTL freeze
-from the final netlist and may move until then.
+The block is a rectangle of width 1.6 times height. The outline is
+235.008 x 146.880 um (34,517.98 um2), with the core 2.16 um inside it, from
+the floorplan of the frozen RTL at 54% starting utilization. The plan had
+estimated about 224 x 140 um. The outline is fixed from RTL freeze on.
 
 .. list-table::
    :header-rows: 1
@@ -96,10 +94,10 @@ the eight feature banks, 1.0 mW for the im2col buffer and 2.5 mW for the
 weight buffer, 15.5 mW in all, with the standard-cell power of the
 sustained-workload run.
 
-Standard-cell power has been estimated on the placed design of run
-``place_02`` (``scripts/power_ratios.sh``), at the typical corner with
-placement parasitics and the gate-level activity of the testbench's
-workload, quarter-load and idle runs. These are pre-route estimates.
+Standard-cell power was measured on the routed design of run ``route_02``
+(``scripts/power_ratios.sh``), at the typical corner with the extracted
+parasitics, the built clock tree and the gate-level activity of the
+testbench's workload, quarter-load and idle runs on the routed netlist.
 
 .. list-table::
    :header-rows: 1
@@ -110,22 +108,21 @@ workload, quarter-load and idle runs. These are pre-route estimates.
      - Ratio to workload
      - Limit
    * - Sustained workload
-     - 30.0 mW
+     - 38.4 mW
      -
      -
    * - Quarter load
-     - 9.43 mW
-     - 31.4%
+     - 13.8 mW
+     - 36.0%
      - at most 40%
    * - Idle
-     - 1.81 mW
-     - 6.0%
+     - 4.89 mW
+     - 12.7%
      - at most 15%
 
-The block has no clock tree yet, so the tree's power is missing from every
-run and the idle ratio is optimistic. The macros' Liberty models give about
-36.5 mW in each run, but they are typical-only, so that figure is an
-estimate too.
+Most of the idle power is the clock tree. The macros' Liberty models give
+about 36.5 mW in each run, but they are typical-only, so that figure is an
+estimate.
 
 Keep-out
 ========
@@ -253,8 +250,10 @@ routed tree.
 First build
 -----------
 
-So far the views have been built once, from the routed database of run
-``route_01``, which is not signed off (setup WNS -34.7 ps at SS). Each model
+``make signoff`` builds the views of each full run, so those of run
+``route_02`` exist, but the figures below were read from the first build, on
+the older routed database of run ``route_01`` (setup WNS -34.7 ps at SS), and
+have not been read again. Each model
 read back in OpenSTA and in Yosys with its 334 signal pins and the area above,
 and the abstract read back in OpenROAD as a 231.552 x 144.720 um block with
 334 signal pins, two supply pins and the keep-out open. The table gives a few
@@ -284,5 +283,4 @@ on ``fill_ready``.
      - 349.9 and 358.7 ps
 
 The power ratios of the idle, quarter-load and sustained runs are handed over
-with the views. Until they are measured on the routed block with its clock
-tree, the pre-route estimates under Power stand.
+with the views, as measured on the routed block under Power.
