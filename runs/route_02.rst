@@ -46,3 +46,31 @@ switched off, so the final database is the routed one.
 
 A fresh router check after fill reports 230 markers, which sign-off's own routing check judges
 without its tile-edge markers.
+
+Sign-off
+========
+
+``make signoff`` ran the sign-off command with a pending list drafted on ``route_01``, whose rows
+no longer failed, so its verdict was FAIL on those rows alone. The command ran again on the same
+build with the refreshed ``signoff/pending`` (``build/signoff/route_02``, 8 threads, 15 min)::
+
+    SIGNOFF OPEN terek_dce (not signed off): 26 passed; open: slack, clocks; not applicable:
+    frozen, antenna, rebuilt, levels, faults, record
+
+=====================  ==========================================================
+Item                   Figure
+=====================  ==========================================================
+setup/func/SS          -36.7 ps, 14 of 20,145 endpoints, -245 ps in all
+hold/func/FF           -2.2 ps, ``scan_in[1]`` to ``port_column_base[0][16]/SI``
+hold/shift/FF          -2.2 ps, the same path
+port_skew/func/SS/clk  61.9 ps against 42.1 ps, 9 of 550 port registers
+port_skew/func/TT/clk  48.7 ps against 42.1 ps, 8 of 550 port registers
+=====================  ==========================================================
+
+Setup and hold at the other corners pass (func: TT +115.3 / +5.2 ps, FF +165.2 ps setup; SS
+hold +14.5 ps; shift setup over 4.6 ns). DRC finds no marker beyond the 52,052 in rules that
+stock blocks break too, on the sampled windows; LVS, routing, grid, IR (VDD 1.15%, VSS 1.74%),
+power (91.5 mW at TT), gate-level simulation, equivalence, the RTL match, structure, crossings,
+electrical, parasitics, SDC, exceptions and goals pass. Own checks in ``make signoff``: latency,
+SLVT (14.3%), floorplan targets, scan shift, four-state and power ratios (idle 12.7%, quarter
+36.0%) pass; the clock report fails on the same port-register window.
