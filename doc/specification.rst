@@ -12,11 +12,10 @@ it four times.
 
 Each figure in this document is an estimate from the plan, a figure derived
 here from the specification's numbers, or a measurement, which names the run
-or commit that made it. The design has been synthesized and placed (run
-``place_02``, commit ``47c4614``), but it has no clock tree or routing yet.
-Its timing and power figures are therefore pre-route estimates, and the first
-full pass of the flow replaces them. The ports, registers and stream formats
-are specified in ``interface.rst``.
+or commit that made it. The design has been taken to GDS and signed off once
+(run ``route_02``, RTL of ``9b41919``, which is the frozen RTL), with a
+SIGNOFF OPEN verdict whose open items the README lists. The ports, registers
+and stream formats are specified in ``interface.rst``.
 
 Operation
 =========
@@ -643,8 +642,9 @@ pins on track. The table compares the result with the plan.
      - 54.4%
 
 At the floorplan the macros take 23% of the core, and the cells fill about
-40% of the rest. The outline is frozen at RTL freeze from the final netlist,
-so the present figure is that of the floorplan of ``place_02``.
+40% of the rest. The outline was frozen at RTL freeze from the floorplan of
+the frozen RTL (run ``route_02``): die 235.008 x 146.880 um, 34,517.98 um2,
+at 53.65%.
 
 ::
 
@@ -728,8 +728,8 @@ placement parasitics and the gate-level activity of the bench's runs. The
 workload draws 30.0 mW of standard-cell power (42.9 mA at 0.70 V). Spread
 over the 24,448 um2 of core outside the macros, that is about 1.8 uA per
 um2, about twice the planning figure and still below every macro's density.
-The design has no clock tree yet, so the tree's power is missing from this
-figure. The macros' own Liberty models give about 36.5 mW in each run, but
+On the routed design of run ``route_02``, with its clock tree and extracted
+parasitics, the workload draws 38.4 mW of standard-cell power. The macros' own Liberty models give about 36.5 mW in each run, but
 they are typical-only, and the IR analysis keeps the specification's macro
 powers above. All these figures are estimates, and the drop itself is
 measured by sign-off at the workload's power.
@@ -753,9 +753,8 @@ Targets
 =======
 
 The table lists the specification's targets, the figure that the plan or
-this document gives for each, and what has been measured so far. Timing is
-at placement with ideal clocks, and power is a pre-route estimate without a
-clock tree.
+this document gives for each, and what has been measured so far, on the
+routed design of run ``route_02`` and its sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -768,16 +767,17 @@ clock tree.
    * - Core clock at SS, 5% OCV
      - 842 ps
      - closed by sign-off timing
-     - placed setup WNS -2.0 ps, TNS -2.4 ps (``place_02``), sign-off not
-       run
+     - setup WNS -36.7 ps, TNS -245 ps at SS (sign-off, ``route_02``),
+       open
    * - Hold at SS and FF
      - 8 ps uncertainty
      -
-     - placed +9.9 ps at FF (``place_02``), sign-off not run
+     - -2.2 ps at FF on one ``scan_in[1]`` path, +5.2 ps at TT, +14.5 ps at
+       SS (sign-off, ``route_02``), open
    * - Port register arrival spread
      - within 42 ps of the mean
      - one balanced subtree (plan)
-     - not run, no clock tree
+     - 61.9 ps at SS, 48.7 ps at TT (sign-off, ``route_02``), open
    * - Sustained throughput
      - at least 0.9 taps per cycle
      - 0.940 for a long strip, 0.951 for the workload run's span (derived)
@@ -789,28 +789,27 @@ clock tree.
    * - Placed cells
      - about 50,000, ceiling 100,000
      - about 50,000 (plan)
-     - 76,091 and 4,335 taps (``place_02``)
+     - 83,406 routed and 4,387 taps (``route_02``)
    * - SLVT share
      - at most 28% of cells
      -
-     - 9.3% placed, 23% synthesized (commit ``47c4614``)
+     - 14.3% routed, 13.3% synthesized (``route_02``)
    * - Static IR drop per rail
      - at most 3%
      -
-     - not run, needs routing
+     - VDD 1.15%, VSS 1.74% (sign-off, ``route_02``)
    * - Idle standard-cell power
      - at most 15% of full load
      -
-     - 6.0%, 1.81 of 30.0 mW (``place_02``), an optimistic estimate
-       because the clock tree's power is missing
+     - 12.7%, 4.89 of 38.4 mW (``route_02``, routed with SPEF, TT)
    * - Quarter-load standard-cell power
      - at most 40% of full load
      -
-     - 31.4%, 9.43 of 30.0 mW (``place_02``), estimate
+     - 36.0%, 13.8 of 38.4 mW (``route_02``, routed with SPEF, TT)
    * - Outline
      - width 1.6 x height, 54% utilization
      - about 224 x 140 um (plan)
-     - die 231.552 x 144.720 um, 54.4% (``place_02``)
+     - die 235.008 x 146.880 um, 53.65% (``route_02``), frozen
    * - Array columns
      - 3 to 4
      - 4 (plan)
