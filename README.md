@@ -140,7 +140,7 @@ under `$FLOW_HOME`.
 ## Closed and open
 
 Figures are from run `route_02` (commit `c995e0a`, RTL of `9b41919`) and the runs named. The README's test command passed on a
-clean clone of commit `a5a3088` with an empty HOME (9 steps passed, 0 failed).
+clean clone of commit `b2af3f5` with an empty HOME (9 steps passed, 0 failed, about 20 minutes at 8 threads); the commits after it change documents only.
 
 Closed:
 - Specification, interface, review table, reference model, RTL and testbench; bench, coverage
