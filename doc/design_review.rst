@@ -148,3 +148,93 @@ paths at 842 ps, the outline of about 224 x 140 um with its macros, channels
 and keep-out, the pin density per edge, the Q7.4 extremes, a sample with all
 four neighbors outside the tile, a full window or ROB, and long output
 backpressure.
+
+Second review
+=============
+
+A second reading of the plan against the requirements raised five more
+cases, all on the fill ring and the crossings between the clocks. Each was
+turned into a directed check and run on the design as it stands. R14 failed
+and was fixed in the RTL; the other four were already handled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - Item
+     - Case
+     - Result
+     - Fix, or reason for none
+     - Covered by
+   * - R12
+     - A fill row written while the output row before it still samples
+       would give a late tap with a y offset near -12 the new row rather
+       than the old one, and if refill is serial the rate might fall below
+       0.9 at a slower fill.
+     - already handled
+     - The window and fill rules hold the row until the last tap of the row
+       has been accepted and has read the banks, so the refill is serial and
+       the throughput section budgets it (37 cycles a row, bound 0.940). The
+       specification now states that the goal needs one fill beat a cycle
+       during a refill (0.55 on average at least), since one beat every
+       second cycle gives 0.893.
+     - Bench run ``fillstall`` (passes). Every tap of the last batch of a
+       row samples the top window row, the k = 0 to 2 taps with y offsets of
+       -12.9 to -12.1 rows, while the overwriting row is offered at full
+       rate; a check confirms at the last tap of rows 0 to 2 that the fill
+       beat is waiting. Those taps read the top row only as the lower
+       neighbor, never as the upper one.
+   * - R13
+     - A core reset shorter than an ``apb_pclk`` period could slip between
+       two APB samples, leaving a waiting START with ``apb_pready`` low for
+       good and a dropped job without CORE_RESET.
+     - already handled
+     - CORE_READY stays low for 64 ``clk`` cycles after any core reset, one
+       cycle included, so the APB side always sees it fall, ends the waiting
+       write with ``apb_pslverr`` and sets CORE_RESET. The core takes only a
+       request level that it has seen low since its reset. The interface
+       document no longer asks for a minimum reset length.
+     - Bench run ``core_reset`` (passes). A one-cycle ``rst_n`` pulse at 23
+       positions across a waiting START and a waiting WLOAD (46 points):
+       every write ends, with ``apb_pslverr`` high before the core has taken
+       it and nothing run, or completed and the dropped operation reported
+       by CORE_RESET with DONE clear. Also a one-cycle pulse in a running
+       job.
+   * - R14
+     - After an APB reset in mid-job, STATUS read idle and a START or WLOAD
+       was accepted and held with ``apb_pready`` low until the running job
+       ended, which could be never if its fill rows had stopped.
+     - fixed
+     - A busy level crosses from the core on its own synchronizer and sets
+       BUSY again after the APB reset, so STATUS shows the running job and a
+       request is refused at once with ``apb_pslverr``. BUSY clears with the
+       job's final status word.
+     - Bench run ``apb_reset`` (passes). STATUS read through the APB reset
+       shows BUSY, START and WLOAD are then refused with ``apb_pslverr``, and
+       the job ends with DONE, ``irq`` and matching outputs. The
+       same run on the RTL before the fix failed: STATUS read BUSY 0 while
+       the job ran.
+   * - R15
+     - A core reset after an even number of status flips, or two flips
+       between two ``apb_pclk`` edges, could leave BUSY set for good.
+     - already handled
+     - The fall of CORE_READY clears BUSY whatever the toggle's value, and
+       two status changes are at least 64 ``clk`` cycles apart, so no flip is
+       missed. The done and error bits change in one word, never in two
+       flips.
+     - Bench run ``start_status`` (passes). Eight operations back to back,
+       good ones and ones with BLOCKS = 0, each with its DONE (and ERROR) and
+       eight ``irq`` rises. Core resets after an odd count of changes and
+       swept from 0 to 36 cycles past the last output beat, so across the
+       final status change: BUSY clears and CORE_RESET sets at every point.
+   * - R16
+     - An APB write whose access phase falls in the first cycle after
+       ``apb_presetn`` rises could complete while its register is still in
+       reset, and be lost.
+     - already handled
+     - ``apb_pready`` is low until both stages of the APB reset tree have
+       released, so the write waits one cycle and then takes effect.
+     - Bench run ``apb_reset`` (passes). ``apb_psel`` rises with
+       ``apb_presetn`` and ``apb_penable`` follows: writes to IRQ_ENABLE and
+       STRIP wait one cycle and read back, and a START is accepted and not
+       lost.

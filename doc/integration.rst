@@ -61,8 +61,8 @@ Resets
 
 ``rst_n`` and ``apb_presetn`` are synchronous and active low, and the chip's
 reset controller must deliver each one synchronous to its own clock, since
-``rst_n`` is timed at the port with a 463 ps input budget. ``rst_n`` must be
-held low for at least 16 ``clk`` cycles. Either reset can be applied alone,
+``rst_n`` is timed at the port with a 463 ps input budget. A reset of one
+cycle is enough for either domain. Either reset can be applied alone,
 and the other domain keeps working. At power-up both are applied, and they
 can be released in either order. The host must wait for STATUS.CORE_READY
 before its first request, because a request written before that is refused.

@@ -680,6 +680,14 @@ then BUSY clear with DONE set. CORE_READY crosses on its own synchronizer, and
 its fall sets CORE_RESET and clears BUSY. DONE and ERROR keep their values
 across a core reset.
 
+The core also drives a busy level, which rises when it takes a request and
+falls when it sends the final status word of that operation. It crosses on its
+own synchronizer. While CORE_READY reads 1, the synchronized level sets BUSY,
+and STATUS reads BUSY as 1 while either is set. BUSY therefore stays set from
+the first access after an APB reset until the operation that the core still
+runs sends its final word, and then it clears together with the update of DONE
+and ERROR.
+
 Resets
 ======
 
@@ -698,10 +706,14 @@ the loaded weights, so a START before the next weight load ends in ERROR.
 ``out_data`` is unknown after a core reset until the first output beat, because
 the output queue has no reset, so it must be read only with ``out_valid``. The APB
 side keeps working. It sees CORE_READY fall, sets CORE_RESET, clears BUSY and
-raises ``irq`` (the CORE_RESET enable is set by default). CORE_READY rises
-again a few ``apb_pclk`` cycles after ``rst_n`` is released. ``rst_n`` must be
-held low for at least 16 ``clk`` cycles, so that the fall of CORE_READY always
-reaches the APB side.
+raises ``irq`` (the CORE_RESET enable is set by default). A ``rst_n`` pulse of
+any length, one ``clk`` cycle included, passes through every stage of the
+tree, and CORE_READY then stays low for 64 ``clk`` cycles after the tree has
+released (53.9 ns, more than ten ``apb_pclk`` periods). The APB side therefore
+always sees CORE_READY fall, however short the reset, and a request that
+waits in the handshake ends with ``apb_pslverr`` high. The core takes a
+request level only once it has seen it low after its own reset, so a request
+raised before the reset is never taken.
 
 The sources of the fill and offset streams are expected to be reset with the
 core or to withdraw their beats. A beat still offered after a core reset is
@@ -717,13 +729,14 @@ carried out as a new access, so a request write is then accepted or refused by
 the rules above. The registers return to their reset values. ``irq`` stays low
 after the release until a status bit and its enable raise it again.
 
-A running job or weight load continues in the core and finishes. Until the
-core next changes its status word, at the end of that operation, STATUS reads
-as after reset with BUSY, DONE, ERROR and CORE_RESET at 0 and CORE_READY
-live. A core reset that happens while the APB domain is in reset does not set
-CORE_RESET. A START or WLOAD written while the core still runs the earlier
-operation is accepted (BUSY reads 0) and held with ``apb_pready`` low until
-that operation ends, and then the core takes it.
+A running job or weight load continues in the core and finishes. From the
+first access after the release, STATUS reads BUSY as 1, from the core's busy
+level, with DONE, ERROR and CORE_RESET at 0 and CORE_READY live. A START or
+WLOAD written while the core still runs that operation is refused at once
+with ``apb_pslverr`` high and has no effect, as for any request while BUSY is
+1. When the operation ends, its final status word clears BUSY and sets DONE,
+and ERROR if it failed, and ``irq`` rises where enabled. A core reset that
+happens while the APB domain is in reset does not set CORE_RESET.
 
 When both resets are applied together, as at power-up, CORE_RESET reads 0
 after the release.
@@ -739,10 +752,13 @@ effect. The synchronizer latency decides whether a request written in the
 first ``apb_pclk`` cycles after the release is refused or accepted, and either
 outcome is allowed. A request is never accepted and then lost.
 
-After an APB reset the first access completes with zero wait states. A read
-returns the reset values, except that CORE_READY shows the core's current
-state, because the synchronizers into the APB domain have no reset. The
-streams are not affected by an APB reset.
+``apb_pready`` stays low while either stage of the APB reset tree is in reset,
+so an access whose access phase falls in the cycle after ``apb_presetn`` rises
+waits one cycle and then takes effect. After that the first access completes
+with zero wait states. A read returns the reset values, except that
+CORE_READY and BUSY show the core's current state, because the synchronizers
+into the APB domain have no reset. The streams are not affected by an APB
+reset.
 
 Requests that meet
 ==================
@@ -805,8 +821,9 @@ both are correct.
        ``rst_n`` low. Everything in flight is dropped, and the APB side keeps
        working.
    * - An APB reset in mid-traffic.
-     - The core finishes its operation and the streams carry on. STATUS and
-       ``irq`` behave as given under APB reset.
+     - The core finishes its operation and the streams carry on. STATUS reads
+       BUSY until the operation ends, a request meanwhile is refused with
+       ``apb_pslverr`` high, and ``irq`` behaves as given under APB reset.
    * - A request written in the first ``apb_pclk`` cycles after a core
        reset ends.
      - Refused with ``apb_pslverr`` high while CORE_READY still reads 0,

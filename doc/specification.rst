@@ -435,7 +435,12 @@ sustained rate is bounded by::
     576 / (576 + 37) = 0.940 taps per cycle
 
 This clears the goal of 0.9 by about 4%, which covers bank conflicts and fill
-beats that wait. A stride-2 job brings in two rows per output row, so it loses
+beats that wait. It needs the fill stream to offer a beat in every cycle of a
+refill. The goal allows ``576 / 0.9 - 576 = 64`` lost cycles a row, so the 32
+beats of a refill must arrive within about 59 cycles after the pipeline's 5,
+which is an average fill rate of at least 0.55 beats a cycle. At one beat every
+second cycle a row loses about 69 cycles and the bound falls to
+``576 / 645 = 0.893``, below the goal. A stride-2 job brings in two rows per output row, so it loses
 about 69 cycles a row and is bounded near 0.89. The goal is set for the
 stride-1 workload.
 
@@ -539,7 +544,7 @@ its own clock. ``rst_n`` is registered at the port (stage 1) and spread by a
 registered tree (stage 2 and the leaf stage 3). The ready and valid outputs of
 the streams are gated by stage 1, so they are low from the first edge that
 samples ``rst_n`` low. A reset of one domain leaves the other working. The
-domains meet in four crossings, each a two-flop synchronizer:
+domains meet in five crossings, each a two-flop synchronizer:
 
 .. list-table::
    :header-rows: 1
@@ -554,8 +559,12 @@ domains meet in four crossings, each a two-flop synchronizer:
    * - acknowledge level
      - core to APB
      - synchronizer
-   * - core-ready level, cleared by a core reset and set once the tree has
-       released
+   * - core-ready level, cleared by a core reset and set 64 cycles after the
+       tree has released
+     - core to APB
+     - synchronizer
+   * - busy level, set when the core takes a request and cleared with the
+       final status word
      - core to APB
      - synchronizer
    * - status toggle, with the status word (busy, done, error) held stable
@@ -566,6 +575,18 @@ domains meet in four crossings, each a two-flop synchronizer:
 Requests use a four-phase handshake on levels, so a reset of either domain
 alone leaves the pair consistent. The synchronizers into the APB domain have
 no reset, so they are current in the first cycle after an APB reset.
+
+Three rules keep the crossings safe whatever the reset timing. The core-ready
+level stays low for 64 ``clk`` cycles after any core reset, even one of a
+single cycle, which is more than ten ``apb_pclk`` periods, so the APB side
+always sees it fall, ends a waiting request with an error and clears BUSY.
+Two status changes, or a status change and an acknowledge, are at least 64
+``clk`` cycles apart, so the APB side captures every status word before the
+next one, and no pair of toggle flips can cancel. The busy level restores
+BUSY after an APB reset, so a request written to a core that still runs is
+refused with an error rather than held. ``apb_pready`` is low until both
+stages of the APB reset tree have released, so no access completes on a
+register that is still in reset.
 
 .. list-table::
    :header-rows: 1

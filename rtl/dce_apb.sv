@@ -38,6 +38,7 @@ module dce_apb #(
     // Replies from the core, asynchronous
     input  logic                      acknowledge,
     input  logic                      core_ready,
+    input  logic                      core_busy,
     input  logic                      status_toggle,
     input  logic [2:0]                status_word
 );
@@ -99,17 +100,18 @@ module dce_apb #(
 
     // Synchronizers from the core
     logic ready_sync;
+    logic busy_sync;
     logic acknowledge_sync;
     logic toggle_sync;
 
     dce_sync #(
         .RESET (1'b0),
-        .WIDTH (3)
+        .WIDTH (4)
     ) u_core_sync (
         .clk      (apb_pclk),
         .rst_n    (reset_leaf_n),
-        .data_in  ({core_ready, acknowledge, status_toggle}),
-        .data_out ({ready_sync, acknowledge_sync, toggle_sync})
+        .data_in  ({core_ready, core_busy, acknowledge, status_toggle}),
+        .data_out ({ready_sync, busy_sync, acknowledge_sync, toggle_sync})
     );
 
     // Status change detection
@@ -152,7 +154,11 @@ module dce_apb #(
     logic pending;
 
     // Status bits
+    // The busy level from the core sets BUSY again after an APB reset, and BUSY then clears with
+    // the final status word of the running operation. The level is read only while core-ready is
+    // high, because the two can leave their synchronizers a cycle apart after a core reset.
     logic busy;
+    logic busy_status;
     logic done;
     logic error;
     logic core_reset;
@@ -165,7 +171,8 @@ module dce_apb #(
 
     assign ctrl_write = access & write_q & (address_q == ADDRESS_CTRL);
     assign request_bits = wdata_q[0] | wdata_q[1];
-    assign refuse = (wdata_q[0] & wdata_q[1]) | busy | !ready_sync;
+    assign busy_status = busy | (busy_sync & ready_sync);
+    assign refuse = (wdata_q[0] & wdata_q[1]) | busy_status | !ready_sync;
     assign accept = active & !pending & ctrl_write & request_bits & !refuse;
 
     // Ready and error
@@ -229,6 +236,10 @@ module dce_apb #(
             end else if (status_write) begin
                 done <= done & !wdata_q[1];
                 error <= error & !wdata_q[2];
+            end
+
+            if (busy_sync && ready_sync) begin
+                busy <= 1'b1;
             end
 
             if (ready_fall) begin
@@ -312,7 +323,7 @@ module dce_apb #(
                 read_data = ID_VALUE;
             end
             ADDRESS_STATUS: begin
-                read_data[4:0] = {ready_sync, core_reset, error, done, busy};
+                read_data[4:0] = {ready_sync, core_reset, error, done, busy_status};
             end
             ADDRESS_IRQ_ENABLE: begin
                 read_data[2:0] = irq_enable;

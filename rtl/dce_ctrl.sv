@@ -2,7 +2,8 @@
 // A START or weight-load request arrives as a level from the APB domain. We take it only after
 // seeing the level low since our own reset, capture every job register in that cycle, check the
 // job, run it until every unit reports the end, and report the outcome through a status word
-// that is held stable while its toggle crosses back.
+// that is held stable while its toggle crosses back. A busy level crosses beside the toggle, so
+// the APB side knows of a running operation even after its own reset.
 
 module dce_ctrl #(
     parameter int CHANNELS = 28
@@ -32,6 +33,7 @@ module dce_ctrl #(
     // Replies to the APB domain
     output logic                      acknowledge,
     output logic                      core_ready,
+    output logic                      core_busy,
     output logic                      status_toggle,
     output logic [2:0]                status_word,
 
@@ -165,6 +167,7 @@ module dce_ctrl #(
             acknowledge <= 1'b0;
             status_toggle <= 1'b0;
             status_word <= 3'b000;
+            core_busy <= 1'b0;
             loaded_blocks <= 3'd0;
             job_error <= 1'b0;
             job_start <= 1'b0;
@@ -195,6 +198,7 @@ module dce_ctrl #(
                     acknowledge <= 1'b1;
                     status_word <= 3'b001;
                     status_toggle <= !status_toggle;
+                    core_busy <= 1'b1;
                     spacing <= 6'd63;
                     state <= STATE_CHECK;
                 end
@@ -220,6 +224,7 @@ module dce_ctrl #(
                     if (spacing_done) begin
                         status_word <= {job_error, 2'b10};
                         status_toggle <= !status_toggle;
+                        core_busy <= 1'b0;
                         spacing <= 6'd63;
                         if (kind_wload && !job_error) begin
                             loaded_blocks <= job_blocks;

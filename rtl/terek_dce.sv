@@ -73,6 +73,7 @@ module terek_dce #(
     // Core to APB
     logic       acknowledge;
     logic       core_ready;
+    logic       core_busy;
     logic       status_toggle;
     logic [2:0] status_word;
 
@@ -180,6 +181,7 @@ module terek_dce #(
         .cfg_shift       (cfg_shift),
         .acknowledge     (acknowledge),
         .core_ready      (core_ready),
+        .core_busy       (core_busy),
         .status_toggle   (status_toggle),
         .status_word     (status_word),
         .job_strip_w     (job_strip_w),
@@ -233,6 +235,7 @@ module terek_dce #(
         .cfg_shift       (cfg_shift),
         .acknowledge     (acknowledge),
         .core_ready      (core_ready),
+        .core_busy       (core_busy),
         .status_toggle   (status_toggle),
         .status_word     (status_word)
     );

@@ -69,6 +69,11 @@ reason = "The core-ready level falls with a core reset and rises 64 cycles after
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_ctrl.core_busy"]
+reason = "The busy level rises when the core takes a request and falls with the final status word. It enters the APB domain through the two-flop u_apb.u_core_sync and sets BUSY again after an APB reset."
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_ctrl.status_toggle"]
 reason = "The status toggle flips once the status word is stable and enters the APB domain through the two-flop u_apb.u_core_sync."
 

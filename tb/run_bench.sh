@@ -4,7 +4,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
-build=build/testbench
+build=${BENCH_BUILD:-build/testbench}
 period_ns=0.842
 budget_seconds=40
 runs=(workload quarter idle edges extremes raw backpressure fillstall core_reset apb_reset start_status error_phase)

@@ -242,6 +242,53 @@ module terek_dce_tb;
     end
   end
 
+  // rises of irq
+  int   irq_rises;
+  logic irq_before;
+
+  always @(posedge apb_pclk) begin
+    if (irq === 1'b1 && irq_before !== 1'b1) begin
+      irq_rises = irq_rises + 1;
+    end
+    irq_before = irq;
+  end
+
+  // fill row against the last taps of each output row
+  // While row_probe is set, the last offset beat of output row v must be accepted while the
+  // fill stream offers the first beat of strip row T(v) + 32, the row that overwrites T(v).
+  bit row_probe;
+  int row_probe_top;
+  int row_probe_stride;
+  int row_probe_height;
+  int row_probe_beats;
+  int row_probe_fill;
+  int row_probe_offsets;
+  int row_probe_rows;
+
+  always @(posedge clk) begin
+    int row;
+    int overwriting;
+    if (row_probe) begin
+      if (offs_valid && offs_ready) begin
+        row_probe_offsets = row_probe_offsets + 1;
+        if (row_probe_offsets % row_probe_beats == 0) begin
+          row = row_probe_offsets / row_probe_beats - 1;
+          overwriting = row_probe_top + row_probe_stride * row + 32;
+          if (overwriting < row_probe_height) begin
+            if (fill_valid !== 1'b1 || row_probe_fill != 32 * overwriting) begin
+              fail($sformatf("last tap of output row %0d accepted with %0d fill beats taken and fill_valid %b, expected the first beat of row %0d offered",
+                             row, row_probe_fill, fill_valid, overwriting));
+            end
+            row_probe_rows = row_probe_rows + 1;
+          end
+        end
+      end
+      if (fill_valid && fill_ready) begin
+        row_probe_fill = row_probe_fill + 1;
+      end
+    end
+  end
+
   task automatic fail(input string message);
     $display("BENCH FAIL: %s (test %s, clk cycle %0d, APB cycle %0d, %0t)", message, test_name, clock_cycle,
              u_apb.cycle, $realtime);
@@ -381,6 +428,68 @@ module terek_dce_tb;
     if (!error) begin
       fail($sformatf("%s completed with apb_pslverr 0, expected a refusal", what));
     end
+  endtask
+
+  task automatic request_refused_at_once(input logic [31:0] bits, input string what);
+    request_refused(bits, what);
+    if (u_apb.wait_states != 0) begin
+      fail($sformatf("%s refused after %0d wait states, expected at once", what, u_apb.wait_states));
+    end
+  endtask
+
+  // returns on the first access cycle of the next CTRL write
+  task automatic wait_request_access();
+    do begin
+      @(posedge apb_pclk);
+    end while (!(apb_psel && apb_penable && apb_pwrite && apb_paddr == AddressControl));
+  endtask
+
+  // core reset of one clk cycle
+  // Exactly one clk edge samples rst_n low. No operation may run afterwards, so the ports must
+  // stay quiet and the beats still queued are withdrawn.
+  real pulse_ns;
+  int  pulse_fill_sent;
+  int  pulse_offs_sent;
+
+  task automatic core_reset_pulse();
+    @(negedge clk);
+    pulse_ns = $realtime;
+    pulse_fill_sent = u_fill.sent;
+    pulse_offs_sent = u_offs.sent;
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    quiet_expected = 1'b1;
+    u_fill.drop();
+    u_offs.drop();
+    u_out.drop();
+  endtask
+
+  // STATUS after a core reset
+  // CORE_RESET must come with BUSY and ERROR clear, and DONE clear too unless the operation may
+  // have ended just before the reset. Once CORE_READY is back, the core must not take a request
+  // that was raised before the reset.
+  task automatic core_reset_outcome(input bit done_allowed, input string what, output bit done_seen);
+    logic [31:0] status;
+    logic [31:0] allowed;
+    allowed = done_allowed ? (Done | CoreReset | CoreReady) : (CoreReset | CoreReady);
+    status_poll(CoreReset, CoreReset, 0, 40, {what, ": CORE_RESET"}, status);
+    if ((status & ~allowed) != 0) begin
+      fail($sformatf("%s: STATUS %s once CORE_RESET is set, expected BUSY%s and ERROR clear", what,
+                     status_text(status), done_allowed ? "" : ", DONE"));
+    end
+    irq_check(1'b1, {what, ": CORE_RESET interrupt"});
+    status_poll(CoreReady, CoreReady, 2, 200, {what, ": CORE_READY after the reset"}, status);
+    u_apb.wait_cycles(40);
+    status_read(status);
+    if ((status & ~allowed) != 0 || (status & (CoreReset | CoreReady)) != (CoreReset | CoreReady)) begin
+      fail($sformatf("%s: STATUS %s after the core is back, expected CORE_RESET and CORE_READY set and BUSY%s and ERROR clear",
+                     what, status_text(status), done_allowed ? "" : ", DONE"));
+    end
+    done_seen = status[1];
+    register_write(AddressStatus, Done | Error | CoreReset);
+    status_check(CoreReady, {what, ": STATUS cleared"});
+    irq_check(1'b0, {what, ": interrupt cleared"});
   endtask
 
   // waits in core clock cycles
@@ -925,11 +1034,39 @@ module terek_dce_tb;
   endtask
 
   task automatic test_fillstall();
+    int expected_rows;
     prologue();
     load_case("fillstall");
     write_case_registers();
     weight_load();
+
+    // T(v) = Y0 + S v - 12
+    for (int i = 0; i < register_writes; i++) begin
+      if (case_registers[i][43:32] == AddressGeometry) begin
+        row_probe_top = int'(signed'(case_registers[i][15:8])) - 12;
+        row_probe_stride = case_registers[i][16] ? 2 : 1;
+      end
+    end
+    row_probe_height = int'(case_strip[26:16]);
+    row_probe_beats = 36 * case_out_batches;
+    row_probe_fill = 0;
+    row_probe_offsets = 0;
+    row_probe_rows = 0;
+    expected_rows = 0;
+    for (int row = 0; row < case_out_h; row++) begin
+      if (row_probe_top + row_probe_stride * row + 32 < row_probe_height) begin
+        expected_rows = expected_rows + 1;
+      end
+    end
+    @(negedge clk);
+    row_probe = 1'b1;
     run_job(PaceFull, PaceFull, 1, ReadyAlways);
+    row_probe = 1'b0;
+    $display("fillstall: the overwriting fill row was offered at the last tap of %0d output rows", row_probe_rows);
+    if (expected_rows == 0 || row_probe_rows != expected_rows) begin
+      fail($sformatf("case fillstall: overwriting fill row seen at %0d output rows, expected %0d", row_probe_rows,
+                     expected_rows));
+    end
 
     made_case();
     write_case_registers();
@@ -1142,9 +1279,90 @@ module terek_dce_tb;
     irq_check(1'b0, {what, ": interrupt cleared"});
   endtask
 
+  // one-cycle core reset against a waiting request
+  // A request that the core had already taken is dropped, and its write may still complete
+  // with apb_pslverr low when the acknowledge crossed before CORE_READY fell. The weight load is
+  // paced and the job is long, so neither can end before the pulse and DONE must stay clear.
+  int pulse_refused;
+  int pulse_refused_taken;
+  int pulse_dropped;
+  int pulse_after_completion;
+
+  task automatic pulse_point(input logic [31:0] operation, input int pulse_cycles, input int phase_ps);
+    logic error;
+    int beats_before;
+    int beats_at_pulse;
+    real complete_ns;
+    longint complete_cycle;
+    bit done_seen;
+    logic [31:0] status;
+    string what;
+
+    what = $sformatf("%s with a one-cycle core reset %0d clk cycles into its access phase",
+                     (operation == Start) ? "START" : "WLOAD", pulse_cycles);
+    @(negedge clk);
+    u_fill.drop();
+    u_offs.drop();
+    @(posedge apb_pclk);
+    if (operation == Start) begin
+      u_fill.set_pacing(PaceFull, 1);
+      weight_load();
+      u_out.start_case(case_name, ReadyAlways);
+      queue_job_streams();
+    end else begin
+      u_fill.set_pacing(PaceInterval, 6);
+      queue_weights();
+    end
+    beats_before = u_fill.sent + u_offs.sent;
+    @(posedge apb_pclk);
+    u_apb.align_to_clock(phase_ps, clock_half_ps);
+    @(posedge apb_pclk);
+    irq_rise_cycle = -1;
+    u_apb.wait_limit = 100;
+    fork
+      begin
+        request(operation, 0, error);
+        complete_ns = $realtime;
+        complete_cycle = u_apb.done_cycle;
+      end
+      begin
+        wait_request_access();
+        repeat (pulse_cycles) @(negedge clk);
+        core_reset_pulse();
+      end
+    join
+    u_apb.wait_limit = 4000;
+    beats_at_pulse = pulse_fill_sent + pulse_offs_sent - beats_before;
+
+    if (error) begin
+      pulse_refused = pulse_refused + 1;
+      if (beats_at_pulse > 0) begin
+        pulse_refused_taken = pulse_refused_taken + 1;
+      end
+      status_read(status);
+      if (!status[3] || status[2:0] != 3'b000) begin
+        fail($sformatf("%s: write ended with apb_pslverr 1, then STATUS %s, expected CORE_RESET set and BUSY, DONE and ERROR clear",
+                       what, status_text(status)));
+      end
+    end else if (complete_ns < pulse_ns) begin
+      pulse_after_completion = pulse_after_completion + 1;
+    end else begin
+      pulse_dropped = pulse_dropped + 1;
+      if (irq_rise_cycle >= 0 && irq_rise_cycle < complete_cycle) begin
+        fail($sformatf("%s: write completed with apb_pslverr 0 after CORE_RESET had raised irq in APB cycle %0d",
+                       what, irq_rise_cycle));
+      end
+    end
+    core_reset_outcome(1'b0, what, done_seen);
+  endtask
+
   task automatic test_core_reset();
     int period_ps;
     int reset_cycles;
+    int latency;
+    logic error;
+    logic [31:0] status;
+    bit done_seen;
     prologue();
     register_write(AddressIrqEnable, 32'h7);
     load_case("small");
@@ -1190,6 +1408,64 @@ module terek_dce_tb;
       fail("core reset sweep did not reach both a refusal and a request taken after release");
     end
 
+    // latency of an undisturbed request write
+    @(negedge clk);
+    u_fill.drop();
+    u_offs.drop();
+    @(posedge apb_pclk);
+    u_fill.set_pacing(PaceInterval, 6);
+    queue_weights();
+    fork
+      request(WeightLoad, 0, error);
+      begin
+        real access_ns;
+        wait_request_access();
+        access_ns = $realtime;
+        wait (u_apb.transfer_open == 1'b0);
+        latency = $rtoi(($realtime - access_ns) * 500.0 / clock_half_ps + 0.5);
+      end
+    join
+    if (error) begin
+      fail("paced WLOAD refused");
+    end
+    status_poll(Busy, 32'h0, 8, 2000, "paced weight load", status);
+    if (status !== (Done | CoreReady)) begin
+      fail($sformatf("paced weight load ended with STATUS %s", status_text(status)));
+    end
+    quiet_expected = 1'b1;
+    register_write(AddressStatus, Done);
+    $display("request write: completed %0d clk cycles after its first access cycle", latency);
+
+    // one-cycle reset across a waiting request
+    pulse_refused = 0;
+    pulse_refused_taken = 0;
+    pulse_dropped = 0;
+    pulse_after_completion = 0;
+    for (int cycles = 0; cycles <= latency + 4; cycles++) begin
+      pulse_point(WeightLoad, cycles, (cycles * 173) % period_ps + 1);
+      pulse_point(Start, cycles, (cycles * 173 + 421) % period_ps + 1);
+    end
+    $display("one-cycle core reset sweep: %0d writes ended with apb_pslverr 1 (%0d after beats were taken), %0d taken and dropped, %0d reset after completion",
+             pulse_refused, pulse_refused_taken, pulse_dropped, pulse_after_completion);
+    if (pulse_refused == pulse_refused_taken || pulse_refused_taken + pulse_dropped + pulse_after_completion == 0) begin
+      fail("one-cycle core reset sweep did not reach pulses both before and after the core took the request");
+    end
+
+    // one-cycle reset in a running job
+    u_fill.set_pacing(PaceFull, 1);
+    weight_load();
+    set_pacing(PaceFull, PaceFull, 1);
+    u_out.start_case(case_name, ReadyAlways);
+    queue_job_streams();
+    queue_job_outputs();
+    request_accepted(Start, "START");
+    wait_until_offsets(u_offs.sent + offset_beats / 2, 20000);
+    if (u_out.outstanding() == 0) begin
+      fail("job ended before the one-cycle core reset");
+    end
+    core_reset_pulse();
+    core_reset_outcome(1'b0, "one-cycle core reset in a job", done_seen);
+
     // normal job afterwards
     u_fill.set_pacing(PaceFull, 1);
     @(negedge clk);
@@ -1202,11 +1478,78 @@ module terek_dce_tb;
   endtask
 
   // APB reset
+  // An access is driven so that its setup phase is sampled with the first high apb_presetn,
+  // or delay_cycles later. With no delay its access phase falls in the first cycle after the
+  // release, while the second stage of the APB reset tree still holds the register file.
+  task automatic access_after_release(input logic write, input logic [11:0] address, input logic [31:0] value,
+                                      input int delay_cycles, output logic [31:0] read_data, output logic error);
+    @(negedge apb_pclk);
+    apb_presetn = 1'b0;
+    irq_enable_shadow = 3'h4;
+    repeat (3) @(negedge apb_pclk);
+    apb_presetn = 1'b1;
+    repeat (delay_cycles) @(negedge apb_pclk);
+    if (address == AddressControl) begin
+      quiet_expected = 1'b0;
+    end
+    u_apb.drive_now = 1'b1;
+    u_apb.access(write, address, value, 0, read_data, error);
+    if (error === 1'bx) begin
+      fail($sformatf("access to 0x%03h after the APB reset completed with unknown apb_pslverr", address));
+    end
+  endtask
+
+  task automatic write_after_release(input logic [11:0] address, input logic [31:0] value, input int delay_cycles);
+    logic [31:0] unused;
+    logic error;
+    string what;
+    what = $sformatf("write to 0x%03h with its setup phase %0d cycles after the APB reset", address, delay_cycles);
+    access_after_release(1'b1, address, value, delay_cycles, unused, error);
+    if (error) begin
+      fail($sformatf("%s completed with apb_pslverr 1", what));
+    end
+    if (delay_cycles == 0 && u_apb.wait_states != 1) begin
+      fail($sformatf("%s took %0d wait states, expected apb_pready low in its access cycle and then high",
+                     what, u_apb.wait_states));
+    end
+    if (delay_cycles > 0 && u_apb.wait_states != 0) begin
+      fail($sformatf("%s took %0d wait states, expected none", what, u_apb.wait_states));
+    end
+    if (address == AddressIrqEnable) begin
+      irq_enable_shadow = value[2:0];
+    end
+    register_check(address, value & register_mask(address), {what, ", read back"});
+  endtask
+
   task automatic test_apb_reset();
     logic [31:0] value;
+    logic [31:0] status;
+    logic error;
     longint release_cycle;
-    int first_job_beats;
     prologue();
+
+    // first access after the release
+    for (int delay = 0; delay < 2; delay++) begin
+      write_after_release(AddressIrqEnable, 32'h3, delay);
+      write_after_release(AddressStrip, 32'h0123_4567, delay);
+    end
+    access_after_release(1'b1, AddressControl, Start, 0, value, error);
+    if (error) begin
+      fail("START with its access phase in the first cycle after the APB reset refused while the core is idle");
+    end
+    if (u_apb.wait_states == 0) begin
+      fail("START with its access phase in the first cycle after the APB reset completed without a wait state");
+    end
+    // the APB reset cleared STRIP, so the job ends at once
+    status_poll(Busy, 32'h0, 0, 200, "START written right after the APB reset", status);
+    if (status !== (Done | Error | CoreReady)) begin
+      fail($sformatf("START written right after the APB reset ended with STATUS %s, expected DONE and ERROR",
+                     status_text(status)));
+    end
+    quiet_expected = 1'b1;
+    register_write(AddressStatus, Done | Error);
+    status_check(CoreReady, "STATUS cleared after the START");
+
     load_case("small");
     write_case_registers();
     register_write(AddressIrqEnable, 32'h7);
@@ -1220,7 +1563,7 @@ module terek_dce_tb;
     @(negedge clk);
     u_out.hold(1500);
 
-    // reset with a read waiting in it
+    // reset with a STATUS read waiting in it
     @(negedge apb_pclk);
     apb_presetn = 1'b0;
     apb_waits_allowed = 1'b1;
@@ -1233,12 +1576,12 @@ module terek_dce_tb;
       end
       begin
         @(posedge apb_pclk);
-        register_read(AddressId, value);
+        register_read(AddressStatus, value);
       end
     join
-    if (value !== (32'h7DCE_0001 | (columns << 8)) || u_apb.done_cycle < release_cycle) begin
-      fail($sformatf("read of ID in the APB reset: %08h, completed in APB cycle %0d, release in %0d", value,
-                     u_apb.done_cycle, release_cycle));
+    if (value !== (Busy | CoreReady) || u_apb.done_cycle < release_cycle) begin
+      fail($sformatf("STATUS read in the APB reset while the job runs: %s, completed in APB cycle %0d, release in %0d",
+                     status_text(value), u_apb.done_cycle, release_cycle));
     end
     apb_waits_allowed = 1'b0;
     irq_check(1'b0, "after the APB reset");
@@ -1247,7 +1590,7 @@ module terek_dce_tb;
     if (u_out.outstanding() == 0) begin
       fail("job ended before the register defaults were read");
     end
-    status_check(CoreReady, "STATUS after the APB reset");
+    status_check(Busy | CoreReady, "STATUS after the APB reset while the job runs");
     register_check(AddressId, 32'h7DCE_0001 | (columns << 8), "ID after the APB reset");
     register_check(AddressControl, 32'h0, "CTRL after the APB reset");
     for (int n = 0; n < 5 + QuantRegisters; n++) begin
@@ -1255,8 +1598,13 @@ module terek_dce_tb;
       address = (n < 5) ? AddressIrqEnable + 12'(4 * n) : AddressQuant + 12'(4 * (n - 5));
       register_check(address, register_default(address), "default after the APB reset");
     end
+
+    // requests while the job runs
+    request_refused_at_once(Start, "START after the APB reset while the job runs");
+    request_refused_at_once(WeightLoad, "WLOAD after the APB reset while the job runs");
+    status_check(Busy | CoreReady, "STATUS after the refused requests");
     if (u_out.outstanding() == 0) begin
-      fail("job ended before the register defaults were read");
+      fail("job ended before the requests after the APB reset were written");
     end
 
     // access whose setup phase is sampled with the first high apb_presetn
@@ -1270,20 +1618,26 @@ module terek_dce_tb;
     apb_waits_allowed = 1'b0;
     register_check(AddressIrqEnable, 32'h3, "IRQ_ENABLE written in the first cycle after the APB reset");
 
-    // START while the old job runs is held until it ends
-    write_case_registers();
-    first_job_beats = output_beats;
-    queue_job_streams();
-    queue_job_outputs();
-    u_apb.wait_limit = 20000;
-    request_accepted(Start, "START held by the running job");
-    u_apb.wait_limit = 4000;
-    if (u_out.received < first_job_beats) begin
-      fail($sformatf("START taken after only %0d of %0d beats of the running job", u_out.received,
-                     first_job_beats));
+    // START at that timing while the job runs
+    access_after_release(1'b1, AddressControl, Start, 0, value, error);
+    if (!error) begin
+      fail("START with its access phase in the first cycle after the APB reset accepted while the job runs");
     end
+    if (u_apb.wait_states != 1) begin
+      fail($sformatf("START with its access phase in the first cycle after the APB reset refused after %0d wait states, expected 1",
+                     u_apb.wait_states));
+    end
+    status_check(Busy | CoreReady, "STATUS after the refused START");
+    if (u_out.outstanding() == 0) begin
+      fail("job ended before the START after the last APB reset was written");
+    end
+
+    // DONE enabled after the reset, so the end of the job raises irq
+    register_write(AddressIrqEnable, 32'h3);
     job_end(1'b0);
     irq_check(1'b1, "DONE interrupt");
+    u_apb.wait_cycles(100);
+    status_check(Done | CoreReady, "STATUS after the job, with no operation from the refused requests");
     register_write(AddressStatus, Done);
     status_check(CoreReady, "DONE cleared");
     irq_check(1'b0, "DONE interrupt cleared");
@@ -1337,6 +1691,154 @@ module terek_dce_tb;
         irq_check(1'b0, "DONE interrupt cleared");
       end
     end
+
+    register_write(AddressIrqEnable, 32'h7);
+    register_write(AddressStatus, Done | Error);
+    status_check(CoreReady, "STATUS cleared after the phase sweep");
+    back_to_back();
+    toggle_resets();
+  endtask
+
+  // back-to-back operations
+  // Each START is written as soon as a STATUS read shows the previous DONE. MODE for the next
+  // operation is written while the current one runs, which the core has already captured.
+  localparam int Operations = 8;
+
+  task automatic back_to_back();
+    bit failing[Operations] = '{0, 1, 1, 0, 1, 0, 0, 1};
+    logic [31:0] status;
+    logic [31:0] expected;
+    int rises;
+    int fill_before;
+    int offs_before;
+    int polls;
+    string what;
+
+    rises = irq_rises;
+    u_out.start_case(case_name, ReadyAlways);
+    register_write(AddressMode, failing[0] ? (case_mode & 32'hFFFF_FFF8) : case_mode);
+    for (int n = 0; n < Operations; n++) begin
+      what = $sformatf("back-to-back operation %0d (%s)", n, failing[n] ? "BLOCKS 0" : "job");
+      if (!failing[n]) begin
+        queue_job_streams();
+        queue_job_outputs();
+      end
+      fill_before = u_fill.sent;
+      offs_before = u_offs.sent;
+      request_accepted(Start, what);
+      if (n + 1 < Operations) begin
+        register_write(AddressMode, failing[n + 1] ? (case_mode & 32'hFFFF_FFF8) : case_mode);
+      end
+      polls = 0;
+      forever begin
+        status_read(status);
+        if (!status[0]) begin
+          break;
+        end
+        polls = polls + 1;
+        if (polls > 20000) begin
+          fail($sformatf("%s: no DONE after %0d reads", what, polls));
+        end
+      end
+      expected = failing[n] ? (Done | Error | CoreReady) : (Done | CoreReady);
+      if (status !== expected) begin
+        fail($sformatf("%s: STATUS %s at its end, expected %08h", what, status_text(status), expected));
+      end
+      if (failing[n] && (u_fill.sent != fill_before || u_offs.sent != offs_before)) begin
+        fail($sformatf("%s: stream beats taken by an operation that ended in ERROR", what));
+      end
+      if (!failing[n] && (u_out.outstanding() != 0 || u_fill.pending() != 0 || u_offs.pending() != 0)) begin
+        fail($sformatf("%s: DONE with %0d output, %0d fill and %0d offset beats left", what, u_out.outstanding(),
+                       u_fill.pending(), u_offs.pending()));
+      end
+    end
+    quiet_expected = 1'b1;
+    register_write(AddressMode, case_mode);
+    irq_check(1'b1, "interrupt after the back-to-back operations");
+    $display("back-to-back: %0d operations, %0d rises of irq", Operations, irq_rises - rises);
+    if (irq_rises - rises != Operations) begin
+      fail($sformatf("%0d rises of irq for %0d back-to-back operations", irq_rises - rises, Operations));
+    end
+    register_write(AddressStatus, Done | Error);
+    status_check(CoreReady, "STATUS cleared after the back-to-back operations");
+    irq_check(1'b0, "interrupt cleared after the back-to-back operations");
+  endtask
+
+  // core resets at both parities of the status toggle
+  // Taking a request and ending an operation each flip the toggle, so a reset in a running job
+  // always follows an odd number of flips since the last core reset. The sweep puts the reset
+  // from the last output beat to past the cycle in which STATUS first reads DONE, so it also
+  // lands after the final flip, an even count, before the APB side has taken the word in.
+  task automatic start_small_job();
+    set_pacing(PaceFull, PaceFull, 1);
+    u_out.start_case(case_name, ReadyAlways);
+    queue_job_streams();
+    queue_job_outputs();
+    request_accepted(Start, "START");
+  endtask
+
+  task automatic toggle_resets();
+    logic [31:0] status;
+    longint last_beat_cycle;
+    int latency;
+    int with_done;
+    int without_done;
+    bit done_seen;
+
+    // the count starts at an idle reset
+    core_reset_pulse();
+    core_reset_outcome(1'b0, "core reset while idle", done_seen);
+
+    // five flips: weight load, a START that ends at once in ERROR, a running job
+    weight_load();
+    register_write(AddressMode, case_mode & 32'hFFFF_FFF8);
+    request_accepted(Start, "START with BLOCKS 0");
+    status_poll(Busy, 32'h0, 0, 200, "START with BLOCKS 0", status);
+    if (status !== (Done | Error | CoreReady)) begin
+      fail($sformatf("START with BLOCKS 0 ended with STATUS %s, expected DONE and ERROR", status_text(status)));
+    end
+    quiet_expected = 1'b1;
+    register_write(AddressMode, case_mode);
+    register_write(AddressStatus, Done | Error);
+    start_small_job();
+    wait_until_offsets(u_offs.sent + offset_beats / 2, 20000);
+    if (u_out.outstanding() == 0) begin
+      fail("job ended before the core reset after five status changes");
+    end
+    core_reset_pulse();
+    core_reset_outcome(1'b0, "core reset in a job after five status changes", done_seen);
+
+    // cycles from the last output beat to the first STATUS read with DONE
+    weight_load();
+    start_small_job();
+    wait_until_outputs(output_beats, 20000);
+    last_beat_cycle = clock_cycle;
+    status_poll(Busy, 32'h0, 0, 200, "job end", status);
+    latency = int'(clock_cycle - last_beat_cycle);
+    if (status !== (Done | CoreReady)) begin
+      fail($sformatf("job ended with STATUS %s", status_text(status)));
+    end
+    quiet_expected = 1'b1;
+    register_write(AddressStatus, Done);
+    $display("status toggle: DONE read %0d clk cycles after the last output beat", latency);
+
+    with_done = 0;
+    without_done = 0;
+    for (int cycles = 0; cycles <= latency + 4; cycles += 2) begin
+      weight_load();
+      start_small_job();
+      wait_until_outputs(output_beats, 20000);
+      repeat (cycles) @(negedge clk);
+      core_reset_pulse();
+      core_reset_outcome(1'b1, $sformatf("core reset %0d clk cycles after the last output beat", cycles), done_seen);
+      if (done_seen) begin
+        with_done = with_done + 1;
+      end else begin
+        without_done = without_done + 1;
+      end
+    end
+    $display("status toggle: %0d resets at the job end left DONE set and %0d dropped the job", with_done,
+             without_done);
   endtask
 
   // error endings across clock phases
@@ -1518,6 +2020,9 @@ module terek_dce_tb;
     measure_start_ns = 0.0;
     measure_end_ns = 0.0;
     irq_rise_cycle = -1;
+    irq_rises = 0;
+    irq_before = 1'b0;
+    row_probe = 1'b0;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
@@ -1530,7 +2035,8 @@ module terek_dce_tb;
       "fillstall": watchdog_cycles = 40000;
       "edges", "extremes", "raw": watchdog_cycles = 30000;
       "quarter": watchdog_cycles = 50000;
-      "start_status", "error_phase": watchdog_cycles = 80000;
+      "error_phase": watchdog_cycles = 80000;
+      "start_status": watchdog_cycles = 200000;
       "backpressure": watchdog_cycles = 150000;
       default: watchdog_cycles = 300000;
     endcase
