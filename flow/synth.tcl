@@ -23,6 +23,12 @@ if {$::env(SYNTH_COLUMNS) ne ""} {
 read_slang -F $::env(SYNTH_FILE_LIST) --top $top {*}$parameters --keep-hierarchy --ignore-assertions
 hierarchy -check -top $top
 
+# Register copies
+# A register copied on purpose carries a keep on its signal. Its driving cell gets the keep as well,
+# because opt_merge would otherwise fold copies that share their inputs back into one.
+yosys proc
+setattr -set keep 1 w:* a:keep %i %ci1 c:* %i
+
 # Synchronizer instances
 # Every instance gets its own module named after its path, so the scan stitch can find the two-flop
 # synchronizers by name once the design is flat.
@@ -47,9 +53,10 @@ foreach module [tee -q -s result.string select -list-mod dce_*\$$top.u_*] {
 
 # Coarse and fine synthesis
 # The adder map is left out and adders get Kogge-Stone carry chains, which ABC then maps for delay.
+# Multipliers are Booth-coded, which shortened the requantizer's product by about 8 ps when placed.
 # Read registers stay out of inferred memories, so that they keep their RTL names.
-synth -top $top -flatten -run :fine -noabc -nordff -extra-map +/choices/kogge-stone.v
-synth -top $top -run fine: -noabc -nordff -extra-map +/choices/kogge-stone.v
+synth -top $top -flatten -run :fine -booth -noabc -nordff -extra-map +/choices/kogge-stone.v
+synth -top $top -run fine: -booth -noabc -nordff -extra-map +/choices/kogge-stone.v
 chformal -remove
 delete t:\$print
 

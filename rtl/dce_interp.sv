@@ -98,7 +98,6 @@ module dce_interp (
         // Crossbar, cycle 5
         // Neighbors are (x0, y0), (x0+1, y0), (x0, y0+1) and (x0+1, y0+1), in that order.
         logic [3:0][7:0][7:0] neighbor_pixel;
-        logic [3:0]           fraction_x_crossbar;
         logic [3:0]           fraction_y_crossbar;
         logic [7:0]           mask_crossbar;
         logic [3:0]           tag_crossbar;
@@ -112,7 +111,6 @@ module dce_interp (
                         neighbor_pixel[n] <= '0;
                     end
                 end
-                fraction_x_crossbar <= slot_fraction_x[s];
                 fraction_y_crossbar <= slot_fraction_y[s];
                 mask_crossbar <= slot_mask[s];
                 tag_crossbar <= slot_rob_tag[s];
@@ -139,7 +137,6 @@ module dce_interp (
         end
 
         // Slot fields down the pipeline
-        logic [3:0] fraction_y_row;
         logic [4:0] negative_row;
         logic [4:0] one_row;
         logic [4:0] two_row;
@@ -153,7 +150,6 @@ module dce_interp (
 
         always_ff @(posedge clk) begin
             if (valid_crossbar) begin
-                fraction_y_row <= fraction_y_crossbar;
                 negative_row <= digit_negative;
                 one_row <= digit_one;
                 two_row <= digit_two;
@@ -184,6 +180,24 @@ module dce_interp (
 
         for (genvar i = 0; i < 8; i++) begin : g_lane
 
+            // Fraction copies
+            // Each lane keeps its own copy of the two fractions, so that no register drives the
+            // blend selects of all eight lanes. The keep stops synthesis from merging them again.
+            (* keep *) logic [3:0] fraction_x_lane;
+            (* keep *) logic [3:0] fraction_y_lane;
+
+            always_ff @(posedge clk) begin
+                if (slot_valid[s]) begin
+                    fraction_x_lane <= slot_fraction_x[s];
+                end
+            end
+
+            always_ff @(posedge clk) begin
+                if (valid_crossbar) begin
+                    fraction_y_lane <= fraction_y_crossbar;
+                end
+            end
+
             // Row blend, cycle 6
             // A row blend lies within [-2048, 2032], so 12 bits.
             logic signed [11:0] row_upper;
@@ -192,9 +206,9 @@ module dce_interp (
             always_ff @(posedge clk) begin
                 if (valid_crossbar) begin
                     row_upper <= 12'(blend(24'($signed(neighbor_pixel[0][i])), 24'($signed(neighbor_pixel[1][i])),
-                                           fraction_x_crossbar));
+                                           fraction_x_lane));
                     row_lower <= 12'(blend(24'($signed(neighbor_pixel[2][i])), 24'($signed(neighbor_pixel[3][i])),
-                                           fraction_x_crossbar));
+                                           fraction_x_lane));
                 end
             end
 
@@ -204,7 +218,7 @@ module dce_interp (
 
             always_ff @(posedge clk) begin
                 if (valid_row) begin
-                    sum <= 16'(blend(24'(row_upper), 24'(row_lower), fraction_y_row));
+                    sum <= 16'(blend(24'(row_upper), 24'(row_lower), fraction_y_lane));
                 end
             end
 
