@@ -287,15 +287,67 @@ proc clock_branches {clock} {
     return $branches
 }
 
+# Port register: a flop whose data input comes from an input port, or whose output reaches an
+# output port, through buffers, inverters and hold cells only
+proc is_port_register {inst} {
+    foreach {pin_names direction} {{D} input {Q QN} output} {
+        foreach pin_name $pin_names {
+            set iterm [$inst findITerm $pin_name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set pending [list [$iterm getNet] 0]
+            while {[llength $pending] > 0} {
+                set pending [lassign $pending net depth]
+                if {[llength [$net getBTerms]] > 0} {
+                    return 1
+                }
+                if {$depth >= 8} continue
+                foreach other [$net getITerms] {
+                    set cell [$other getInst]
+                    if {![regexp {^(BUF|HB|INV)} [[$cell getMaster] getName]]} continue
+                    if {$direction eq "input" && [$other isOutputSignal]} {
+                        set next [$cell findITerm A]
+                    } elseif {$direction eq "output" && [$other isInputSignal]} {
+                        set next [$cell findITerm Y]
+                    } else {
+                        continue
+                    }
+                    if {$next ne "NULL" && [$next getNet] ne "NULL"} {
+                        lappend pending [$next getNet] [expr {$depth + 1}]
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
+
 # Useful skew
 # Clock gates and leaf buffers stand where the tree builder's estimates put them, so a branch whose
 # registers capture failing paths can often arrive later. Each round gives one more buffer ahead of
 # every branch whose registers end a failing setup path while every path they launch keeps the
 # delay of that buffer and a guard band. Hold misses that this opens are left to hold repair.
+# Branches that clock a port register are left alone, because the port registers must stay within
+# the port-skew window around their mean.
 proc skew_for_setup {clock rounds guard} {
     set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
     set stage_delay 15.0
-    set branches [clock_branches $clock]
+    set branches [dict create]
+    set port_branches 0
+    dict for {name branch} [clock_branches $clock] {
+        set has_port 0
+        foreach iterm [dict get $branch pins] {
+            if {[is_port_register [$iterm getInst]]} {
+                set has_port 1
+                break
+            }
+        }
+        if {$has_port} {
+            incr port_branches
+        } else {
+            dict set branches $name $branch
+        }
+    }
+    puts "useful skew: [dict size $branches] branches eligible, $port_branches with port registers left out"
     set moved [dict create]
     for {set round 0} {$round < $rounds} {incr round} {
         set chosen {}

@@ -14,18 +14,6 @@ read_routed_constraints [repair_constraints $func_sdc]
 set_routing_layers -signal $route_layers -clock $route_layers
 set block [ord::get_db_block]
 
-# Repair switch
-# On route_02 the repair stopped three ways: the resizer without global routes (RSZ-0074), the
-# resizer reporting a sized cell to an idle global router (crash), and the detailed router on the
-# partly unrouted nets (checkConnectivity break on apb_presetn, crash). Until that is solved, the
-# stage passes the routed database on unchanged, and the final stage reports what is left.
-set eco_repair 0
-if {!$eco_repair} {
-    puts "eco: repair off, routed database passed on unchanged"
-    write_db $build_dir/5_3_eco.odb
-    exit
-}
-
 # Extracted parasitics
 proc read_extraction {name} {
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
@@ -35,9 +23,6 @@ proc read_extraction {name} {
     }
 }
 
-# Extracted parasitics over placement estimates: repair then re-estimates only the nets it
-# changes, and every other net keeps its extraction. Repair on global-route parasitics fails here,
-# since the routed database keeps no complete global routes (RSZ-0074).
 estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 read_extraction 5_3_eco_before
@@ -51,69 +36,112 @@ set setup_worst [worst_slack ss max]
 set hold_worst [worst_slack ff min]
 puts "routed: setup [sta::format_time $setup_worst 1] ps at SS, hold [sta::format_time $hold_worst 1] ps at FF"
 
-if {$setup_worst >= 0 && $hold_worst >= 0} {
-    puts "eco: nothing to repair"
-    write_db $build_dir/5_3_eco.odb
-    file copy -force [report_file 5_3_eco_before.summary.rpt] [report_file 5_3_eco.summary.rpt]
-    exit
+# Threshold swaps
+# The resizer and the incremental router stop on this routed database (RSZ-0074 without global
+# routes, crashes in the global router's callback and in the detailed router after wires were
+# removed), so the ECO only swaps cells between threshold flavors. The flavors share footprint and
+# pins, which leaves every wire and the extraction valid. A cell on a failing setup path moves one
+# flavor faster (L to R, R to SL), and a data cell on a failing hold path one flavor slower, but
+# only while its own setup slack keeps the margin below.
+set swap_setup_margin 30.0
+set swap_rounds 8
+set swapped [dict create]
+
+proc flavor_twin {master step} {
+    set order {L R SL}
+    if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem flavor]} {
+        return ""
+    }
+    set index [expr {[lsearch $order $flavor] + $step}]
+    if {$index < 0 || $index >= [llength $order]} {
+        return ""
+    }
+    set twin $stem[lindex $order $index]
+    if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+        return ""
+    }
+    return $twin
 }
 
-# Cells before the repair
-set placed_before [dict create]
-foreach inst [$block getInsts] {
-    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+# Instances on the data part of a path, from the endpoint back to the launching register or
+# macro. The pins come endpoint first, so the walk stops before the clock tree.
+proc path_instances {path_end} {
+    set names {}
+    foreach pin [[$path_end path] pins] {
+        set name [get_full_name [$pin instance]]
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} continue
+        set master [$inst getMaster]
+        set launch [expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]}]
+        if {$launch && [lsearch -exact $names $name] >= 0} break
+        if {[lsearch -exact $names $name] < 0} {
+            lappend names $name
+        }
+        set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+        if {$launch && $iterm ne "NULL" && [$iterm isOutputSignal]} break
+    }
+    return $names
 }
 
-# Repair on extracted parasitics
-# Scan enable and test mode are freed as in the earlier repairs, so shift paths keep their hold
-# repair. The hold margin is small here because the parasitics are the final ones. The global
-# router runs in full first, since the resizer builds buffer trees from its routes and reports
-# every changed cell to it (RSZ-0074 and a crash without it). Setup repair only sizes and clones
-# gates, so no buffer tree is rebuilt on a routed net.
+proc swap_cells {names step reason} {
+    set count 0
+    foreach name $names {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} continue
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master] || [string match DLL* $master] || [[$inst getMaster] isBlock]} continue
+        set twin [flavor_twin $master $step]
+        if {$twin eq ""} continue
+        replace_cell $name $twin
+        dict lappend ::swapped $name "$master $twin $reason"
+        incr count
+    }
+    return $count
+}
+
+# Scan enable and test mode are freed as in the repairs of the earlier stages, so that the hold
+# check also covers the shift paths.
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5 0.20
-set_global_routing_layer_adjustment M6 0.15
-set_global_routing_layer_adjustment M7 0.15
-pin_access
-global_route
-global_route -start_incremental
-repair_timing -setup -skip_pin_swap -skip_buffering -skip_buffer_removal
-repair_timing -hold -hold_margin $eco_hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file [report_file 5_3_eco.congestion.rpt]
-check_placement -verbose
+for {set round 0} {$round < $swap_rounds} {incr round} {
+    set setup_count 0
+    set hold_count 0
+    if {[worst_slack ss max] < 0} {
+        set names {}
+        foreach path_end [find_timing_paths -path_delay max -corner ss -slack_max 0 \
+                -group_path_count 1000 -endpoint_path_count 1] {
+            lappend names {*}[path_instances $path_end]
+        }
+        set setup_count [swap_cells [lsort -unique $names] 1 setup]
+    }
+    if {[worst_slack ff min] < 0} {
+        set names {}
+        foreach path_end [find_timing_paths -path_delay min -corner ff -slack_max 0 \
+                -group_path_count 1000 -endpoint_path_count 1] {
+            foreach name [path_instances $path_end] {
+                set pins [get_pins -quiet $name/Y]
+                if {[llength $pins] == 0} continue
+                if {[get_property [lindex $pins 0] slack_max] > $swap_setup_margin} {
+                    lappend names $name
+                }
+            }
+        }
+        set hold_count [swap_cells [lsort -unique $names] -1 hold]
+    }
+    puts [format "eco round %d: %d cells faster, %d slower, setup %s ps at SS, hold %s ps at FF" $round \
+        $setup_count $hold_count [sta::format_time [worst_slack ss max] 1] [sta::format_time [worst_slack ff min] 1]]
+    if {$setup_count + $hold_count == 0} break
+}
 
-# Nets of every new, resized or moved cell lose their wires, so the router connects them afresh.
-set touched_nets [dict create]
-set changed_cells 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq $now} continue
-    incr changed_cells
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set touched_nets [$net getName] $net
+set fp [open [report_file 5_3_eco.swaps.rpt] w]
+dict for {name changes} $swapped {
+    foreach change $changes {
+        puts $fp "$name $change"
     }
 }
-dict for {name net} $touched_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: $changed_cells cells changed, [dict size $touched_nets] nets rerouted"
+close $fp
+puts "eco: [dict size $swapped] cells swapped"
 
-# Routing of the changed nets
-detailed_route -output_drc [report_file 5_3_eco.drc.rpt] -verbose 1
-check_routed
 set_case_analysis 0 $test_ports
-
-read_extraction 5_3_eco_after
 report_stage_timing 5_3_eco
-stage_end 5_3_eco
+write_db $build_dir/5_3_eco.odb
