@@ -3,7 +3,8 @@
 
 # Targets
 set target_utilization 0.54
-set utilization_tolerance 0.01
+set frozen_die_width 235.008
+set frozen_die_height 146.880
 set target_aspect 1.6
 set aspect_tolerance 0.01
 set keepout_size 14.0
@@ -98,8 +99,15 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set utilization [expr {$used / ([um [$core dx]] * [um [$core dy]])}]
-item [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-    "floorplan utilization" [format "%.3f (target %.2f)" $utilization $target_utilization]
+item 1 "floorplan utilization" [format "%.3f (the frozen outline was set at %.2f)" $utilization \
+    $target_utilization]
+
+# Outline frozen at RTL freeze
+set die_size [list [um [[$block getDieArea] dx]] [um [[$block getDieArea] dy]]]
+item [expr {abs([lindex $die_size 0] - $frozen_die_width) < 0.0005
+            && abs([lindex $die_size 1] - $frozen_die_height) < 0.0005}] \
+    "frozen outline" [format "die %.3f x %.3f um (frozen %.3f x %.3f um)" {*}$die_size \
+    $frozen_die_width $frozen_die_height]
 
 # Everything else on the placed database
 set block [load $placed_odb]

@@ -41,8 +41,10 @@ foreach inst [$block getInsts] {
 puts [format "netlist: %.1f um2 of cells, %.1f um2 of macros" $cell_area $macro_area]
 
 # Outline
-# The die is aspect_ratio times as wide as it is high and the core sits core_margin inside it, so
-# the die height solves a quadratic. The core height is then rounded to whole rows.
+# The outline was frozen at RTL freeze: the netlist of that time at the starting utilization gave
+# 528 rows of 4,272 sites (die 235.008 x 146.880 um). It stays fixed whatever the netlist, and the
+# outline that the utilization would give now is only reported. The die is aspect_ratio times as
+# wide as it is high and the core sits core_margin inside it, so the die height solves a quadratic.
 foreach lib [[ord::get_db] getLibs] {
     if {[set site_object [$lib findSite $site]] ne "NULL"} break
 }
@@ -112,21 +114,19 @@ proc row_origin {master orient y direction} {
     error "no row origin near $y puts the pins of $master $orient on track"
 }
 
-# The north bank row is mirrored about x, which moves its pins by part of a track pitch. The row
-# count is stepped until a north bank lies within one row of the core top with its pins on track,
-# and the width follows the height.
+set frozen_rows 528
+set frozen_sites 4272
+set derived_height [expr {$row_count * $row_height + 2*$m}]
+puts [format "outline at %.0f%% utilization now: die about %.3f x %.3f um, frozen outline used" \
+    [expr {100 * $target_utilization}] [expr {$a * $derived_height}] $derived_height]
+
+# The north bank row is mirrored about x, which moves its pins by part of a track pitch, so the
+# frozen height must put a north bank within one row of the core top with its pins on track.
 lassign [master_size fakeram_256x64] bank_width bank_height
-set row_step 0
-while 1 {
-    set rows [expr {$row_count + $row_step}]
-    set site_count [expr {round(($a * ($rows * $row_height + 2*$m) - 2*$m) / $site_width)}]
-    init_outline $rows $site_count
-    set flush [expr {$core_top - $bank_height}]
-    if {[row_origin fakeram_256x64 MX $flush -1] > $flush - $row_height} break
-    set row_step [expr {$row_step > 0 ? -$row_step : 1 - $row_step}]
-    if {abs($row_step) > 8} {
-        error "no row count near $row_count puts the north bank pins on track"
-    }
+init_outline $frozen_rows $frozen_sites
+set flush [expr {$core_top - $bank_height}]
+if {[row_origin fakeram_256x64 MX $flush -1] <= $flush - $row_height} {
+    error "the frozen outline puts no north bank row on track"
 }
 
 set die [$block getDieArea]
