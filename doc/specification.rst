@@ -665,7 +665,10 @@ pins on track. The table compares the result with the plan.
 At the floorplan the macros take 23% of the core, and the cells fill about
 40% of the rest. The outline was frozen at RTL freeze from the floorplan of
 the frozen RTL (run ``route_02``): die 235.008 x 146.880 um, 34,517.98 um2,
-at 53.65%.
+at 53.65%. The flow builds this outline from then on, whatever the netlist.
+The RTL changes after freeze (a fraction register copy per interpolator lane
+and the busy level crossing) and Booth multipliers made the netlist about 2%
+smaller, 9,859 um2 of cells, so the frozen core now starts at 52.6%.
 
 ::
 

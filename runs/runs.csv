@@ -9,3 +9,4 @@ cts_03,9b41919 (with the grid and SRAM tap changes of cd5a6bc and the routing st
 cts_04,cd5a6bc (branch balance in a working copy),3,4_cts,-42.0,-270.1,2.5,,,,,32886.9,cts_04.rst
 synth_booth,cd5a6bc (-booth in a copy of the synthesis script),3,3_place,-0.5,-0.9,9.5,,,75804,,,synth_booth.rst
 route_02,c995e0a (RTL of 9b41919),3,6_final,-36.7,-247.9,-8.5,0,0,83406,57.11,32886.9,route_02.rst
+cts_05,48ae40c (flow of b4b8179; derived outline 231.552 x 144.720 um),3,5_1_grt,-13.6,-496.2,1.8,0,,78363,,,cts_05.rst

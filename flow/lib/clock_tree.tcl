@@ -287,38 +287,22 @@ proc clock_branches {clock} {
     return $branches
 }
 
-# Port register: a flop whose data input comes from an input port, or whose output reaches an
-# output port, through buffers, inverters and hold cells only
-proc is_port_register {inst} {
-    foreach {pin_names direction} {{D} input {Q QN} output} {
-        foreach pin_name $pin_names {
-            set iterm [$inst findITerm $pin_name]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-            set pending [list [$iterm getNet] 0]
-            while {[llength $pending] > 0} {
-                set pending [lassign $pending net depth]
-                if {[llength [$net getBTerms]] > 0} {
-                    return 1
-                }
-                if {$depth >= 8} continue
-                foreach other [$net getITerms] {
-                    set cell [$other getInst]
-                    if {![regexp {^(BUF|HB|INV)} [[$cell getMaster] getName]]} continue
-                    if {$direction eq "input" && [$other isOutputSignal]} {
-                        set next [$cell findITerm A]
-                    } elseif {$direction eq "output" && [$other isInputSignal]} {
-                        set next [$cell findITerm Y]
-                    } else {
-                        continue
-                    }
-                    if {$next ne "NULL" && [$next getNet] ne "NULL"} {
-                        lappend pending [$next getNet] [expr {$depth + 1}]
-                    }
-                }
-            }
-        }
+# Port registers: every register that a data input reaches through logic, or that reaches an
+# output port, the same set that the port-skew window applies to. Clock and test ports are left
+# out, since scan enable reaches every flop.
+proc port_register_names {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[regexp {^(clk|apb_pclk|scan_en|test_mode|scan_in.*)$} [get_full_name $port]]} continue
+        lappend inputs $port
     }
-    return 0
+    set names [dict create]
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+            [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+        if {[get_property $pin is_port]} continue
+        dict set names [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] 1
+    }
+    return $names
 }
 
 # Useful skew
@@ -333,10 +317,11 @@ proc skew_for_setup {clock rounds guard} {
     set stage_delay 15.0
     set branches [dict create]
     set port_branches 0
+    set port_registers [port_register_names]
     dict for {name branch} [clock_branches $clock] {
         set has_port 0
         foreach iterm [dict get $branch pins] {
-            if {[is_port_register [$iterm getInst]]} {
+            if {[dict exists $port_registers [string map {\\ {}} [[$iterm getInst] getName]]]} {
                 set has_port 1
                 break
             }
@@ -347,7 +332,8 @@ proc skew_for_setup {clock rounds guard} {
             dict set branches $name $branch
         }
     }
-    puts "useful skew: [dict size $branches] branches eligible, $port_branches with port registers left out"
+    puts "useful skew: [dict size $port_registers] port registers, [dict size $branches] branches eligible,\
+        $port_branches with port registers left out"
     set moved [dict create]
     for {set round 0} {$round < $rounds} {incr round} {
         set chosen {}
