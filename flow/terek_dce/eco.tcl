@@ -41,14 +41,18 @@ puts "routed: setup [sta::format_time $setup_worst 1] ps at SS, hold [sta::forma
 # routes, crashes in the global router's callback and in the detailed router after wires were
 # removed), so the ECO only swaps cells between threshold flavors. The flavors share footprint and
 # pins, which leaves every wire and the extraction valid. A cell on a failing setup path moves one
-# flavor faster (L to R, R to SL), and a data cell on a failing hold path one flavor slower, but
+# flavor faster (R to L, L to SL), and a data cell on a failing hold path one flavor slower, but
 # only while its own setup slack keeps the margin below.
+# The targets leave a few picoseconds for the sign-off extraction, which read hold at FF up to
+# 6 ps apart from this stage's on route_02.
 set swap_setup_margin 30.0
+set setup_target 3.0
+set hold_target 3.0
 set swap_rounds 8
 set swapped [dict create]
 
 proc flavor_twin {master step} {
-    set order {L R SL}
+    set order {R L SL}
     if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem flavor]} {
         return ""
     }
@@ -83,16 +87,52 @@ proc path_instances {path_end} {
     return $names
 }
 
-proc swap_cells {names step reason} {
+# Cells of the clock networks, from the clock ports through buffers, inverters and clock gates.
+# They keep their flavor, so that the tree's skew stays as built.
+proc clock_network_cells {} {
+    set cells [dict create]
+    set pending {}
+    foreach port {clk apb_pclk} {
+        lappend pending [[[ord::get_db_block] findBTerm $port] getNet]
+    }
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|ICG|HB|CKINV)} [[$inst getMaster] getName]]} continue
+            if {[dict exists $cells [$inst getName]]} continue
+            dict set cells [$inst getName] 1
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $cells
+}
+
+set clock_cells [clock_network_cells]
+puts "eco: [dict size $clock_cells] clock network cells keep their flavor"
+
+# Each swap is kept only while the other check's worst slack stays at its level before the swap or
+# at its target, whichever is lower, since a faster cell can open a hold miss on the same path.
+proc swap_cells {names step reason guard_corner guard_check guard_target} {
+    set floor [expr {min([worst_slack $guard_corner $guard_check], $guard_target * 1e-12)}]
     set count 0
     foreach name $names {
         set inst [[ord::get_db_block] findInst $name]
-        if {$inst eq "NULL"} continue
+        if {$inst eq "NULL" || [dict exists $::clock_cells $name]} continue
         set master [[$inst getMaster] getName]
         if {[string match ICG* $master] || [string match DLL* $master] || [[$inst getMaster] isBlock]} continue
         set twin [flavor_twin $master $step]
         if {$twin eq ""} continue
         replace_cell $name $twin
+        if {[worst_slack $guard_corner $guard_check] < $floor - 1e-15} {
+            replace_cell $name $master
+            continue
+        }
         dict lappend ::swapped $name "$master $twin $reason"
         incr count
     }
@@ -106,27 +146,30 @@ unset_case_analysis $test_ports
 for {set round 0} {$round < $swap_rounds} {incr round} {
     set setup_count 0
     set hold_count 0
-    if {[worst_slack ss max] < 0} {
+    if {[worst_slack ss max] < $setup_target * 1e-12} {
         set names {}
-        foreach path_end [find_timing_paths -path_delay max -corner ss -slack_max 0 \
+        foreach path_end [find_timing_paths -path_delay max -corner ss -slack_max $setup_target \
                 -group_path_count 1000 -endpoint_path_count 1] {
             lappend names {*}[path_instances $path_end]
         }
-        set setup_count [swap_cells [lsort -unique $names] 1 setup]
+        set setup_count [swap_cells [lsort -unique $names] 1 setup ff min $hold_target]
     }
-    if {[worst_slack ff min] < 0} {
-        set names {}
-        foreach path_end [find_timing_paths -path_delay min -corner ff -slack_max 0 \
+    if {[worst_slack ff min] < $hold_target * 1e-12} {
+        # The path ends are read out before any other query, which would free them.
+        set candidates {}
+        foreach path_end [find_timing_paths -path_delay min -corner ff -slack_max $hold_target \
                 -group_path_count 1000 -endpoint_path_count 1] {
-            foreach name [path_instances $path_end] {
-                set pins [get_pins -quiet $name/Y]
-                if {[llength $pins] == 0} continue
-                if {[get_property [lindex $pins 0] slack_max] > $swap_setup_margin} {
-                    lappend names $name
-                }
+            lappend candidates {*}[path_instances $path_end]
+        }
+        set names {}
+        foreach name [lsort -unique $candidates] {
+            set pins [get_pins -quiet $name/Y]
+            if {[llength $pins] == 0} continue
+            if {[get_property [lindex $pins 0] slack_max] > $swap_setup_margin} {
+                lappend names $name
             }
         }
-        set hold_count [swap_cells [lsort -unique $names] -1 hold]
+        set hold_count [swap_cells $names -1 hold ss max $setup_target]
     }
     puts [format "eco round %d: %d cells faster, %d slower, setup %s ps at SS, hold %s ps at FF" $round \
         $setup_count $hold_count [sta::format_time [worst_slack ss max] 1] [sta::format_time [worst_slack ff min] 1]]
