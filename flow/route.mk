@@ -39,6 +39,7 @@ $(STAMP_DIR)/eco.hash: $(BUILD_DIR)/5_route.odb FORCE
 $(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.hash
 	@mkdir -p $(BUILD_DIR)/logs
 	$(RUN_OPENROAD) -log $(BUILD_DIR)/logs/5_3_eco.log $(PNR_DIR)/eco.tcl
+	ECO_APPLY=1 $(RUN_OPENROAD) -log $(BUILD_DIR)/logs/5_3_eco_apply.log $(PNR_DIR)/eco.tcl
 
 $(STAMP_DIR)/finish.hash: $(BUILD_DIR)/5_3_eco.odb FORCE
 	@flow/lib/stamp.sh $@ $(BUILD_DIR)/5_3_eco.odb $(FUNC_SDC) $(PNR_DIR)/setup.tcl \

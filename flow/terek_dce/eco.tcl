@@ -6,6 +6,30 @@ source $flow_dir/lib/stage.tcl
 source $flow_dir/lib/timing.tcl
 set_thread_count $threads
 
+# Apply step
+# Extraction strips the router's patches and part of the wiring from the database in memory, so the
+# swaps found below are applied in a session of their own to the routed database as it was.
+if {[info exists ::env(ECO_APPLY)] && $::env(ECO_APPLY)} {
+    read_db $build_dir/5_route.odb
+    set block [ord::get_db_block]
+    set fp [open [report_file 5_3_eco.swaps.rpt]]
+    set applied 0
+    foreach line [split [read $fp] \n] {
+        if {[llength $line] != 4} continue
+        lassign $line name from to reason
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+            error "eco: $name is not a $from in the routed database"
+        }
+        $inst swapMaster [[ord::get_db] findMaster $to]
+        incr applied
+    }
+    close $fp
+    puts "eco: $applied swaps applied to the routed database"
+    write_db $build_dir/5_3_eco.odb
+    exit
+}
+
 read_db $build_dir/5_route.odb
 read_timing_views
 set_parasitic_estimates
@@ -187,4 +211,3 @@ puts "eco: [dict size $swapped] cells swapped"
 
 set_case_analysis 0 $test_ports
 report_stage_timing 5_3_eco
-write_db $build_dir/5_3_eco.odb
