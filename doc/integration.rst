@@ -6,8 +6,8 @@ Terek-DCE is delivered as a flat hard block (module ``terek_dce``) that the
 chip places four times, once for each deformable-convolution engine of the
 NPU. All four instances are the same layout with the same ``COLUMNS`` value,
 which was set to 3 after the first synthesis (3 and 4 are allowed). The
-outline and power figures below come from the first full pass to GDS (run
-``route_02``), which is not signed off: the README lists what is still open.
+outline and power figures below come from the full run ``route_03``, which is
+not signed off: the README lists what is still open.
 Any timing figure that rests on the SRAM macros is an estimate, because the
 kit has only typical timing for them.
 
@@ -94,7 +94,7 @@ the eight feature banks, 1.0 mW for the im2col buffer and 2.5 mW for the
 weight buffer, 15.5 mW in all, with the standard-cell power of the
 sustained-workload run.
 
-Standard-cell power was measured on the routed design of run ``route_02``
+Standard-cell power was measured on the routed design of run ``route_03``
 (``scripts/power_ratios.sh``), at the typical corner with the extracted
 parasitics, the built clock tree and the gate-level activity of the
 testbench's workload, quarter-load and idle runs on the routed netlist.
@@ -108,15 +108,15 @@ testbench's workload, quarter-load and idle runs on the routed netlist.
      - Ratio to workload
      - Limit
    * - Sustained workload
-     - 38.4 mW
+     - 37.0 mW
      -
      -
    * - Quarter load
-     - 13.8 mW
-     - 36.0%
+     - 13.4 mW
+     - 36.1%
      - at most 40%
    * - Idle
-     - 4.89 mW
+     - 4.71 mW
      - 12.7%
      - at most 15%
 
@@ -215,24 +215,25 @@ uncertainty to them.
 The clock pin ``clk`` carries the clock tree latency of the block as a minimum
 and a maximum, so the chip can balance its own tree against it. Inputs have
 setup and hold against ``clk``, and each output has a clock-to-output table
-over its load. Because the registers see an edge 221 to 378 ps after it
+over its load. Because the registers see an edge 217 to 331 ps after it
 reaches ``clk`` at SS, the hold figures are large. For example, ``fill_valid``
-must stay stable for 190.8 ps after a rising edge at ``clk``. VDD and VSS are
+must stay stable for 174.0 ps after a rising edge at ``clk`` (route_03). VDD and VSS are
 supply pins (``pg_pin``) at the corner's voltage. ``write_timing_model`` lists
 them as plain inputs, so the flow converts them.
 
 The kit has Liberty for every cell at TT, so a TT model is built as well. The
 SRAM macros have a single typical view, which the flow uses at all three
 corners, so any arc through an SRAM is an estimate in the SS and FF models.
-The Liberty area is the sum of the cell and macro areas (18,297 um2), not the
-outline (33,510 um2). The models cover the ``func`` mode only.
+The Liberty area is the sum of the cell and macro areas (18,019 um2 in
+route_03), not the outline (34,518 um2). The models cover the ``func`` mode only.
 
 Note that each output has a single clock-to-output table, taken from its
 latest path, so a hold check at the chip against a model is optimistic by the
-spread between the earliest and the latest path to that output. At FF the
-earliest path to ``fill_ready`` reaches the port at 300.5 ps after the edge at
-``clk`` and the latest at 353.5 ps, while the model gives 349.9 ps for a 5 fF
-load. Hold at the outputs of the block must be checked with that margin, or in
+spread between the earliest and the latest path to that output. On the
+first build of the views (run ``route_01``) the earliest path to
+``fill_ready`` reached the port at 300.5 ps after the edge at ``clk`` at FF
+and the latest at 353.5 ps, while the model gave 349.9 ps for a 5 fF load.
+That spread has not been measured again on ``route_03``. Hold at the outputs of the block must be checked with that margin, or in
 flat timing with the netlist and the SPEF.
 
 Netlists, layout and constraints
@@ -247,19 +248,16 @@ block as they stand. They source ``sdc.tcl`` of the sign-off command, which
 sets each port delay against the mean clock arrival at the registers of the
 routed tree.
 
-First build
------------
+Views of route_03
+-----------------
 
-``make signoff`` builds the views of each full run, so those of run
-``route_02`` exist, but the figures below were read from the first build, on
-the older routed database of run ``route_01`` (setup WNS -34.7 ps at SS), and
-have not been read again. Each model
-read back in OpenSTA and in Yosys with its 334 signal pins and the area above,
-and the abstract read back in OpenROAD as a 231.552 x 144.720 um block with
-334 signal pins, two supply pins and the keep-out open. The table gives a few
-arcs of that build. Setup and hold are the worse of a rising and a falling
-``fill_valid``, and clock-to-output is as OpenSTA computes it for a 5 fF load
-on ``fill_ready``.
+``make signoff`` builds the views of each full run. Those of run ``route_03``
+were read back: each model in OpenSTA and in Yosys, with its 334 signal pins
+and the area above (18,019 um2), and the abstract in OpenROAD as a
+235.008 x 146.880 um block with 334 signal pins and two supply pins. The
+table gives a few arcs. Setup and hold are the worse of a rising and a falling
+``fill_valid``, and clock-to-output is interpolated in the model's table for a
+5 fF load on ``fill_ready``.
 
 .. list-table::
    :header-rows: 1
@@ -270,17 +268,17 @@ on ``fill_ready``.
      - ``fill_valid`` setup and hold
      - ``fill_ready`` clock-to-output, rise and fall
    * - SS
-     - 220.7 and 378.5 ps
-     - 4.6 and 190.8 ps
-     - 612.5 and 623.2 ps
+     - 217.0 and 330.6 ps
+     - -19.0 and 174.0 ps
+     - 608.3 and 612.2 ps
    * - TT
-     - 169.4 and 285.5 ps
-     - -7.4 and 149.6 ps
-     - 445.1 and 453.8 ps
+     - 162.2 and 247.5 ps
+     - -26.7 and 136.3 ps
+     - 446.4 and 452.9 ps
    * - FF
-     - 139.7 and 232.8 ps
-     - -17.0 and 123.7 ps
-     - 349.9 and 358.7 ps
+     - 131.2 and 200.5 ps
+     - -25.6 and 112.4 ps
+     - 353.8 and 361.9 ps
 
 The power ratios of the idle, quarter-load and sustained runs are handed over
 with the views, as measured on the routed block under Power.

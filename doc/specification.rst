@@ -12,9 +12,10 @@ it four times.
 
 Each figure in this document is an estimate from the plan, a figure derived
 here from the specification's numbers, or a measurement, which names the run
-or commit that made it. The design has been taken to GDS and signed off once
-(run ``route_02``, RTL of ``9b41919``, which is the frozen RTL), with a
-SIGNOFF OPEN verdict whose open items the README lists. The ports, registers
+or commit that made it. The design has been taken to GDS and signed off in
+full twice, most recently in run ``route_03`` (RTL of ``48ae40c``, the frozen
+RTL with two changes whose reasons the README gives), with a SIGNOFF OPEN
+verdict whose open items the README lists. The ports, registers
 and stream formats are specified in ``interface.rst``.
 
 Operation
@@ -752,8 +753,8 @@ placement parasitics and the gate-level activity of the bench's runs. The
 workload draws 30.0 mW of standard-cell power (42.9 mA at 0.70 V). Spread
 over the 24,448 um2 of core outside the macros, that is about 1.8 uA per
 um2, about twice the planning figure and still below every macro's density.
-On the routed design of run ``route_02``, with its clock tree and extracted
-parasitics, the workload draws 38.4 mW of standard-cell power. The macros' own Liberty models give about 36.5 mW in each run, but
+On the routed design of run ``route_03``, with its clock tree and extracted
+parasitics, the workload draws 37.0 mW of standard-cell power. The macros' own Liberty models give about 36.5 mW in each run, but
 they are typical-only, and the IR analysis keeps the specification's macro
 powers above. All these figures are estimates, and the drop itself is
 measured by sign-off at the workload's power.
@@ -778,7 +779,7 @@ Targets
 
 The table lists the specification's targets, the figure that the plan or
 this document gives for each, and what has been measured so far, on the
-routed design of run ``route_02`` and its sign-off run.
+routed design of run ``route_03`` and its sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -791,17 +792,16 @@ routed design of run ``route_02`` and its sign-off run.
    * - Core clock at SS, 5% OCV
      - 842 ps
      - closed by sign-off timing
-     - setup WNS -36.7 ps, TNS -245 ps at SS (sign-off, ``route_02``),
-       open
+     - setup WNS +5.7 ps at SS (sign-off, ``route_03``)
    * - Hold at SS and FF
      - 8 ps uncertainty
      -
-     - -2.2 ps at FF on one ``scan_in[1]`` path, +5.2 ps at TT, +14.5 ps at
-       SS (sign-off, ``route_02``), open
+     - func +2.4 ps at FF, +8.2 ps at TT, +15.9 ps at SS; shift -4.2 ps
+       at FF on one ``scan_in[0]`` path (sign-off, ``route_03``), open
    * - Port register arrival spread
      - within 42 ps of the mean
      - one balanced subtree (plan)
-     - 61.9 ps at SS, 48.7 ps at TT (sign-off, ``route_02``), open
+     - 28.6 ps (sign-off, ``route_03``)
    * - Sustained throughput
      - at least 0.9 taps per cycle
      - 0.940 for a long strip, 0.951 for the workload run's span (derived)
@@ -813,27 +813,28 @@ routed design of run ``route_02`` and its sign-off run.
    * - Placed cells
      - about 50,000, ceiling 100,000
      - about 50,000 (plan)
-     - 83,406 routed and 4,387 taps (``route_02``)
+     - 78,038 routed (``route_03``)
    * - SLVT share
      - at most 28% of cells
      -
-     - 14.3% routed, 13.3% synthesized (``route_02``)
+     - 9.4% routed, 11.8% synthesized (``route_03``)
    * - Static IR drop per rail
      - at most 3%
      -
-     - VDD 1.15%, VSS 1.74% (sign-off, ``route_02``)
+     - VDD 1.19%, VSS 1.66% (sign-off, ``route_03``)
    * - Idle standard-cell power
      - at most 15% of full load
      -
-     - 12.7%, 4.89 of 38.4 mW (``route_02``, routed with SPEF, TT)
+     - 12.7%, 4.71 of 37.0 mW (``route_03``, routed with SPEF, TT)
    * - Quarter-load standard-cell power
      - at most 40% of full load
      -
-     - 36.0%, 13.8 of 38.4 mW (``route_02``, routed with SPEF, TT)
+     - 36.1%, 13.4 of 37.0 mW (``route_03``, routed with SPEF, TT)
    * - Outline
      - width 1.6 x height, 54% utilization
      - about 224 x 140 um (plan)
-     - die 235.008 x 146.880 um, 53.65% (``route_02``), frozen
+     - die 235.008 x 146.880 um, 53.65% (``route_02``), frozen; 52.6%
+       with the netlist of ``route_03``
    * - Array columns
      - 3 to 4
      - 4 (plan)

@@ -3,16 +3,16 @@ terek_dce,bench_cycles,5393
 terek_dce,bench_taps_per_cycle,0.951
 terek_dce,bench_window_end_ns,4301.36
 terek_dce,bench_window_start_ns,1751.78
-terek_dce,cell_area_um2,11198.4
+terek_dce,cell_area_um2,10727
 terek_dce,core_area_um2,32886.9
 terek_dce,die_area_um2,34518
-terek_dce,excepted_endpoints,1302
+terek_dce,excepted_endpoints,1304
 terek_dce,exceptions,8
-terek_dce,hold_slack_ns,-0.00222
+terek_dce,hold_slack_ns,-0.004245
 terek_dce,max_delays_ns,0.842
 terek_dce,period_ns,0.842
-terek_dce,power_mw,91.465
-terek_dce,setup_slack_ns,-0.036709
-terek_dce,synth_cells,72737
-terek_dce,timed_endpoints,40444
-terek_dce,wire_length_um,473384
+terek_dce,power_mw,90.0906
+terek_dce,setup_slack_ns,0.005718
+terek_dce,synth_cells,70611
+terek_dce,timed_endpoints,40900
+terek_dce,wire_length_um,453923

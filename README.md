@@ -11,18 +11,25 @@ The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the plan review is `doc/design_review.rst`, and the notes for chip
 integration, with the hand-off views, are `doc/integration.rst`.
 
-<img src="runs/img/route_02.png" width="480" alt="Routed layout, run route_02">
+<img src="runs/img/route_03.png" width="480" alt="Routed layout, run route_03">
 
-Routed layout of run `route_02` (banks in two rows on the west, weight buffer in the north-east
+Routed layout of run `route_03` (banks in two rows on the west, weight buffer in the north-east
 beside the keep-out, im2col buffer in the east half; M8 and M9 supply straps drawn over the
 cells).
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit `9b41919`, whose RTL every result below was built from. After
-freeze an RTL change needs a reason from a report, a review or a failing test. The floorplan at
-the 54% starting utilization (53.65% of cells and macros over the core) gave this outline, which
-is fixed from now on:
+The RTL was frozen at commit `9b41919`. After freeze an RTL change needs a reason from a report,
+a review or a failing test, and two have been made since:
+
+| Commit | Change | Reason |
+|---|---|---|
+| `7d226c3` | A busy level crosses from the core and sets BUSY again after an APB reset, so a request to a running core is refused with `apb_pslverr` | Second plan review, case R14 in `doc/design_review.rst`; bench run `apb_reset` failed on the RTL before it |
+| `48ae40c` | Each interpolator lane keeps its own copy of the row and column fraction registers | Timing report of `route_02`: the worst setup paths started at `fraction_y_row`, which drove all eight lanes |
+
+The floorplan at the 54% starting utilization (53.65% of cells and macros over the core) gave
+this outline, which is fixed from then on. The flow builds it whatever the netlist, and with
+the smaller netlist of the changes above the core starts at 52.6%:
 
 | Figure | Value |
 |---|---|
@@ -33,54 +40,64 @@ is fixed from now on:
 
 ## Sign-off
 
-`make signoff` at commit `c995e0a` rebuilt the design to GDS (run `route_02`, build
-`build/terek_dce`, 8 threads), wrote the hand-off views and ran every own check. Its sign-off
-step read a pending list drafted on the older `route_01` database and failed on those stale
-rows alone, so `signoff run signoff/terek_dce.toml` was run again on the same build with the
-pending list of this commit, in both modes at SS, TT and FF on the routed GDS. The verdict is
-**SIGNOFF OPEN**: 26 checks pass, and `slack` and `clocks` are open, each failing item in
-`signoff/pending` with its figure. `runs/route_02.rst` records the run and `runs/signoff.csv`
-its figures.
+`make signoff THREADS=8` ran in a fresh clone of this repository with an empty build folder
+(run `route_03`, records in `runs/route_03.rst`). As fixes came in during the run it was
+restarted from the stage they touched, and the final database is built from the RTL of `48ae40c`
+with the flow of `e8cecc2`. Its sign-off step failed only in `record`, because
+`runs/signoff.csv` still held the figures of `route_02`, so `signoff run signoff/terek_dce.toml`
+was run again on the same build with `--record`, in both modes at SS, TT and FF on the routed
+GDS. The verdict is **SIGNOFF OPEN**: 25 checks pass, and `slack` and `crossings`
+are open, each failing item in `signoff/pending` with its figure.
 
 | Mode | Corner | Setup WNS | Hold WNS |
 |---|---|---|---|
-| func | SS | -36.7 ps (14 endpoints, TNS -245 ps) | +14.5 ps |
-| func | TT | +115.3 ps | +5.2 ps |
-| func | FF | +165.2 ps | -2.2 ps (1 endpoint, `scan_in[1]`) |
-| shift | SS | +4,614.8 ps | +14.5 ps |
-| shift | TT | +4,699.6 ps | +5.2 ps |
-| shift | FF | +4,742.8 ps | -2.2 ps (the same `scan_in[1]` path) |
+| func | SS | +5.7 ps | +15.9 ps |
+| func | TT | +118.1 ps | +8.2 ps |
+| func | FF | +170.0 ps | +2.4 ps |
+| shift | SS | +4,597.2 ps | +15.9 ps |
+| shift | TT | +4,689.1 ps | +4.1 ps |
+| shift | FF | +4,734.6 ps | -4.2 ps (1 endpoint, `scan_in[0]`) |
 
-Every other check that ran passes: DRC by the kit's deck (0 markers beyond the 52,052 in rules
-that stock blocks break too, on the sampled windows), LVS (0 opens, 0 shorts, every port
-labelled, every well tapped), routing (0 router markers, 0 opens, 0 shorts), the grid, IR drop
-(VDD 1.15%, VSS 1.74%, limit 3%), power (91.5 mW at TT on the workload, 52.9 mW of it in the
-macros), gate-level simulation, equivalence, the RTL match, structure, crossings, electrical,
-parasitics, SDC, exceptions and goals. The clocks check fails on the port-register window (61.9 ps
-at SS, 48.7 ps at TT, against 42.1 ps). `frozen`, `antenna` (ASAP7 has no antenna rules),
-`rebuilt`, `levels` and `faults` have nothing to judge yet.
+The open items:
+
+- Hold in shift mode at FF misses by 4.2 ps on `scan_in[0]` into `u_apb.cfg_scale[266]/SI`. The
+  shift constraints time `scan_in[0]` against `clk`, while the functional constraints, which the
+  flow's hold repair and the ECO stage read, time it against `apb_pclk`, so no stage of the flow
+  sees this path.
+- Crossings: synthesis merged the busy level `u_ctrl.core_busy` into `u_ctrl.status_word[0]`,
+  which always holds the same value, so one flop feeds both the busy synchronizer and the
+  qualified capture of the status word, and the check finds no single scheme for it. The
+  crossing itself is sound, but the flop must stay apart (a keep on `core_busy`).
+
+Every other check that ran passes: setup at every corner in both modes, DRC by the kit's deck
+(0 markers beyond the 52,799 in rules that stock blocks break too, on the sampled windows), LVS
+(0 opens, 0 shorts, every port labelled, every well tapped), routing (0 router markers), the
+grid, IR drop (VDD 1.19%, VSS 1.66%, limit 3%), power (90.1 mW at TT on the workload, 52.9 mW
+of it in the macros), clocks (port registers within 28.6 ps of their mean, against 42.1 ps),
+gate-level simulation, equivalence, the RTL match, structure, electrical, parasitics, SDC,
+exceptions and goals. `frozen`, `antenna` (ASAP7 has no antenna rules), `rebuilt`, `levels` and
+`faults` have nothing to judge yet.
 
 ## Targets and results
 
-Figures come from run `route_02` (RTL of `9b41919`, flow of `c995e0a`) unless the last column
-names another.
+Figures come from run `route_03` unless the last column names another.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 842 ps | setup WNS -36.7 ps, TNS -245 ps (14 endpoints) | sign-off, `route_02` |
-| Hold | 0 ps at every corner, 8 ps uncertainty | -2.2 ps at FF on one `scan_in[1]` path; TT +5.2 ps, SS +14.5 ps | sign-off, `route_02` |
-| Port registers | within 42.1 ps of the mean | 61.9 ps at SS, 48.7 ps at TT (9 of 550) | sign-off clocks, `route_02` |
+| Core clock at SS | 842 ps | setup WNS +5.7 ps | sign-off, `route_03` |
+| Hold | 0 ps at every corner, 8 ps uncertainty | func +2.4 ps at FF; shift -4.2 ps at FF on one `scan_in[0]` path | sign-off, `route_03` |
+| Port registers | within 42.1 ps of the mean | 28.6 ps | sign-off clocks, `route_03` |
 | Sustained throughput | at least 0.9 taps per cycle | 0.951 | bench run `test=workload` |
 | Offset port to im2col write | at most 15 cycles | 14 | `tests/latency/run_latency.sh` |
-| SLVT share | at most 28% of cells | 14.3% routed, 13.3% synthesized | `scripts/slvt_share.tcl` |
-| Idle standard-cell power | at most 15% of full load | 12.7% (4.89 of 38.4 mW) | `scripts/power_ratios.sh`, routed with SPEF, TT |
-| Quarter-load standard-cell power | at most 40% of full load | 36.0% (13.8 of 38.4 mW) | `scripts/power_ratios.sh`, routed with SPEF, TT |
-| Static IR drop | at most 3% per rail | VDD 1.15%, VSS 1.74% | sign-off ir |
-| Cells | about 50,000 placed | 83,406 routed, 72,737 synthesized | sign-off placement and size |
-| Starting utilization | 54% | 53.65% at the floorplan, 57.1% routed | `runs/route_02.rst` |
-| Outline | width 1.6 times height | die 235.008 x 146.880 um | floorplan of `route_02` |
-| Routing | no overflow, no DRC marker | global route 0 overflow; detailed route 0 violations; DRC deck 0 | `runs/route_02.rst`, sign-off |
-| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN (slack and clocks open) | `signoff run`, `route_02` |
+| SLVT share | at most 28% of cells | 9.4% routed, 11.8% synthesized | `scripts/slvt_share.tcl` |
+| Idle standard-cell power | at most 15% of full load | 12.7% (4.71 of 37.0 mW) | `scripts/power_ratios.sh`, routed with SPEF, TT |
+| Quarter-load standard-cell power | at most 40% of full load | 36.1% (13.4 of 37.0 mW) | `scripts/power_ratios.sh`, routed with SPEF, TT |
+| Static IR drop | at most 3% per rail | VDD 1.19%, VSS 1.66% | sign-off ir |
+| Cells | about 50,000 placed | 78,038 routed, 70,611 synthesized | sign-off placement and size |
+| Starting utilization | 54% | 53.65% when the outline was frozen (`route_02`); 52.6% of the frozen core now, 55.7% routed | `runs/route_03.rst` |
+| Outline | width 1.6 times height | die 235.008 x 146.880 um (frozen) | floorplan check |
+| Routing | no overflow, no DRC marker | global route 0 overflow; detailed route 0 violations; DRC deck 0 | `runs/route_03.rst`, sign-off |
+| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN (slack and crossings open) | `signoff run`, `route_03` |
 
 ## Running it
 
@@ -100,7 +117,11 @@ clock tree, global and detailed routing, the ECO stage, fill, the final database
 the hand-off views (`make views`), then runs the sign-off command and every own check
 (`scripts/signoff_all.sh`) and ends with a count. A full run takes about three hours at
 8 threads. Each stage redoes itself when the content of its inputs changes; runs repeat exactly
-at a fixed thread count (the placement of `route_02` equalled that of `cts_03`). Other targets:
+at a fixed thread count (the placement of `route_02` equalled that of `cts_03`, and the ECO of
+`route_03` found the same 55 swaps twice). The ECO stage moves cells on failing setup paths one
+threshold flavor faster and data cells on failing hold paths one slower, on the extracted routed
+database, and applies the swaps to that database in a session of its own, so every wire stays.
+Other targets:
 `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `eco`, `finish`, `gds`,
 `views`, `clock-report`, `check-floorplan`.
 
@@ -139,47 +160,48 @@ under `$FLOW_HOME`.
 
 ## Closed and open
 
-Figures are from run `route_02` (commit `c995e0a`, RTL of `9b41919`) and the runs named. The README's test command passed on a
-clean clone of commit `b2af3f5` with an empty HOME (9 steps passed, 0 failed, about 20 minutes at 8 threads); the commits after it change documents only.
+Figures are from run `route_03` (RTL of `48ae40c`, flow of `e8cecc2`) and the runs named. The
+README's test command passed on a clean clone of commit `e8cecc2` with an empty HOME (9 steps
+passed, 0 failed, at 4 threads beside the full run); the commits after it change the pending
+list, records and documents only.
 
 Closed:
-- Specification, interface, review table, reference model, RTL and testbench; bench, coverage
+- Specification, interface, review tables, reference model, RTL and testbench; bench, coverage
   (99.4% of lines, 98.8% of branches) and mutants (30 of 30, 19 of 20 in control logic) pass.
-- RTL freeze at `9b41919`, with the outline above.
-- The first full pass to GDS (`route_02`): scan on eight chains of 1,193 flops stitched by
-  placement with one lockup latch, clock tree with SRAM branches and the APB root delayed to the
-  core's insertion, global route without overflow, detailed route to zero violations, fill, the
-  final database, SPEF, GDS and the hand-off views, and the full sign-off run in both modes.
-- The grid's via stacks at a 0.108 um cut pitch, so M5.W.3 no longer fires.
+- The second plan review (R12 to R16 in `doc/design_review.rst`): directed checks for each case,
+  one RTL fix (R14, the busy level after an APB reset), four cases already handled.
+- RTL freeze at `9b41919`, with the outline above, and two changes since, each with its reason.
+- `make signoff` from a clean clone to GDS and sign-off (`route_03`).
+- Setup at every corner in both modes: +5.7 ps at SS, after the lane copies of the fractions,
+  Booth multipliers and the ECO stage's threshold swaps.
+- Port registers within 28.6 ps of their mean (R7), since the useful-skew pass leaves their
+  branches alone.
+- The ECO stage works on the routed database (threshold swaps only).
 - Own checks on the final database: scan shift, four-state, SLVT, power ratios, latency,
-  floorplan targets and the clock report, in `make signoff`.
+  floorplan targets (with the frozen outline) and the clock report, in `make signoff`.
 
 Open:
-- Setup at SS misses by 36.7 ps on 14 endpoints (`signoff/pending`). The worst paths are the
-  interpolator's lane sums behind the `fraction_y_row` registers, which fan out to eight lanes,
-  and the requantizer's product; their clock paths add skew and a 5% derate on about 370 ps that
-  the launch and capture do not share. Three attempts missed it: the repair of the flow after the
-  feature-buffer RTL fix, branch balance (`cts_04`, worse) and useful skew (no eligible branch
-  on the worst paths). Next: a copy of the fraction registers per lane (a reason from
-  `runs/route_02.rst`), and Booth multipliers (`runs/synth_booth.rst`: -0.5 ps against -8.3 ps
-  placed, 2,000 fewer cells).
-- Port-register spread 61.9 ps at SS and 48.7 ps at TT against 42.1 ps (R7), and the one hold
-  miss of 2.2 ps at `scan_in[1]` that follows from it: the useful-skew pass delayed leaf branches
-  that carry port registers, and must leave those alone.
-- The ECO stage stops in the tools on the routed database (RSZ-0074, a crash in the global
-  router's callback, a crash of the detailed router after wires were removed), so it is switched
-  off and passes the database on.
-- Cells are 83,406 against the plan's 50,000 (interpolator and array larger than planned).
-- `make signoff` has run in the working build folder, not yet from a clean clone.
-- Mutant survivor 100 (the 64-cycle spacing after a job ends in `dce_ctrl`) changes only how long
-  a START held after an APB reset waits, which the specification does not bound, so no test can
-  catch it.
+- Hold in shift mode at FF, -4.2 ps on one path (`scan_in[0]` into `u_apb.cfg_scale[266]/SI`),
+  which only the shift constraints time (`signoff/pending`). Next: the ECO stage and the hold
+  repair also read the shift constraints.
+- Crossings: the busy level is merged with the status word's busy bit in synthesis
+  (`signoff/pending`). Next: a keep on `u_ctrl.core_busy`, an RTL change whose reason is the
+  sign-off report of `route_03`.
+- Setup margin is thin (+5.7 ps at SS after 55 threshold swaps). The worst paths before the
+  ECO were `fill_valid` into `u_featbuf.last_fill` and the requantizer's channel select
+  (`element_column` through an adder into the 28-way multiplexer of `select_scale`), which wants
+  the channel index registered ahead of the multiplexer.
+- Cells are 78,038 against the plan's 50,000 (interpolator and array larger than planned).
+- Mutant survivor 100 (the 64-cycle spacing after a job ends in `dce_ctrl`) changes only how
+  many wait states a START written right after DONE has, which the specification does not bound,
+  so no test can catch it.
 - `scan_out` follows the last flop of each chain, so outside test mode it carries that flop's
-  state, which is unknown after reset for six chains that end on data registers; the four-state
+  state, which is unknown after reset for seven chains that end on data registers; the four-state
   check counts it with the data outputs. `out_data` is likewise unknown until the first beat.
 - The locked limits give `irq` the catch-all port budget (379 ps out) while the specification
   gives it the APB budget (2.5 ns); the SDC uses 2.5 ns, which satisfies both.
 - `test_mode` is not read by the netlist (listed in the sign-off configuration with its reason).
-- The hand-off views of `route_02` are built, but the arcs in `doc/integration.rst` are from the
-  first build on `route_01` and have not been read again. The timing models are optimistic for
-  hold at the outputs by about 50 ps at FF (one clock-to-output table per output).
+- The timing models are optimistic for hold at the outputs by the spread between the earliest and
+  latest path to each output (about 50 ps at FF on the first build), since each output has one
+  clock-to-output table.
+- The directed check of R12 reads the top window row only as the lower neighbor of a sample.
