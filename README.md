@@ -67,7 +67,8 @@ The open items:
 - Crossings: synthesis merged the busy level `u_ctrl.core_busy` into `u_ctrl.status_word[0]`,
   which always holds the same value, so one flop feeds both the busy synchronizer and the
   qualified capture of the status word, and the check finds no single scheme for it. The
-  crossing itself is sound, but the flop must stay apart (a keep on `core_busy`).
+  netlist behaves as the RTL, since the two flops always hold the same value, but the flop must
+  stay apart for the check (a keep on `core_busy`).
 
 Every other check that ran passes: setup at every corner in both modes, DRC by the kit's deck
 (0 markers beyond the 52,799 in rules that stock blocks break too, on the sampled windows), LVS
@@ -120,10 +121,9 @@ the hand-off views (`make views`), then runs the sign-off command and every own 
 at a fixed thread count (the placement of `route_02` equalled that of `cts_03`, and the ECO of
 `route_03` found the same 55 swaps twice). The ECO stage moves cells on failing setup paths one
 threshold flavor faster and data cells on failing hold paths one slower, on the extracted routed
-database, and applies the swaps to that database in a session of its own, so every wire stays.
-Other targets:
-`make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `eco`, `finish`, `gds`,
-`views`, `clock-report`, `check-floorplan`.
+database, and applies the swaps to the routed database as it was, in a session of its own, so
+every wire stays. Other targets: `make synth`, `floorplan`, `place`, `cts`, `global_route`,
+`route`, `eco`, `finish`, `gds`, `views`, `clock-report`, `check-floorplan`.
 
 Own checks, each seen to fail once on a bad input:
 
@@ -134,7 +134,7 @@ Own checks, each seen to fail once on a bad input:
 | SLVT share of cells (at most 28%) | `tclsh scripts/slvt_share.tcl NETLIST_OR_DATABASE` |
 | Idle and quarter-load power against the workload, routed netlist with SPEF | `scripts/power_ratios.sh DATABASE` |
 | Offset-to-im2col latency (at most 15 cycles) | `tests/latency/run_latency.sh 15` |
-| Utilization, keep-out, pin sides, macro orientation, layers | `make check-floorplan CHECK_ODB=DATABASE` |
+| Frozen outline, keep-out, pin sides, macro orientation, layers | `make check-floorplan CHECK_ODB=DATABASE` |
 | Clock tree: skew by group, port-register spread, SRAM advance, clock-pin slew | `make clock-report CLOCK_ODB=DATABASE` |
 
 Tools the project needs, as installed on the build machine: the `signoff` command (the project's
@@ -161,9 +161,9 @@ under `$FLOW_HOME`.
 ## Closed and open
 
 Figures are from run `route_03` (RTL of `48ae40c`, flow of `e8cecc2`) and the runs named. The
-README's test command passed on a clean clone of commit `e8cecc2` with an empty HOME (9 steps
-passed, 0 failed, at 4 threads beside the full run); the commits after it change the pending
-list, records and documents only.
+README's test command passed on clean clones of commits `e8cecc2` (at 4 threads beside the full
+run) and `75a783e` (8 threads, about 28 minutes) with an empty HOME, 9 steps passed and 0 failed
+each time; the commit after it changes the README only.
 
 Closed:
 - Specification, interface, review tables, reference model, RTL and testbench; bench, coverage
