@@ -68,7 +68,13 @@ modes = ["func"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
-# reset, interrupt and test ports in functional mode
+# interrupt: an APB-domain output, raised from the APB registers, with the APB budget
+[[timing.port]]
+name = ["irq"]
+modes = ["func"]
+output_ns = [0.0, 2.5]
+
+# reset and test ports in functional mode
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
@@ -92,3 +98,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_taps_per_cycle"
 min = 0.9
+
+# outline fixed at RTL freeze: die 235.008 x 146.880 um from 54% starting utilization, width 1.6 times height
+[[goal]]
+figure = "die_area_um2"
+min = 34517.0
+max = 34519.0

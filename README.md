@@ -198,10 +198,7 @@ Open:
 - `scan_out` follows the last flop of each chain, so outside test mode it carries that flop's
   state, which is unknown after reset for seven chains that end on data registers; the four-state
   check counts it with the data outputs. `out_data` is likewise unknown until the first beat.
-- The locked limits give `irq` the catch-all port budget (379 ps out) while the specification
-  gives it the APB budget (2.5 ns); the SDC uses 2.5 ns, which satisfies both.
 - `test_mode` is not read by the netlist (listed in the sign-off configuration with its reason).
 - The timing models are optimistic for hold at the outputs by the spread between the earliest and
   latest path to each output (about 50 ps at FF on the first build), since each output has one
   clock-to-output table.
-- The directed check of R12 reads the top window row only as the lower neighbor of a sample.
