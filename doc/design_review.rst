@@ -179,12 +179,25 @@ and was fixed in the RTL; the other four were already handled.
        specification now states that the goal needs one fill beat a cycle
        during a refill (0.55 on average at least), since one beat every
        second cycle gives 0.893.
-     - Bench run ``fillstall`` (passes). Every tap of the last batch of a
-       row samples the top window row, the k = 0 to 2 taps with y offsets of
-       -12.9 to -12.1 rows, while the overwriting row is offered at full
-       rate; a check confirms at the last tap of rows 0 to 2 that the fill
-       beat is waiting. Those taps read the top row only as the lower
-       neighbor, never as the upper one.
+     - Bench run ``fillstall`` (passes) runs three jobs with both input
+       streams at full rate, and in two of them a check confirms at the last
+       tap of each output row that the first beat of the overwriting row is
+       waiting. In the case ``fillstall`` the last batch of each row reads
+       the top window row as the lower neighbor only. In the top-row job,
+       made in the testbench with ``T(v) = v`` over six rows, the last 16
+       taps of each row read the top row as the upper neighbor, with at
+       least 9/16 of the weight, within columns 0 to 7, and each overwriting
+       row differs from the old one in the sign bit of every channel. In
+       four of the rows each of those taps follows one that reads row
+       ``T(v) + 31`` alone, which holds it back while the banks of the
+       overwriting beat stay idle. A feature buffer that writes a row as
+       soon as it is accepted, before the last taps have read the banks,
+       fails the top-row job (output beat 45, in row 1) but neither of the
+       other two jobs. Of the other eleven runs only ``backpressure`` fails
+       it, through its output stalls. Accepting and writing every row one
+       row early fails all three jobs on their outputs. Accepting one row
+       early but writing on time leaves every output right and fails the
+       check of the waiting beat, in the case and in the top-row job.
    * - R13
      - A core reset shorter than an ``apb_pclk`` period could slip between
        two APB samples, leaving a waiting START with ``apb_pready`` low for

@@ -255,15 +255,17 @@ module terek_dce_tb;
 
   // fill row against the last taps of each output row
   // While row_probe is set, the last offset beat of output row v must be accepted while the
-  // fill stream offers the first beat of strip row T(v) + 32, the row that overwrites T(v).
-  bit row_probe;
-  int row_probe_top;
-  int row_probe_stride;
-  int row_probe_height;
-  int row_probe_beats;
-  int row_probe_fill;
-  int row_probe_offsets;
-  int row_probe_rows;
+  // fill stream offers the first beat of strip row T(v) + 32, the row that overwrites T(v). A
+  // miss is reported once the job has ended, so that a wrong output beat is reported first.
+  bit    row_probe;
+  int    row_probe_top;
+  int    row_probe_stride;
+  int    row_probe_height;
+  int    row_probe_beats;
+  int    row_probe_fill;
+  int    row_probe_offsets;
+  int    row_probe_rows;
+  string row_probe_miss;
 
   always @(posedge clk) begin
     int row;
@@ -275,9 +277,9 @@ module terek_dce_tb;
           row = row_probe_offsets / row_probe_beats - 1;
           overwriting = row_probe_top + row_probe_stride * row + 32;
           if (overwriting < row_probe_height) begin
-            if (fill_valid !== 1'b1 || row_probe_fill != 32 * overwriting) begin
-              fail($sformatf("last tap of output row %0d accepted with %0d fill beats taken and fill_valid %b, expected the first beat of row %0d offered",
-                             row, row_probe_fill, fill_valid, overwriting));
+            if ((fill_valid !== 1'b1 || row_probe_fill != 32 * overwriting) && row_probe_miss == "") begin
+              row_probe_miss = $sformatf("last tap of output row %0d accepted with %0d fill beats taken and fill_valid %b, expected the first beat of row %0d offered",
+                                         row, row_probe_fill, fill_valid, overwriting);
             end
             row_probe_rows = row_probe_rows + 1;
           end
@@ -288,6 +290,40 @@ module terek_dce_tb;
       end
     end
   end
+
+  // Call after the weight load, since weight beats use the fill port too.
+  task automatic row_probe_arm(input int top, input int stride, input int height);
+    row_probe_top = top;
+    row_probe_stride = stride;
+    row_probe_height = height;
+    row_probe_beats = 36 * case_out_batches;
+    row_probe_fill = 0;
+    row_probe_offsets = 0;
+    row_probe_rows = 0;
+    row_probe_miss = "";
+    @(negedge clk);
+    row_probe = 1'b1;
+  endtask
+
+  task automatic row_probe_check();
+    int expected_rows;
+    row_probe = 1'b0;
+    if (row_probe_miss != "") begin
+      fail($sformatf("case %s: %s", case_name, row_probe_miss));
+    end
+    expected_rows = 0;
+    for (int row = 0; row < case_out_h; row++) begin
+      if (row_probe_top + row_probe_stride * row + 32 < row_probe_height) begin
+        expected_rows = expected_rows + 1;
+      end
+    end
+    $display("%s: the overwriting fill row was offered at the last tap of %0d output rows", case_name,
+             row_probe_rows);
+    if (expected_rows == 0 || row_probe_rows != expected_rows) begin
+      fail($sformatf("case %s: overwriting fill row seen at %0d output rows, expected %0d", case_name,
+                     row_probe_rows, expected_rows));
+    end
+  endtask
 
   task automatic fail(input string message);
     $display("BENCH FAIL: %s (test %s, clk cycle %0d, APB cycle %0d, %0t)", message, test_name, clock_cycle,
@@ -869,37 +905,40 @@ module terek_dce_tb;
     run_job(PaceFull, PaceFull, 1, ReadyStalls);
   endtask
 
-  // Bench-made job for the fill against the pick
-  // The window of output row v starts 32 rows above it, so rows 0 to 31 are filled while the
-  // early rows sample. Most samples sit at x0 = 1 (mod 4), which overlaps both bank pairs of
-  // every fill beat and every other such sample, so fill beats wait out their 4 cycles and the
-  // issue window fills up. From row 32 on, the last 16 taps of a row all read columns 0 and 1 of
-  // the top window row, which the next fill row replaces once those taps have read it.
+  // Bench-made jobs
+  // Both run in raw mode with one block and stride 1. Their expected accumulators follow the
+  // function of the specification, computed here from the pixels, taps and weights.
   localparam int MadeStripWidth = 64;
-  localparam int MadeStripHeight = 40;
-  localparam int MadeOutputRows = 40;
-  localparam int MadeX0 = 2;
-  localparam int MadeY0 = -20;
+  localparam int MadeMaxHeight = 40;
 
-  logic [63:0] made_pixels[0:64*MadeStripHeight-1];
+  int          made_x0;
+  int          made_y0;
+  int          made_strip_height;
+  logic [63:0] made_pixels[0:64*MadeMaxHeight-1];
+  logic [31:0] made_taps[72];
 
   function automatic int made_window_top(input int row);
-    return MadeY0 + row - 12;
+    return made_y0 + row - 12;
   endfunction
 
-  function automatic int made_pixel(input int x, input int y, input int row, input int channel);
+  // With replaced set, the top window row reads as the fill row that takes over its ring slot,
+  // which is what a tap would see after an early overwrite.
+  function automatic int made_pixel(input int x, input int y, input int row, input int channel, input bit replaced);
     logic [63:0] word;
-    if (x < 0 || x >= MadeStripWidth || y < 0 || y >= MadeStripHeight || y < made_window_top(row)
-        || y > made_window_top(row) + 31) begin
+    int top;
+    int source;
+    top = made_window_top(row);
+    if (x < 0 || x >= MadeStripWidth || y < 0 || y >= made_strip_height || y < top || y > top + 31) begin
       return 0;
     end
-    word = made_pixels[64 * y + x];
+    source = (replaced && y == top && y + 32 < made_strip_height) ? y + 32 : y;
+    word = made_pixels[64 * source + x];
     return int'(signed'(word[8*channel +: 8]));
   endfunction
 
   // one channel of one tap: bilinear sum, mask, round half to even, saturate
   function automatic int made_sample(input int row, input int pixel, input int k, input logic [31:0] tap,
-                                     input int channel);
+                                     input int channel, input bit replaced);
     int px;
     int py;
     int x0;
@@ -910,16 +949,16 @@ module terek_dce_tb;
     int product;
     int quotient;
     int rest;
-    px = 16 * (MadeX0 + pixel + k % 3) + int'(signed'(tap[11:0]));
-    py = 16 * (MadeY0 + row + k / 3) + int'(signed'(tap[23:12]));
+    px = 16 * (made_x0 + pixel + k % 3) + int'(signed'(tap[11:0]));
+    py = 16 * (made_y0 + row + k / 3) + int'(signed'(tap[23:12]));
     x0 = px >>> 4;
     y0 = py >>> 4;
     fx = px - 16 * x0;
     fy = py - 16 * y0;
-    sum = (16 - fx) * (16 - fy) * made_pixel(x0, y0, row, channel)
-        + fx * (16 - fy) * made_pixel(x0 + 1, y0, row, channel)
-        + (16 - fx) * fy * made_pixel(x0, y0 + 1, row, channel)
-        + fx * fy * made_pixel(x0 + 1, y0 + 1, row, channel);
+    sum = (16 - fx) * (16 - fy) * made_pixel(x0, y0, row, channel, replaced)
+        + fx * (16 - fy) * made_pixel(x0 + 1, y0, row, channel, replaced)
+        + (16 - fx) * fy * made_pixel(x0, y0 + 1, row, channel, replaced)
+        + fx * fy * made_pixel(x0 + 1, y0 + 1, row, channel, replaced);
     product = sum * int'(tap[31:24]);
     quotient = product >>> 16;
     rest = product - quotient * 65536;
@@ -942,28 +981,30 @@ module terek_dce_tb;
     return int'(signed'(beat[8 * (position % 16) +: 8]));
   endfunction
 
-  task automatic made_case();
-    logic [31:0] taps[72];
+  function automatic logic [31:0] made_tap(input int row, input int pixel, input int k, input int x, input int fx,
+                                           input int y, input int fy, input int mask);
     int base_x;
     int base_y;
-    int x;
-    int y;
-    int fx;
-    int fy;
-    int mask;
-    int low;
-    int high;
-    int accumulator;
+    base_x = made_x0 + pixel + k % 3;
+    base_y = made_y0 + row + k / 3;
+    return {8'(mask), 12'(16 * (y - base_y) + fy), 12'(16 * (x - base_x) + fx)};
+  endfunction
 
-    case_name = "made fill stall";
-    case_strip = (MadeStripHeight << 16) | MadeStripWidth;
-    case_output = (MadeOutputRows << 16) | 1;
+  // registers, weights and random pixels
+  task automatic made_job(input string name, input int strip_height, input int output_rows, input int x0,
+                          input int y0);
+    case_name = name;
+    made_x0 = x0;
+    made_y0 = y0;
+    made_strip_height = strip_height;
+    case_strip = (strip_height << 16) | MadeStripWidth;
+    case_output = (output_rows << 16) | 1;
     case_mode = 32'h101;
     case_out_batches = 1;
-    case_out_h = MadeOutputRows;
+    case_out_h = output_rows;
     case_registers[0] = {AddressStrip, case_strip};
     case_registers[1] = {AddressOutput, case_output};
-    case_registers[2] = {AddressGeometry, 16'h0000, 8'(MadeY0), 8'(MadeX0)};
+    case_registers[2] = {AddressGeometry, 16'h0000, 8'(y0), 8'(x0)};
     case_registers[3] = {AddressMode, case_mode};
     for (int c = 0; c < columns; c++) begin
       case_registers[4 + c] = {AddressQuant + 12'(4 * c), 32'($urandom())};
@@ -975,23 +1016,68 @@ module terek_dce_tb;
       case_weights[i] = {$urandom(), $urandom(), $urandom(), $urandom()};
     end
 
-    fill_beats = 32 * MadeStripHeight;
-    for (int i = 0; i < 64 * MadeStripHeight; i++) begin
+    fill_beats = 32 * strip_height;
+    for (int i = 0; i < 64 * strip_height; i++) begin
       made_pixels[i] = {$urandom(), $urandom()};
     end
+    offset_beats = 0;
+    output_beats = 0;
+  endtask
+
+  task automatic made_fill();
     for (int i = 0; i < fill_beats; i++) begin
       case_fill[i] = {made_pixels[2 * i + 1], made_pixels[2 * i]};
     end
+  endtask
 
-    offset_beats = 0;
-    output_beats = 0;
-    for (int row = 0; row < MadeOutputRows; row++) begin
+  // offset beats and raw accumulators of one output row from made_taps
+  task automatic made_row(input int row);
+    int accumulator;
+    for (int t = 0; t < 72; t += 2) begin
+      case_offsets[offset_beats] = {made_taps[t + 1], made_taps[t]};
+      offset_beats = offset_beats + 1;
+    end
+    for (int pixel = 0; pixel < 8; pixel++) begin
+      for (int c = 0; c < columns; c++) begin
+        accumulator = 0;
+        for (int k = 0; k < 9; k++) begin
+          for (int i = 0; i < 8; i++) begin
+            accumulator += made_sample(row, pixel, k, made_taps[8 * k + pixel], i, 1'b0) * made_weight(k, c, i);
+          end
+        end
+        case_outputs[output_beats] = 32'(accumulator);
+        output_beats = output_beats + 1;
+      end
+    end
+  endtask
+
+  // Bench-made job for the fill against the pick
+  // The window of output row v starts 32 rows above it, so rows 0 to 31 are filled while the
+  // early rows sample. Most samples sit at x0 = 1 (mod 4), which overlaps both bank pairs of
+  // every fill beat and every other such sample, so fill beats wait out their 4 cycles and the
+  // issue window fills up. From row 32 on, the last 16 taps of a row all read columns 0 and 1 of
+  // the top window row, which the next fill row replaces once those taps have read it.
+  localparam int StallStripHeight = 40;
+  localparam int StallOutputRows = 40;
+
+  task automatic made_case();
+    int base_y;
+    int x;
+    int y;
+    int fx;
+    int fy;
+    int mask;
+    int low;
+    int high;
+
+    made_job("made fill stall", StallStripHeight, StallOutputRows, 2, -20);
+    made_fill();
+    for (int row = 0; row < StallOutputRows; row++) begin
       low = (made_window_top(row) > 0) ? made_window_top(row) : 0;
       high = row - 2;
       for (int k = 0; k < 9; k++) begin
         for (int pixel = 0; pixel < 8; pixel++) begin
-          base_x = MadeX0 + pixel + k % 3;
-          base_y = MadeY0 + row + k / 3;
+          base_y = made_y0 + row + k / 3;
           fx = 0;
           fy = 0;
           mask = 255;
@@ -1011,67 +1097,134 @@ module terek_dce_tb;
               mask = $urandom_range(255);
             end
           end
-          taps[8 * k + pixel] = {8'(mask), 12'(16 * (y - base_y) + fy), 12'(16 * (x - base_x) + fx)};
+          made_taps[8 * k + pixel] = made_tap(row, pixel, k, x, fx, y, fy, mask);
         end
       end
-      for (int t = 0; t < 72; t += 2) begin
-        case_offsets[offset_beats] = {taps[t + 1], taps[t]};
-        offset_beats = offset_beats + 1;
-      end
-      for (int pixel = 0; pixel < 8; pixel++) begin
-        for (int c = 0; c < columns; c++) begin
-          accumulator = 0;
-          for (int k = 0; k < 9; k++) begin
-            for (int i = 0; i < 8; i++) begin
-              accumulator += made_sample(row, pixel, k, taps[8 * k + pixel], i) * made_weight(k, c, i);
-            end
-          end
-          case_outputs[output_beats] = 32'(accumulator);
-          output_beats = output_beats + 1;
-        end
-      end
+      made_row(row);
     end
   endtask
 
+  // Bench-made job for the top window row as the upper neighbor
+  // T(v) = v, so strip row v + 32 takes over the ring slot of row v, the top row of output row
+  // v, and is offered at full rate from the last tap of row v on. The last 16 taps of each row
+  // (k = 7 and 8) take row v as their upper neighbor, with fy from 1 to 7 so that it carries at
+  // least 9/16 of the weight, within columns 0 to 7, which the first four beats of row v + 32
+  // overwrite. Rows 32 and up repeat the rows 32 above them with the sign bit of every channel
+  // flipped, so a tap that reads the new row changes its sample by far more than rounding.
+  //
+  // Rows 0 and 3 put all 16 taps on columns 0 and 1, so the overwriting beat conflicts with each
+  // of them and gets in early only through its 4-cycle hold. Rows 1, 2, 4 and 5 put a tap in
+  // front of each top-row tap that reads row v + 31 alone, whose lower neighbor v + 32 lies
+  // outside the window and reads zero. That tap uses banks of the other row class only, so it
+  // blocks the next top-row tap while the banks of the overwriting beat stay idle, and a beat
+  // that is allowed to write too early takes them. Rows 2 and 5 walk the pairs across columns
+  // 6, 4, 2 and 0, the last pair at column 0.
+  localparam int TopRowStripHeight = 38;
+  localparam int TopRowOutputRows = 6;
+
+  task automatic top_row_case();
+    int top;
+    int directed;
+    int x;
+    int y;
+    int fx;
+    int fy;
+    bit changed;
+
+    made_job("made top row", TopRowStripHeight, TopRowOutputRows, 0, 12);
+    for (int i = 64 * 32; i < 64 * TopRowStripHeight; i++) begin
+      made_pixels[i] = made_pixels[i - 64 * 32] ^ {8{8'h80}};
+    end
+    made_fill();
+
+    for (int row = 0; row < TopRowOutputRows; row++) begin
+      top = made_window_top(row);
+
+      // k = 0 to 6 within 8 pixels, which keeps them below the top row
+      for (int t = 0; t < 56; t++) begin
+        made_taps[t] = {8'($urandom_range(255)), 12'($urandom_range(256) - 128), 12'($urandom_range(256) - 128)};
+      end
+
+      for (int k = 7; k < 9; k++) begin
+        for (int pixel = 0; pixel < 8; pixel++) begin
+          directed = 8 * (k - 7) + pixel;
+          x = (row % 3 == 2) ? 2 * ((7 - directed / 2) % 4) : 0;
+          fx = $urandom_range(15);
+          if (row % 3 != 0 && directed % 2 == 0) begin
+            y = top + 31;
+            fy = $urandom_range(15, 1);
+          end else begin
+            y = top;
+            fy = $urandom_range(7, 1);
+          end
+          made_taps[8 * k + pixel] = made_tap(row, pixel, k, x, fx, y, fy, $urandom_range(255, 128));
+
+          // a top-row tap must see the overwrite in its sample, whatever the weights
+          if (y == top) begin
+            changed = 1'b0;
+            for (int i = 0; i < 8; i++) begin
+              if (made_sample(row, pixel, k, made_taps[8 * k + pixel], i, 1'b0)
+                  != made_sample(row, pixel, k, made_taps[8 * k + pixel], i, 1'b1)) begin
+                changed = 1'b1;
+              end
+            end
+            if (!changed) begin
+              fail($sformatf("case %s: tap %0d of output row %0d reads the same from rows %0d and %0d", case_name,
+                             8 * k + pixel, row, top, top + 32));
+            end
+          end
+        end
+      end
+      made_row(row);
+    end
+  endtask
+
+  // +fillstall_job=NAME runs one job of the run alone (case, stall or top_row), to show which of
+  // them catches a fault.
   task automatic test_fillstall();
-    int expected_rows;
+    string only;
+    int top;
+    int stride;
     prologue();
-    load_case("fillstall");
-    write_case_registers();
-    weight_load();
-
-    // T(v) = Y0 + S v - 12
-    for (int i = 0; i < register_writes; i++) begin
-      if (case_registers[i][43:32] == AddressGeometry) begin
-        row_probe_top = int'(signed'(case_registers[i][15:8])) - 12;
-        row_probe_stride = case_registers[i][16] ? 2 : 1;
-      end
+    if (!$value$plusargs("fillstall_job=%s", only)) begin
+      only = "";
     end
-    row_probe_height = int'(case_strip[26:16]);
-    row_probe_beats = 36 * case_out_batches;
-    row_probe_fill = 0;
-    row_probe_offsets = 0;
-    row_probe_rows = 0;
-    expected_rows = 0;
-    for (int row = 0; row < case_out_h; row++) begin
-      if (row_probe_top + row_probe_stride * row + 32 < row_probe_height) begin
-        expected_rows = expected_rows + 1;
-      end
-    end
-    @(negedge clk);
-    row_probe = 1'b1;
-    run_job(PaceFull, PaceFull, 1, ReadyAlways);
-    row_probe = 1'b0;
-    $display("fillstall: the overwriting fill row was offered at the last tap of %0d output rows", row_probe_rows);
-    if (expected_rows == 0 || row_probe_rows != expected_rows) begin
-      fail($sformatf("case fillstall: overwriting fill row seen at %0d output rows, expected %0d", row_probe_rows,
-                     expected_rows));
+    if (only != "" && only != "case" && only != "stall" && only != "top_row") begin
+      fail($sformatf("unknown fill stall job '%s'", only));
     end
 
-    made_case();
-    write_case_registers();
-    weight_load();
-    run_job(PaceFull, PaceFull, 1, ReadyAlways);
+    if (only == "" || only == "case") begin
+      load_case("fillstall");
+      write_case_registers();
+      weight_load();
+
+      // T(v) = Y0 + S v - 12
+      for (int i = 0; i < register_writes; i++) begin
+        if (case_registers[i][43:32] == AddressGeometry) begin
+          top = int'(signed'(case_registers[i][15:8])) - 12;
+          stride = case_registers[i][16] ? 2 : 1;
+        end
+      end
+      row_probe_arm(top, stride, int'(case_strip[26:16]));
+      run_job(PaceFull, PaceFull, 1, ReadyAlways);
+      row_probe_check();
+    end
+
+    if (only == "" || only == "stall") begin
+      made_case();
+      write_case_registers();
+      weight_load();
+      run_job(PaceFull, PaceFull, 1, ReadyAlways);
+    end
+
+    if (only == "" || only == "top_row") begin
+      top_row_case();
+      write_case_registers();
+      weight_load();
+      row_probe_arm(made_window_top(0), 1, made_strip_height);
+      run_job(PaceFull, PaceFull, 1, ReadyAlways);
+      row_probe_check();
+    end
   endtask
 
   // core reset
