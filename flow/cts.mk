@@ -7,12 +7,14 @@ CLOCK_LIBRARY := $(FLOW_LIBRARY) flow/lib/clock_tree.tcl flow/lib/timing.tcl
 cts: $(BUILD_DIR)/4_cts.odb
 
 $(STAMP_DIR)/cts.hash: $(BUILD_DIR)/3_place.odb FORCE
-	@flow/lib/stamp.sh $@ $(BUILD_DIR)/3_place.odb $(FUNC_SDC) $(PNR_DIR)/setup.tcl \
-	    $(PNR_DIR)/clock.tcl $(CLOCK_LIBRARY) THREADS=$(THREADS)
+	@flow/lib/stamp.sh $@ $(BUILD_DIR)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(PNR_DIR)/setup.tcl \
+	    $(PNR_DIR)/clock.tcl $(PNR_DIR)/clock_hold.tcl $(CLOCK_LIBRARY) THREADS=$(THREADS)
 
+# The tree and setup repair, then hold repair in a session whose scenes each have a mode
 $(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/cts.hash
 	@mkdir -p $(BUILD_DIR)/logs
 	$(RUN_OPENROAD) -log $(BUILD_DIR)/logs/4_cts.log $(PNR_DIR)/clock.tcl
+	$(RUN_OPENROAD) -log $(BUILD_DIR)/logs/4_cts_hold.log $(PNR_DIR)/clock_hold.tcl
 
 # Insertion delay, skew by group, port register spread and SRAM advance of the built tree, or of
 # another database given as CLOCK_ODB

@@ -4,11 +4,12 @@ PNR_DIR := flow/$(DESIGN)
 STAMP_DIR := $(BUILD_DIR)/stamps
 NETLIST ?= $(BUILD_DIR)/1_scan.v
 FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 CHECK_ODB ?= $(BUILD_DIR)/3_1_gpl.odb
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 FLOW_LIBRARY := flow/lib/platform.tcl flow/lib/stage.tcl
-PNR_ENV = BUILD_DIR=$(BUILD_DIR) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) THREADS=$(THREADS)
+PNR_ENV = BUILD_DIR=$(BUILD_DIR) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(THREADS)
 RUN_OPENROAD = $(PNR_ENV) $(OPENROAD) -no_init -exit -threads $(THREADS)
 
 .PHONY: floorplan global_place place check-floorplan FORCE

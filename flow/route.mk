@@ -17,7 +17,7 @@ gds: $(BUILD_DIR)/6_final.gds
 
 # Each stage reruns when the content of its inputs changes.
 $(STAMP_DIR)/global_route.hash: $(BUILD_DIR)/4_cts.odb FORCE
-	@flow/lib/stamp.sh $@ $(BUILD_DIR)/4_cts.odb $(FUNC_SDC) $(PNR_DIR)/setup.tcl \
+	@flow/lib/stamp.sh $@ $(BUILD_DIR)/4_cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(PNR_DIR)/setup.tcl \
 	    $(PNR_DIR)/grt.tcl $(ROUTE_LIBRARY) THREADS=$(THREADS)
 
 $(BUILD_DIR)/5_1_grt.odb: $(STAMP_DIR)/global_route.hash
@@ -33,7 +33,7 @@ $(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/route.hash
 	$(RUN_OPENROAD) -log $(BUILD_DIR)/logs/5_route.log $(PNR_DIR)/route.tcl
 
 $(STAMP_DIR)/eco.hash: $(BUILD_DIR)/5_route.odb FORCE
-	@flow/lib/stamp.sh $@ $(BUILD_DIR)/5_route.odb $(FUNC_SDC) $(PNR_DIR)/setup.tcl \
+	@flow/lib/stamp.sh $@ $(BUILD_DIR)/5_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(PNR_DIR)/setup.tcl \
 	    $(PNR_DIR)/eco.tcl $(ROUTE_LIBRARY) THREADS=$(THREADS)
 
 $(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.hash

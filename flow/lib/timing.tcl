@@ -18,8 +18,14 @@ proc report_stage_timing {stage} {
     report_checks -path_delay min -corner ff -group_path_count 5 -fields {slew cap fanout} \
         -digits 1 > [report_file $stage.hold.rpt]
 
+    set checks {ss max setup ff min hold}
+    if {[info exists ::constraint_kinds] && "shift" in $::constraint_kinds} {
+        report_checks -path_delay min -corner ff_shift -group_path_count 5 -fields {slew cap fanout} \
+            -digits 1 > [report_file $stage.shift_hold.rpt]
+        lappend checks ff_shift min hold
+    }
     set fp [open [report_file $stage.summary.rpt] w]
-    foreach {corner check name} {ss max setup ff min hold} {
+    foreach {corner check name} $checks {
         set scene [sta::find_scene $corner]
         set worst [sta::format_time [sta::worst_slack_scene $scene $check] 1]
         set total [sta::format_time [sta::total_negative_slack_scene_cmd $scene $check] 1]
@@ -47,4 +53,149 @@ proc repair_constraints {sdc} {
     puts $fp [join $kept \n]
     close $fp
     return $copy
+}
+
+# Scenes of the repair stages
+# Sign-off times each mode at one corner at a time, and its SDC counts the port budgets from the
+# register nearest the mean clock arrival at that corner. Each scene here has a mode of its own, so
+# that its ports count from the register that sign-off picks: ss and ff in the functional mode,
+# and ff_shift in shift mode, so that hold repair also sees the scan ports and chains as the shift
+# constraints time them.
+set repair_scenes {
+    ss       {corner ss mode func_ss  kind func}
+    ff       {corner ff mode func_ff  kind func}
+    ff_shift {corner ff mode shift_ff kind shift}
+}
+set hold_scenes {ff ff_shift}
+
+proc define_repair_scenes {} {
+    set libraries [read_scene_views]
+    dict for {scene settings} $::repair_scenes {
+        set_mode [dict get $settings mode]
+        define_scene $scene -mode [dict get $settings mode] -liberty [dict get $libraries [dict get $settings corner]]
+    }
+    set ::scene_names [dict keys $::repair_scenes]
+}
+
+# With several scenes loaded, at_mean_arrival picks the register whose arrival is nearest the mean
+# at all of them at once. The flow's copies of the SDC call this instead, which picks by the scene
+# being read alone, as sign-off does. The arrivals need the parasitics: read before them, as the
+# stages of route_03 did, the shift budget of scan_in[0] counted from a register 11 ps later than
+# sign-off's at FF.
+proc scene_mean_arrival {clock} {
+    set name [get_name [get_clocks $clock]]
+    set scene $::constraint_scene
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[[[$pin instance] cell] name] in $::sram_masters} continue
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $name $scene]} continue
+        lappend arrivals [list [dict get $rising $name $scene] [sta::get_full_name $pin] $pin]
+    }
+    if {[llength $arrivals] == 0} {
+        error "scene_mean_arrival: no propagated arrival of $name in scene $scene"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap arrival $arrivals {lindex $arrival 0}]] / [llength $arrivals]}]
+    set ranked [lmap arrival $arrivals {
+        lassign $arrival time label pin
+        list [expr {abs($time - $mean)}] $label $pin
+    }]
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+    puts "scene_mean_arrival: $name in $scene counts from $label\
+        ([sta::format_time $mean 1] ps mean of [llength $arrivals] registers)"
+    return [list -clock $name -reference_pin $pin]
+}
+
+# The constraints of each scene's mode, after the tree. The functional copies drop the hold false
+# paths between the clocks as repair_constraints does.
+proc read_scene_constraints {func_sdc shift_sdc {kinds {func shift}}} {
+    set ::clock_tree_built 1
+    dict for {scene settings} $::repair_scenes {
+        set kind [dict get $settings kind]
+        if {$kind ni $kinds} continue
+        set sdc [expr {$kind eq "func" ? [repair_constraints $func_sdc] : $shift_sdc}]
+        set fp [open $sdc]
+        set text [read $fp]
+        close $fp
+        if {[regsub -all {\[at_mean_arrival } $text {[scene_mean_arrival } text] == 0} {
+            error "$sdc: no port budget counts from at_mean_arrival"
+        }
+
+        # OpenSTA passes no clock edge through an ICG whose test enable (scan_en here) is held at 1,
+        # which leaves the gated registers of shift mode untimed, while sign-off times them. The
+        # shift copy leaves scan_en and test_mode free instead, which times the functional paths
+        # at the shift clock as well.
+        if {$kind eq "shift" && [regsub -all -line {^\s*set_case_analysis 1 \[get_ports (scan_en|test_mode)\]\s*$} $text {} text] != 2} {
+            error "$sdc: no case analysis on scan_en and test_mode to free"
+        }
+        set copy $::build_dir/$scene.sdc
+        set fp [open $copy w]
+        puts $fp "# Generated by read_scene_constraints in flow/lib/timing.tcl from $sdc for scene $scene"
+        puts -nonewline $fp $text
+        close $fp
+
+        # The port bookkeeping of the sign-off helper is per pin, not per mode.
+        namespace eval ::clock_arrival {variable referenced {}}
+        set ::constraint_scene $scene
+        set_mode [dict get $settings mode]
+        sta::set_cmd_scene [sta::find_scene $scene]
+        read_constraints $copy
+        lappend ::constraint_kinds $kind
+    }
+    set_mode [dict get $::repair_scenes ss mode]
+}
+
+# Scan enable and test mode are held at 0 in the functional modes, or freed there so that repair
+# also covers the shift paths. Shift mode keeps its own case analysis.
+proc set_functional_test_ports {held} {
+    set ports [get_ports {scan_en test_mode}]
+    dict for {scene settings} $::repair_scenes {
+        if {[dict get $settings kind] ne "func"} continue
+        set_mode [dict get $settings mode]
+        if {$held} {
+            set_case_analysis 0 $ports
+        } else {
+            unset_case_analysis $ports
+        }
+    }
+    set_mode [dict get $::repair_scenes ss mode]
+}
+
+proc worst_hold_slack {} {
+    set worst 1.0
+    foreach scene $::hold_scenes {
+        set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $scene] min])}]
+    }
+    return $worst
+}
+
+proc hold_buffer_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match hold* [$inst getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Hold repair, first with the functional constraints alone and then with the shift constraints
+# added, so that the buffers of each mode are counted.
+proc repair_hold_by_mode {stage func_sdc shift_sdc margin} {
+    set fp [open [report_file $stage.hold_repair.rpt] w]
+    foreach kinds {func {shift}} {
+        if {$kinds eq "shift"} {
+            read_scene_constraints $func_sdc $shift_sdc shift
+        }
+        set before [hold_buffer_count]
+        set slack_before [sta::format_time [worst_hold_slack] 1]
+        repair_timing -hold -hold_margin $margin
+        set added [expr {[hold_buffer_count] - $before}]
+        set line [format "%-6s hold buffers added %5d, worst hold %s ps before, %s ps after" $kinds \
+            $added $slack_before [sta::format_time [worst_hold_slack] 1]]
+        puts $fp $line
+        puts "$stage: $line"
+    }
+    close $fp
 }

@@ -58,38 +58,13 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# Useful skew, then timing repair at both corners
+# Useful skew, then setup repair
 # Six rounds allow a branch up to about 90 ps of delay. The guard keeps launching paths 10 ps clear.
 skew_for_setup clk 6 10
 
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 check_macros
-check_supplies
-
-# Reports in functional mode
-set_case_analysis 0 $test_ports
-estimate_parasitics -placement
-report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} \
-    -digits 1 > [report_file 4_cts.setup.rpt]
-report_checks -path_delay min -corner ff -group_path_count 5 -fields {slew cap fanout} \
-    -digits 1 > [report_file 4_cts.hold.rpt]
-report_checks -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 -format end \
-    > [report_file 4_cts.endpoints.rpt]
-
-set fp [open [report_file 4_cts.summary.rpt] w]
-foreach corner [dict keys $corners] {
-    set scene [sta::find_scene $corner]
-    foreach {check name} {max setup min hold} {
-        puts $fp [format "%-20s %s ps" ${name}_worst_slack_$corner \
-            [sta::format_time [sta::worst_slack_scene $scene $check] 1]]
-        puts $fp [format "%-20s %s ps" ${name}_tns_$corner \
-            [sta::format_time [sta::total_negative_slack_scene_cmd $scene $check] 1]]
-    }
-}
-close $fp
-
-stage_end 4_cts
+write_db $build_dir/4_1_cts.odb

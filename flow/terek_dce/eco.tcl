@@ -31,10 +31,9 @@ if {[info exists ::env(ECO_APPLY)] && $::env(ECO_APPLY)} {
 }
 
 read_db $build_dir/5_route.odb
-read_timing_views
+define_repair_scenes
 set_parasitic_estimates
 set_cell_restrictions
-read_routed_constraints [repair_constraints $func_sdc]
 set_routing_layers -signal $route_layers -clock $route_layers
 set block [ord::get_db_block]
 
@@ -42,22 +41,28 @@ set block [ord::get_db_block]
 proc read_extraction {name} {
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $::build_dir/$name.spef
-    foreach corner [dict keys $::corners] {
-        read_spef -corner $corner $::build_dir/$name.spef
+    foreach scene $::scene_names {
+        read_spef -corner $scene $::build_dir/$name.spef
     }
 }
 
-estimate_parasitics -placement
+# The port budgets count from the register nearest the mean clock arrival, so the parasitics come
+# before the constraints.
 define_process_corner -ext_model_index 0 X
 read_extraction 5_3_eco_before
+read_scene_constraints $func_sdc $shift_sdc
 report_stage_timing 5_3_eco_before
 
-proc worst_slack {corner check} {
-    return [sta::worst_slack_scene [sta::find_scene $corner] $check]
+# Hold counts in both modes at FF.
+proc worst_slack {check} {
+    if {$check eq "min"} {
+        return [worst_hold_slack]
+    }
+    return [sta::worst_slack_scene [sta::find_scene ss] max]
 }
 
-set setup_worst [worst_slack ss max]
-set hold_worst [worst_slack ff min]
+set setup_worst [worst_slack max]
+set hold_worst [worst_slack min]
 puts "routed: setup [sta::format_time $setup_worst 1] ps at SS, hold [sta::format_time $hold_worst 1] ps at FF"
 
 # Threshold swaps
@@ -142,8 +147,8 @@ puts "eco: [dict size $clock_cells] clock network cells keep their flavor"
 
 # Each swap is kept only while the other check's worst slack stays at its level before the swap or
 # at its target, whichever is lower, since a faster cell can open a hold miss on the same path.
-proc swap_cells {names step reason guard_corner guard_check guard_target} {
-    set floor [expr {min([worst_slack $guard_corner $guard_check], $guard_target * 1e-12)}]
+proc swap_cells {names step reason guard_check guard_target} {
+    set floor [expr {min([worst_slack $guard_check], $guard_target * 1e-12)}]
     set count 0
     foreach name $names {
         set inst [[ord::get_db_block] findInst $name]
@@ -153,7 +158,7 @@ proc swap_cells {names step reason guard_corner guard_check guard_target} {
         set twin [flavor_twin $master $step]
         if {$twin eq ""} continue
         replace_cell $name $twin
-        if {[worst_slack $guard_corner $guard_check] < $floor - 1e-15} {
+        if {[worst_slack $guard_check] < $floor - 1e-15} {
             replace_cell $name $master
             continue
         }
@@ -163,27 +168,28 @@ proc swap_cells {names step reason guard_corner guard_check guard_target} {
     return $count
 }
 
-# Scan enable and test mode are freed as in the repairs of the earlier stages, so that the hold
-# check also covers the shift paths.
-set test_ports [get_ports {scan_en test_mode}]
-unset_case_analysis $test_ports
+# Scan enable and test mode are freed in the functional modes as in the repairs of the earlier
+# stages.
+set_functional_test_ports 0
 for {set round 0} {$round < $swap_rounds} {incr round} {
     set setup_count 0
     set hold_count 0
-    if {[worst_slack ss max] < $setup_target * 1e-12} {
+    if {[worst_slack max] < $setup_target * 1e-12} {
         set names {}
         foreach path_end [find_timing_paths -path_delay max -corner ss -slack_max $setup_target \
                 -group_path_count 1000 -endpoint_path_count 1] {
             lappend names {*}[path_instances $path_end]
         }
-        set setup_count [swap_cells [lsort -unique $names] 1 setup ff min $hold_target]
+        set setup_count [swap_cells [lsort -unique $names] 1 setup min $hold_target]
     }
-    if {[worst_slack ff min] < $hold_target * 1e-12} {
+    if {[worst_slack min] < $hold_target * 1e-12} {
         # The path ends are read out before any other query, which would free them.
         set candidates {}
-        foreach path_end [find_timing_paths -path_delay min -corner ff -slack_max $hold_target \
-                -group_path_count 1000 -endpoint_path_count 1] {
-            lappend candidates {*}[path_instances $path_end]
+        foreach scene $hold_scenes {
+            foreach path_end [find_timing_paths -path_delay min -corner $scene -slack_max $hold_target \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+                lappend candidates {*}[path_instances $path_end]
+            }
         }
         set names {}
         foreach name [lsort -unique $candidates] {
@@ -193,10 +199,10 @@ for {set round 0} {$round < $swap_rounds} {incr round} {
                 lappend names $name
             }
         }
-        set hold_count [swap_cells $names -1 hold ss max $setup_target]
+        set hold_count [swap_cells $names -1 hold max $setup_target]
     }
     puts [format "eco round %d: %d cells faster, %d slower, setup %s ps at SS, hold %s ps at FF" $round \
-        $setup_count $hold_count [sta::format_time [worst_slack ss max] 1] [sta::format_time [worst_slack ff min] 1]]
+        $setup_count $hold_count [sta::format_time [worst_slack max] 1] [sta::format_time [worst_slack min] 1]]
     if {$setup_count + $hold_count == 0} break
 }
 
@@ -209,5 +215,5 @@ dict for {name changes} $swapped {
 close $fp
 puts "eco: [dict size $swapped] cells swapped"
 
-set_case_analysis 0 $test_ports
+set_functional_test_ports 1
 report_stage_timing 5_3_eco

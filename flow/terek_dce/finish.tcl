@@ -48,13 +48,14 @@ write_verilog -remove_cells $physical_cells $build_dir/6_final.v
 # Timing with extracted parasitics
 read_timing_views
 set_parasitic_estimates
-read_routed_constraints $func_sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 
-# The SPEF is read for each corner, since one read leaves the fast corner's hold a few ps off.
+# The SPEF is read for each corner, since one read leaves the fast corner's hold a few ps off. The
+# port budgets count from the register nearest the mean clock arrival, so the constraints follow.
 foreach corner [dict keys $corners] {
     read_spef -corner $corner $build_dir/6_final.spef
 }
+read_routed_constraints $func_sdc
 report_stage_timing 6_final

@@ -7,10 +7,11 @@ source $flow_dir/lib/timing.tcl
 set_thread_count $threads
 
 read_db $build_dir/4_cts.odb
-read_timing_views
+define_repair_scenes
 set_parasitic_estimates
 set_cell_restrictions
-read_routed_constraints [repair_constraints $func_sdc]
+estimate_parasitics -placement
+read_scene_constraints $func_sdc $shift_sdc func
 
 # Layers
 set_routing_layers -signal $route_layers -clock $route_layers
@@ -32,20 +33,18 @@ estimate_parasitics -global_routing
 report_stage_timing 5_1_grt
 
 # Timing repair with global-route parasitics
-# Scan enable and test mode are freed again, as at placement, so shift paths keep their hold repair.
-# Slew and load are repaired first, since placement's estimates missed long nets (a BUFx3 with 75
-# loads reached 255 ps in route_01).
-set test_ports [get_ports {scan_en test_mode}]
-unset_case_analysis $test_ports
+# Scan enable and test mode are freed again, as at placement. Slew and load are repaired first,
+# since placement's estimates missed long nets (a BUFx3 with 75 loads reached 255 ps in route_01).
+set_functional_test_ports 0
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_by_mode 5_1_grt $func_sdc $shift_sdc $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file 5_1_grt.repair_congestion.rpt]
 check_placement -verbose
 
-set_case_analysis 0 $test_ports
+set_functional_test_ports 1
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt_repaired
 write_db $build_dir/5_1_grt.odb

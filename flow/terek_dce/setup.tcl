@@ -27,6 +27,7 @@ set power_layer_resistance [dict create M8 8.4e-3 M9 8.9e-3]
 # Clocks
 set clock_period 842
 set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
+set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/shift.sdc"}]
 
 # Floorplan
 set target_utilization 0.54
