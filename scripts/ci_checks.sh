@@ -35,6 +35,7 @@ step latency tests/latency/run_latency.sh 15
 # Flow through global placement
 step synthesis make synth THREADS="$threads"
 step slvt tclsh scripts/slvt_share.tcl build/terek_dce/1_synth.v
+step crossing_flops python3 scripts/crossing_flops.py signoff/terek_dce.toml build/terek_dce/1_synth.v
 step placement make global_place THREADS="$threads"
 step floorplan_targets make check-floorplan THREADS="$threads"
 step signoff_early signoff run signoff/terek_dce.toml --early build/terek_dce/3_1_gpl.odb -j "$threads"

@@ -45,6 +45,7 @@ step signoff_command signoff run signoff/terek_dce.toml -D build="$build" -j "$t
 # Own checks
 step latency tests/latency/run_latency.sh 15
 step slvt_synthesis tclsh scripts/slvt_share.tcl "$build/1_synth.v"
+step crossing_flops python3 scripts/crossing_flops.py signoff/terek_dce.toml "$build/1_synth.v"
 step slvt_final tclsh scripts/slvt_share.tcl "$build/6_final.odb"
 step floorplan_targets env BUILD_DIR="$build" PLACED_ODB="$build/6_final.odb" \
     openroad -no_init -exit -threads "$threads" scripts/check_floorplan.tcl
@@ -53,6 +54,7 @@ step clock_tree env BUILD_DIR="$build" CLOCK_ODB="$build/6_final.odb" \
 step scan_shift env SCAN_SHIFT_DIR="$build/scan_shift" scripts/scan_shift.sh "$build/6_final.odb"
 step four_state scripts/four_state.sh "$build/6_final.v"
 step power_ratios env THREADS="$threads" scripts/power_ratios.sh "$build/6_final.odb"
+step cell_plan python3 scripts/cell_plan.py "$build/6_final.v" --def "$build/6_final.def" --csv "$build/cell_plan.csv"
 
 echo "signoff: verdict of the sign-off command: $(grep -h '^SIGNOFF' "$log_dir/signoff_command.log" | tail -1)"
 echo "signoff: failed steps: ${failures[*]:-none}"
