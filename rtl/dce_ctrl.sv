@@ -31,11 +31,13 @@ module dce_ctrl #(
     input  logic [CHANNELS-1:0][4:0]  cfg_shift,
 
     // Replies to the APB domain
+    // core_busy always equals status_word[0]. Both carry a keep, so synthesis cannot merge the two
+    // flops, because each feeds a crossing of its own scheme.
     output logic                      acknowledge,
     output logic                      core_ready,
-    output logic                      core_busy,
+    (* keep *) output logic           core_busy,
     output logic                      status_toggle,
-    output logic [2:0]                status_word,
+    (* keep *) output logic [2:0]     status_word,
 
     // Job parameters
     output logic [6:0]                job_strip_w,
