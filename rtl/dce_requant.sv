@@ -48,6 +48,8 @@ module dce_requant #(
     logic [COLUMN_BITS-1:0] element_column;
     logic [2:0]             block;
     logic [4:0]             block_channel_base;
+    logic [4:0]             channel;
+    logic [5:0]             element_index;
     logic [2:0]             batch;
     logic [10:0]            output_row;
     logic                   column_last;
@@ -71,25 +73,38 @@ module dce_requant #(
     assign reserve = issue && beat_start;
     assign drain_ready = issue && element_last;
 
+    // The channel (block_channel_base + element_column) and the pixel-major element index
+    // (element_row * COLUMNS + element_column) are kept as registers of their own, so the select
+    // multiplexers below start from flops rather than from an adder.
     always_ff @(posedge clk) begin
         if (!rst_leaf_n) begin
             element_row <= '0;
             element_column <= '0;
+            element_index <= '0;
             block <= '0;
             block_channel_base <= '0;
+            channel <= '0;
             batch <= '0;
             output_row <= '0;
         end else if (issue) begin
             if (column_last) begin
                 element_column <= '0;
                 element_row <= element_row + 3'd1;
+                channel <= block_channel_base;
             end else begin
                 element_column <= element_column + 1'b1;
+                channel <= channel + 5'd1;
+            end
+            if (element_last) begin
+                element_index <= '0;
+            end else begin
+                element_index <= element_index + 6'd1;
             end
             if (element_last) begin
                 if (block_last) begin
                     block <= '0;
                     block_channel_base <= '0;
+                    channel <= '0;
                     if (batch_last) begin
                         batch <= '0;
                         if (output_row_last) begin
@@ -103,6 +118,7 @@ module dce_requant #(
                 end else begin
                     block <= block + 3'd1;
                     block_channel_base <= block_channel_base + 5'(COLUMNS);
+                    channel <= block_channel_base + 5'(COLUMNS);
                 end
             end
         end
@@ -110,7 +126,6 @@ module dce_requant #(
 
     // Operand select, stage 1
     // Raw mode runs the accumulator through with scale 1 and shift 0.
-    logic [4:0]             channel;
     logic                   select_valid;
     logic signed [31:0]     select_accumulator;
     logic [15:0]            select_scale;
@@ -119,14 +134,10 @@ module dce_requant #(
     logic                   select_beat_end;
     logic                   select_job_last;
 
-    assign channel = block_channel_base + 5'(element_column);
-
     // The drain is indexed as one vector, pixel-major.
     logic [8*COLUMNS*32-1:0] drain_flat;
-    logic [5:0]              element_index;
 
     assign drain_flat = drain_sum;
-    assign element_index = 6'(element_row) * 6'(COLUMNS) + 6'(element_column);
 
     always_ff @(posedge clk) begin
         if (!rst_leaf_n) begin
@@ -362,9 +373,26 @@ module dce_requant #(
         end
     end
 
+    // Head register
+    // out_data leaves a register that holds the head entry. Both of its next values come from flops,
+    // so out_ready only selects between them: the head as it is, or the entry behind it, and in
+    // either case the new beat when it is written into that place in this cycle.
+    logic [1:0]  read_following;
+    logic [31:0] head_data;
+    logic [31:0] head_kept;
+    logic [31:0] head_following;
+
+    assign read_following = queue_read + 2'd1;
+    assign head_kept = (push && queue_count == 3'd0) ? beat : head_data;
+    assign head_following = (push && queue_write == read_following) ? beat : queue_data[read_following];
+
+    always_ff @(posedge clk) begin
+        head_data <= pop ? head_following : head_kept;
+    end
+
     // Port
     assign out_valid = (queue_count != 3'd0) && port_enable;
-    assign out_data = queue_data[queue_read];
+    assign out_data = head_data;
     assign pop = out_valid && out_ready;
 
 endmodule
