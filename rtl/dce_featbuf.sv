@@ -1,8 +1,8 @@
 // The feature buffer holds the eight banks as a ring of 32 strip rows and writes them from the fill
-// stream. Fill beats wait in two alternating buffers, and during a job the older one takes the two
-// banks that the pick leaves idle, while during a weight load the beats pass on to the array. A row
-// from 32 on is accepted and written only once the taps whose window still holds its ring slot are
-// past the port and past the bank read.
+// stream. Fill beats enter a port register and then wait in two alternating buffers, and during a
+// job the older one takes the two banks that the pick leaves idle, while during a weight load the
+// beats pass on to the array. A row from 32 on is accepted and written only once the taps whose
+// window still holds its ring slot are past the port and past the bank read.
 
 module dce_featbuf (
     input  logic               clk,
@@ -44,10 +44,8 @@ module dce_featbuf (
 
     // Port handshake
     logic ready;
-    logic fire;
 
     assign fill_ready = ready & port_enable;
-    assign fire = fill_valid & fill_ready;
 
     // Port position
     logic        port_job;
@@ -59,8 +57,8 @@ module dce_featbuf (
     logic        job_busy;
     logic        load_busy;
     logic        last_column;
+    logic        last_row;
     logic        last_fill;
-    logic        last_load;
 
     // Beat buffers
     logic [1:0]   buffer_valid;
@@ -74,20 +72,45 @@ module dce_featbuf (
     logic         write_select;
     logic         read_select;
 
+    // Port register
+    // fill_valid and fill_data reach nothing but this register, because the port's input budget
+    // leaves too little of the cycle for the buffer and counter enables. The data register loads in
+    // every ready cycle, with or without a beat, so its enable comes from flops alone. A ready cycle
+    // always empties the register (see Port ready), so such a load overwrites nothing.
+    logic         port_full;
+    logic [127:0] port_data;
+    logic         drain;
+
+    always_ff @(posedge clk) begin
+        if (fill_ready) begin
+            port_data <= fill_data;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_leaf_n) begin
+            port_full <= 1'b0;
+        end else if (fill_ready) begin
+            port_full <= fill_valid;
+        end else if (drain) begin
+            port_full <= 1'b0;
+        end
+    end
+
+    assign drain = port_full & !buffer_valid[write_select];
+
     // Pixels 2j and 2j+1 sit in column classes 0 and 1 for even j, 2 and 3 for odd j.
     logic [3:0] column_pair;
 
     assign column_pair = port_column[0] ? 4'b1100 : 4'b0011;
 
-    // A buffer is loaded in every cycle that the port is ready, with or without a beat, and counts
-    // only once its valid flag is set by a beat. While ready is set, the buffer that write_select
-    // names holds no beat, so a load without a beat overwrites nothing. The load enable thus comes
-    // from registers alone: the fill_valid port reaches no clock gate, whose clock leaves early in
-    // the tree and left the port's input budget no time.
+    // Buffer load
+    // The position counters name the beat in the port register, so its banks, word and row come
+    // straight from them.
     always_ff @(posedge clk) begin
         for (int b = 0; b < 2; b++) begin
-            if (fill_ready && write_select == 1'(b)) begin
-                buffer_data[b] <= fill_data;
+            if (drain && write_select == 1'(b)) begin
+                buffer_data[b] <= port_data;
                 buffer_banks[b] <= port_row[0] ? {column_pair, 4'b0000} : {4'b0000, column_pair};
                 buffer_word[b] <= {port_row[4:1], port_column[4:1]};
                 buffer_row[b] <= port_row;
@@ -114,7 +137,7 @@ module dce_featbuf (
 
     always_ff @(posedge clk) begin
         for (int b = 0; b < 2; b++) begin
-            if (fire && write_select == 1'(b)) begin
+            if (drain && write_select == 1'(b)) begin
                 buffer_writable[b] <= port_writable;
             end else begin
                 buffer_writable[b] <= buffer_writable[b] | row_writable[b];
@@ -158,13 +181,13 @@ module dce_featbuf (
             read_select_load <= '0;
         end else begin
             for (int b = 0; b < 2; b++) begin
-                if (fire && write_select == 1'(b)) begin
+                if (drain && write_select == 1'(b)) begin
                     buffer_valid[b] <= 1'b1;
                 end else if (pop && read_select == 1'(b)) begin
                     buffer_valid[b] <= 1'b0;
                 end
             end
-            if (fire) begin
+            if (drain) begin
                 write_select <= !write_select;
             end
             if (pop) begin
@@ -176,15 +199,14 @@ module dce_featbuf (
     end
 
     // Port sequencing
-    // The next values and the end-of-row and end-of-job flags come from registers alone, so the
-    // late handshake only selects them. The row sum is registered a cycle ahead, and a row takes
-    // 32 beats.
+    // The counters name the beat in the port register, or the next beat to come when it is empty,
+    // and they advance as that beat moves on to a buffer. The row sum is registered a cycle ahead,
+    // which is safe because a row takes 32 beats.
     logic [4:0]  port_column_following;
     logic [10:0] port_row_following;
-    logic [10:0] port_row_next;
 
     assign port_column_following = port_column + 5'd1;
-    assign port_row_next = last_column ? port_row_following : port_row;
+    assign last_fill = last_row & last_column;
 
     always_ff @(posedge clk) begin
         port_row_following <= port_row + 11'd1;
@@ -198,26 +220,24 @@ module dce_featbuf (
             port_column <= '0;
             port_row <= '0;
             last_column <= 1'b0;
-            last_fill <= 1'b0;
+            last_row <= 1'b0;
             load_left <= '0;
-            last_load <= 1'b0;
         end else if (job_start) begin
             port_job <= (job_strip_h != 11'd0);
             port_column <= '0;
             port_row <= '0;
             last_column <= 1'b0;
-            last_fill <= 1'b0;
+            last_row <= (job_strip_h == 11'd1);
         end else if (wload_start) begin
             port_load <= (wload_blocks != 3'd0);
             load_left <= {wload_blocks, 4'd0} + {3'd0, wload_blocks, 1'b0};
-            last_load <= 1'b0;
-        end else if (fire) begin
+        end else if (drain) begin
             if (port_job) begin
                 port_column <= port_column_following;
                 last_column <= (port_column_following == 5'd31);
-                last_fill <= (port_column_following == 5'd31) & (port_row_next == strip_last_row);
                 if (last_column) begin
                     port_row <= port_row_following;
+                    last_row <= (port_row_following == strip_last_row);
                 end
                 if (last_fill) begin
                     port_job <= 1'b0;
@@ -225,8 +245,7 @@ module dce_featbuf (
             end
             if (port_load) begin
                 load_left <= load_left - 7'd1;
-                last_load <= (load_left == 7'd2);
-                if (last_load) begin
+                if (load_left == 7'd1) begin
                     port_load <= 1'b0;
                 end
             end
@@ -234,32 +253,48 @@ module dce_featbuf (
     end
 
     // Port ready
-    // Two beats fit in the buffers. The row test is made for the row of the next beat, which is
-    // the following row when this cycle takes the last beat of a row.
+    // fill_valid reaches only the port register, so ready is set without knowing whether the current
+    // cycle takes a beat. It assumes that a beat is taken whenever ready is high, and it judges the
+    // beat that would come next, which lies up to two beats past the counters (one in the port
+    // register and one at the port). A source that offers a beat in every ready cycle sees the exact
+    // rules. Otherwise ready may stay low for a cycle at the end of a row, a job or a weight load.
+    // A ready cycle must end with the port register empty, so at most one buffer may hold a beat.
+    logic [1:0] beats_ahead;
     logic [1:0] held;
+    logic       column_end;
     logic       row_open_same;
     logic       row_open_following;
-    logic       ready_idle;
-    logic       ready_taken;
+    logic       next_open;
 
-    assign held = 2'(buffer_valid[0]) + 2'(buffer_valid[1]) - 2'(pop);
+    assign beats_ahead = 2'(port_full) + 2'(ready);
+    assign held = 2'(buffer_valid[0]) + 2'(buffer_valid[1]) - 2'(pop) + 2'(drain);
+    assign column_end = (port_column[4:1] == 4'b1111);
     assign row_open_same = (port_row < 11'd32) | (signed'(14'(port_row)) < accept_row_end);
     assign row_open_following = (port_row_following < 11'd32) | (signed'(14'(port_row_following)) < accept_row_end);
 
-    assign ready_idle = (held <= 2'd1) & ((port_job & row_open_same) | port_load);
-    assign ready_taken = (held == 2'd0)
-                       & ((port_job & !last_fill & (last_column ? row_open_following : row_open_same))
-                          | (port_load & !last_load));
+    always_comb begin
+        case (beats_ahead)
+            2'd0: begin
+                next_open = (port_job & row_open_same) | port_load;
+            end
+            2'd1: begin
+                next_open = (port_job & !last_fill & (last_column ? row_open_following : row_open_same))
+                          | (port_load & (load_left > 7'd1));
+            end
+            default: begin
+                next_open = (port_job & !(last_row & column_end) & (column_end ? row_open_following : row_open_same))
+                          | (port_load & (load_left > 7'd2));
+            end
+        endcase
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_leaf_n) begin
             ready <= 1'b0;
         end else if (job_start || wload_start) begin
             ready <= 1'b0;
-        end else if (fire) begin
-            ready <= ready_taken;
         end else begin
-            ready <= ready_idle;
+            ready <= (held <= 2'd1) & next_open;
         end
     end
 
