@@ -495,6 +495,7 @@ module dce_addrgen (
 
     assign row_taps_start = {job_out_batches, 6'd0} + {3'd0, job_out_batches, 3'd0};
 
+    // Taps per output row (72 a batch), registered so that the row-end compare starts from a flop
     always_ff @(posedge clk) begin
         row_taps <= row_taps_start;
     end
@@ -514,6 +515,8 @@ module dce_addrgen (
 
     assign row_issued = issue_active & (issued_same != 2'd0) & (issued_left == 10'(issued_same));
 
+    // Next row and window end, a cycle ahead as for the position counters, so the row step only
+    // selects them
     always_ff @(posedge clk) begin
         issue_row_following <= issue_row + 11'd1;
         issue_end_following <= issue_end + stride;

@@ -447,6 +447,9 @@ module dce_arbiter (
         end
     end
 
+    // Slot registers
+    // Each neighbor's bank is registered in full, so the interpolator's crossbar selects start from
+    // flops. Synthesis keeps the 12 bits that do not repeat the first bank.
     always_ff @(posedge clk) begin
         slot_neighbor_bank <= picked_neighbor_bank;
         slot_neighbor_valid <= picked_neighbor_valid;
