@@ -113,3 +113,73 @@ reason = "No register has a bit 31 that can be set, and ID reads 0 there, so the
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# Own checks, each with a fault that it must catch
+# Every fault is planted in a copy of the project. A fault with release = true damages the routed
+# database (6_final.odb), so it runs only with --release.
+
+[[fault]]
+name = "latency_extra_stages"
+patch = "signoff/faults/latency_extra_stages.patch"
+command = "tests/latency/run_latency.sh 15"
+says = "16 cycles is over the limit of 15"
+
+[[fault]]
+name = "four_state_fill_ready"
+patch = "signoff/faults/four_state_fill_ready.patch"
+build = "make synth"
+command = "scripts/four_state.sh build/terek_dce/1_synth.v"
+says = "four_state: FAIL: rtl fail, netlist fail"
+needs = ["build/terek_dce/1_synth.v"]
+
+[[fault]]
+name = "slvt_swap"
+build = "signoff/faults/slvt_swap.sh"
+command = "tclsh scripts/slvt_share.tcl build/terek_dce/1_synth.v"
+says = "is over 28%"
+needs = ["build/terek_dce/1_synth.v"]
+
+[[fault]]
+name = "floorplan_im2col_beside_weight"
+patch = "signoff/faults/floorplan_im2col_beside_weight.patch"
+build = "make floorplan THREADS=4"
+command = "make check-floorplan CHECK_ODB=build/terek_dce/2_floorplan.odb THREADS=4"
+says = "FAIL  weight and im2col buffers"
+needs = ["build/terek_dce/1_synth.v", "build/terek_dce/1_swap.odb", "build/terek_dce/1_scan.v", "build/terek_dce/2_floorplan.odb"]
+
+# The clock report and the scan and power checks are called as scripts/signoff_all.sh calls them,
+# not through make, because make would rebuild a missing stage of the copy's flow.
+[[fault]]
+name = "scan_enable_tied_low"
+build = "openroad -no_init -no_splash -exit signoff/faults/scan_enable_tied_low.tcl"
+command = "scripts/scan_shift.sh build/terek_dce/6_final.odb"
+says = "scan shift mismatch"
+needs = ["build/terek_dce/6_final.odb"]
+release = true
+
+[[fault]]
+name = "clock_branch_delay"
+build = "openroad -no_init -no_splash -exit signoff/faults/clock_branch_delay.tcl"
+command = "env BUILD_DIR=build/terek_dce CLOCK_ODB=build/terek_dce/6_final.odb openroad -no_init -exit -threads 4 scripts/clock_report.tcl"
+says = "clock_report: FAIL"
+needs = ["build/terek_dce/6_final.odb"]
+release = true
+
+[[fault]]
+name = "interp_gates_on"
+build = "openroad -no_init -no_splash -exit -threads 4 signoff/faults/interp_gates_on.tcl"
+command = "env THREADS=4 scripts/power_ratios.sh build/terek_dce/6_final.odb"
+# the idle row of the ratio table
+says = "15%    FAIL"
+needs = ["build/terek_dce/6_final.odb", "build/terek_dce/6_final.spef"]
+release = true
+
+[[fault]]
+name = "crossing_merged_busy"
+patch = "signoff/faults/crossing_merged_busy.patch"
+build = "make synth"
+command = "python3 scripts/crossing_flops.py signoff/terek_dce.toml build/terek_dce/1_synth.v"
+says = "crossing_flops: FAIL"
+needs = ["build/terek_dce/1_synth.v"]
+
+# The timing-model comparison joins here with the hold-safe models.
