@@ -54,6 +54,7 @@ step clock_tree env BUILD_DIR="$build" CLOCK_ODB="$build/6_final.odb" \
 step scan_shift env SCAN_SHIFT_DIR="$build/scan_shift" scripts/scan_shift.sh "$build/6_final.odb"
 step four_state scripts/four_state.sh "$build/6_final.v"
 step power_ratios env THREADS="$threads" scripts/power_ratios.sh "$build/6_final.odb"
+step timing_models env BUILD_DIR="$build" THREADS="$threads" scripts/compare_models.sh "$build/views"
 step cell_plan python3 scripts/cell_plan.py "$build/6_final.v" --def "$build/6_final.def" --csv "$build/cell_plan.csv"
 
 echo "signoff: verdict of the sign-off command: $(grep -h '^SIGNOFF' "$log_dir/signoff_command.log" | tail -1)"
