@@ -335,6 +335,11 @@ Outside a job and outside a weight load, ``fill_ready``, ``offs_ready`` and
   the im2col buffer is full.
 - After the last fill beat of the job ``fill_ready`` stays low, and after the
   last offset beat ``offs_ready`` stays low.
+- ``fill_ready`` is set a cycle ahead, for the beat after the next one, as if
+  a beat were taken in every ready cycle. A host that leaves gaps in the fill
+  stream can therefore see ``fill_ready`` low for one more cycle than the
+  rules above require, at the end of a row, a job or a weight load. The rules
+  are never broken.
 
 Because each stream waits for the other at row boundaries, the host must
 drive the fill and offset streams independently. A host that sends all of one

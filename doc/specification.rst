@@ -376,6 +376,14 @@ The first tap of output row ``v`` is accepted only once every strip row up to
 ``min(T(v) + 31, STRIP_H - 1)`` has been written (the batch start rule). Taps
 within a row are not held again.
 
+Fill beats enter a port register, so ``fill_valid`` and ``fill_data`` reach
+no logic but that register, and then wait in two alternating beat buffers.
+``fill_ready`` comes from a flop that is set for the beat after the next one,
+on the assumption that a beat is taken in every ready cycle. A source that
+offers a beat in every ready cycle therefore sees exactly the acceptance rules
+above at full rate, and a source with gaps may see ``fill_ready`` low for one
+extra cycle at the end of a row, a job or a weight load.
+
 A fill beat uses the two banks that the pick leaves idle in its cycle. The
 test is made after the pick, from the registered bank pair of the beat, and
 stays out of the pick loop. A beat that has waited 4 cycles sets a registered
