@@ -201,40 +201,76 @@ on the M9 straps.
 Timing models
 -------------
 
-Each Liberty file is written by ``write_timing_model`` of OpenSTA in an
-OpenROAD session that loads only its own corner, together with the extracted
-SPEF. With several corners in one session the fast model would carry the slow
-clock-to-output and hide hold faults at the chip. The models are written from
-``terek_dce_model.sdc``, which is ``constraints/func.sdc`` without its
-``set_driving_cell``. Otherwise the delay of the driving cell on the clock
-port enters every arc, which at SS made the clock latency and the
-clock-to-output 26 to 31 ps longer. The models carry no OCV derate and no
-clock uncertainty, so the chip applies its own drivers, derates and
-uncertainty to them.
+Each Liberty model is written in an OpenROAD session that loads only its own
+corner with the extracted SPEF. ``write_timing_model`` of OpenSTA gives the
+pins, the arcs and the load axis of each table, and the flow then fills every
+table again from the flat timing of the routed block. With several corners in
+one session the fast model would carry the slow clock-to-output, so each
+corner has a session of its own. The constraints are ``terek_dce_model.sdc``,
+which is ``constraints/func.sdc`` with the driving cell kept off ``clk`` and
+``apb_pclk``. The chip drives those pins from its own tree.
 
-The clock pin ``clk`` carries the clock tree latency of the block as a minimum
-and a maximum, so the chip can balance its own tree against it. Inputs have
-setup and hold against ``clk``, and each output has a clock-to-output table
-over its load. Because the registers see an edge 217 to 331 ps after it
-reaches ``clk`` at SS, the hold figures are large. For example, ``fill_valid``
-must stay stable for 174.0 ps after a rising edge at ``clk`` (route_03). VDD and VSS are
-supply pins (``pg_pin``) at the corner's voltage. ``write_timing_model`` lists
-them as plain inputs, so the flow converts them.
+An output has one clock-to-output table for each edge, so a model can carry
+either the earliest or the latest path to that output, not both. The FF model
+carries the earliest path, because the chip checks hold at FF. The SS model
+carries the latest path for setup, and so does the TT model, which serves
+performance estimates. The tables hold the flat arrival for each load point
+divided by the chip's 5% cell derate (0.95 early, 1.05 late), because the chip
+derates the model's arcs as it derates any cell. The port net is part of each
+table, so output pins carry no capacitance of their own.
 
-The kit has Liberty for every cell at TT, so a TT model is built as well. The
-SRAM macros have a single typical view, which the flow uses at all three
-corners, so any arc through an SRAM is an estimate in the SS and FF models.
-The Liberty area is the sum of the cell and macro areas (18,019 um2 in
-route_03), not the outline (34,518 um2). The models cover the ``func`` mode only.
+Setup and hold at the inputs are the largest requirements of the flat paths at
+that corner, with the block's own derates, since the chip derates no timing
+check. They count from the budget's ``BUFx4`` at the pin. The flow then times
+the model under a wrapper with the same driving cell and takes the delay into
+the model's lumped pin capacitance back out, so the chip's own driver delay is
+not counted twice. For the budget's driver the model is then exact. For any
+other driver the usual error of a lumped pin capacitance remains.
 
-Note that each output has a single clock-to-output table, taken from its
-latest path, so a hold check at the chip against a model is optimistic by the
-spread between the earliest and the latest path to that output. On the
-first build of the views (run ``route_01``) the earliest path to
-``fill_ready`` reached the port at 300.5 ps after the edge at ``clk`` at FF
-and the latest at 353.5 ps, while the model gave 349.9 ps for a 5 fF load.
-That spread has not been measured again on ``route_03``. Hold at the outputs of the block must be checked with that margin, or in
-flat timing with the netlist and the SPEF.
+The models carry no clock uncertainty, and the clock pin keeps the minimum and
+maximum clock tree latency that ``write_timing_model`` gives, so the chip can
+balance its tree against it.
+
+Note that each model leaves one side of the clock-to-output uncovered. The
+SS model gives the chip a hold check at SS against the latest path, and the FF
+model gives a setup check at FF against the earliest path. On route_03 the
+earliest path at SS was up to 493 ps ahead of the SS model (``apb_prdata``),
+and the latest path at FF up to 300 ps behind the FF model. Hold at SS and
+setup at FF across the block's outputs must therefore be judged in flat timing,
+or against those figures.
+
+Checking the models
+-------------------
+
+``make check-views`` runs ``scripts/compare_models.sh``. At each corner it
+times the routed block flat, then times the model under a wrapper with the
+same ports and the same constraints, and compares every port figure. A model
+fails where it is optimistic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Figure
+     - Fails when
+     - Tolerance
+   * - Setup at an input
+     - the model's requirement is smaller than the flat one
+     - 0.01 ps
+   * - Hold at an input
+     - the model's requirement is smaller than the flat one
+     - 0.01 ps
+   * - Earliest clock-to-output (FF)
+     - the model's arrival is later than the flat one
+     - 0.5 ps
+   * - Latest clock-to-output (SS, TT)
+     - the model's arrival is earlier than the flat one
+     - 0.5 ps
+
+A figure that only one side has also fails. The clock-to-output tolerance
+covers the model's linear interpolation at the 5 fF port load between its
+points at 2.88 and 5.76 fF. The side of the clock-to-output that a model does
+not carry is listed as not carried.
 
 Netlists, layout and constraints
 --------------------------------
@@ -251,7 +287,9 @@ routed tree.
 Views of route_03
 -----------------
 
-``make signoff`` builds the views of each full run. Those of run ``route_03``
+``make signoff`` builds the views of each full run. The table below shows the
+models of run ``route_03`` as they were then built, from the latest path only
+and without derates, which ``scripts/compare_models.sh`` now fails. Those views
 were read back: each model in OpenSTA and in Yosys, with its 334 signal pins
 and the area above (18,019 um2), and the abstract in OpenROAD as a
 235.008 x 146.880 um block with 334 signal pins and two supply pins. The
