@@ -20,12 +20,16 @@ cells).
 ## RTL freeze and outline
 
 The RTL was frozen at commit `9b41919`. After freeze an RTL change needs a reason from a report,
-a review or a failing test, and two have been made since:
+a review or a failing test, and these have been made since:
 
 | Commit | Change | Reason |
 |---|---|---|
 | `7d226c3` | A busy level crosses from the core and sets BUSY again after an APB reset, so a request to a running core is refused with `apb_pslverr` | Second plan review, case R14 in `doc/design_review.rst`; bench run `apb_reset` failed on the RTL before it |
 | `48ae40c` | Each interpolator lane keeps its own copy of the row and column fraction registers | Timing report of `route_02`: the worst setup paths started at `fraction_y_row`, which drove all eight lanes |
+| `dc28bd5` | The busy level and the status word carry a keep, so synthesis no longer merges `core_busy` into `status_word[0]` | Crossings report of `route_03`: one flop fed both the busy synchronizer and the qualified status capture |
+| `693244f` | The requantizer keeps its channel and element index as registers, and `out_data` leaves a head register of the output queue | Routed timing of `route_03` before the ECO: `select_scale[8]` -20.0 ps and `out_data[26]` -24.6 ps at SS |
+| `903ff77` | The fill stream enters a port register, and `fill_ready` is set for the beat after next | Timing of `route_03`: `fill_valid` into `u_featbuf.last_fill`, -38.1 ps at global route and -2.5 ps routed |
+| `ba5483f` | Comments only: the reasons of three register groups | Cell count by unit (`scripts/cell_plan.py`), which found them without one |
 
 The floorplan at the 54% starting utilization (53.65% of cells and macros over the core) gave
 this outline, which is fixed from then on. The flow builds it whatever the netlist, and with
@@ -136,6 +140,14 @@ Own checks, each seen to fail once on a bad input:
 | Offset-to-im2col latency (at most 15 cycles) | `tests/latency/run_latency.sh 15` |
 | Frozen outline, keep-out, pin sides, macro orientation, layers | `make check-floorplan CHECK_ODB=DATABASE` |
 | Clock tree: skew by group, port-register spread, SRAM advance, clock-pin slew | `make clock-report CLOCK_ODB=DATABASE` |
+| Every clock-domain crossing of the sign-off configuration starts on flops of its own in the synthesized netlist | `python3 scripts/crossing_flops.py signoff/terek_dce.toml NETLIST` |
+| Timing models against the flat block at SS, TT and FF (setup and hold at inputs, the carried side of clock-to-output) | `scripts/compare_models.sh VIEWS_DIR` |
+
+Each of these but the timing-model comparison has a `[[fault]]` in `signoff/terek_dce.toml`, a
+bug planted in a copy of the project (`signoff/faults/`) that the check must catch; the three that
+damage the routed database run only with `--release`. The timing-model comparison was seen to fail
+on the models of `route_03`, built the former way, and has no fault entry yet. `scripts/cell_plan.py NETLIST` counts cells, flops and area per unit
+for the cell plan in the specification.
 
 Tools the project needs, as installed on the build machine: the `signoff` command (the project's
 sign-off; only SIGNOFF PASS is signed off), OpenROAD and OpenSTA, Yosys with `read_slang`,
