@@ -146,55 +146,272 @@ crossbar share cycle 5.
 Units and cell budget
 ---------------------
 
-The cell estimates are the plan's and add up to about 50,000 cells. The
-sizing parameter is ``COLUMNS``, planned at 4 and allowed from 3 to 4. It was
-set once, after the first synthesis, to the value that comes nearest 50,000
-placed cells, and the output beat, the weight word and the requantizer follow
-it. After the interpolator rework (commit ``ee1d74d``) synthesis gave 70,766
-cells with three columns and 76,409 with four. Both are far above 50,000 and
-three is nearer, so ``COLUMNS`` is 3, the default in ``rtl/terek_dce.sv``.
-Placement adds scan hold buffers and repair buffers, so the placed count is
-checked against that choice.
+The sizing parameter is ``COLUMNS``, planned at 4 and allowed from 3 to 4. It
+was set once, after the first synthesis, to the value that comes nearest
+50,000 placed cells, and the output beat, the weight word and the requantizer
+follow it. After the interpolator rework (commit ``ee1d74d``) synthesis gave
+70,766 cells with three columns and 76,409 with four, so ``COLUMNS`` is 3.
+
+The plan estimated 50,000 cells and about 2,900 flops. Run ``route_04`` has
+70,497 cells after synthesis and 78,824 after routing, with 9,830 flops and
+122 clock gates. We count them by unit on the two flat netlists of that run
+with ``scripts/cell_plan.py``. The table gives the plan's estimate beside each
+unit. The contributors are synthesized cells, counted by the register that
+they feed (option ``--groups``). The interpolator (13,800 over its estimate)
+and the group of requantizer, control, APB and feature buffer (9,400 over)
+carry the excess, while the array, the address generator and the arbiter with
+its reorder buffer stay below their estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 30 12 24
+   :widths: 22 10 10 9 8 41
 
    * - Unit
-     - Module
-     - Cells
-     - Contents
-   * - Offset ingest and address generation
-     - ``dce_addrgen``
-     - 3k
-     - two taps a cycle, position counters
-   * - Conflict arbiter and reorder buffer
-     - ``dce_arbiter``, ``dce_rob``
-     - 7k
-     - window, pick-two, bank pin muxes, 16-entry ROB
-   * - Feature buffer and fill
-     - ``dce_featbuf``
-     - in control
-     - 8 bank wrappers, fill write path
-   * - Crossbar and interpolator
-     - ``dce_interp``
-     - 14k
-     - 16 lanes in two sample slots
-   * - Im2col buffer and array
-     - ``dce_array``, ``dce_pe``
-     - 21k
-     - 8 x COLUMNS PEs, skew and drain registers
-   * - Requantization, control, APB
-     - ``dce_requant``, ``dce_ctrl``, ``dce_apb``, ``dce_sync``
-     - 5k
-     - per-channel scale and shift, clock-domain crossings
+     - Plan
+     - Synthesized
+     - Routed
+     - Flops
+     - Main contributors
+   * - Offset ingest and address generation (``u_addrgen``)
+     - 3,000
+     - 2,242
+     - 2,172
+     - 786
+     - three-beat window queue (282 flops), port and offset stages
+   * - Conflict arbiter (``u_arbiter``)
+     - 7,000 with the ROB
+     - 1,680
+     - 1,487
+     - 306
+     - four-entry window (216 flops), pick and compaction
+   * - Reorder buffer (``u_rob``)
+     -
+     - 4,766
+     - 4,201
+     - 1,109
+     - 16 entries of 64 bits, their write multiplexers (2,484) and the
+       16-way read multiplexer (965)
+   * - Crossbar and interpolator (``u_interp``)
+     - 14,000
+     - 27,812
+     - 25,794
+     - 1,838
+     - row blends (7,188), column blends (5,540), mask products (6,686),
+       crossbar (4,744)
+   * - Im2col buffer and array (``u_array``)
+     - 21,000
+     - 19,460
+     - 18,707
+     - 3,383
+     - 24 multipliers (6,778), 24 accumulators (5,655), row and column shift
+       registers (1,429)
+   * - Feature buffer and fill (``u_featbuf``)
+     - 5,000 with the next three
+     - 3,060
+     - 2,751
+     - 519
+     - bank write data and address multiplexers (1,662), two beat buffers
+       (256 flops) and their load multiplexers (128), port register
+       (128 flops)
+   * - Requantization (``u_requant``)
+     -
+     - 6,632
+     - 6,073
+     - 492
+     - 32 x 16 carry-save product (2,743), accumulator select (1,075), scale
+       and shift select (820), output head register (32 flops)
+   * - Control (``u_ctrl``)
+     -
+     - 1,009
+     - 965
+     - 685
+     - job copy of the quantization table (588 flops)
+   * - APB register file (``u_apb``)
+     -
+     - 3,720
+     - 3,320
+     - 712
+     - quantization table (588 flops), its write logic (1,455) and read
+       multiplexer (699)
+   * - Logic shared by units, ties, top level
+     -
+     - 116
+     - 133
+     - 0
+     -
+   * - Added by the flow
+     -
+     -
+     - 13,221
+     - 1
+     - placement repair (7,379), hold buffers (3,244), clock tree (1,512),
+       setup repair (762), port buffers (323), scan lockup latch (1)
+   * - Total
+     - 50,000
+     - 70,497
+     - 78,824
+     - 9,831
+     - 9,830 flops from synthesis and the lockup latch, against about 2,900
+       in the plan
 
-The measured counts are well above the plan. Run ``place_02`` (commit
-``47c4614``) has 70,766 synthesized cells, of which 9,534 are flops and 120
-are clock gates, and 76,091 placed cells plus 4,335 tap cells. A flat
-synthesis at four columns, counted by unit, puts about 29.7k cells in the
-interpolator and about 29k in the array, against 14k and 21k in the table.
-The design has about 9,500 flops, where the plan counted about 2,900.
+The interpolator has 16 lanes, eight channels in each of two sample slots,
+and each lane runs two row blends, one column blend, a mask product and a
+rounding. The blends are written as shift-and-add sums of five terms in carry
+save, with a 12-bit and a 16-bit carry-propagate adder, and together they
+take about 800 cells a lane. The mask product is a radix-4 Booth sum of five
+24-bit rows, coded by hand in the RTL, and takes about 420 cells a lane. The
+crossbar selects 4 neighbors of 64 bits from 8 banks for each slot, which is
+about 2,370 cells a slot. With the crossbar, the registers (75 flops a lane)
+and the slot logic shared out, the interpolator has about 1,740 cells a lane,
+where the plan's 14,000 allowed about 875. Note that ``synth -booth`` does not
+touch the interpolator, because it has no multiplication operator. The only
+multipliers that synthesis builds are the 24 signed 8 x 8 products of the
+processing elements.
+
+A processing element takes about 660 cells. Its Booth multiplier has 282,
+the 32-bit accumulator 236, the drain register load 30, and it holds 101
+flops. The 24 elements come to about 15,900 cells, and the shift registers,
+the weight word assembly, the read sequencer and the clock gates to about
+3,600. The plan's 21,000 held 32 elements, so the array at three columns is
+below its estimate.
+
+The requantizer, control and APB were planned at 5,000 cells together with
+the feature buffer and reach 14,421. Most of the difference is the
+quantization table of 28 channels (a 16-bit scale and a 5-bit shift each,
+588 bits). It is held twice, in the APB register file and in the core's job
+copy that is captured at START, so that an APB reset leaves a running job
+intact. Each copy is 588 flops. The APB side adds about 1,460 cells of write
+logic and a 699-cell read multiplexer, and the requantizer 820 cells to select
+one channel's scale and shift. The APB registers have no clock gates, because
+their reset takes priority over the write enable, so synthesis keeps a
+feedback multiplexer on each bit. Beside the table, the requantizer's own
+datapath (accumulator select, carry-save product, 48-bit adder, shift,
+rounding and output queue) takes about 5,300 cells. Both selects start from
+the channel and element index registers (11 flops). In ``route_03``, where
+they started from an adder, they took 1,364 and 999 cells, against 1,075 and
+820 in ``route_04``.
+
+The flops can be counted from the RTL, unit by unit, as the register bits
+that Yosys infers before any optimization. They add up to 9,942 bits.
+Synthesis drops 114 of them that are constant or repeat another bit and adds
+two for the one-hot state register of the control, which leaves 9,830. Four
+groups alone hold 5,659 flops, about twice the plan's figure of 2,900. They
+are the interpolator's pipeline (1,838), the accumulators and drain registers
+of the array (1,536), the reorder buffer (1,109), and the quantization table
+with its copy (1,176).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 66
+
+   * - Unit
+     - RTL bits
+     - Netlist
+     - Largest registers and the bits that synthesis drops
+   * - ``u_addrgen``
+     - 796
+     - 786
+     - window queue 282, stage-2 taps 94, port beat 64. Constant high and low
+       bits of row bases, bounds, row tap count and strip end (10).
+   * - ``u_arbiter``
+     - 329
+     - 306
+     - window entries 216, bank-read stage 76. Mirrored and diagonal overlap
+       bits (10), neighbor banks that repeat the first bank (12), the low bit
+       of the tag counter (1).
+   * - ``u_rob``
+     - 1,109
+     - 1,109
+     - entries 1,024, im2col write word 64
+   * - ``u_interp``
+     - 1,846
+     - 1,838
+     - neighbor pixels 512, row blends 384, column sums 256, product
+       carry-save 256, samples 128, fraction copies in the lanes 128. Booth
+       digit bits that an unsigned mask never sets (8).
+   * - ``u_array``
+     - 3,433
+     - 3,383
+     - accumulators 768, drain registers 768, row shift registers 512,
+       products 384, element operands 384, column shift registers 192, weight
+       half-word 128. Valid, first and last stages that equal another stage
+       (50).
+   * - ``u_featbuf``
+     - 535
+     - 519
+     - beat buffers 256, port register 128. Bank masks and word addresses
+       that repeat other bits (16).
+   * - ``u_requant``
+     - 499
+     - 492
+     - multiply and round stages 262, output queue 132, output head 32,
+       channel and element index 11. Carry bits that are always zero (7).
+   * - ``u_ctrl``
+     - 683
+     - 685
+     - table copy 588, job registers 54. The state register is one-hot (two
+       more). ``core_busy`` and ``status_word[0]`` carry a keep and stay two
+       flops.
+   * - ``u_apb``
+     - 712
+     - 712
+     - quantization table 588, job registers 54, port registers 41
+   * - Total
+     - 9,942
+     - 9,830
+     -
+
+The flow adds 13,221 cells. The resizer's design repair removed all but one
+of the 4,958 buffers that synthesis had inserted, and the routed netlist holds
+7,379 of its own (3,953 of them behind interpolator registers and 1,186
+behind array registers). That is why every unit has fewer cells routed than
+synthesized. Hold repair, which checks the FF corner in functional and in
+shift mode, added 3,244 buffers, of which about 2,100 drive only scan inputs.
+The plan expected about 800 scan hold buffers for 2,900 flops, and the same
+ratio at 9,831 flops gives about 2,710. The clock tree has 1,512 buffers,
+including 53 delay buffers and the SRAM clock taps. The floorplan and the
+finish add 4,387 tap and endcap cells and 469,884 fillers, which are physical
+only and are not counted as cells. Cell area, from the kit's LEF sizes, is
+9,160 um2 synthesized, 9,876 um2 once the scan flops are swapped in, and
+10,810 um2 routed.
+
+The script reads a flat netlist, the kit's LEF files for cell sizes and pin
+directions, and the unit instances of ``rtl/terek_dce.sv``. Flops, clock
+gates and macros carry their RTL path, so they go to their unit by name,
+with each clock gate in the unit of the flops that it clocks. Flat synthesis
+gives logic cells no path, so a logic cell is counted in the unit whose
+registers, macros or output ports it feeds. Logic that feeds several units
+goes to the one of them that also drives it, and the rest (106 cells
+synthesized, 68 routed) has a row of its own. Cells that the flow adds are
+recognized by their names and get rows by kind, and ``--def`` lists the
+physical-only cells of the DEF. The script fails on a missing or empty
+netlist, an unparsed statement, a name of no known kind, a master without a
+LEF entry, and rows that do not add up to the totals counted from the
+instance lines. The figures above were made with these commands, with
+``--groups`` given once for each unit::
+
+    scripts/cell_plan.py build/terek_dce/1_synth.v --groups u_interp
+    scripts/cell_plan.py build/terek_dce/6_final.v --def build/terek_dce/6_final.def
+
+The other figures of the flow paragraph (repair buffers by the unit that
+drives them, hold buffers by the pins that they reach, and the synthesis
+buffers left after routing) and the RTL register bits were counted with
+one-off scripts on the same netlists and the same attribution, which the
+repository does not keep.
+
+We checked the rule once on a hierarchical synthesis of the RTL of
+``route_03``. It was the flow's per-unit run, with every cell renamed by its
+unit and the design flattened before writing, and the unit paths were taken
+out again for the count. Of its 66,417 cells, 94.2% land in their own unit.
+Most of the rest are inverters and buffers that the hierarchical run puts on
+unit ports and that the flat netlist does not have. About 880 logic cells are
+misplaced, nearly all of them multiplexers on a unit's output ahead of another
+unit's registers. The address generator's queue head (about 285 cells) is
+counted in the arbiter, the arbiter's bank-pin words (about 280) in the
+feature buffer, and the feature buffer's weight-beat select (about 260) in the
+array. The hierarchical run itself gives 76,085 cells, because each unit is
+optimized alone, so the table counts the flat netlists. The per-unit flop
+counts agree exactly between the two runs.
 
 Memories
 ========
