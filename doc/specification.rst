@@ -13,9 +13,9 @@ it four times.
 Each figure in this document is an estimate from the plan, a figure derived
 here from the specification's numbers, or a measurement, which names the run
 or commit that made it. The design has been taken to GDS and signed off in
-full twice, most recently in run ``route_03`` (RTL of ``48ae40c``, the frozen
-RTL with two changes whose reasons the README gives), with a SIGNOFF OPEN
-verdict whose open items the README lists. The ports, registers
+full three times, most recently in run ``route_04`` (commit ``4eb6961``, the
+frozen RTL with the changes whose reasons the README gives), with a SIGNOFF
+FAIL verdict on one router marker, which the README lists as open. The ports, registers
 and stream formats are specified in ``interface.rst``.
 
 Operation
@@ -1004,7 +1004,7 @@ Targets
 
 The table lists the specification's targets, the figure that the plan or
 this document gives for each, and what has been measured so far, on the
-routed design of run ``route_03`` and its sign-off run.
+routed design of run ``route_04`` and its sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -1017,16 +1017,16 @@ routed design of run ``route_03`` and its sign-off run.
    * - Core clock at SS, 5% OCV
      - 842 ps
      - closed by sign-off timing
-     - setup WNS +5.7 ps at SS (sign-off, ``route_03``)
+     - setup WNS +5.7 ps at SS (sign-off, ``route_04``)
    * - Hold at SS and FF
      - 8 ps uncertainty
      -
-     - func +2.4 ps at FF, +8.2 ps at TT, +15.9 ps at SS; shift -4.2 ps
-       at FF on one ``scan_in[0]`` path (sign-off, ``route_03``), open
+     - func and shift +2.5 ps at FF, +5.9 ps at TT, +11.4 ps at SS
+       (sign-off, ``route_04``)
    * - Port register arrival spread
      - within 42 ps of the mean
      - one balanced subtree (plan)
-     - 28.6 ps (sign-off, ``route_03``)
+     - 32.9 ps (sign-off, ``route_04``)
    * - Sustained throughput
      - at least 0.9 taps per cycle
      - 0.940 for a long strip, 0.951 for the workload run's span (derived)
@@ -1038,15 +1038,15 @@ routed design of run ``route_03`` and its sign-off run.
    * - Placed cells
      - about 50,000, ceiling 100,000
      - about 50,000 (plan)
-     - 78,038 routed (``route_03``)
+     - 78,824 routed (``route_04``)
    * - SLVT share
      - at most 28% of cells
      -
-     - 9.4% routed, 11.8% synthesized (``route_03``)
+     - 9.43% routed, 12.27% synthesized (``route_04``)
    * - Static IR drop per rail
      - at most 3%
      -
-     - VDD 1.19%, VSS 1.66% (sign-off, ``route_03``)
+     - VDD 1.15%, VSS 2.21% (sign-off, ``route_04``)
    * - Idle standard-cell power
      - at most 15% of full load
      -
@@ -1058,8 +1058,8 @@ routed design of run ``route_03`` and its sign-off run.
    * - Outline
      - width 1.6 x height, 54% utilization
      - about 224 x 140 um (plan)
-     - die 235.008 x 146.880 um, 53.65% (``route_02``), frozen; 52.6%
-       with the netlist of ``route_03``
+     - die 235.008 x 146.880 um, 53.65% (``route_02``), frozen; 53.1%
+       with the netlist of ``route_04``
    * - Array columns
      - 3 to 4
      - 4 (plan)
