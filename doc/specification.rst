@@ -1050,11 +1050,11 @@ routed design of run ``route_04`` and its sign-off run.
    * - Idle standard-cell power
      - at most 15% of full load
      -
-     - 12.7%, 4.71 of 37.0 mW (``route_03``, routed with SPEF, TT)
+     - 12.7%, 4.72 of 37.07 mW (``route_04``, routed with SPEF, TT)
    * - Quarter-load standard-cell power
      - at most 40% of full load
      -
-     - 36.1%, 13.4 of 37.0 mW (``route_03``, routed with SPEF, TT)
+     - 36.1%, 13.40 of 37.07 mW (``route_04``, routed with SPEF, TT)
    * - Outline
      - width 1.6 x height, 54% utilization
      - about 224 x 140 um (plan)

@@ -44,65 +44,55 @@ the smaller netlist of the changes above the core starts at 52.6%:
 
 ## Sign-off
 
-`make signoff THREADS=8` ran in a fresh clone of this repository with an empty build folder
-(run `route_03`, records in `runs/route_03.rst`). As fixes came in during the run it was
-restarted from the stage they touched, and the final database is built from the RTL of `48ae40c`
-with the flow of `e8cecc2`. Its sign-off step failed only in `record`, because
-`runs/signoff.csv` still held the figures of `route_02`, so `signoff run signoff/terek_dce.toml`
-was run again on the same build with `--record`, in both modes at SS, TT and FF on the routed
-GDS. The verdict is **SIGNOFF OPEN**: 25 checks pass, and `slack` and `crossings`
-are open, each failing item in `signoff/pending` with its figure.
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` ran once, uninterrupted, in a fresh clone of
+commit `4eb6961` with an empty build folder (run `route_04`, record in `runs/route_04.rst`). The
+verdict is **SIGNOFF FAIL** on one item: the detailed router left one spacing marker on M3
+between `net16359` and a VSS rail, which the routing check fails. The other 26 checks pass, the
+pending list is empty, and every own check passes. The clone's parent folder held no copy of the
+locked limits, so `lock` read N/A there (it passes in this checkout), and `record`, `rebuilt`,
+`levels` and `faults` had nothing to judge.
 
 | Mode | Corner | Setup WNS | Hold WNS |
 |---|---|---|---|
-| func | SS | +5.7 ps | +15.9 ps |
-| func | TT | +118.1 ps | +8.2 ps |
-| func | FF | +170.0 ps | +2.4 ps |
-| shift | SS | +4,597.2 ps | +15.9 ps |
-| shift | TT | +4,689.1 ps | +4.1 ps |
-| shift | FF | +4,734.6 ps | -4.2 ps (1 endpoint, `scan_in[0]`) |
+| func | SS | +5.7 ps | +11.4 ps |
+| func | TT | +110.7 ps | +5.9 ps |
+| func | FF | +153.6 ps | +2.5 ps |
+| shift | SS | +4,618.9 ps | +11.4 ps |
+| shift | TT | +4,706.1 ps | +5.9 ps |
+| shift | FF | +4,750.3 ps | +2.5 ps |
 
-The open items:
+The routing fault has its fix in the route stage: the signal nets of any marker left are routed
+again, and the stage fails while a marker remains (`runs/route_04.rst`). SIGNOFF PASS needs a
+new clean run with that stage.
 
-- Hold in shift mode at FF misses by 4.2 ps on `scan_in[0]` into `u_apb.cfg_scale[266]/SI`. The
-  shift constraints time `scan_in[0]` against `clk`, while the functional constraints, which the
-  flow's hold repair and the ECO stage read, time it against `apb_pclk`, so no stage of the flow
-  sees this path.
-- Crossings: synthesis merged the busy level `u_ctrl.core_busy` into `u_ctrl.status_word[0]`,
-  which always holds the same value, so one flop feeds both the busy synchronizer and the
-  qualified capture of the status word, and the check finds no single scheme for it. The
-  netlist behaves as the RTL, since the two flops always hold the same value, but the flop must
-  stay apart for the check (a keep on `core_busy`).
-
-Every other check that ran passes: setup at every corner in both modes, DRC by the kit's deck
-(0 markers beyond the 52,799 in rules that stock blocks break too, on the sampled windows), LVS
-(0 opens, 0 shorts, every port labelled, every well tapped), routing (0 router markers), the
-grid, IR drop (VDD 1.19%, VSS 1.66%, limit 3%), power (90.1 mW at TT on the workload, 52.9 mW
-of it in the macros), clocks (port registers within 28.6 ps of their mean, against 42.1 ps),
-gate-level simulation, equivalence, the RTL match, structure, electrical, parasitics, SDC,
-exceptions and goals. `frozen`, `antenna` (ASAP7 has no antenna rules), `rebuilt`, `levels` and
-`faults` have nothing to judge yet.
+Every other check passes: setup and hold at every corner in both modes, crossings (the busy flop
+stands apart), DRC by the kit's deck (0 markers beyond the 52,993 in rules that stock blocks
+break too, on the sampled windows), LVS, the grid, IR drop (VDD 1.15%, VSS 2.21%, limit 3%),
+power (90.1 mW at TT on the workload, 52.8 mW of it in the macros), clocks (port registers
+within 32.9 ps of their mean, against 42.1 ps), gate-level simulation, equivalence, bench,
+coverage, mutants, the RTL match, structure, electrical, parasitics, SDC, exceptions and goals
+(the frozen outline, `die_area_um2` 34,517.98). `antenna` is N/A (ASAP7 has no antenna rules).
 
 ## Targets and results
 
-Figures come from run `route_03` unless the last column names another.
+Figures come from run `route_04` (commit `4eb6961`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 842 ps | setup WNS +5.7 ps | sign-off, `route_03` |
-| Hold | 0 ps at every corner, 8 ps uncertainty | func +2.4 ps at FF; shift -4.2 ps at FF on one `scan_in[0]` path | sign-off, `route_03` |
-| Port registers | within 42.1 ps of the mean | 28.6 ps | sign-off clocks, `route_03` |
+| Core clock at SS | 842 ps | setup WNS +5.7 ps (-5.5 ps routed before the ECO, 27 swaps) | sign-off, `route_04` |
+| Hold | 0 ps at every corner, 8 ps uncertainty | func +2.5 ps at FF; shift +2.5 ps at FF, +5.9 ps at TT | sign-off, `route_04` |
+| Port registers | within 42.1 ps of the mean | 32.9 ps | sign-off clocks, `route_04` |
 | Sustained throughput | at least 0.9 taps per cycle | 0.951 | bench run `test=workload` |
 | Offset port to im2col write | at most 15 cycles | 14 | `tests/latency/run_latency.sh` |
-| SLVT share | at most 28% of cells | 9.4% routed, 11.8% synthesized | `scripts/slvt_share.tcl` |
-| Idle standard-cell power | at most 15% of full load | 12.7% (4.71 of 37.0 mW) | `scripts/power_ratios.sh`, routed with SPEF, TT |
-| Quarter-load standard-cell power | at most 40% of full load | 36.1% (13.4 of 37.0 mW) | `scripts/power_ratios.sh`, routed with SPEF, TT |
-| Static IR drop | at most 3% per rail | VDD 1.19%, VSS 1.66% | sign-off ir |
-| Cells | about 50,000 placed | 78,038 routed, 70,611 synthesized | sign-off placement and size |
-| Starting utilization | 54% | 53.65% when the outline was frozen (`route_02`); 52.6% of the frozen core now, 55.7% routed | `runs/route_03.rst` |
-| Outline | width 1.6 times height | die 235.008 x 146.880 um (frozen) | floorplan check |
-| Routing | no overflow, no DRC marker | global route 0 overflow; detailed route 0 violations; DRC deck 0 | `runs/route_03.rst`, sign-off |
-| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN (slack and crossings open) | `signoff run`, `route_03` |
+| SLVT share | at most 28% of cells | 9.43% routed, 12.27% synthesized | `scripts/slvt_share.tcl` |
+| Idle standard-cell power | at most 15% of full load | 12.7% (4.72 of 37.07 mW) | `scripts/power_ratios.sh`, routed with SPEF, TT |
+| Quarter-load standard-cell power | at most 40% of full load | 36.1% (13.40 of 37.07 mW) | `scripts/power_ratios.sh`, routed with SPEF, TT |
+| Static IR drop | at most 3% per rail | VDD 1.15%, VSS 2.21% | sign-off ir |
+| Cells | about 50,000 placed | 78,824 routed, 70,497 synthesized (per unit in the specification) | sign-off placement and size, `scripts/cell_plan.py` |
+| Starting utilization | 54% | 53.65% when the outline was frozen (`route_02`); 53.1% of the frozen core now, 55.9% routed | `runs/route_04.rst` |
+| Outline | width 1.6 times height, `die_area_um2` 34,517 to 34,519 | die 235.008 x 146.880 um, 34,517.98 um2 | sign-off goals, floorplan check |
+| Routing | no overflow, no DRC marker | global route 0 overflow; detailed route 1 marker (open); DRC deck 0 | `runs/route_04.rst`, sign-off |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL (routing, 1 marker) | `signoff run`, `route_04` |
 
 ## Running it
 
@@ -172,38 +162,46 @@ under `$FLOW_HOME`.
 
 ## Closed and open
 
-Figures are from run `route_03` (RTL of `48ae40c`, flow of `e8cecc2`) and the runs named. The
-README's test command passed on clean clones of commits `e8cecc2` (at 4 threads beside the full
-run) and `75a783e` (8 threads, about 28 minutes) with an empty HOME, 9 steps passed and 0 failed
-each time; the commit after it changes the README only.
+Figures are from run `route_04` (commit `4eb6961`) and the runs named. The README's test command
+passed on a clean clone with an empty HOME at 4 threads, beside the full run, 10 steps passed and
+0 failed (`CI_RESULT`).
 
 Closed:
 - Specification, interface, review tables, reference model, RTL and testbench; bench, coverage
-  (99.4% of lines, 98.8% of branches) and mutants (30 of 30, 19 of 20 in control logic) pass.
-- The second plan review (R12 to R16 in `doc/design_review.rst`): directed checks for each case,
-  one RTL fix (R14, the busy level after an APB reset), four cases already handled.
-- RTL freeze at `9b41919`, with the outline above, and two changes since, each with its reason.
-- `make signoff` from a clean clone to GDS and sign-off (`route_03`).
-- Setup at every corner in both modes: +5.7 ps at SS, after the lane copies of the fractions,
-  Booth multipliers and the ECO stage's threshold swaps.
-- Port registers within 28.6 ps of their mean (R7), since the useful-skew pass leaves their
-  branches alone.
-- The ECO stage works on the routed database (threshold swaps only).
+  (99.4% of lines, 98.9% of branches) and mutants (30 of 30, 19 of 20 in control logic) pass.
+- The plan reviews (R1 to R16 in `doc/design_review.rst`), with R12's top-row case: a tap whose
+  upper neighbour is the oldest window row while its replacement is offered, which fails on an
+  early-write mutant that the other fill-stall jobs pass.
+- RTL freeze at `9b41919`, the outline frozen with it (now also a sign-off goal), and the changes
+  since, each with its reason.
+- Hold in shift mode: the hold repair after the tree, the repair after global route and the ECO
+  check hold at FF in both modes, with the port budgets counted as sign-off counts them; shift
+  hold is +2.5 ps at FF (-4.2 ps on `route_03`).
+- Crossings: each crossing starts on its own flop (`scripts/crossing_flops.py` on the
+  synthesized netlist, and sign-off crossings 9 of 9).
+- Setup at every corner in both modes (+5.7 ps at SS). The fill port, the requantizer's selects
+  and `out_data` now start or end on flops; the routed database missed by 5.5 ps before the ECO
+  (24.6 ps on `route_03`), and the ECO took 27 threshold swaps (55 before).
+- The cell plan by unit in the specification, from the netlists of `route_04`.
+- Timing models that are safe for hold at FF and for setup at SS and TT, and an own check that
+  compares them with the flat block (seen to fail on the models of `route_03`); not yet built by
+  a full run.
 - Own checks on the final database: scan shift, four-state, SLVT, power ratios, latency,
-  floorplan targets (with the frozen outline) and the clock report, in `make signoff`.
+  floorplan targets (with the frozen outline), the clock report and the crossing flops, in
+  `make signoff`; each but the model comparison has a planted fault in the sign-off
+  configuration.
 
 Open:
-- Hold in shift mode at FF, -4.2 ps on one path (`scan_in[0]` into `u_apb.cfg_scale[266]/SI`),
-  which only the shift constraints time (`signoff/pending`). Next: the ECO stage and the hold
-  repair also read the shift constraints.
-- Crossings: the busy level is merged with the status word's busy bit in synthesis
-  (`signoff/pending`). Next: a keep on `u_ctrl.core_busy`, an RTL change whose reason is the
-  sign-off report of `route_03`.
-- Setup margin is thin (+5.7 ps at SS after 55 threshold swaps). The worst paths before the
-  ECO were `fill_valid` into `u_featbuf.last_fill` and the requantizer's channel select
-  (`element_column` through an adder into the 28-way multiplexer of `select_scale`), which wants
-  the channel index registered ahead of the multiplexer.
-- Cells are 78,038 against the plan's 50,000 (interpolator and array larger than planned).
+- SIGNOFF PASS: `route_04` failed only in routing, on one router marker that the route stage
+  left in the database. The stage now routes the nets of any remaining marker again and fails if
+  one is left. Next: a clean run of the commit with that stage, from a clone beside the locked
+  limits so that `lock` is judged.
+- Setup before the ECO (-5.5 ps): the interpolator's slot register `two_column` drives all eight
+  lanes through about 115 ps of buffers; a copy in each lane is the next RTL change.
+- Cells are 78,824 against the plan's 50,000; the specification explains the excess by unit.
+- Release 1.0 (views held by `[[rebuilt]]`, integration and release notes, `--release`) is not
+  done. The gate-level netlist, the GDS and the SPEF are built by `make views` but not committed,
+  since the project commits no netlist, GDS or SPEF.
 - Mutant survivor 100 (the 64-cycle spacing after a job ends in `dce_ctrl`) changes only how
   many wait states a START written right after DONE has, which the specification does not bound,
   so no test can catch it.
@@ -211,6 +209,5 @@ Open:
   state, which is unknown after reset for seven chains that end on data registers; the four-state
   check counts it with the data outputs. `out_data` is likewise unknown until the first beat.
 - `test_mode` is not read by the netlist (listed in the sign-off configuration with its reason).
-- The timing models are optimistic for hold at the outputs by the spread between the earliest and
-  latest path to each output (about 50 ps at FF on the first build), since each output has one
-  clock-to-output table.
+- Each timing model carries one side of clock-to-output: hold at SS and setup at FF at the
+  block's outputs need flat timing (`doc/integration.rst`).
