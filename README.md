@@ -11,9 +11,9 @@ The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the plan review is `doc/design_review.rst`, and the notes for chip
 integration, with the hand-off views, are `doc/integration.rst`.
 
-<img src="runs/img/route_03.png" width="480" alt="Routed layout, run route_03">
+<img src="runs/img/route_04.png" width="480" alt="Routed layout, run route_04">
 
-Routed layout of run `route_03` (banks in two rows on the west, weight buffer in the north-east
+Routed layout of run `route_04` (banks in two rows on the west, weight buffer in the north-east
 beside the keep-out, im2col buffer in the east half; M8 and M9 supply straps drawn over the
 cells).
 
@@ -33,7 +33,7 @@ a review or a failing test, and these have been made since:
 
 The floorplan at the 54% starting utilization (53.65% of cells and macros over the core) gave
 this outline, which is fixed from then on. The flow builds it whatever the netlist, and with
-the smaller netlist of the changes above the core starts at 52.6%:
+the netlist of `route_04` the core starts at 53.1%:
 
 | Figure | Value |
 |---|---|
@@ -164,7 +164,7 @@ under `$FLOW_HOME`.
 
 Figures are from run `route_04` (commit `4eb6961`) and the runs named. The README's test command
 passed on a clean clone with an empty HOME at 4 threads, beside the full run, 10 steps passed and
-0 failed (`CI_RESULT`).
+0 failed, on commit `331971e`; later commits change records and documents only.
 
 Closed:
 - Specification, interface, review tables, reference model, RTL and testbench; bench, coverage
@@ -199,6 +199,10 @@ Open:
 - Setup before the ECO (-5.5 ps): the interpolator's slot register `two_column` drives all eight
   lanes through about 115 ps of buffers; a copy in each lane is the next RTL change.
 - Cells are 78,824 against the plan's 50,000; the specification explains the excess by unit.
+- The specification's refill timeline (row written in cycles t+5 to t+36, first tap of the next
+  row at t+38) runs two cycles ahead of a bench trace of the RTL, before and after the fill port
+  register (writes at t+7 to t+38, next tap at t+40). The measured throughput (0.951) stands; the
+  derived bound of 0.940 is to be worked again from the trace.
 - Release 1.0 (views held by `[[rebuilt]]`, integration and release notes, `--release`) is not
   done. The gate-level netlist, the GDS and the SPEF are built by `make views` but not committed,
   since the project commits no netlist, GDS or SPEF.
