@@ -26,11 +26,13 @@ $(BUILD_DIR)/5_1_grt.odb: $(STAMP_DIR)/global_route.hash
 
 $(STAMP_DIR)/route.hash: $(BUILD_DIR)/5_1_grt.odb FORCE
 	@flow/lib/stamp.sh $@ $(BUILD_DIR)/5_1_grt.odb $(PNR_DIR)/setup.tcl \
-	    $(PNR_DIR)/route.tcl $(FLOW_LIBRARY) THREADS=$(THREADS)
+	    $(PNR_DIR)/route.tcl $(PNR_DIR)/route_repair.tcl $(FLOW_LIBRARY) THREADS=$(THREADS)
 
+# Detailed routing, then the nets around any marker left routed again in a session of their own
 $(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/route.hash
 	@mkdir -p $(BUILD_DIR)/logs
-	$(RUN_OPENROAD) -log $(BUILD_DIR)/logs/5_route.log $(PNR_DIR)/route.tcl
+	$(RUN_OPENROAD) -log $(BUILD_DIR)/logs/5_2_route.log $(PNR_DIR)/route.tcl
+	$(RUN_OPENROAD) -log $(BUILD_DIR)/logs/5_route.log $(PNR_DIR)/route_repair.tcl
 
 $(STAMP_DIR)/eco.hash: $(BUILD_DIR)/5_route.odb FORCE
 	@flow/lib/stamp.sh $@ $(BUILD_DIR)/5_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(PNR_DIR)/setup.tcl \
