@@ -14,6 +14,23 @@ synth = "$build/1_synth.v"
 odb = "$build/6_final.odb"
 gds = "$build/6_final.gds"
 
+# Hand-off views committed in views/ (make handoff-views) against the ones make views has just built
+[[rebuilt]]
+committed = "views/terek_dce.lef"
+built = "$build/views/terek_dce.lef"
+
+[[rebuilt]]
+committed = "views/terek_dce_*.lib"
+built = "$build/views/terek_dce_*.lib"
+
+[[rebuilt]]
+committed = "views/terek_dce_func.sdc"
+built = "$build/views/terek_dce_func.sdc"
+
+[[rebuilt]]
+committed = "views/terek_dce_shift.sdc"
+built = "$build/views/terek_dce_shift.sdc"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -183,3 +200,12 @@ says = "crossing_flops: FAIL"
 needs = ["build/terek_dce/1_synth.v"]
 
 # The timing-model comparison joins here with the hold-safe models.
+
+[[fault]]
+name = "model_ff_late"
+build = "signoff/faults/model_ff_late.sh"
+command = "env BUILD_DIR=build/terek_dce THREADS=4 scripts/compare_models.sh build/terek_dce/views ff"
+says = "compare_models: FAIL"
+needs = ["build/terek_dce/6_final.odb", "build/terek_dce/6_final.spef", "build/terek_dce/1_scan.v", "build/terek_dce/views/terek_dce.lef", "build/terek_dce/views/terek_dce_model.sdc", "build/terek_dce/views/terek_dce_ff.lib"]
+release = true
+
