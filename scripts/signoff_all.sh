@@ -38,9 +38,14 @@ for file in 1_synth.v 6_final.odb 6_final.v 6_final.spef 6_final.gds; do
     fi
 done
 
-# Sign-off command, every check in both modes at every corner
+# Sign-off command, every check in both modes at every corner, in the background beside the own
+# checks, which only read the files that it reads
 # SIGNOFF OPEN (open items all on the pending list) exits 0 as well, so the verdict line is kept.
-step signoff_command signoff run signoff/terek_dce.toml -D build="$build" -j "$threads" --out "$signoff_out" $signoff_flags
+echo "signoff: signoff_command: signoff run signoff/terek_dce.toml -D build=$build -j $threads --out $signoff_out $signoff_flags"
+command_started=$SECONDS
+signoff run signoff/terek_dce.toml -D build="$build" -j "$threads" --out "$signoff_out" $signoff_flags \
+    > "$log_dir/signoff_command.log" 2>&1 &
+command_pid=$!
 
 # Own checks
 step latency tests/latency/run_latency.sh 15
@@ -56,6 +61,17 @@ step four_state scripts/four_state.sh "$build/6_final.v"
 step power_ratios env THREADS="$threads" scripts/power_ratios.sh "$build/6_final.odb"
 step timing_models env BUILD_DIR="$build" THREADS="$threads" scripts/compare_models.sh "$build/views"
 step cell_plan python3 scripts/cell_plan.py "$build/6_final.v" --def "$build/6_final.def" --csv "$build/cell_plan.csv"
+
+if wait "$command_pid"; then
+    passed=$((passed + 1))
+    echo "signoff: signoff_command passed ($((SECONDS - command_started)) s)"
+else
+    failed=$((failed + 1))
+    failures+=("signoff_command")
+    echo "signoff: signoff_command FAILED ($((SECONDS - command_started)) s); last lines of $log_dir/signoff_command.log:"
+    tail -25 "$log_dir/signoff_command.log"
+fi
+tail -3 "$log_dir/signoff_command.log" | sed 's/^/    /'
 
 echo "signoff: verdict of the sign-off command: $(grep -h '^SIGNOFF' "$log_dir/signoff_command.log" | tail -1)"
 echo "signoff: failed steps: ${failures[*]:-none}"
