@@ -6,6 +6,8 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 
-signoff: gds views
+# The views of the three corners are written side by side, each in a session of its own.
+signoff: gds
+	$(MAKE) -j3 views THREADS=$(THREADS)
 	BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
 	    scripts/signoff_all.sh

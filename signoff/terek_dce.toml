@@ -185,10 +185,12 @@ release = true
 [[fault]]
 name = "interp_gates_on"
 build = "openroad -no_init -no_splash -exit -threads 4 signoff/faults/interp_gates_on.tcl"
-command = "env THREADS=4 scripts/power_ratios.sh build/terek_dce/6_final.odb"
+command = "env THREADS=8 scripts/power_ratios.sh build/terek_dce/6_final.odb"
 # the idle row of the ratio table
 says = "15%    FAIL"
-needs = ["build/terek_dce/6_final.odb", "build/terek_dce/6_final.spef"]
+# The gate-level bench that make signoff built at 8 threads serves the clean copy, whose netlist
+# is the same; the planted copy builds its own.
+needs = ["build/terek_dce/6_final.odb", "build/terek_dce/6_final.spef", "build/power-routed/obj/power_bench", "build/power-routed/obj/stamp"]
 release = true
 
 [[fault]]
