@@ -4,100 +4,386 @@ Terek-DCE integration notes
 
 Terek-DCE is delivered as a flat hard block (module ``terek_dce``) that the
 chip places four times, once for each deformable-convolution engine of the
-NPU. All four instances are the same layout with the same ``COLUMNS`` value,
-which was set to 3 after the first synthesis (3 and 4 are allowed). The
-outline and power figures below come from the full run ``route_03``, which is
-not signed off: the README lists what is still open.
-Any timing figure that rests on the SRAM macros is an estimate, because the
-kit has only typical timing for them.
+NPU. All four instances are the same layout with the same ``COLUMNS`` value
+(3). Every figure below comes from the clean run ``route_06`` (``make signoff``
+on a fresh clone of commit ``f3f5a72``, record in ``runs/route_06.rst``) and
+the sign-off checks run on its database, unless another run is named. That
+run passed every check that it finished except ``rebuilt`` (its timing models
+differed from those committed before it), so the block is not yet signed off;
+the README says what is open. The views in ``views/`` are those of
+``route_06``. A figure that rests on the SRAM macros' timing or power is an
+estimate, because the kit gives those macros only a typical view.
 
-Outline and pins
-================
+Outline and orientation
+=======================
 
-The block is a rectangle of width 1.6 times height. The outline is
-235.008 x 146.880 um (34,517.98 um2), with the core 2.16 um inside it, from
-the floorplan of the frozen RTL at 54% starting utilization. The plan had
-estimated about 224 x 140 um. The outline is fixed from RTL freeze on.
+The block is a rectangle of 235.008 x 146.880 um (34,517.98 um2), width 1.6
+times height, with its core 2.16 um inside the outline. The abstract is a LEF
+macro of ``CLASS BLOCK`` with its origin at the lower-left corner. The outline
+is 4,896 M5 tracks wide and 3,060 M4 tracks high (pitch 0.048 um), and 544
+standard-cell rows of 0.270 um high, so every mirror of it lands on the same
+grids as the original.
+
+The block may be placed in R0, MY, MX or R180. It is not rotated by 90
+degrees, because each routing layer of the kit has one preferred direction
+and the block's pins and obstructions follow them. The four orientations
+move the pins and the keep-out as follows (sides as the chip sees them):
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 30
+   :widths: 12 22 22 22 22
+
+   * - Orientation
+     - Fill and offset pins
+     - Output pins
+     - Clock, reset, APB, test pins
+     - Keep-out corner
+   * - R0
+     - west
+     - east
+     - south
+     - northeast
+   * - MY
+     - east
+     - west
+     - south
+     - northwest
+   * - MX
+     - west
+     - east
+     - north
+     - southeast
+   * - R180
+     - east
+     - west
+     - north
+     - southwest
+
+A mirror keeps each pin on its layer and reverses the order of the pins along
+its edge (under MY the south pins run from ``scan_out[7]`` at the west to
+``clk`` at the east, and under MX the west and east pins run from top to
+bottom in the opposite order). Pin centres lie on the kit's track grid
+(offset 0.012 um, pitch 0.048 um) when the instance origin lies on a multiple
+of 0.048 um in R0. A mirror about an axis moves the pins by half a pitch on
+that axis: under MY the origin's x, and under MX the origin's y, goes to
+0.024 um plus a multiple of 0.048 um (under R180 both). The M9 supply pins
+then lie 10.8 um apart as before, with the first VDD strap centre at
+10.260 um from the west edge in R0 and 8.748 um in MY.
+
+The sign-off of the block was run on the block alone in R0. The timing
+models, the power figures and the IR drop hold in every orientation, since
+the block's own layout does not change.
+
+Pins
+====
+
+All signal pins are 0.024 um wide and 0.084 um deep, at a pitch of 0.096 um
+(every second track), on M4 on the west and east edges and on M5 on the south
+edge. The north edge has no pins. Positions are in um from the lower-left
+corner in R0, measured on the pin centres in the abstract of ``route_06``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 44 20 18
 
    * - Edge
-     - Ports
-     - Neighbor
+     - Layer
+     - Ports, in order
+     - Span
+     - Pins
    * - West
-     - ``fill_*``, ``offs_*`` (196 pins, between the bank rows)
-     - fill and offset sources
+     - M4
+     - ``fill_valid``, ``fill_ready``, ``fill_data[0:127]``, ``offs_valid``,
+       ``offs_ready``, ``offs_data[0:63]``, upwards
+     - y 63.660 to 82.380
+     - 196
    * - East
-     - ``out_*`` (34 pins, below the keep-out)
-     - output sink
+     - M4
+     - ``out_valid``, ``out_ready``, ``out_data[0:31]``, upwards
+     - y 72.876 to 76.044
+     - 34
    * - South
-     - ``clk``, ``rst_n``, ``apb_*``, ``irq``, ``scan_en``, ``test_mode``,
-       ``scan_in``, ``scan_out`` (104 pins, east of the south bank row)
-     - clock, reset controller, APB, test
+     - M5
+     - ``clk``, ``rst_n``, ``apb_pclk``, ``apb_presetn``, ``apb_psel``,
+       ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0:11]``,
+       ``apb_pwdata[0:31]``, ``apb_prdata[0:31]``, ``apb_pready``,
+       ``apb_pslverr``, ``irq``, ``test_mode``, ``scan_en``,
+       ``scan_in[0:7]``, ``scan_out[0:7]``, eastwards
+     - x 117.516 to 129.228
+     - 104
    * - North
+     -
      - none
      -
+     - 0
 
-The port list, the stream formats and the timing budgets are given in
-``interface.rst``. The budgets assume that each input is driven by a
-``BUFx4_ASAP7_75t_R`` and that each output sees 5 fF. The chip must keep its
-own paths to and from each port within those budgets. ``out_ready`` is
-budgeted as the output of a neighbor with 379 ps of its own output budget.
+``clk`` and ``rst_n`` stand together at the west end of the south group, and
+the fill pins between the two bank rows, so that the fill stream reaches the
+banks without crossing the block. The port list, the stream formats and the
+registers are in ``interface.rst``.
+
+Keep-out
+========
+
+A 14 x 14 um keep-out in the northeast corner (in R0) is reserved for the
+NPU's thermal and process monitor, which the chip places there. The block has
+no cells and no M1 to M7 shapes inside it; only its M8 and M9 supply grid
+crosses it. Because the keep-out touches the north and east edges, the chip
+reaches the monitor on M1 to M7 from outside the block without crossing it.
+The abstract obstructs M1 to M7 over the whole outline except the keep-out,
+and M8 and M9 over the whole outline, the keep-out included. The chip may
+place the monitor and route M1 to M7 in the keep-out; it may not route M8 or
+M9 there except on the block's own supply straps.
+
+Supply
+======
+
+VDD and VSS are pins on the block's M9 straps, which run north to south over
+the whole height (y 2.151 to 144.729 um): 22 VDD and 22 VSS straps of
+0.544 um, alternating 5.4 um apart, so each rail's straps lie 10.8 um apart,
+with VSS first at the west edge (centre 4.860 um). The VDD strap at x 67.396 um
+is cut between y 45.67 and 101.21 um. Under them the
+block's grid runs on M8 across and reaches the cell rails through via
+stacks. The chip feeds the block from above, by its own M9 straps over the
+block's straps or by bumps on them.
+
+The specification's static IR limit of 3% per rail belongs to the block
+alone, measured from its M9 pins; the chip's drop above those pins comes on
+top of it. In ``route_06`` the block dropped 1.15% on VDD and 2.21%
+on VSS at the sustained workload's power.
+
+At that workload the block draws 90.1 mW at TT (0.70 V), of which
+52.8 mW is in the SRAM macros (typical-only models, an estimate).
+That is 129 mA of supply current per instance, and 515 mA for the
+four instances.
 
 Clocks
 ======
 
 ``clk`` runs at 1.188 GHz (842 ps), eight times the 148.5 MHz camera pixel
-clock, and enters at the south edge. ``apb_pclk`` runs at 200 MHz and is
-asynchronous to ``clk``. The block contains two-flop synchronizers
-for the four crossings between the domains, so the chip needs no timing
-between the two clocks at the block's boundary and should declare them
-asynchronous. In scan shift both clock ports are driven at 100 MHz in phase.
+clock. ``apb_pclk`` runs at 200 MHz and is asynchronous to ``clk``. The block
+holds two-flop synchronizers for its crossings between the domains, so the
+chip needs no timing between the two clocks at the block's boundary and
+should declare them asynchronous. In scan shift both clock ports are driven at
+100 MHz in phase.
 
-Resets
-======
+The block's clock tree starts at its own clock pins. For each corner the table
+gives the earliest and latest rising clock arrival at the block's clock sinks,
+from ``min_clock_tree_path`` and ``max_clock_tree_path`` of the timing models
+of ``route_06`` (routed block, extracted parasitics, no driving cell on the
+clock pins), and their difference as the skew. The earliest ``clk`` sinks are
+the SRAM clock pins, which the tree clocks ahead of the registers on purpose
+(review R5 in ``design_review.rst``). The register mean is the mean clock
+arrival at the registers from sign-off's clocks check, which is the reference
+of every port budget, and the last column is how far the port registers lie
+from it. The chip balances its tree to the block's pins against the register
+mean.
 
-``rst_n`` and ``apb_presetn`` are synchronous and active low, and the chip's
-reset controller must deliver each one synchronous to its own clock, since
-``rst_n`` is timed at the port with a 463 ps input budget. A reset of one
-cycle is enough for either domain. Either reset can be applied alone,
-and the other domain keeps working. At power-up both are applied, and they
-can be released in either order. The host must wait for STATUS.CORE_READY
-before its first request, because a request written before that is refused.
-A core reset drops the loaded weights, so the host loads them again before
-the next job.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 15 15 15 15 16
+
+   * - Corner
+     - Clock
+     - Earliest
+     - Register mean
+     - Latest
+     - Skew
+     - Port registers
+   * - SS
+     - ``clk``
+     - 234.8 ps
+     - 323.6 ps
+     - 363.5 ps
+     - 128.7 ps
+     - within 33.2 ps
+   * - SS
+     - ``apb_pclk``
+     - 304.9 ps
+     - 326.1 ps
+     - 333.8 ps
+     - 28.9 ps
+     - within 10.7 ps
+   * - TT
+     - ``clk``
+     - 179.5 ps
+     - 239.6 ps
+     - 277.0 ps
+     - 97.5 ps
+     - within 25.1 ps
+   * - TT
+     - ``apb_pclk``
+     - 225.4 ps
+     - 241.3 ps
+     - 248.8 ps
+     - 23.3 ps
+     - within 8.9 ps
+   * - FF
+     - ``clk``
+     - 147.5 ps
+     - 193.7 ps
+     - 228.2 ps
+     - 80.7 ps
+     - within 20.9 ps
+   * - FF
+     - ``apb_pclk``
+     - 178.8 ps
+     - 191.4 ps
+     - 199.1 ps
+     - 20.3 ps
+     - within 7.9 ps
+
+Port budgets
+============
+
+The block was closed to these budgets, which are the part of each period that
+belongs outside the block (``constraints/func.sdc``, ``constraints/shift.sdc``
+and ``interface.rst``). Each input is assumed to be driven by a
+``BUFx4_ASAP7_75t_R`` and each output to carry 5 fF. The port delays count
+from the mean clock arrival at the block's registers, so the chip's clock at
+its own registers must arrive with the block's pins as the models give it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 16 16 20
+
+   * - Interface
+     - Ports
+     - Input delay
+     - Output delay
+     - Clock
+   * - Fill
+     - ``fill_valid``, ``fill_data``, ``fill_ready``
+     - 463 ps
+     - 379 ps
+     - ``clk``
+   * - Offset
+     - ``offs_valid``, ``offs_data``, ``offs_ready``
+     - 337 ps
+     - 379 ps
+     - ``clk``
+   * - Output
+     - ``out_ready``, ``out_valid``, ``out_data``
+     - 463 ps
+     - 379 ps
+     - ``clk``
+   * - Core reset
+     - ``rst_n``
+     - 463 ps
+     -
+     - ``clk``
+   * - APB and interrupt
+     - ``apb_*``, ``irq``
+     - 2.5 ns
+     - 2.5 ns
+     - ``apb_pclk``
+   * - Scan shift
+     - every port
+     - 3 ns
+     - 3 ns
+     - 10 ns, both clocks
+
+The minimum delay of every port is 0 in both modes: the block meets hold at
+its inputs with no delay outside it, and its outputs change no earlier than
+the FF model's clock-to-output.
+
+Resets and CORE_READY
+=====================
+
+``rst_n`` and ``apb_presetn`` are synchronous and active low. The chip's
+reset controller delivers each one synchronous to its own clock, since
+``rst_n`` is timed at the pin with its 463 ps budget and ``apb_presetn`` with
+2.5 ns. A reset of one cycle is enough for either domain. Either reset can be
+applied alone, and the other domain keeps working. At power-up both are
+applied, in either order of release.
+
+After ``rst_n`` is released, the core reset tree releases in three registered
+stages and CORE_READY in the STATUS register rises 64 ``clk`` cycles later
+(53.9 ns). The host reads STATUS until CORE_READY is 1, loads the weights
+(WLOAD), and then starts jobs. A request written before CORE_READY is refused
+with ``apb_pslverr``. A core reset drops the loaded weights, so the host loads
+them again before the next job; the APB side sees CORE_READY fall, sets
+CORE_RESET and raises ``irq``. ``interface.rst`` gives the full sequence.
 
 Scan
 ====
 
-Scan is full, on eight chains with ``scan_in[7:0]`` and ``scan_out[7:0]``.
-Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` high, and the scan
-ports have 3 ns in and out of the 10 ns period. The chains invert, because the
-scan flops have only a QN output. One chain crosses from the APB flops to the
-core flops through a lockup latch. In functional use ``scan_en`` and
-``test_mode`` must be tied or driven low. After test mode, both resets must
-be applied before functional use.
+Scan is full, on eight chains from ``scan_in[i]`` to ``scan_out[i]``,
+9,830 scan flops in all:
 
-Power
-=====
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 22 40
 
-The block's VDD and VSS pins are on its M9 stripes, and the chip feeds them
-from above. Inside, the grid runs on M8 and M9, and signals use M1 to M7.
-The specification's static IR limit of 3% per rail belongs to the block
-alone. It is measured from the block's M9 pins, so the chip's drop above
-those pins is not included and must be budgeted by the chip on top of it.
+   * - Chain
+     - Flops
+     - Shift length
+     - scan_in to scan_out
+     - Last flop
+   * - 0
+     - 1,229
+     - 1,229
+     - inverting
+     - ``u_ctrl.job_scale[339]``
+   * - 1
+     - 1,228
+     - 1,228
+     - non-inverting
+     - ``u_addrgen.port_column_base[0][11]``
+   * - 2
+     - 1,229
+     - 1,229
+     - inverting
+     - ``u_arbiter.window_address[2][18]``
+   * - 3
+     - 1,229
+     - 1,229
+     - inverting
+     - ``u_ctrl.job_scale[201]``
+   * - 4
+     - 1,228
+     - 1,228
+     - non-inverting
+     - ``u_ctrl.job_scale[311]``
+   * - 5
+     - 1,229
+     - 1,229
+     - inverting
+     - ``u_ctrl.job_scale[295]``
+   * - 6
+     - 1,229
+     - 1,229
+     - inverting
+     - ``u_requant.select_accumulator[11]``
+   * - 7
+     - 1,229
+     - 1,229
+     - inverting
+     - ``u_requant.partial_sum[11]``
 
-The IR analysis uses the specification's macro powers, 1.5 mW for each of
-the eight feature banks, 1.0 mW for the im2col buffer and 2.5 mW for the
-weight buffer, 15.5 mW in all, with the standard-cell power of the
-sustained-workload run.
+Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` high, both clocks
+driven in phase, and the scan ports have 3 ns in and out of the 10 ns period.
+The chains invert at each flop, because the kit's scan flop has only a QN
+output; the table gives the parity of each chain from ``scan_in`` to
+``scan_out``. Chain 0 starts at ``scan_in[0]`` in the APB flops, clocked by
+``apb_pclk``, and crosses to the core flops through the lockup latch
+``scan_lockup_latch_0``, which is open while ``apb_pclk`` is low, so the
+latch adds no shift cycle: each chain shifts in as many cycles as it has
+flops. The other chains hold core flops only. No chain ends on the first stage of a synchronizer. Capture uses the
+functional clocks with ``scan_en`` low.
 
-Standard-cell power was measured on the routed design of run ``route_03``
-(``scripts/power_ratios.sh``), at the typical corner with the extracted
-parasitics, the built clock tree and the gate-level activity of the
-testbench's workload, quarter-load and idle runs on the routed netlist.
+In functional use ``scan_en`` and ``test_mode`` are tied or driven low. After
+test mode both resets are applied before functional use. Outside test mode
+each ``scan_out`` follows the last flop of its chain, so it is unknown until
+that flop is loaded; the chip must not use it as a functional signal.
+
+Power by mode
+=============
+
+Standard-cell power of the routed block of ``route_06`` at TT with its
+extracted parasitics, the built clock tree and the gate-level activity of the
+testbench's sustained workload, quarter-load and idle runs
+(``scripts/power_ratios.sh``):
 
 .. list-table::
    :header-rows: 1
@@ -108,83 +394,88 @@ testbench's workload, quarter-load and idle runs on the routed netlist.
      - Ratio to workload
      - Limit
    * - Sustained workload
-     - 37.0 mW
+     - 37.08 mW
      -
      -
    * - Quarter load
-     - 13.4 mW
+     - 13.40 mW
      - 36.1%
      - at most 40%
    * - Idle
-     - 4.71 mW
+     - 4.73 mW
      - 12.7%
      - at most 15%
 
-Most of the idle power is the clock tree. The macros' Liberty models give
-about 36.5 mW in each run, but they are typical-only, so that figure is an
-estimate.
-
-Keep-out
-========
-
-A 14 x 14 um keep-out in the northeast corner is reserved for the NPU's
-thermal and process monitor, which the chip places there. The block puts no
-cells and no M1 to M7 shapes inside it, and only its M8 and M9 grid crosses
-it. Because the keep-out touches the north and east edges, the chip can
-reach the monitor on M1 to M7 without crossing the block. The abstract LEF
-leaves M1 to M7 open over the keep-out.
+Most of the idle power is the clock tree, which keeps running while the clock
+gates hold the datapath still. In these runs the script counts about 36.5 mW
+for the SRAM macros from their typical-only models; sign-off's power check, by
+its own reading of the same models, counts 52.8 mW of its 90.1 mW at TT on the
+workload for them. Both macro figures are estimates.
 
 Hand-off views
 ==============
 
-The chip takes the block as the views in the table below. ``make views``
-writes them from the final database into the folder ``views`` of the build
-(``build/terek_dce/views`` by default), and writes a view again only when the
-content of its inputs has changed. All of them come from the one database, so
-the netlists, the abstract, the timing models and the layout describe the same
-block. Because ``make views`` first brings the final database up to date, on a
-new checkout it runs the whole flow.
+``make views`` writes the views from the final database into the folder
+``views`` of the build (``build/terek_dce/views`` by default), and writes a
+view again only when the content of its inputs has changed. The LEF, the
+three Liberty models and the two SDC files are also committed in ``views/``
+(``make handoff-views`` copies them there), and sign-off holds the committed
+files to the ones just built. The netlists, the DEF, the SPEF and the GDS are
+rebuilt by ``make views`` and not committed; ``release.rst`` lists their
+checksums for the release run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 36 34
+   :widths: 30 36 14 20
 
    * - View
      - File
+     - Committed
      - Corner or mode
    * - Abstract LEF
      - ``terek_dce.lef``
+     - yes
      - all
    * - Liberty timing model
      - ``terek_dce_ss.lib``
+     - yes
      - SS, 0.63 V, 100 C
    * - Liberty timing model
      - ``terek_dce_tt.lib``
+     - yes
      - TT, 0.70 V, 25 C
    * - Liberty timing model
      - ``terek_dce_ff.lib``
+     - yes
      - FF, 0.77 V, 0 C
+   * - Constraints
+     - ``terek_dce_func.sdc``, ``terek_dce_shift.sdc``
+     - yes
+     - ``func`` and ``shift``
    * - Netlist
      - ``terek_dce.v``
+     - no
      - all
    * - Netlist with supply pins
      - ``terek_dce_power.v``
+     - no
      - all
    * - DEF
      - ``terek_dce.def``
+     - no
      - all
    * - Parasitics (SPEF)
      - ``terek_dce.spef``
+     - no
      - the single extraction corner of the kit
    * - GDS
      - ``terek_dce.gds``
+     - no
      - all
-   * - Constraints
-     - ``terek_dce_func.sdc``, ``terek_dce_shift.sdc``
-     - ``func`` and ``shift``
    * - Constraints of the timing models
      - ``terek_dce_model.sdc``
-     - ``func`` without input drivers
+     - no
+     - ``func`` without a driving cell on the clock pins
 
 Abstract
 --------
@@ -192,85 +483,50 @@ Abstract
 The abstract is written by ``write_abstract_lef`` in OpenROAD, with each layer
 that the block uses obstructed over the whole outline. The chip places four
 copies and reaches each one only at its pins, so its router never has to fit a
-wire between the shapes inside the block, and the abstract stays small (about
-54 kB). We then cut the keep-out out of these obstructions again on M1 to M7
-and on the implant layers, because the chip places and wires the monitor
-there. Over the keep-out only M8 and M9 are obstructed. VDD and VSS are pins
-on the M9 straps.
+wire between the shapes inside the block, and the abstract stays small. The
+flow then opens the keep-out in these obstructions again on M1 to M7 and on
+the implant layers, because the chip places and wires the monitor there. VDD
+and VSS are pins on the M9 straps.
 
 Timing models
 -------------
 
 Each Liberty model is written in an OpenROAD session that loads only its own
-corner with the extracted SPEF. ``write_timing_model`` of OpenSTA gives the
-pins, the arcs and the load axis of each table, and the flow then fills every
-table again from the flat timing of the routed block. With several corners in
-one session the fast model would carry the slow clock-to-output, so each
-corner has a session of its own. The constraints are ``terek_dce_model.sdc``,
-which is ``constraints/func.sdc`` with the driving cell kept off ``clk`` and
-``apb_pclk``. The chip drives those pins from its own tree.
+corner with the extracted SPEF, because with several corners in one session
+the fast model would carry the slow clock-to-output. ``write_timing_model`` of
+OpenSTA gives the pins, the arcs and the load axis of each table, and the flow
+then fills every table again from the flat timing of the routed block. The
+constraints are ``terek_dce_model.sdc``, which is ``constraints/func.sdc``
+with the driving cell kept off ``clk`` and ``apb_pclk``: the chip drives those
+pins from its own tree, and ``write_timing_model`` would otherwise add that
+cell's delay to every arc.
 
-An output has one clock-to-output table for each edge, so a model can carry
+An output has one clock-to-output table for each edge, so a model carries
 either the earliest or the latest path to that output, not both. The FF model
-carries the earliest path, because the chip checks hold at FF. The SS model
-carries the latest path for setup, and so does the TT model, which serves
-performance estimates. The tables hold the flat arrival for each load point
-divided by the chip's 5% cell derate (0.95 early, 1.05 late), because the chip
-derates the model's arcs as it derates any cell. The port net is part of each
-table, so output pins carry no capacitance of their own.
+carries the earliest path, because the chip checks hold at FF; the SS model
+carries the latest path, for setup, and so does the TT model. The tables hold
+the flat arrival for each load point divided by the chip's 5% cell derate
+(0.95 early, 1.05 late), because the chip derates the model's arcs as it
+derates any cell. Setup and hold at the inputs are the largest requirements of
+the flat paths at that corner, with the block's own derates, since the chip
+derates no timing check. They count from the budget's ``BUFx4`` at the pin;
+the flow times the model under a wrapper with the same driving cell and takes
+the delay into the model's lumped pin capacitance back out, so for the
+budget's driver the model is exact. The models carry no clock uncertainty.
 
-Setup and hold at the inputs are the largest requirements of the flat paths at
-that corner, with the block's own derates, since the chip derates no timing
-check. They count from the budget's ``BUFx4`` at the pin. The flow then times
-the model under a wrapper with the same driving cell and takes the delay into
-the model's lumped pin capacitance back out, so the chip's own driver delay is
-not counted twice. For the budget's driver the model is then exact. For any
-other driver the usual error of a lumped pin capacitance remains.
+Each model leaves one side of the clock-to-output uncovered: the SS model
+gives a hold check at SS against the latest path, and the FF model a setup
+check at FF against the earliest. The chip closes hold at FF and setup at SS,
+which the models cover; hold at SS and setup at FF at the block's outputs are
+judged in flat timing if the chip needs them.
 
-The models carry no clock uncertainty, and the clock pin keeps the minimum and
-maximum clock tree latency that ``write_timing_model`` gives, so the chip can
-balance its tree against it.
-
-Note that each model leaves one side of the clock-to-output uncovered. The
-SS model gives the chip a hold check at SS against the latest path, and the FF
-model gives a setup check at FF against the earliest path. On route_03 the
-earliest path at SS was up to 493 ps ahead of the SS model (``apb_prdata``),
-and the latest path at FF up to 300 ps behind the FF model. Hold at SS and
-setup at FF across the block's outputs must therefore be judged in flat timing,
-or against those figures.
-
-Checking the models
--------------------
-
-``make check-views`` runs ``scripts/compare_models.sh``. At each corner it
-times the routed block flat, then times the model under a wrapper with the
-same ports and the same constraints, and compares every port figure. A model
-fails where it is optimistic:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 40 30
-
-   * - Figure
-     - Fails when
-     - Tolerance
-   * - Setup at an input
-     - the model's requirement is smaller than the flat one
-     - 0.01 ps
-   * - Hold at an input
-     - the model's requirement is smaller than the flat one
-     - 0.01 ps
-   * - Earliest clock-to-output (FF)
-     - the model's arrival is later than the flat one
-     - 0.5 ps
-   * - Latest clock-to-output (SS, TT)
-     - the model's arrival is earlier than the flat one
-     - 0.5 ps
-
-A figure that only one side has also fails. The clock-to-output tolerance
-covers the model's linear interpolation at the 5 fF port load between its
-points at 2.88 and 5.76 fF. The side of the clock-to-output that a model does
-not carry is listed as not carried.
+``scripts/compare_models.sh`` (in ``make signoff`` and ``make check-views``)
+times the routed block flat and each model under a wrapper with the same
+constraints, and fails a model wherever it is optimistic: an input's setup or
+hold requirement smaller than the flat one (tolerance 0.01 ps), or a carried
+clock-to-output later (FF) or earlier (SS, TT) than the flat one (tolerance
+0.5 ps, the interpolation at the 5 fF load). A few ports of each interface in
+``route_06`` are listed in ``runs/route_06.rst``.
 
 Netlists, layout and constraints
 --------------------------------
@@ -278,45 +534,23 @@ Netlists, layout and constraints
 Both netlists are written from the final database and leave out the filler and
 tap cells. ``terek_dce_power.v`` also connects VDD and VSS on all cells and
 macros. The DEF, the SPEF and the GDS are copies of the final files of the
-flow. The SPEF holds the single extraction corner of the kit, which the flow
-reads at all timing corners. The two SDC files are the constraints of the
-block as they stand. They source ``sdc.tcl`` of the sign-off command, which
-sets each port delay against the mean clock arrival at the registers of the
-routed tree.
+flow; the SPEF holds the single extraction corner of the kit, which the flow
+reads at all timing corners. The two SDC files are the block's constraints
+with a first line that names their source. They source ``sdc.tcl`` of the
+sign-off command, which sets each port delay against the mean clock arrival at
+the registers of the routed tree.
 
-Views of route_03
------------------
+Known limitations
+=================
 
-``make signoff`` builds the views of each full run. The table below shows the
-models of run ``route_03`` as they were then built, from the latest path only
-and without derates, which ``scripts/compare_models.sh`` now fails. Those views
-were read back: each model in OpenSTA and in Yosys, with its 334 signal pins
-and the area above (18,019 um2), and the abstract in OpenROAD as a
-235.008 x 146.880 um block with 334 signal pins and two supply pins. The
-table gives a few arcs. Setup and hold are the worse of a rising and a falling
-``fill_valid``, and clock-to-output is interpolated in the model's table for a
-5 fF load on ``fill_ready``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 28 28 28
-
-   * - Corner
-     - ``clk`` latency (rise), min and max
-     - ``fill_valid`` setup and hold
-     - ``fill_ready`` clock-to-output, rise and fall
-   * - SS
-     - 217.0 and 330.6 ps
-     - -19.0 and 174.0 ps
-     - 608.3 and 612.2 ps
-   * - TT
-     - 162.2 and 247.5 ps
-     - -26.7 and 136.3 ps
-     - 446.4 and 452.9 ps
-   * - FF
-     - 131.2 and 200.5 ps
-     - -25.6 and 112.4 ps
-     - 353.8 and 361.9 ps
-
-The power ratios of the idle, quarter-load and sustained runs are handed over
-with the views, as measured on the routed block under Power.
+- The SRAM macros have only a typical timing and power view, so the block's
+  timing and power figures that pass through them are estimates.
+- Each timing model carries one side of the clock-to-output (above).
+- ``scan_out`` follows the last flop of its chain outside test mode and is
+  unknown after reset for the chains that end on data registers; ``out_data``
+  is unknown after a core reset until the first output beat and is read only
+  with ``out_valid``.
+- ``test_mode`` is not read inside the block, which has synchronous resets
+  and no clock multiplexer; the chip drives it for its own test controller.
+- The block was signed off alone, in R0. No chip with four instances was
+  timed flat here; the block's worst hold slack is +3.0 ps at FF.

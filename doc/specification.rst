@@ -12,11 +12,12 @@ it four times.
 
 Each figure in this document is an estimate from the plan, a figure derived
 here from the specification's numbers, or a measurement, which names the run
-or commit that made it. The design has been taken to GDS and signed off in
-full three times, most recently in run ``route_04`` (commit ``4eb6961``, the
-frozen RTL with the changes whose reasons the README gives), with a SIGNOFF
-FAIL verdict on one router marker, which the README lists as open. The ports, registers
-and stream formats are specified in ``interface.rst``.
+or commit that made it. The design has been taken to GDS and through sign-off
+in full four times, most recently in the clean run ``route_06`` (commit
+``f3f5a72``, the frozen RTL with the changes whose reasons the README gives),
+which passed every check that it finished except the comparison of its
+rebuilt views with those committed before it; the README lists what is open.
+The ports, registers and stream formats are specified in ``interface.rst``.
 
 Operation
 =========
@@ -1004,7 +1005,7 @@ Targets
 
 The table lists the specification's targets, the figure that the plan or
 this document gives for each, and what has been measured so far, on the
-routed design of run ``route_04`` and its sign-off run.
+routed design of the clean run ``route_06`` and the sign-off checks on it.
 
 .. list-table::
    :header-rows: 1
@@ -1017,16 +1018,16 @@ routed design of run ``route_04`` and its sign-off run.
    * - Core clock at SS, 5% OCV
      - 842 ps
      - closed by sign-off timing
-     - setup WNS +5.7 ps at SS (sign-off, ``route_04``)
+     - setup WNS +4.5 ps at SS (sign-off, ``route_06``)
    * - Hold at SS and FF
      - 8 ps uncertainty
      -
-     - func and shift +2.5 ps at FF, +5.9 ps at TT, +11.4 ps at SS
-       (sign-off, ``route_04``)
+     - func and shift +3.0 ps at FF, +8.2 ps at TT, +11.9 ps at SS
+       (sign-off, ``route_06``)
    * - Port register arrival spread
      - within 42 ps of the mean
      - one balanced subtree (plan)
-     - 32.9 ps (sign-off, ``route_04``)
+     - 33.2 ps at SS (sign-off, ``route_06``)
    * - Sustained throughput
      - at least 0.9 taps per cycle
      - 0.940 for a long strip, 0.951 for the workload run's span (derived)
@@ -1038,28 +1039,28 @@ routed design of run ``route_04`` and its sign-off run.
    * - Placed cells
      - about 50,000, ceiling 100,000
      - about 50,000 (plan)
-     - 78,824 routed (``route_04``)
+     - 78,844 routed (``route_06``)
    * - SLVT share
      - at most 28% of cells
      -
-     - 9.43% routed, 12.27% synthesized (``route_04``)
+     - 9.44% routed, 12.27% synthesized (``route_06``)
    * - Static IR drop per rail
      - at most 3%
      -
-     - VDD 1.15%, VSS 2.21% (sign-off, ``route_04``)
+     - VDD 1.15%, VSS 2.21% (sign-off, ``route_06``)
    * - Idle standard-cell power
      - at most 15% of full load
      -
-     - 12.7%, 4.72 of 37.07 mW (``route_04``, routed with SPEF, TT)
+     - 12.7%, 4.73 of 37.08 mW (``route_06``, routed with SPEF, TT)
    * - Quarter-load standard-cell power
      - at most 40% of full load
      -
-     - 36.1%, 13.40 of 37.07 mW (``route_04``, routed with SPEF, TT)
+     - 36.1%, 13.40 of 37.08 mW (``route_06``, routed with SPEF, TT)
    * - Outline
      - width 1.6 x height, 54% utilization
      - about 224 x 140 um (plan)
      - die 235.008 x 146.880 um, 53.65% (``route_02``), frozen; 53.1%
-       with the netlist of ``route_04``
+       with the netlist of ``route_06``
    * - Array columns
      - 3 to 4
      - 4 (plan)

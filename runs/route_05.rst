@@ -83,3 +83,42 @@ On the same database::
 
 The repair took 14 min at 8 threads (two pin-access passes of about 4 min each and the route),
 with a peak of 12.8 GB. The next clean run uses this stage.
+
+The trial build, taken on to sign-off
+=====================================
+
+The repaired database of the trial was taken on in the same copy through the ECO stage, the
+final stage, the GDS and ``make views``, with the flow of commit ``f3f5a72`` (which differs from
+the trial's copy only in comments of the repair script and in how ``make signoff`` orders its
+steps). The ECO found the same figures as in ``route_04``: -5.5 ps (TNS -8.4 ps) at SS before it,
+27 threshold swaps, +5.7 ps after; hold at FF +2.6 ps in both modes (+2.5 ps in ``route_04``).
+The views that this build wrote are the ones committed in ``views/``.
+
+``signoff run signoff/terek_dce.toml --release -j 6`` then judged this build beside the locked
+limits, with every check and every planted fault:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  rebuilt      6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  goals        3 of 3 items passed
+   PASS  faults       9 of 9 items passed, 2662 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS terek_dce: 31 passed; not applicable: frozen, antenna, levels
+
+Every planted fault was caught, the four of ``--release`` among them: the scan shift found the
+tied-low scan enable, the clock report the delayed branch (port registers 50.8 ps from their mean
+at FF), the power ratios the interpolator's gates held on, and the model comparison the FF model
+written from the latest paths (``apb_pready`` hold -158.7 ps, ``irq`` -12.1 ps). Its clean copy
+of the comparison at FF passed. Setup +5.7 ps at SS, hold +2.6 ps at FF, IR drop 2.21% (VSS),
+90.1 mW, routing 0 violations. The whole run took 83 min at 6 jobs beside the clean run's flow.
+
+This is not the closing run: the build did not come from a clean clone, and its route stage
+was run by hand from ``route_04``'s first route. It showed that the release bars (``lock``,
+``rebuilt``, ``faults``, ``goals``, ``record``) can be met by this flow on one database. The clean
+run ``route_06`` then showed that a second run of the flow does not rebuild the same views.

@@ -12,3 +12,5 @@ route_02,c995e0a (RTL of 9b41919),3,6_final,-36.7,-247.9,-8.5,0,0,83406,57.11,32
 cts_05,48ae40c (flow of b4b8179; derived outline 231.552 x 144.720 um),3,5_1_grt,-13.6,-496.2,1.8,0,,78363,,,cts_05.rst
 route_03,e8cecc2 (RTL of 48ae40c),3,6_final,5.7,0.0,2.4,0,0,78038,55.68,32886.9,route_03.rst
 route_04,4eb6961,3,6_final,5.7,0.0,2.5,0,1,78824,55.93,32886.9,route_04.rst
+route_05,ad659dc (stopped at the route repair; trial build from route_04 with the flow of f3f5a72),3,6_final,5.7,0.0,2.6,0,0,78824,55.93,32886.9,route_05.rst
+route_06,f3f5a72,3,6_final,4.5,0.0,3.0,0,0,78844,55.93,32886.9,route_06.rst

@@ -11,11 +11,16 @@ The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the plan review is `doc/design_review.rst`, and the notes for chip
 integration, with the hand-off views, are `doc/integration.rst`.
 
-<img src="runs/img/route_04.png" width="480" alt="Routed layout, run route_04">
+<img src="runs/img/route_06.png" width="480" alt="Routed layout, run route_06">
 
-Routed layout of run `route_04` (banks in two rows on the west, weight buffer in the north-east
+Routed layout of run `route_06` (banks in two rows on the west, weight buffer in the north-east
 beside the keep-out, im2col buffer in the east half; M8 and M9 supply straps drawn over the
 cells).
+
+**Release 1.0 is not made yet**: the last clean run, `route_06` (commit `f3f5a72`), passed
+every sign-off check that it finished except `rebuilt`, because the flow does not yet repeat
+exactly from run to run (below). The release notes as they stand are `doc/release.rst`; the
+hand-off views, from `route_06`, are in `views/`.
 
 ## RTL freeze and outline
 
@@ -44,55 +49,56 @@ the netlist of `route_04` the core starts at 53.1%:
 
 ## Sign-off
 
-`make signoff THREADS=8 SIGNOFF_FLAGS=--record` ran once, uninterrupted, in a fresh clone of
-commit `4eb6961` with an empty build folder (run `route_04`, record in `runs/route_04.rst`). The
-verdict is **SIGNOFF FAIL** on one item: the detailed router left one spacing marker on M3
-between `net16359` and a VSS rail, which the routing check fails. The other 26 checks pass, the
-pending list is empty, and every own check passes. The clone's parent folder held no copy of the
-locked limits, so `lock` read N/A there (it passes in this checkout), and `record`, `rebuilt`,
-`levels` and `faults` had nothing to judge.
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` ran in a fresh clone of commit `f3f5a72` beside
+the locked limits, with an empty build folder (run `route_06`, record in `runs/route_06.rst`). It
+rebuilt every stage from synthesis to the GDS and the hand-off views, then ran
+`signoff run signoff/terek_dce.toml --release` beside the own checks on that build.
+
+The sign-off command's `rebuilt` check failed: the LEF and both SDC files equal those committed,
+but the three timing models differ from the ones committed before the run (599 to 705 Liberty
+entries beyond 1% and 0.5 ps, on the fill, offset and output ports and the clock latency). They
+had been built by a trial of the same flow on the routed database of `route_04` (`route_05`), and
+the clock-tree stage does not repeat exactly from run to run, so the two builds differ from the
+tree on. Every other check that ended passed (28 checks: lock, bench, coverage, mutants,
+gate-level simulation, equivalence, crossings, placement, routing with 0 markers, grid, IR, DRC,
+LVS, slack in both modes at every corner, clocks, power, goals and the rest); `faults` and
+`record`, which come last, had not ended when the run was stopped, so it gave no verdict line. The own checks passed: latency, SLVT (synthesis and routed), crossing
+flops, floorplan targets, clock report, scan shift, four-state, power ratios, and the timing models against the flat block at SS, TT and FF (1,288 figures each, none optimistic). The
+views in `views/` are now those of `route_06`. The same `--release` run, faults included, gave
+SIGNOFF PASS on the trial build, whose views were the committed ones (`runs/route_05.rst`).
 
 | Mode | Corner | Setup WNS | Hold WNS |
 |---|---|---|---|
-| func | SS | +5.7 ps | +11.4 ps |
-| func | TT | +110.7 ps | +5.9 ps |
-| func | FF | +153.6 ps | +2.5 ps |
-| shift | SS | +4,618.9 ps | +11.4 ps |
-| shift | TT | +4,706.1 ps | +5.9 ps |
-| shift | FF | +4,750.3 ps | +2.5 ps |
+| func | SS | +4.5 ps | +11.9 ps |
+| func | TT | +109.7 ps | +8.2 ps |
+| func | FF | +150.5 ps | +3.0 ps |
+| shift | SS | +4,618.2 ps | +11.9 ps |
+| shift | TT | +4,705.2 ps | +8.2 ps |
+| shift | FF | +4,749.6 ps | +3.0 ps |
 
-The routing fault has its fix in the route stage: the signal nets of any marker left are routed
-again, and the stage fails while a marker remains (`runs/route_04.rst`). SIGNOFF PASS needs a
-new clean run with that stage.
-
-Every other check passes: setup and hold at every corner in both modes, crossings (the busy flop
-stands apart), DRC by the kit's deck (0 markers beyond the 52,993 in rules that stock blocks
-break too, on the sampled windows), LVS, the grid, IR drop (VDD 1.15%, VSS 2.21%, limit 3%),
-power (90.1 mW at TT on the workload, 52.8 mW of it in the macros), clocks (port registers
-within 32.9 ps of their mean, against 42.1 ps), gate-level simulation, equivalence, bench,
-coverage, mutants, the RTL match, structure, electrical, parasitics, SDC, exceptions and goals
-(the frozen outline, `die_area_um2` 34,517.98). `antenna` is N/A (ASAP7 has no antenna rules).
+These are sign-off's slack check on the database of `route_06`, run with `--only
+slack,clocks,power,ir` beside the full run, to have its figures before the run was stopped.
 
 ## Targets and results
 
-Figures come from run `route_04` (commit `4eb6961`).
+Figures come from run `route_06` (commit `f3f5a72`) and the sign-off checks on its database.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 842 ps | setup WNS +5.7 ps (-5.5 ps routed before the ECO, 27 swaps) | sign-off, `route_04` |
-| Hold | 0 ps at every corner, 8 ps uncertainty | func +2.5 ps at FF; shift +2.5 ps at FF, +5.9 ps at TT | sign-off, `route_04` |
-| Port registers | within 42.1 ps of the mean | 32.9 ps | sign-off clocks, `route_04` |
+| Core clock at SS | 842 ps | setup WNS +4.5 ps (-0.7 ps routed before the ECO, on one endpoint; 23 swaps) | sign-off slack |
+| Hold | 0 ps at every corner, 8 ps uncertainty | +3.0 ps at FF, +8.2 ps at TT, +11.9 ps at SS, in both modes | sign-off slack |
+| Port registers | within 42.1 ps of the mean | 33.2 ps at SS | sign-off clocks |
 | Sustained throughput | at least 0.9 taps per cycle | 0.951 | bench run `test=workload` |
 | Offset port to im2col write | at most 15 cycles | 14 | `tests/latency/run_latency.sh` |
-| SLVT share | at most 28% of cells | 9.43% routed, 12.27% synthesized | `scripts/slvt_share.tcl` |
-| Idle standard-cell power | at most 15% of full load | 12.7% (4.72 of 37.07 mW) | `scripts/power_ratios.sh`, routed with SPEF, TT |
-| Quarter-load standard-cell power | at most 40% of full load | 36.1% (13.40 of 37.07 mW) | `scripts/power_ratios.sh`, routed with SPEF, TT |
-| Static IR drop | at most 3% per rail | VDD 1.15%, VSS 2.21% | sign-off ir |
-| Cells | about 50,000 placed | 78,824 routed, 70,497 synthesized (per unit in the specification) | sign-off placement and size, `scripts/cell_plan.py` |
-| Starting utilization | 54% | 53.65% when the outline was frozen (`route_02`); 53.1% of the frozen core now, 55.9% routed | `runs/route_04.rst` |
-| Outline | width 1.6 times height, `die_area_um2` 34,517 to 34,519 | die 235.008 x 146.880 um, 34,517.98 um2 | sign-off goals, floorplan check |
-| Routing | no overflow, no DRC marker | global route 0 overflow; detailed route 1 marker (open); DRC deck 0 | `runs/route_04.rst`, sign-off |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL (routing, 1 marker) | `signoff run`, `route_04` |
+| SLVT share | at most 28% of cells | 9.44% routed, 12.27% synthesized | `scripts/slvt_share.tcl` |
+| Idle standard-cell power | at most 15% of full load | 12.7% (4.73 of 37.08 mW) | `scripts/power_ratios.sh`, routed with SPEF, TT |
+| Quarter-load standard-cell power | at most 40% of full load | 36.1% (13.40 of 37.08 mW) | `scripts/power_ratios.sh`, routed with SPEF, TT |
+| Static IR drop | at most 3% per rail | VDD 1.15%, VSS 2.21% at 90.1 mW | sign-off ir |
+| Cells | about 50,000 placed | 78,844 routed, 70,497 synthesized (per unit in the specification) | flow reports, `scripts/cell_plan.py` |
+| Starting utilization | 54% | 53.65% when the outline was frozen (`route_02`); 55.9% routed | `runs/route_06.rst` |
+| Outline | width 1.6 times height, `die_area_um2` 34,517 to 34,519 | die 235.008 x 146.880 um, 34,517.98 um2 | floorplan check, sign-off goals |
+| Routing | no overflow, no DRC marker | global route 0 overflow; detailed route 0 markers after the repair | flow, sign-off routing |
+| Full sign-off | SIGNOFF PASS | FAIL in `rebuilt` (timing models differ from the committed ones); 28 other checks passed; `faults` and `record` not ended | `signoff run --release`, `route_06` |
 
 ## Running it
 
@@ -111,9 +117,15 @@ rebuilds every result from the committed files: synthesis, scan, floorplan, grid
 clock tree, global and detailed routing, the ECO stage, fill, the final database, the GDS and
 the hand-off views (`make views`), then runs the sign-off command and every own check
 (`scripts/signoff_all.sh`) and ends with a count. A full run takes about three hours at
-8 threads. Each stage redoes itself when the content of its inputs changes; runs repeat exactly
-at a fixed thread count (the placement of `route_02` equalled that of `cts_03`, and the ECO of
-`route_03` found the same 55 swaps twice). The ECO stage moves cells on failing setup paths one
+8 threads. Each stage redoes itself when the content of its inputs changes. At a fixed thread
+count synthesis, the floorplan, placement, the hold repair after the tree, detailed routing and
+the ECO stage repeat exactly on equal inputs, but the clock-tree stage does not quite: `route_04`
+and `route_06` placed the same, and their databases after the tree and its setup repair differ
+in the numbering of a few buffers and the orientation of one flop, which every later stage then
+follows; two runs of that stage side by side on one placement differed in the orientation of one
+flop (`runs/route_06.rst`). The route stage routes the nets around any marker that the router
+leaves again, after moving the cell at the marker away from its supply via stack, and fails while
+one remains. The ECO stage moves cells on failing setup paths one
 threshold flavor faster and data cells on failing hold paths one slower, on the extracted routed
 database, and applies the swaps to the routed database as it was, in a session of its own, so
 every wire stays. Other targets: `make synth`, `floorplan`, `place`, `cts`, `global_route`,
@@ -133,11 +145,17 @@ Own checks, each seen to fail once on a bad input:
 | Every clock-domain crossing of the sign-off configuration starts on flops of its own in the synthesized netlist | `python3 scripts/crossing_flops.py signoff/terek_dce.toml NETLIST` |
 | Timing models against the flat block at SS, TT and FF (setup and hold at inputs, the carried side of clock-to-output) | `scripts/compare_models.sh VIEWS_DIR` |
 
-Each of these but the timing-model comparison has a `[[fault]]` in `signoff/terek_dce.toml`, a
-bug planted in a copy of the project (`signoff/faults/`) that the check must catch; the three that
-damage the routed database run only with `--release`. The timing-model comparison was seen to fail
-on the models of `route_03`, built the former way, and has no fault entry yet. `scripts/cell_plan.py NETLIST` counts cells, flops and area per unit
-for the cell plan in the specification.
+Each of these has a `[[fault]]` in `signoff/terek_dce.toml`, a bug planted in a copy of the
+project (`signoff/faults/`) that the check must catch; the four that damage the routed database
+or its views (scan enable tied low, a delayed clock branch, the interpolator's clock gates held
+on, the FF model written from the latest paths) run only with `--release`.
+`scripts/cell_plan.py NETLIST` counts cells, flops and area per unit for the cell plan in the
+specification. `make signoff` runs the sign-off command beside the own checks.
+
+The hand-off views are built by `make views` into `build/terek_dce/views`; `make handoff-views`
+copies the abstract, the three timing models and the two SDC files into `views/`, where they are
+committed and held to the ones just built by `[[rebuilt]]`, and `make view-checksums` prints the
+checksums of every view. `doc/integration.rst` describes them.
 
 Tools the project needs, as installed on the build machine: the `signoff` command (the project's
 sign-off; only SIGNOFF PASS is signed off), OpenROAD and OpenSTA, Yosys with `read_slang`,
@@ -158,13 +176,14 @@ under `$FLOW_HOME`.
 | `scripts/` | own checks, CI and the sign-off driver |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | run table (`runs.csv`), run records and layout pictures; `signoff.csv` holds the recorded sign-off figures |
-| `doc/` | specification, interface, design review, integration notes |
+| `views/` | hand-off views committed for chip integration (written by `make views`) |
+| `doc/` | specification, interface, design review, integration notes, release notes |
 
 ## Closed and open
 
-Figures are from run `route_04` (commit `4eb6961`) and the runs named. The README's test command
+Figures are from run `route_06` (commit `f3f5a72`) and the runs named. The README's test command
 passed on a clean clone with an empty HOME at 4 threads, beside the full run, 10 steps passed and
-0 failed, on commit `331971e`; later commits change records and documents only.
+0 failed, on commit `98b6aa2`; the commits after it change views, records and documents only.
 
 Closed:
 - Specification, interface, review tables, reference model, RTL and testbench; bench, coverage
@@ -172,40 +191,46 @@ Closed:
 - The plan reviews (R1 to R16 in `doc/design_review.rst`), with R12's top-row case: a tap whose
   upper neighbour is the oldest window row while its replacement is offered, which fails on an
   early-write mutant that the other fill-stall jobs pass.
-- RTL freeze at `9b41919`, the outline frozen with it (now also a sign-off goal), and the changes
+- RTL freeze at `9b41919`, the outline frozen with it (also a sign-off goal), and the changes
   since, each with its reason.
-- Hold in shift mode: the hold repair after the tree, the repair after global route and the ECO
-  check hold at FF in both modes, with the port budgets counted as sign-off counts them; shift
-  hold is +2.5 ps at FF (-4.2 ps on `route_03`).
+- Hold in both modes at every corner: the hold repair after the tree, after global route and in
+  the ECO checks the `func` and `shift` constraints at FF (+3.0 ps at FF in `route_06`).
 - Crossings: each crossing starts on its own flop (`scripts/crossing_flops.py` on the
   synthesized netlist, and sign-off crossings 9 of 9).
-- Setup at every corner in both modes (+5.7 ps at SS). The fill port, the requantizer's selects
-  and `out_data` now start or end on flops; the routed database missed by 5.5 ps before the ECO
-  (24.6 ps on `route_03`), and the ECO took 27 threshold swaps (55 before).
+- Setup at every corner in both modes (+4.5 ps at SS). The routed database of `route_06` missed
+  by 0.7 ps on one endpoint before the ECO (5.5 ps in `route_04`), and the ECO took 23 threshold
+  swaps.
+- Routing: the router's last marker (M3 spacing at a VSS via stack, on a flop's scan-enable pin)
+  is removed by the route stage's repair, which moves the cell away from the stack and routes
+  the nets around it again (`runs/route_05.rst`); `route_06` routed with 0 markers.
 - The cell plan by unit in the specification, from the netlists of `route_04`.
-- Timing models that are safe for hold at FF and for setup at SS and TT, and an own check that
-  compares them with the flat block (seen to fail on the models of `route_03`); not yet built by
-  a full run.
+- Timing models that are safe for hold at FF and for setup at SS and TT, built by `route_06`, with
+  an own check that compares them with the flat block; it passed on `route_06` and fails on a
+  model built the former way (planted fault).
 - Own checks on the final database: scan shift, four-state, SLVT, power ratios, latency,
-  floorplan targets (with the frozen outline), the clock report and the crossing flops, in
-  `make signoff`; each but the model comparison has a planted fault in the sign-off
-  configuration.
+  floorplan targets (with the frozen outline), the clock report, the crossing flops and the model
+  comparison, in `make signoff`; each has a planted fault, and all nine faults were caught in the
+  `--release` run on the trial build of `route_05`.
+- Hand-off views committed in `views/` and held by `[[rebuilt]]`; integration notes
+  (`doc/integration.rst`) with the figures of `route_06`.
 
 Open:
-- SIGNOFF PASS: `route_04` failed only in routing, on one router marker that the route stage
-  left in the database. The stage now routes the nets of any remaining marker again and fails if
-  one is left. Next: a clean run of the commit with that stage, from a clone beside the locked
-  limits so that `lock` is judged.
-- Setup before the ECO (-5.5 ps): the interpolator's slot register `two_column` drives all eight
-  lanes through about 115 ps of buffers; a copy in each lane is the next RTL change.
-- Cells are 78,824 against the plan's 50,000; the specification explains the excess by unit.
+- SIGNOFF PASS, and with it release 1.0. `route_06` failed `rebuilt` only, among the checks that ended; with the
+  views now committed from it, the next clean run needs a clock-tree stage that repeats (below), or
+  it will build views that differ again.
+- Reproducible runs: the clock-tree stage (tree, setup repair, detailed placement) does not
+  repeat on one placement, so a clean run cannot rebuild views committed from another run. Next:
+  find the step that varies (at 1 thread and at 8) and make the stage repeat, then commit the
+  views of a clean run and run it again with `--release`.
+- Setup before the ECO (-0.7 ps): the interpolator's slot register `two_column` drives all eight
+  lanes through about 115 ps of buffers; a copy in each lane is the known RTL change, not made.
+- Cells are 78,844 against the plan's 50,000; the specification explains the excess by unit.
 - The specification's refill timeline (row written in cycles t+5 to t+36, first tap of the next
   row at t+38) runs two cycles ahead of a bench trace of the RTL, before and after the fill port
   register (writes at t+7 to t+38, next tap at t+40). The measured throughput (0.951) stands; the
   derived bound of 0.940 is to be worked again from the trace.
-- Release 1.0 (views held by `[[rebuilt]]`, integration and release notes, `--release`) is not
-  done. The gate-level netlist, the GDS and the SPEF are built by `make views` but not committed,
-  since the project commits no netlist, GDS or SPEF.
+- The gate-level netlist, the GDS and the SPEF are built by `make views` but not committed, since
+  the project commits no netlist, GDS or SPEF; `doc/release.rst` lists their checksums.
 - Mutant survivor 100 (the 64-cycle spacing after a job ends in `dce_ctrl`) changes only how
   many wait states a START written right after DONE has, which the specification does not bound,
   so no test can catch it.
@@ -215,3 +240,5 @@ Open:
 - `test_mode` is not read by the netlist (listed in the sign-off configuration with its reason).
 - Each timing model carries one side of clock-to-output: hold at SS and setup at FF at the
   block's outputs need flat timing (`doc/integration.rst`).
+- The four-state check reads only lowercase `x` and `z`; `make check-floorplan` and `make
+  clock-report` rebuild their database first when its stages are out of date.
