@@ -68,9 +68,11 @@ The clock-tree stage itself (``flow/terek_dce/clock.tcl``: the tree, then setup 
 detailed placement) does not repeat. Run twice side by side on this run's ``3_place.odb``, at 8
 threads as in the flow, it wrote one database equal to this run's ``4_1_cts.odb`` and one that
 differs from it in one line, the orientation of ``u_featbuf.port_data[22]`` (``FN`` against
-``N``); ``route_04``'s differs in 27 lines. Which step of the stage decides that (the tree's
-buffering, the setup repair or the detailed placement, and whether it follows the thread count)
-is not yet found.
+``N``); ``route_04``'s differs in 27 lines. Run twice more at one thread, on the same placement, the stage
+wrote two databases equal to each other and to this run's ``4_1_cts.odb`` (DEF equal line for
+line), in about 38 min each beside other work. The stage now runs at one thread
+(``flow/terek_dce/clock.tcl``); no full run has used it yet, and which step varies at 8 threads
+is not yet known.
 
 
 

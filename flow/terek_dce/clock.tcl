@@ -5,7 +5,10 @@ source $flow_dir/lib/platform.tcl
 source $flow_dir/lib/stage.tcl
 source $flow_dir/lib/clock_tree.tcl
 source $flow_dir/lib/timing.tcl
-set_thread_count $threads
+# One thread: at 8 threads two runs of this stage on one placement differed in the orientation of
+# one flop, and every later stage followed, so a clean run could not rebuild committed views; two
+# runs at one thread were equal to each other and to route_06's (runs/route_06.rst).
+set_thread_count 1
 
 read_db $build_dir/3_place.odb
 read_timing_views

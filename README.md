@@ -123,7 +123,7 @@ the ECO stage repeat exactly on equal inputs, but the clock-tree stage does not 
 and `route_06` placed the same, and their databases after the tree and its setup repair differ
 in the numbering of a few buffers and the orientation of one flop, which every later stage then
 follows; two runs of that stage side by side on one placement differed in the orientation of one
-flop (`runs/route_06.rst`). The route stage routes the nets around any marker that the router
+flop, and two at one thread were equal, so the stage runs at one thread (`runs/route_06.rst`). The route stage routes the nets around any marker that the router
 leaves again, after moving the cell at the marker away from its supply via stack, and fails while
 one remains. The ECO stage moves cells on failing setup paths one
 threshold flavor faster and data cells on failing hold paths one slower, on the extracted routed
@@ -218,10 +218,11 @@ Open:
 - SIGNOFF PASS, and with it release 1.0. `route_06` failed `rebuilt` only, among the checks that ended; with the
   views now committed from it, the next clean run needs a clock-tree stage that repeats (below), or
   it will build views that differ again.
-- Reproducible runs: the clock-tree stage (tree, setup repair, detailed placement) does not
-  repeat on one placement, so a clean run cannot rebuild views committed from another run. Next:
-  find the step that varies (at 1 thread and at 8) and make the stage repeat, then commit the
-  views of a clean run and run it again with `--release`.
+- Reproducible runs: at 8 threads the clock-tree stage (tree, setup repair, detailed placement)
+  does not repeat on one placement, so a clean run could not rebuild views committed from another
+  run. Two runs at one thread were equal to each other and to `route_06`'s, so the stage now runs
+  at one thread; no full run has used it yet. Next: a clean `--release` run, which should rebuild
+  the views of `route_06` now committed.
 - Setup before the ECO (-0.7 ps): the interpolator's slot register `two_column` drives all eight
   lanes through about 115 ps of buffers; a copy in each lane is the known RTL change, not made.
 - Cells are 78,844 against the plan's 50,000; the specification explains the excess by unit.
