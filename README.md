@@ -183,7 +183,7 @@ under `$FLOW_HOME`.
 
 Figures are from run `route_06` (commit `f3f5a72`) and the runs named. The README's test command
 passed on a clean clone with an empty HOME at 4 threads, beside the full run, 10 steps passed and
-0 failed, on commit `98b6aa2`; the commits after it change views, records, documents and the thread count of the clock-tree stage, which CI does not run.
+0 failed, on commit `98b6aa2` and again on `5b590fc`; the commits after it change documents and the thread count of the clock-tree stage, which CI does not run.
 
 Closed:
 - Specification, interface, review tables, reference model, RTL and testbench; bench, coverage
