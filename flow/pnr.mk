@@ -6,7 +6,10 @@ NETLIST ?= $(BUILD_DIR)/1_scan.v
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 CHECK_ODB ?= $(BUILD_DIR)/3_1_gpl.odb
-OPENROAD ?= openroad
+# OpenROAD runs with address randomization off. At one thread, route_07's clock tree differed
+# from route_06's on an equal placement; where objects lie in memory can decide the order in which
+# a step visits them, and with randomization on that changes from run to run.
+OPENROAD ?= setarch $(shell uname -m) -R openroad
 KLAYOUT ?= klayout
 FLOW_LIBRARY := flow/lib/platform.tcl flow/lib/stage.tcl
 PNR_ENV = BUILD_DIR=$(BUILD_DIR) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(THREADS)

@@ -6,8 +6,9 @@ source $flow_dir/lib/stage.tcl
 source $flow_dir/lib/clock_tree.tcl
 source $flow_dir/lib/timing.tcl
 # One thread: at 8 threads two runs of this stage on one placement differed in the orientation of
-# one flop, and every later stage followed, so a clean run could not rebuild committed views; two
-# runs at one thread were equal to each other and to route_06's (runs/route_06.rst).
+# one flop, and every later stage followed, so a clean run could not rebuild committed views
+# (runs/route_06.rst). One thread alone was not enough: route_07's tree differed from route_06's on
+# an equal placement, and the stage now also runs with address randomization off (flow/pnr.mk).
 set_thread_count 1
 
 read_db $build_dir/3_place.odb
