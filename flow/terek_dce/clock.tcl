@@ -7,8 +7,8 @@ source $flow_dir/lib/clock_tree.tcl
 source $flow_dir/lib/timing.tcl
 # One thread: at 8 threads two runs of this stage on one placement differed in the orientation of
 # one flop, and every later stage followed, so a clean run could not rebuild committed views
-# (runs/route_06.rst). One thread alone was not enough: route_07's tree differed from route_06's on
-# an equal placement, and the stage now also runs with address randomization off (flow/pnr.mk).
+# (runs/route_06.rst). The flip came from optimize_mirroring, which the stage no longer runs
+# (below); the thread count stays at one.
 set_thread_count 1
 
 read_db $build_dir/3_place.odb
@@ -67,8 +67,10 @@ estimate_parasitics -placement
 skew_for_setup clk 6 10
 
 repair_timing -setup -skip_pin_swap
+# No optimize_mirroring here: on equal placements it flipped u_featbuf.port_data[22] in one run
+# and not in another (everything before it was equal), and every later stage followed the flip
+# (runs/route_07.rst). The cells placed before the tree were mirrored in place.tcl.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 check_macros
 write_db $build_dir/4_1_cts.odb

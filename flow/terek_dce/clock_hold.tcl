@@ -16,8 +16,8 @@ set_functional_test_ports 0
 
 # Hold repair at FF in both modes
 repair_hold_by_mode 4_cts $func_sdc $shift_sdc $hold_margin
+# No optimize_mirroring, for the reason given in clock.tcl: it can flip a cell from run to run.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 check_macros
 check_supplies
