@@ -12,7 +12,7 @@ top-level testbench. All twelve exist and pass in the sign-off bench check.
 The latency check is ``tests/latency``, and it passes at 14 cycles. R5, R6
 and R7 need the clock tree and routing. They were followed through the
 clock-tree trials ``cts_03`` and ``cts_04`` and the full runs ``route_02`` and
-``route_03``, and their figures below come from ``route_06``, the clean run of
+``route_03``, and their figures below come from ``route_10``, the clean run of
 the design as it now stands.
 
 .. list-table::
@@ -74,12 +74,12 @@ the design as it now stands.
      - moderate
      - The SRAM clock pins hang one buffer level above the register leaves,
        about 50 ps early. The placed cell count is checked after hold repair.
-     - Run ``route_06``: the SRAM clock pins land 38 to 57 ps ahead of the
+     - Run ``route_10``: the SRAM clock pins land 38 to 57 ps ahead of the
        register mean at SS (clock report) on branches of their own. Hold
-       repair added 2,628 buffers after the tree and 355 at global route,
+       repair added 2,641 buffers after the tree and 419 at global route,
        against some 7,500 that the review estimated without the early clock,
-       and the block holds 78,844 cells after routing. Hold passes at every
-       corner in both modes in sign-off (+3.0 ps at FF), SRAM pins included.
+       and the block holds 78,931 cells after routing. Hold passes at every
+       corner in both modes in sign-off (+3.4 ps at FF), SRAM pins included.
    * - R6
      - The block took the whole 3% IR budget, while the chip's own drop above
        the block's pins adds to it.
@@ -87,9 +87,9 @@ the design as it now stands.
      - None. The 3% is the block's own limit, measured from its M9 pins, and
        the chip's grid above those pins lies outside the block. The
        integration notes state the feed that the block assumes.
-     - Sign-off ir at the workload's power on ``route_06``, fed at the
+     - Sign-off ir at the workload's power on ``route_10``, fed at the
        block's M9 pins as ``integration.rst`` states: VDD drops 1.15% and
-       VSS 2.21% at 90.1 mW (TT), within the 3% limit.
+       VSS 2.21% at 90.2 mW (TT), within the 3% limit.
    * - R7
      - Port registers on separately gated unit branches spread by about
        84 ps, against a window of 5% of the period (42 ps) around the mean.
@@ -99,8 +99,8 @@ the design as it now stands.
      - Clock report and sign-off clocks check. In ``route_02`` the
        useful-skew pass delayed leaf branches that carry port registers and
        spread them to 61.9 ps at SS. The pass now leaves those branches
-       alone, and in ``route_06`` sign-off puts the port registers within
-       33.2 ps of their mean at SS (the clock report 30.8 ps).
+       alone, and in ``route_10`` sign-off puts the port registers within
+       36.0 ps of their mean at SS (the clock report 30.8 ps).
    * - R8
      - A START or WLOAD written during a core reset completed on APB and was
        lost, so the host waited on a core with no job. A core reset in

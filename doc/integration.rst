@@ -5,13 +5,13 @@ Terek-DCE integration notes
 Terek-DCE is delivered as a flat hard block (module ``terek_dce``) that the
 chip places four times, once for each deformable-convolution engine of the
 NPU. All four instances are the same layout with the same ``COLUMNS`` value
-(3). Every figure below comes from the clean run ``route_06`` (``make signoff``
-on a fresh clone of commit ``f3f5a72``, record in ``runs/route_06.rst``) and
-the sign-off checks run on its database, unless another run is named. That
-run passed every check that it finished except ``rebuilt`` (its timing models
-differed from those committed before it), so the block is not yet signed off;
-the README says what is open. The views in ``views/`` are those of
-``route_06``. A figure that rests on the SRAM macros' timing or power is an
+(3). Every figure below comes from the clean run ``route_10`` (``make
+signoff`` on a fresh clone of commit ``24d2b23``, record in
+``runs/route_10.rst``) and the sign-off checks run on its database, unless
+another run is named. That run passed every check but ``rebuilt``, since the
+views committed before it came from an earlier run, so the block is not yet
+signed off; the README says what is open. The views in ``views/`` are those
+of ``route_10``. A figure that rests on the SRAM macros' timing or power is an
 estimate, because the kit gives those macros only a typical view.
 
 Outline and orientation
@@ -80,7 +80,7 @@ Pins
 All signal pins are 0.024 um wide and 0.084 um deep, at a pitch of 0.096 um
 (every second track), on M4 on the west and east edges and on M5 on the south
 edge. The north edge has no pins. Positions are in um from the lower-left
-corner in R0, measured on the pin centres in the abstract of ``route_06``.
+corner in R0, measured on the pin centres in the abstract of ``route_10``.
 
 .. list-table::
    :header-rows: 1
@@ -149,10 +149,10 @@ block's straps or by bumps on them.
 
 The specification's static IR limit of 3% per rail belongs to the block
 alone, measured from its M9 pins; the chip's drop above those pins comes on
-top of it. In ``route_06`` the block dropped 1.15% on VDD and 2.21%
+top of it. In ``route_10`` the block dropped 1.15% on VDD and 2.21%
 on VSS at the sustained workload's power.
 
-At that workload the block draws 90.1 mW at TT (0.70 V), of which
+At that workload the block draws 90.2 mW at TT (0.70 V), of which
 52.8 mW is in the SRAM macros (typical-only models, an estimate).
 That is 129 mA of supply current per instance, and 515 mA for the
 four instances.
@@ -170,7 +170,7 @@ should declare them asynchronous. In scan shift both clock ports are driven at
 The block's clock tree starts at its own clock pins. For each corner the table
 gives the earliest and latest rising clock arrival at the block's clock sinks,
 from ``min_clock_tree_path`` and ``max_clock_tree_path`` of the timing models
-of ``route_06`` (routed block, extracted parasitics, no driving cell on the
+of ``route_10`` (routed block, extracted parasitics, no driving cell on the
 clock pins), and their difference as the skew. The earliest ``clk`` sinks are
 the SRAM clock pins, which the tree clocks ahead of the registers on purpose
 (review R5 in ``design_review.rst``). The register mean is the mean clock
@@ -192,46 +192,46 @@ mean.
      - Port registers
    * - SS
      - ``clk``
-     - 234.8 ps
-     - 323.6 ps
-     - 363.5 ps
-     - 128.7 ps
-     - within 33.2 ps
+     - 223.6 ps
+     - 313.1 ps
+     - 354.5 ps
+     - 130.8 ps
+     - within 36.0 ps
    * - SS
      - ``apb_pclk``
-     - 304.9 ps
-     - 326.1 ps
-     - 333.8 ps
-     - 28.9 ps
-     - within 10.7 ps
+     - 306.8 ps
+     - 326.7 ps
+     - 331.3 ps
+     - 24.5 ps
+     - within 9.7 ps
    * - TT
      - ``clk``
-     - 179.5 ps
-     - 239.6 ps
-     - 277.0 ps
-     - 97.5 ps
-     - within 25.1 ps
+     - 170.3 ps
+     - 231.3 ps
+     - 268.7 ps
+     - 98.3 ps
+     - within 27.6 ps
    * - TT
      - ``apb_pclk``
-     - 225.4 ps
-     - 241.3 ps
-     - 248.8 ps
-     - 23.3 ps
-     - within 8.9 ps
+     - 226.8 ps
+     - 241.5 ps
+     - 245.5 ps
+     - 18.7 ps
+     - within 7.8 ps
    * - FF
      - ``clk``
-     - 147.5 ps
-     - 193.7 ps
-     - 228.2 ps
-     - 80.7 ps
-     - within 20.9 ps
+     - 139.7 ps
+     - 185.7 ps
+     - 220.6 ps
+     - 80.9 ps
+     - within 23.0 ps
    * - FF
      - ``apb_pclk``
-     - 178.8 ps
-     - 191.4 ps
-     - 199.1 ps
-     - 20.3 ps
-     - within 7.9 ps
+     - 179.8 ps
+     - 191.2 ps
+     - 195.4 ps
+     - 15.5 ps
+     - within 6.8 ps
 
 Port budgets
 ============
@@ -380,7 +380,7 @@ that flop is loaded; the chip must not use it as a functional signal.
 Power by mode
 =============
 
-Standard-cell power of the routed block of ``route_06`` at TT with its
+Standard-cell power of the routed block of ``route_10`` at TT with its
 extracted parasitics, the built clock tree and the gate-level activity of the
 testbench's sustained workload, quarter-load and idle runs
 (``scripts/power_ratios.sh``):
@@ -394,22 +394,22 @@ testbench's sustained workload, quarter-load and idle runs
      - Ratio to workload
      - Limit
    * - Sustained workload
-     - 37.08 mW
+     - 37.11 mW
      -
      -
    * - Quarter load
-     - 13.40 mW
+     - 13.41 mW
      - 36.1%
      - at most 40%
    * - Idle
      - 4.73 mW
-     - 12.7%
+     - 12.8%
      - at most 15%
 
 Most of the idle power is the clock tree, which keeps running while the clock
 gates hold the datapath still. In these runs the script counts about 36.5 mW
 for the SRAM macros from their typical-only models; sign-off's power check, by
-its own reading of the same models, counts 52.8 mW of its 90.1 mW at TT on the
+its own reading of the same models, counts 52.8 mW of its 90.2 mW at TT on the
 workload for them. Both macro figures are estimates.
 
 Hand-off views
@@ -526,7 +526,7 @@ constraints, and fails a model wherever it is optimistic: an input's setup or
 hold requirement smaller than the flat one (tolerance 0.01 ps), or a carried
 clock-to-output later (FF) or earlier (SS, TT) than the flat one (tolerance
 0.5 ps, the interpolation at the 5 fF load). A few ports of each interface in
-``route_06`` are listed in ``runs/route_06.rst``.
+``route_10`` are listed in ``runs/route_10.rst``.
 
 Netlists, layout and constraints
 --------------------------------
@@ -553,4 +553,4 @@ Known limitations
 - ``test_mode`` is not read inside the block, which has synchronous resets
   and no clock multiplexer; the chip drives it for its own test controller.
 - The block was signed off alone, in R0. No chip with four instances was
-  timed flat here; the block's worst hold slack is +3.0 ps at FF.
+  timed flat here; the block's worst hold slack is +3.4 ps at FF.

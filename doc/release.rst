@@ -8,21 +8,23 @@ empty build folder, uninterrupted, beside the locked limits) gives SIGNOFF PASS
 with ``signoff run signoff/terek_dce.toml --release``, nothing open, and
 ``lock``, ``rebuilt``, ``faults``, ``goals`` and ``record`` judged. These notes
 give what that release holds and the figures of the last clean run,
-``route_06`` (commit ``f3f5a72``, record ``runs/route_06.rst``), which did not
-pass.
+``route_10`` (commit ``24d2b23``, record ``runs/route_10.rst``), which did not
+pass only because the views committed before it came from an earlier run.
 
 Verdict of the last clean run
 =============================
 
-``route_06`` reached the sign-off command and the own checks. ``rebuilt``
-failed: the abstract and both SDC files equalled the committed ones, and the
-three timing models did not (599 to 705 Liberty entries beyond 1% and
-0.5 ps), because they had been committed from a trial build and the
-clock-tree stage does not repeat exactly from run to run (``runs/route_06.rst``).
-Every other check that ended passed, 28 in all; ``faults`` and ``record`` had
-not ended when the run was stopped, so it printed no verdict line. Every own check passed. The same ``--release`` run on the trial
-build (``runs/route_05.rst``) gave SIGNOFF PASS with all nine planted faults
-caught.
+::
+
+    SIGNOFF FAIL terek_dce (not signed off): 30 passed; failed: rebuilt; not applicable: frozen, antenna, levels
+
+``rebuilt`` failed: the abstract and both SDC files equalled the committed
+ones, and the three timing models did not, because they had been committed
+from ``route_06``, whose clock-tree stage had flipped one flop that
+``route_10``'s did not (``runs/route_07.rst``). Every other check passed,
+``faults`` (9 of 9 planted faults caught, 2,212 s) and ``record`` (19 of 19 figures within their tolerance of ``runs/signoff.csv``) among them, and every own
+check passed. The views in ``views/`` are now those of ``route_10``, and the
+flow no longer runs the step that flipped the flop.
 
 What the release holds
 ======================
@@ -43,7 +45,7 @@ What the release holds
 Figures against the targets
 ===========================
 
-All figures are from ``route_06`` and the sign-off checks run on its database,
+All figures are from ``route_10`` and the sign-off checks run on its database,
 unless another source is named.
 
 .. list-table::
@@ -56,15 +58,15 @@ unless another source is named.
      - Source
    * - Core clock at SS, 5% OCV
      - 842 ps
-     - setup WNS +4.5 ps (-0.7 ps routed before the ECO, 23 swaps)
+     - setup WNS +12.3 ps (+12.3 ps routed before the ECO; the ECO made one swap, for hold in shift at FF)
      - sign-off slack
    * - Hold, every corner, both modes
      - 0 ps, 8 ps uncertainty
-     - +3.0 ps at FF, +8.2 ps at TT, +11.9 ps at SS (func and shift alike)
+     - +3.4 ps at FF, +13.6 ps at TT, +24.7 ps at SS (func and shift alike)
      - sign-off slack
    * - Port registers
      - within 42.1 ps of the mean
-     - 33.2 ps at SS, 25.1 ps at TT, 20.9 ps at FF
+     - 36.0 ps at SS, 27.6 ps at TT, 23.0 ps at FF
      - sign-off clocks
    * - Sustained throughput
      - at least 0.9 taps per cycle
@@ -76,23 +78,23 @@ unless another source is named.
      - tests/latency/run_latency.sh
    * - SLVT share
      - at most 28% of cells
-     - 9.44% routed, 12.27% synthesized
+     - 9.69% routed, 12.27% synthesized
      - scripts/slvt_share.tcl
    * - Idle standard-cell power
      - at most 15% of full load
-     - 12.7% (4.73 of 37.08 mW)
+     - 12.8% (4.73 of 37.11 mW)
      - scripts/power_ratios.sh, routed with SPEF, TT
    * - Quarter-load standard-cell power
      - at most 40% of full load
-     - 36.1% (13.40 of 37.08 mW)
+     - 36.1% (13.41 of 37.11 mW)
      - scripts/power_ratios.sh, routed with SPEF, TT
    * - Static IR drop
      - at most 3% per rail
-     - VDD 1.15%, VSS 2.21% at 90.1 mW (TT)
+     - VDD 1.15%, VSS 2.21% at 90.2 mW (TT)
      - sign-off ir
    * - Cells
      - about 50,000 placed, ceiling 100,000
-     - 78,844 routed, 70,497 synthesized
+     - 78,931 routed, 70,497 synthesized
      - flow reports, sign-off size
    * - Outline
      - width 1.6 x height, die_area_um2 34,517 to 34,519
@@ -100,20 +102,20 @@ unless another source is named.
      - sign-off goals, floorplan check
    * - Routing
      - no overflow, no DRC marker
-     - global route 0 overflow; detailed route 0 markers after the repair
+     - global route 0 overflow; detailed route 0 markers
      - flow, sign-off routing
    * - Full sign-off
      - SIGNOFF PASS with --release
-     - FAIL in ``rebuilt``; 28 other checks passed; ``faults`` and ``record`` not ended
+     - FAIL in ``rebuilt`` only (views committed from an earlier run); 30 checks passed
      - signoff run --release
 
 Views and checksums
 ===================
 
 The committed views in ``views/`` are those that ``make views`` built in
-``route_06``. The other views are rebuilt by ``make views`` and not committed
+``route_10``. The other views are rebuilt by ``make views`` and not committed
 (the project commits no netlist, GDS or SPEF). SHA-256 of each file as
-``route_06`` built it:
+``route_10`` built it:
 
 .. list-table::
    :header-rows: 1
@@ -127,13 +129,13 @@ The committed views in ``views/`` are those that ``make views`` built in
      - ``be159aecdd1ced4480255a9a4644285d3c0989106442452cbbe5d2b908de7da9``
    * - ``terek_dce_ss.lib``
      - yes
-     - ``84d5e51b337492513719221508e2a6d881330dcef197dcbd06b2922b77e16e0d``
+     - ``9294313d6d8a679e5e0472cea68215d2e6603750a222ae01b2381aba97b7ce3c``
    * - ``terek_dce_tt.lib``
      - yes
-     - ``7013f92b041d82de88e692fa83ad263c4112837ec79cb1fd89b1d4675ff0f079``
+     - ``3cad8555bab55dc43bf0d36ca551979c3fe67446a97fc33f8e8799768bef7019``
    * - ``terek_dce_ff.lib``
      - yes
-     - ``3f36129f3de1a49c231a8b4971c0da1c6724d03e11f149b21d065f21c23568b4``
+     - ``0433beb90c27807540823c82ea698a8bf24c178bc59694e22e09efe812c813d3``
    * - ``terek_dce_func.sdc``
      - yes
      - ``919dd2b435d46c09017c90ced73a8cfb902a0bb8c9634e8cb936f6dc45585973``
@@ -142,24 +144,29 @@ The committed views in ``views/`` are those that ``make views`` built in
      - ``c2a33f7dcee352e99931fd07872bc240bddb15542e4108579978fce2532c816b``
    * - ``terek_dce.v``
      - no
-     - ``305ed8c4b5f6775c20ca637f916e57170935fcfe70620e9fbc78f602d4493998``
+     - ``8047ad0d9f75a60c3638f085e079c37569fcf136a9be0b0cfbb50379b3759f3c``
    * - ``terek_dce_power.v``
      - no
-     - ``f53d6a4001ba62deeaf758d28eb8c203f1206c1ebfd7cb6d9a76b50b108f14a4``
+     - ``cd0c52ca9fa8b704602c8e07616131da7f508fa52844ebb4d53858e2d4d99961``
    * - ``terek_dce.def``
      - no
-     - ``04128cda10a4e30aa7e22d6906b3601da358b835553664ef43bf48466dd901d3``
+     - ``dfffab1b79825fa9c2153ca11703d8d1749496c9f43fdd3b4291c9bef537f4e1``
    * - ``terek_dce.spef``
      - no
-     - ``205f2371c806f8263600480b78665c0fa11f623a0c9e497cc67a08dff3ccfd5d``
+     - ``2d5bc8c4d24412043c9118fa3c3f729aba313cb55cbe293c693261d69606a909``
    * - ``terek_dce.gds``
      - no
-     - ``96e4607dc1033d92bd1d4e314752977a1603f2ae08316aac414849a0bc08c314``
+     - ``704a0904737ee60e47af720505e5370bf00f1d86d675d5b2c8bbd40fa89d986e``
 
-The flow does not yet repeat exactly from one run to the next (the setup
-repair after the clock tree differs in a few buffers), so a new run builds
-views that differ slightly from these; that is what kept ``route_06`` from
-passing ``rebuilt``.
+Until commit ``9b2b8de`` the flow did not repeat exactly from one run to the
+next: ``optimize_mirroring`` in the clock-tree stage flipped one flop in some
+runs and not in others, and every later stage followed
+(``runs/route_07.rst``). The step is out of the flow. ``route_09`` and
+``route_10``, clean runs of this flow on two machines, gave the same figures
+at every stage and the same routed layout picture, byte for byte
+(``runs/route_10.rst``); ``route_09``'s build was lost with its machine, so
+their files could not be compared. The release run is to rebuild the views of
+``route_10``, and ``rebuilt`` holds it to them.
 
 Known limitations, misses and weaknesses
 ========================================
@@ -169,14 +176,15 @@ Each item below is also listed in the README.
 - The SRAM macros have only a typical timing and power view in the kit, so
   every figure that passes through them (their paths at SS and FF, 52.8 mW of
   macro power at the workload) is an estimate.
-- Cells: 78,844 routed against the plan's 50,000 (ceiling 100,000). The
+- Cells: 78,931 routed against the plan's 50,000 (ceiling 100,000). The
   specification's cell plan explains the excess by unit; nothing was padded
   or cut.
-- Setup at SS is met after the ECO stage's threshold swaps; the routed
-  database before the ECO missed by 0.7 ps on one endpoint (5.5 ps in ``route_04``). The worst paths before the
-  ECO start at the interpolator's slot register ``two_column``, which drives
-  all eight lanes through about 115 ps of buffers; a copy in each lane is the
-  known RTL fix and was not made in this release.
+- Setup at SS was met before the ECO in ``route_10`` (+12.3 ps); in
+  ``route_06`` and ``route_08``, whose trees differed, the routed database
+  missed by 0.7 and 7.4 ps before the ECO. Those worst paths started at the
+  interpolator's slot register ``two_column``, which drives all eight lanes
+  through about 115 ps of buffers; a copy in each lane is the known RTL fix
+  and was not made.
 - Each timing model carries one side of the clock-to-output: the FF model the
   earliest path (hold), the SS and TT models the latest (setup). Hold at SS
   and setup at FF at the outputs need flat timing.

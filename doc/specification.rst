@@ -13,10 +13,11 @@ it four times.
 Each figure in this document is an estimate from the plan, a figure derived
 here from the specification's numbers, or a measurement, which names the run
 or commit that made it. The design has been taken to GDS and through sign-off
-in full four times, most recently in the clean run ``route_06`` (commit
-``f3f5a72``, the frozen RTL with the changes whose reasons the README gives),
-which passed every check that it finished except the comparison of its
-rebuilt views with those committed before it; the README lists what is open.
+in full several times, most recently in the clean run ``route_10`` (commit
+``24d2b23``, the frozen RTL with the changes whose reasons the README gives),
+which passed every check except the comparison of its rebuilt views with
+those committed before it, which an earlier run had built; the README lists
+what is open.
 The ports, registers and stream formats are specified in ``interface.rst``.
 
 Operation
@@ -1005,7 +1006,7 @@ Targets
 
 The table lists the specification's targets, the figure that the plan or
 this document gives for each, and what has been measured so far, on the
-routed design of the clean run ``route_06`` and the sign-off checks on it.
+routed design of the clean run ``route_10`` and the sign-off checks on it.
 
 .. list-table::
    :header-rows: 1
@@ -1018,16 +1019,16 @@ routed design of the clean run ``route_06`` and the sign-off checks on it.
    * - Core clock at SS, 5% OCV
      - 842 ps
      - closed by sign-off timing
-     - setup WNS +4.5 ps at SS (sign-off, ``route_06``)
+     - setup WNS +12.3 ps at SS (sign-off, ``route_10``)
    * - Hold at SS and FF
      - 8 ps uncertainty
      -
-     - func and shift +3.0 ps at FF, +8.2 ps at TT, +11.9 ps at SS
-       (sign-off, ``route_06``)
+     - func and shift +3.4 ps at FF, +13.6 ps at TT, +24.7 ps at SS
+       (sign-off, ``route_10``)
    * - Port register arrival spread
      - within 42 ps of the mean
      - one balanced subtree (plan)
-     - 33.2 ps at SS (sign-off, ``route_06``)
+     - 36.0 ps at SS (sign-off, ``route_10``)
    * - Sustained throughput
      - at least 0.9 taps per cycle
      - 0.940 for a long strip, 0.951 for the workload run's span (derived)
@@ -1039,28 +1040,28 @@ routed design of the clean run ``route_06`` and the sign-off checks on it.
    * - Placed cells
      - about 50,000, ceiling 100,000
      - about 50,000 (plan)
-     - 78,844 routed (``route_06``)
+     - 78,931 routed (``route_10``)
    * - SLVT share
      - at most 28% of cells
      -
-     - 9.44% routed, 12.27% synthesized (``route_06``)
+     - 9.69% routed, 12.27% synthesized (``route_10``)
    * - Static IR drop per rail
      - at most 3%
      -
-     - VDD 1.15%, VSS 2.21% (sign-off, ``route_06``)
+     - VDD 1.15%, VSS 2.21% (sign-off, ``route_10``)
    * - Idle standard-cell power
      - at most 15% of full load
      -
-     - 12.7%, 4.73 of 37.08 mW (``route_06``, routed with SPEF, TT)
+     - 12.8%, 4.73 of 37.11 mW (``route_10``, routed with SPEF, TT)
    * - Quarter-load standard-cell power
      - at most 40% of full load
      -
-     - 36.1%, 13.40 of 37.08 mW (``route_06``, routed with SPEF, TT)
+     - 36.1%, 13.41 of 37.11 mW (``route_10``, routed with SPEF, TT)
    * - Outline
      - width 1.6 x height, 54% utilization
      - about 224 x 140 um (plan)
      - die 235.008 x 146.880 um, 53.65% (``route_02``), frozen; 53.1%
-       with the netlist of ``route_06``
+       with the netlist of ``route_10``
    * - Array columns
      - 3 to 4
      - 4 (plan)
