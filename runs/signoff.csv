@@ -3,16 +3,16 @@ terek_dce,bench_cycles,5393
 terek_dce,bench_taps_per_cycle,0.951
 terek_dce,bench_window_end_ns,4302.2
 terek_dce,bench_window_start_ns,1752.62
-terek_dce,cell_area_um2,10809.6
+terek_dce,cell_area_um2,10817.7
 terek_dce,core_area_um2,32886.9
 terek_dce,die_area_um2,34518
 terek_dce,excepted_endpoints,1304
 terek_dce,exceptions,8
-terek_dce,hold_slack_ns,0.002504
+terek_dce,hold_slack_ns,0.003392
 terek_dce,max_delays_ns,0.842
 terek_dce,period_ns,0.842
-terek_dce,power_mw,90.1137
-terek_dce,setup_slack_ns,0.005654
+terek_dce,power_mw,90.1518
+terek_dce,setup_slack_ns,0.012327
 terek_dce,synth_cells,70497
 terek_dce,timed_endpoints,41592
-terek_dce,wire_length_um,458795
+terek_dce,wire_length_um,459329
