@@ -96,6 +96,16 @@ and 20 more passing (design, size, structure, equiv, placement, grid, bench, ele
 parasitics, corners, coverage, crossings, power, exceptions, constrained, sdc, macros, gatesim,
 mutants, rtl).
 
+Recorded figures
+================
+
+``signoff run signoff/terek_dce.toml -D build=build/terek_dce -j 4 --only
+bench,size,placement,routing,power,slack,sdc,exceptions,constrained,record --record`` on this
+run's build, with an output folder of its own, renewed the 17 figures of ``runs/signoff.csv``
+from this run (verdict ``SIGNOFF PARTIAL``, 9 passed, ``record`` not applicable while writing).
+Before, the file held ``route_04``'s figures, against which this run's ``record`` check had
+passed.
+
 Timing models against the flat block
 ====================================
 
@@ -195,6 +205,17 @@ figures per corner is written to ``build/terek_dce/compare/table.txt``.
     irq              ff     max      289.60    304.68   -15.08  not carried
     irq              ff     min      262.02    262.02     0.00  ok
 
+
+Repeat test from the next commit
+================================
+
+A third clean run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone of
+``0856a89`` (this run's views committed) with an empty build folder, started when this run's
+views were written and ran beside its sign-off. It was stopped when this work was handed in, after its detailed route. Its synthesized netlist
+and placement DEF equal this run's, byte for byte; its databases after the tree and its hold
+repair and after global routing and its repair, written as DEF, equal this run's; and its detailed
+route reported the same violation count as this run's at every one of the 24 iterations, ending at 0,
+and gave a routed database whose DEF equals this run's. Its ECO, views and sign-off did not run.
 
 Layout
 ======

@@ -11,16 +11,19 @@ The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the plan review is `doc/design_review.rst`, and the notes for chip
 integration, with the hand-off views, are `doc/integration.rst`.
 
-<img src="runs/img/route_06.png" width="480" alt="Routed layout, run route_06">
+<img src="runs/img/route_10.png" width="480" alt="Routed layout, run route_10">
 
-Routed layout of run `route_06` (banks in two rows on the west, weight buffer in the north-east
+Routed layout of run `route_10` (banks in two rows on the west, weight buffer in the north-east
 beside the keep-out, im2col buffer in the east half; M8 and M9 supply straps drawn over the
 cells).
 
-**Release 1.0 is not made yet**: the last clean run, `route_06` (commit `f3f5a72`), passed
-every sign-off check that it finished except `rebuilt`, because the flow does not yet repeat
-exactly from run to run (below). The release notes as they stand are `doc/release.rst`; the
-hand-off views, from `route_06`, are in `views/`.
+**Release 1.0 is not made yet.** The last clean run, `route_10` (commit `24d2b23`), passed
+every sign-off check but `rebuilt`: the views committed before it came from an earlier run,
+and until this flow the runs did not repeat exactly. The cause, a placement step that flipped
+one flop from run to run, is found and taken out of the flow (`runs/route_07.rst`), and the
+views in `views/` are now those of `route_10`. The release run is the next clean
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` of this flow, which is to rebuild them;
+`route_10` took 4 h 40 min. The release notes as they stand are `doc/release.rst`.
 
 ## RTL freeze and outline
 
@@ -49,56 +52,53 @@ the netlist of `route_04` the core starts at 53.1%:
 
 ## Sign-off
 
-`make signoff THREADS=8 SIGNOFF_FLAGS=--release` ran in a fresh clone of commit `f3f5a72` beside
-the locked limits, with an empty build folder (run `route_06`, record in `runs/route_06.rst`). It
-rebuilt every stage from synthesis to the GDS and the hand-off views, then ran
-`signoff run signoff/terek_dce.toml --release` beside the own checks on that build.
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` ran in a fresh clone of commit `24d2b23` beside
+the locked limits, with an empty build folder, uninterrupted (run `route_10`, record in
+`runs/route_10.rst`). It rebuilt every stage from synthesis to the GDS and the hand-off views,
+then ran `signoff run signoff/terek_dce.toml --release` beside the own checks on that build:
 
-The sign-off command's `rebuilt` check failed: the LEF and both SDC files equal those committed,
-but the three timing models differ from the ones committed before the run (599 to 705 Liberty
-entries beyond 1% and 0.5 ps, on the fill, offset and output ports and the clock latency). They
-had been built by a trial of the same flow on the routed database of `route_04` (`route_05`), and
-the clock-tree stage does not repeat exactly from run to run, so the two builds differ from the
-tree on. Every other check that ended passed (28 checks: lock, bench, coverage, mutants,
-gate-level simulation, equivalence, crossings, placement, routing with 0 markers, grid, IR, DRC,
-LVS, slack in both modes at every corner, clocks, power, goals and the rest); `faults` and
-`record`, which come last, had not ended when the run was stopped, so it gave no verdict line. The own checks passed: latency, SLVT (synthesis and routed), crossing
-flops, floorplan targets, clock report, scan shift, four-state, power ratios, and the timing models against the flat block at SS, TT and FF (1,288 figures each, none optimistic). The
-views in `views/` are now those of `route_06`. The same `--release` run, faults included, gave
-SIGNOFF PASS on the trial build, whose views were the committed ones (`runs/route_05.rst`).
+    SIGNOFF FAIL terek_dce (not signed off): 30 passed; failed: rebuilt; not applicable: frozen, antenna, levels
+
+`rebuilt` failed because the committed views were those of `route_06`, built by a flow whose
+clock-tree stage flipped one flop from run to run; the LEF and both SDC files equalled the
+committed ones, the three timing models did not. Every other check passed, `faults` (9 of 9
+planted faults caught, 2,212 s) and `record` (19 of 19 figures within their tolerance of
+`runs/signoff.csv`) among them, and every own check passed: latency, SLVT (synthesis and
+routed), crossing flops, floorplan targets, clock report, scan shift, four-state, power ratios,
+the timing models against the flat block at SS, TT and FF, and the cell plan. The views in
+`views/` are now those that `route_10` built.
 
 | Mode | Corner | Setup WNS | Hold WNS |
 |---|---|---|---|
-| func | SS | +4.5 ps | +11.9 ps |
-| func | TT | +109.7 ps | +8.2 ps |
-| func | FF | +150.5 ps | +3.0 ps |
-| shift | SS | +4,618.2 ps | +11.9 ps |
-| shift | TT | +4,705.2 ps | +8.2 ps |
-| shift | FF | +4,749.6 ps | +3.0 ps |
+| func | SS | +12.3 ps | +24.7 ps |
+| func | TT | +91.6 ps | +13.6 ps |
+| func | FF | +131.7 ps | +3.4 ps |
+| shift | SS | +4,606.7 ps | +24.7 ps |
+| shift | TT | +4,695.9 ps | +13.6 ps |
+| shift | FF | +4,740.9 ps | +3.4 ps |
 
-These are sign-off's slack check on the database of `route_06`, run with `--only
-slack,clocks,power,ir` beside the full run, to have its figures before the run was stopped.
+These are the sign-off command's slack check in `route_10`.
 
 ## Targets and results
 
-Figures come from run `route_06` (commit `f3f5a72`) and the sign-off checks on its database.
+Figures come from run `route_10` (commit `24d2b23`) and the sign-off checks on its database.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 842 ps | setup WNS +4.5 ps (-0.7 ps routed before the ECO, on one endpoint; 23 swaps) | sign-off slack |
-| Hold | 0 ps at every corner, 8 ps uncertainty | +3.0 ps at FF, +8.2 ps at TT, +11.9 ps at SS, in both modes | sign-off slack |
-| Port registers | within 42.1 ps of the mean | 33.2 ps at SS | sign-off clocks |
+| Core clock at SS | 842 ps | setup WNS +12.3 ps (+12.3 ps routed before the ECO; the ECO made one swap, for hold in shift at FF) | sign-off slack |
+| Hold | 0 ps at every corner, 8 ps uncertainty | +3.4 ps at FF, +13.6 ps at TT, +24.7 ps at SS, in both modes | sign-off slack |
+| Port registers | within 42.1 ps of the mean | 36.0 ps at SS | sign-off clocks |
 | Sustained throughput | at least 0.9 taps per cycle | 0.951 | bench run `test=workload` |
 | Offset port to im2col write | at most 15 cycles | 14 | `tests/latency/run_latency.sh` |
-| SLVT share | at most 28% of cells | 9.44% routed, 12.27% synthesized | `scripts/slvt_share.tcl` |
-| Idle standard-cell power | at most 15% of full load | 12.7% (4.73 of 37.08 mW) | `scripts/power_ratios.sh`, routed with SPEF, TT |
-| Quarter-load standard-cell power | at most 40% of full load | 36.1% (13.40 of 37.08 mW) | `scripts/power_ratios.sh`, routed with SPEF, TT |
-| Static IR drop | at most 3% per rail | VDD 1.15%, VSS 2.21% at 90.1 mW | sign-off ir |
-| Cells | about 50,000 placed | 78,844 routed, 70,497 synthesized (per unit in the specification) | flow reports, `scripts/cell_plan.py` |
-| Starting utilization | 54% | 53.65% when the outline was frozen (`route_02`); 55.9% routed | `runs/route_06.rst` |
+| SLVT share | at most 28% of cells | 9.69% routed, 12.27% synthesized | `scripts/slvt_share.tcl` |
+| Idle standard-cell power | at most 15% of full load | 12.8% (4.73 of 37.11 mW) | `scripts/power_ratios.sh`, routed with SPEF, TT |
+| Quarter-load standard-cell power | at most 40% of full load | 36.1% (13.41 of 37.11 mW) | `scripts/power_ratios.sh`, routed with SPEF, TT |
+| Static IR drop | at most 3% per rail | VDD 1.15%, VSS 2.21% at 90.2 mW | sign-off ir |
+| Cells | about 50,000 placed | 78,931 routed, 70,497 synthesized (per unit in the specification) | flow reports, `scripts/cell_plan.py` |
+| Starting utilization | 54% | 53.65% when the outline was frozen (`route_02`); 55.95% routed | `runs/route_10.rst` |
 | Outline | width 1.6 times height, `die_area_um2` 34,517 to 34,519 | die 235.008 x 146.880 um, 34,517.98 um2 | floorplan check, sign-off goals |
-| Routing | no overflow, no DRC marker | global route 0 overflow; detailed route 0 markers after the repair | flow, sign-off routing |
-| Full sign-off | SIGNOFF PASS | FAIL in `rebuilt` (timing models differ from the committed ones); 28 other checks passed; `faults` and `record` not ended | `signoff run --release`, `route_06` |
+| Routing | no overflow, no DRC marker | global route 0 overflow; detailed route 0 markers | flow, sign-off routing |
+| Full sign-off | SIGNOFF PASS | FAIL in `rebuilt` only (views committed from an earlier run); 30 checks passed | `signoff run --release`, `route_10` |
 
 ## Running it
 
@@ -116,14 +116,16 @@ with a count of passed and failed steps.
 rebuilds every result from the committed files: synthesis, scan, floorplan, grid, placement,
 clock tree, global and detailed routing, the ECO stage, fill, the final database, the GDS and
 the hand-off views (`make views`), then runs the sign-off command and every own check
-(`scripts/signoff_all.sh`) and ends with a count. A full run takes about three hours at
-8 threads. Each stage redoes itself when the content of its inputs changes. At a fixed thread
-count synthesis, the floorplan, placement, the hold repair after the tree, detailed routing and
-the ECO stage repeat exactly on equal inputs, but the clock-tree stage does not quite: `route_04`
-and `route_06` placed the same, and their databases after the tree and its setup repair differ
-in the numbering of a few buffers and the orientation of one flop, which every later stage then
-follows; two runs of that stage side by side on one placement differed in the orientation of one
-flop, and two at one thread were equal, so the stage runs at one thread (`runs/route_06.rst`). The route stage routes the nets around any marker that the router
+(`scripts/signoff_all.sh`) and ends with a count. A full run takes about three hours to the
+views at 8 threads, and the sign-off command with its planted faults about 90 minutes more
+(`route_10`). Each stage redoes itself when the content of its inputs changes. OpenROAD runs with address randomization off, the clock-tree stage at one thread, and neither the
+clock-tree nor the hold stage runs `optimize_mirroring`, which flipped one flop from run to run on
+equal databases and so changed every later stage (`runs/route_07.rst`). With that, `route_09`
+and `route_10`, clean runs of this flow on two machines, gave the same figures at every stage
+and the same routed layout, byte for byte in its picture (`runs/route_10.rst`); a third clean run, from the commit that holds `route_10`'s views, repeated `route_10`'s
+databases through detailed routing, written as DEF, byte for byte before it was stopped at
+hand-in.
+The route stage routes the nets around any marker that the router
 leaves again, after moving the cell at the marker away from its supply via stack, and fails while
 one remains. The ECO stage moves cells on failing setup paths one
 threshold flavor faster and data cells on failing hold paths one slower, on the extracted routed
@@ -181,9 +183,9 @@ under `$FLOW_HOME`.
 
 ## Closed and open
 
-Figures are from run `route_06` (commit `f3f5a72`) and the runs named. The README's test command
-passed on a clean clone with an empty HOME at 4 threads, beside the full run, 10 steps passed and
-0 failed, on commit `98b6aa2` and again on `5b590fc`; the commits after it change documents and the thread count of the clock-tree stage, which CI does not run.
+Figures are from run `route_10` (commit `24d2b23`) and the runs named. The README's test command
+passed on a clean clone with an empty HOME at 4 threads, 10 steps passed and 0 failed, on commit
+`24d2b23` and again on `5744dd4`; the commits after it change records and documents.
 
 Closed:
 - Specification, interface, review tables, reference model, RTL and testbench; bench, coverage
@@ -194,38 +196,39 @@ Closed:
 - RTL freeze at `9b41919`, the outline frozen with it (also a sign-off goal), and the changes
   since, each with its reason.
 - Hold in both modes at every corner: the hold repair after the tree, after global route and in
-  the ECO checks the `func` and `shift` constraints at FF (+3.0 ps at FF in `route_06`).
+  the ECO checks the `func` and `shift` constraints at FF (+3.4 ps at FF in `route_10`).
 - Crossings: each crossing starts on its own flop (`scripts/crossing_flops.py` on the
   synthesized netlist, and sign-off crossings 9 of 9).
-- Setup at every corner in both modes (+4.5 ps at SS). The routed database of `route_06` missed
-  by 0.7 ps on one endpoint before the ECO (5.5 ps in `route_04`), and the ECO took 23 threshold
-  swaps.
+- Setup at every corner in both modes (+12.3 ps at SS). The routed database of `route_10` met
+  setup at SS before the ECO (+12.3 ps), so the ECO was a touch-up (one swap, for hold in shift at FF); in
+  `route_06` and `route_08`, whose trees differed, it had missed by 0.7 and 7.4 ps.
 - Routing: the router's last marker (M3 spacing at a VSS via stack, on a flop's scan-enable pin)
   is removed by the route stage's repair, which moves the cell away from the stack and routes
-  the nets around it again (`runs/route_05.rst`); `route_06` routed with 0 markers.
+  the nets around it again (`runs/route_05.rst`); `route_10` routed with 0 markers.
 - The cell plan by unit in the specification, from the netlists of `route_04`.
-- Timing models that are safe for hold at FF and for setup at SS and TT, built by `route_06`, with
-  an own check that compares them with the flat block; it passed on `route_06` and fails on a
-  model built the former way (planted fault).
+- Timing models that are safe for hold at FF and for setup at SS and TT, with an own check that
+  compares them with the flat block; it passed on `route_10` and fails on a model built the
+  former way (planted fault).
 - Own checks on the final database: scan shift, four-state, SLVT, power ratios, latency,
   floorplan targets (with the frozen outline), the clock report, the crossing flops and the model
   comparison, in `make signoff`; each has a planted fault, and all nine faults were caught in the
-  `--release` run on the trial build of `route_05`.
-- Hand-off views committed in `views/` and held by `[[rebuilt]]`; integration notes
-  (`doc/integration.rst`) with the figures of `route_06`.
+  clean `--release` runs `route_08` and `route_10`.
+- Hand-off views committed in `views/` (those of `route_10`) and held by `[[rebuilt]]`;
+  integration notes (`doc/integration.rst`) with the figures of `route_10`.
+- Runs that repeat: the flop that `optimize_mirroring` flipped from run to run is the cause
+  of every difference between clean runs so far (`runs/route_07.rst`); the step is out of the
+  clock-tree and hold stages, and OpenROAD runs with address randomization off.
 
 Open:
-- SIGNOFF PASS, and with it release 1.0. `route_06` failed `rebuilt` only, among the checks that ended; with the
-  views now committed from it, the next clean run needs a clock-tree stage that repeats (below), or
-  it will build views that differ again.
-- Reproducible runs: at 8 threads the clock-tree stage (tree, setup repair, detailed placement)
-  does not repeat on one placement, so a clean run could not rebuild views committed from another
-  run. Two runs at one thread were equal to each other and to `route_06`'s, so the stage now runs
-  at one thread; no full run has used it yet. Next: a clean `--release` run, which should rebuild
-  the views of `route_06` now committed.
-- Setup before the ECO (-0.7 ps): the interpolator's slot register `two_column` drives all eight
-  lanes through about 115 ps of buffers; a copy in each lane is the known RTL change, not made.
-- Cells are 78,844 against the plan's 50,000; the specification explains the excess by unit.
+- SIGNOFF PASS, and with it release 1.0. `route_10` failed `rebuilt` only, since the views
+  committed before it came from `route_06`; its own views are now committed. The next clean
+  `--release` run of this flow must rebuild them; that it will rests on `route_09` and
+  `route_10` repeating each other's figures and on the partial third run in
+  `runs/route_10.rst`, not yet on a full run from a commit that holds these views.
+- The interpolator's slot register `two_column` drives all eight lanes through about 115 ps of
+  buffers; it set the worst path before the ECO in `route_06`. A copy in each lane is the known
+  RTL change, not made; `route_10` met setup before the ECO without it.
+- Cells are 78,931 against the plan's 50,000; the specification explains the excess by unit.
 - The specification's refill timeline (row written in cycles t+5 to t+36, first tap of the next
   row at t+38) runs two cycles ahead of a bench trace of the RTL, before and after the fill port
   register (writes at t+7 to t+38, next tap at t+40). The measured throughput (0.951) stands; the
