@@ -648,29 +648,67 @@ The window of a row fills the whole 32-row ring. At stride 1 the row that
 enters the window of row ``v + 1`` (``R = T(v) + 32``) overwrites the row
 that leaves it, so it can be accepted only after the last tap of row ``v``
 has been accepted, and row ``v + 1`` cannot start until it has been written.
-If the last tap of row ``v`` is accepted in cycle ``t``, that tap is picked
-and drives the bank pins in cycle ``t + 4``, after which no sample needs row
-``R - 32``. The 32 beats of row ``R`` are then written, one a cycle, in
-cycles ``t + 5`` to ``t + 36``, into banks that no sample is using. In cycle
-``t + 37`` the written-row count is updated and the batch start rule
-releases ``offs_ready``, so the first tap of row ``v + 1`` is accepted in
-cycle ``t + 38`` at the earliest.
+The table follows one refill with a fill stream that offers a beat in every
+cycle. Cycle ``t`` is the one in which the last offset beat of row ``v`` is
+accepted.
 
-About 37 cycles are lost per output row (32 fill cycles and about 5 pipeline
-cycles). In a long strip every output row waits for one refill, so the
-sustained rate is bounded by::
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Event
+   * - ``t + 1``
+     - The offset port has moved on to row ``v + 1``, so fill row ``R`` may
+       now be accepted.
+   * - ``t + 2`` to ``t + 4``
+     - ``fill_ready`` is high, and the first three beats of row ``R`` are
+       taken into the port register and the two beat buffers, where they
+       wait. ``fill_ready`` is then low until ``t + 8``.
+   * - ``t + 3``
+     - The last two taps of row ``v`` enter the issue window.
+   * - ``t + 4``
+     - They are picked and drive the bank pins. No later sample needs row
+       ``R - 32``.
+   * - ``t + 5``
+     - The taps are in the bank-read stage, where the issue progress counts
+       them as the last of row ``v``.
+   * - ``t + 6``
+     - The issue progress has moved past row ``R - 32``, and the waiting
+       beat's writable flag is set from it at the end of the cycle.
+   * - ``t + 7`` to ``t + 38``
+     - The 32 beats of row ``R`` are written, one a cycle, into banks that no
+       sample is using. The port takes the other 29 beats from ``t + 8`` to
+       ``t + 36``.
+   * - ``t + 39``
+     - The written-row count reaches ``R + 1``, which meets the batch start
+       rule of row ``v + 1``.
+   * - ``t + 40``
+     - ``offs_ready`` is high, and the first beat of row ``v + 1`` is
+       accepted.
+   * - ``t + 41``
+     - The port has held two tap tokens since ``t + 3``, so the second beat
+       is accepted at once. Later beats follow every second cycle.
+
+At one tap a cycle the first beat of row ``v + 1`` would be accepted in cycle
+``t + 2``, so it comes 38 cycles late. The back-to-back second beat makes up
+one of them, and a refill costs 37 cycles. These are the 32 write cycles and
+6 pipeline cycles (``t + 2`` to ``t + 6`` and ``t + 39``), less the one made
+up. In a long strip every output row waits for one refill, so the sustained
+rate is bounded by::
 
     576 / (576 + 37) = 0.940 taps per cycle
 
 This clears the goal of 0.9 by about 4%, which covers bank conflicts and fill
 beats that wait. It needs the fill stream to offer a beat in every cycle of a
-refill. The goal allows ``576 / 0.9 - 576 = 64`` lost cycles a row, so the 32
-beats of a refill must arrive within about 59 cycles after the pipeline's 5,
-which is an average fill rate of at least 0.55 beats a cycle. At one beat every
-second cycle a row loses about 69 cycles and the bound falls to
-``576 / 645 = 0.893``, below the goal. A stride-2 job brings in two rows per output row, so it loses
-about 69 cycles a row and is bounded near 0.89. The goal is set for the
-stride-1 workload.
+refill. The goal allows ``576 / 0.9 - 576 = 64`` lost cycles a row. The 5
+cycles of a refill besides its writes do not depend on the fill, so the 32
+writes may spread over about 59 cycles, which is an average fill rate of at
+least 0.55 beats a cycle. At one beat every second cycle the writes spread
+over about 63 cycles, a row loses about 68 cycles and the bound falls to
+``576 / 644 = 0.894``, below the goal. A stride-2 job brings in two rows per
+output row, whose 64 writes make it lose about 69 cycles a row, and it is
+bounded near 0.89. The goal is set for the stride-1 workload.
 
 The measured figure is the ``FIGURE taps_per_cycle`` of the bench's workload
 run (``+test=workload``). That job has six output rows of 64 pixels, a strip
@@ -685,10 +723,14 @@ the same arithmetic bounds the measurement by::
     2880 / (2880 + 4 x 37) = 0.951 taps per cycle
 
 The run measured 2,880 taps in 3,028 cycles, which is 0.951 taps per cycle
-(sign-off bench check). That is 148 cycles above one tap a cycle, or 37 for
-each of the four refills, so the figure is consistent with the bound. It lies
-above 0.940 only because its span holds one refill fewer than rows. A longer
-strip would settle toward 0.940, which still clears 0.9.
+(sign-off bench check). That is 148 cycles above one tap a cycle. A trace of
+the run shows each of the four refills exactly as in the table, at 37 cycles
+each. Apart from the refills, each beat of the span is accepted two cycles
+after the one before it. Bank conflicts keep slot B idle in 957 of the 3,028
+cycles, but the window never holds four entries and no beat waits in front of
+it, so they never hold back the offset port. The figure lies above 0.940 only
+because its span holds one refill fewer than rows. A longer strip would settle
+toward 0.940, which still clears 0.9.
 
 Latency and offset pacing
 =========================
