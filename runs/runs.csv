@@ -18,3 +18,4 @@ route_07,22821b4 (stopped in the ECO stage: its tree differed from route_06's),3
 route_08,b0583a3,3,6_final,5.7,0.0,2.0,0,0,78824,55.93,32886.9,route_08.rst
 route_09,9b2b8de (sign-off stopped: the machine was replaced),3,6_final,12.3,0.0,3.4,0,0,78931,55.95,32886.9,route_09.rst
 route_10,24d2b23,3,6_final,12.3,0.0,3.4,0,0,78931,55.95,32886.9,route_10.rst
+route_11,e06f21f (release 1.0),3,6_final,12.3,0.0,3.4,0,0,78931,55.95,32886.9,route_11.rst
