@@ -12,7 +12,7 @@ top-level testbench. All twelve exist and pass in the sign-off bench check.
 The latency check is ``tests/latency``, and it passes at 14 cycles. R5, R6
 and R7 need the clock tree and routing. They were followed through the
 clock-tree trials ``cts_03`` and ``cts_04`` and the full runs ``route_02`` and
-``route_03``, and their figures below come from ``route_10``, the clean run of
+``route_03``, and their figures below come from ``route_11``, the release run of
 the design as it now stands.
 
 .. list-table::
@@ -74,7 +74,7 @@ the design as it now stands.
      - moderate
      - The SRAM clock pins hang one buffer level above the register leaves,
        about 50 ps early. The placed cell count is checked after hold repair.
-     - Run ``route_10``: the SRAM clock pins land 38 to 57 ps ahead of the
+     - Run ``route_11``: the SRAM clock pins land 38 to 57 ps ahead of the
        register mean at SS (clock report) on branches of their own. Hold
        repair added 2,641 buffers after the tree and 419 at global route,
        against some 7,500 that the review estimated without the early clock,
@@ -87,7 +87,7 @@ the design as it now stands.
      - None. The 3% is the block's own limit, measured from its M9 pins, and
        the chip's grid above those pins lies outside the block. The
        integration notes state the feed that the block assumes.
-     - Sign-off ir at the workload's power on ``route_10``, fed at the
+     - Sign-off ir at the workload's power on ``route_11``, fed at the
        block's M9 pins as ``integration.rst`` states: VDD drops 1.15% and
        VSS 2.21% at 90.2 mW (TT), within the 3% limit.
    * - R7
@@ -99,7 +99,7 @@ the design as it now stands.
      - Clock report and sign-off clocks check. In ``route_02`` the
        useful-skew pass delayed leaf branches that carry port registers and
        spread them to 61.9 ps at SS. The pass now leaves those branches
-       alone, and in ``route_10`` sign-off puts the port registers within
+       alone, and in ``route_11`` sign-off puts the port registers within
        36.0 ps of their mean at SS (the clock report 30.8 ps).
    * - R8
      - A START or WLOAD written during a core reset completed on APB and was
@@ -179,7 +179,7 @@ and was fixed in the RTL; the other four were already handled.
        the throughput section budgets it (37 cycles a row, bound 0.940). The
        specification now states that the goal needs one fill beat a cycle
        during a refill (0.55 on average at least), since one beat every
-       second cycle gives 0.893.
+       second cycle gives 0.894.
      - Bench run ``fillstall`` (passes) runs three jobs with both input
        streams at full rate, and in two of them a check confirms at the last
        tap of each output row that the first beat of the overwriting row is

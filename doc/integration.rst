@@ -5,14 +5,13 @@ Terek-DCE integration notes
 Terek-DCE is delivered as a flat hard block (module ``terek_dce``) that the
 chip places four times, once for each deformable-convolution engine of the
 NPU. All four instances are the same layout with the same ``COLUMNS`` value
-(3). Every figure below comes from the clean run ``route_10`` (``make
-signoff`` on a fresh clone of commit ``24d2b23``, record in
-``runs/route_10.rst``) and the sign-off checks run on its database, unless
-another run is named. That run passed every check but ``rebuilt``, since the
-views committed before it came from an earlier run, so the block is not yet
-signed off; the README says what is open. The views in ``views/`` are those
-of ``route_10``. A figure that rests on the SRAM macros' timing or power is an
-estimate, because the kit gives those macros only a typical view.
+(3). Every figure below comes from the release run ``route_11`` (``make
+signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a fresh clone of commit
+``e06f21f``, record in ``runs/route_11.rst``) and the sign-off checks run on
+its database, unless another run is named. That run gave SIGNOFF PASS, and the
+views in ``views/`` are the ones it rebuilt. A figure that rests on the SRAM
+macros' timing or power is an estimate, because the kit gives those macros
+only a typical view.
 
 Outline and orientation
 =======================
@@ -80,7 +79,7 @@ Pins
 All signal pins are 0.024 um wide and 0.084 um deep, at a pitch of 0.096 um
 (every second track), on M4 on the west and east edges and on M5 on the south
 edge. The north edge has no pins. Positions are in um from the lower-left
-corner in R0, measured on the pin centres in the abstract of ``route_10``.
+corner in R0, measured on the pin centres in the abstract of ``route_11``.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +148,7 @@ block's straps or by bumps on them.
 
 The specification's static IR limit of 3% per rail belongs to the block
 alone, measured from its M9 pins; the chip's drop above those pins comes on
-top of it. In ``route_10`` the block dropped 1.15% on VDD and 2.21%
+top of it. In ``route_11`` the block dropped 1.15% on VDD and 2.21%
 on VSS at the sustained workload's power.
 
 At that workload the block draws 90.2 mW at TT (0.70 V), of which
@@ -170,7 +169,7 @@ should declare them asynchronous. In scan shift both clock ports are driven at
 The block's clock tree starts at its own clock pins. For each corner the table
 gives the earliest and latest rising clock arrival at the block's clock sinks,
 from ``min_clock_tree_path`` and ``max_clock_tree_path`` of the timing models
-of ``route_10`` (routed block, extracted parasitics, no driving cell on the
+of ``route_11`` (routed block, extracted parasitics, no driving cell on the
 clock pins), and their difference as the skew. The earliest ``clk`` sinks are
 the SRAM clock pins, which the tree clocks ahead of the registers on purpose
 (review R5 in ``design_review.rst``). The register mean is the mean clock
@@ -380,7 +379,7 @@ that flop is loaded; the chip must not use it as a functional signal.
 Power by mode
 =============
 
-Standard-cell power of the routed block of ``route_10`` at TT with its
+Standard-cell power of the routed block of ``route_11`` at TT with its
 extracted parasitics, the built clock tree and the gate-level activity of the
 testbench's sustained workload, quarter-load and idle runs
 (``scripts/power_ratios.sh``):
@@ -526,7 +525,7 @@ constraints, and fails a model wherever it is optimistic: an input's setup or
 hold requirement smaller than the flat one (tolerance 0.01 ps), or a carried
 clock-to-output later (FF) or earlier (SS, TT) than the flat one (tolerance
 0.5 ps, the interpolation at the 5 fF load). A few ports of each interface in
-``route_10`` are listed in ``runs/route_10.rst``.
+``route_11`` are listed in ``runs/route_11.rst``.
 
 Netlists, layout and constraints
 --------------------------------

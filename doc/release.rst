@@ -2,29 +2,31 @@
 Terek-DCE release 1.0
 ==========================
 
-Status: **not released.** Release 1.0 is to be the design at a commit whose
-clean ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` (a fresh clone, an
-empty build folder, uninterrupted, beside the locked limits) gives SIGNOFF PASS
-with ``signoff run signoff/terek_dce.toml --release``, nothing open, and
-``lock``, ``rebuilt``, ``faults``, ``goals`` and ``record`` judged. These notes
-give what that release holds and the figures of the last clean run,
-``route_10`` (commit ``24d2b23``, record ``runs/route_10.rst``), which did not
-pass only because the views committed before it came from an earlier run.
+Release 1.0 is commit ``e06f21f``. Its clean ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` (a fresh clone, an empty build folder,
+uninterrupted, beside the locked limits; run ``route_11``, record
+``runs/route_11.rst``) ran ``signoff run signoff/terek_dce.toml --release`` on
+the build and every own check beside it. Nothing is open in
+``signoff/pending``, and ``lock``, ``rebuilt``, ``faults``, ``goals`` and
+``record`` were judged. The commits after the release commit change records
+and documents only.
 
-Verdict of the last clean run
-=============================
+Verdict
+=======
 
 ::
 
-    SIGNOFF FAIL terek_dce (not signed off): 30 passed; failed: rebuilt; not applicable: frozen, antenna, levels
+    SIGNOFF PASS terek_dce: 31 passed; not applicable: frozen, antenna, levels
 
-``rebuilt`` failed: the abstract and both SDC files equalled the committed
-ones, and the three timing models did not, because they had been committed
-from ``route_06``, whose clock-tree stage had flipped one flop that
-``route_10``'s did not (``runs/route_07.rst``). Every other check passed,
-``faults`` (9 of 9 planted faults caught, 2,212 s) and ``record`` (19 of 19 figures within their tolerance of ``runs/signoff.csv``) among them, and every own
-check passed. The views in ``views/`` are now those of ``route_10``, and the
-flow no longer runs the step that flipped the flop.
+``rebuilt`` held the committed views to the ones that the run built, and all
+six were equal. ``faults`` caught all 9 of 9 planted faults, the four
+``--release`` ones among them, in 2,354 s, and ``record`` found 19 of 19
+figures within their tolerance of ``runs/signoff.csv``. Every own check
+passed: latency, SLVT (synthesis and routed), crossing flops, floorplan
+targets, clock report, scan shift, four-state, power ratios, the timing models
+against the flat block at SS, TT and FF, and the cell plan. The run took 4 h 6
+min: 2 h 31 min from synthesis to the views, and 96 min for the sign-off
+command beside the own checks.
 
 What the release holds
 ======================
@@ -45,7 +47,7 @@ What the release holds
 Figures against the targets
 ===========================
 
-All figures are from ``route_10`` and the sign-off checks run on its database,
+All figures are from ``route_11`` and the sign-off checks run on its database,
 unless another source is named.
 
 .. list-table::
@@ -106,16 +108,16 @@ unless another source is named.
      - flow, sign-off routing
    * - Full sign-off
      - SIGNOFF PASS with --release
-     - FAIL in ``rebuilt`` only (views committed from an earlier run); 30 checks passed
+     - SIGNOFF PASS, 31 checks passed
      - signoff run --release
 
 Views and checksums
 ===================
 
 The committed views in ``views/`` are those that ``make views`` built in
-``route_10``. The other views are rebuilt by ``make views`` and not committed
-(the project commits no netlist, GDS or SPEF). SHA-256 of each file as
-``route_10`` built it:
+``route_10`` and rebuilt, equal, in ``route_11``. The other views are rebuilt
+by ``make views`` and not committed (the project commits no netlist, GDS or
+SPEF). SHA-256 of each file as ``route_11`` built it:
 
 .. list-table::
    :header-rows: 1
@@ -153,20 +155,40 @@ The committed views in ``views/`` are those that ``make views`` built in
      - ``dfffab1b79825fa9c2153ca11703d8d1749496c9f43fdd3b4291c9bef537f4e1``
    * - ``terek_dce.spef``
      - no
-     - ``2d5bc8c4d24412043c9118fa3c3f729aba313cb55cbe293c693261d69606a909``
+     - ``df5dd5ee5c4228bc6eef961fe5fffffea9cd5050deaf2fb80110fe8e109f994e``
    * - ``terek_dce.gds``
      - no
-     - ``704a0904737ee60e47af720505e5370bf00f1d86d675d5b2c8bbd40fa89d986e``
+     - ``3cfbab0af658e4382c80e11c474fcf6502f010f8027d5cd3ede2f002041275a6``
+
+The SPEF and the GDS carry the date at which they were written, so their
+checksums change from run to run. Those of ``route_10`` differed from the ones
+above in these dates alone.
 
 Until commit ``9b2b8de`` the flow did not repeat exactly from one run to the
 next: ``optimize_mirroring`` in the clock-tree stage flipped one flop in some
 runs and not in others, and every later stage followed
-(``runs/route_07.rst``). The step is out of the flow. ``route_09`` and
-``route_10``, clean runs of this flow on two machines, gave the same figures
-at every stage and the same routed layout picture, byte for byte
-(``runs/route_10.rst``); ``route_09``'s build was lost with its machine, so
-their files could not be compared. The release run is to rebuild the views of
-``route_10``, and ``rebuilt`` holds it to them.
+(``runs/route_07.rst``). The step is out of the flow. ``route_09``,
+``route_10`` and ``route_11``, clean runs of this flow, gave the same figures
+at every stage and the same routed layout picture, byte for byte, and
+``route_11`` rebuilt the views of ``route_10`` (the netlists, the placement
+and the final DEF byte for byte, the SPEF and GDS apart from their date
+records).
+
+What sign-off left out
+======================
+
+The sign-off command noted these limits of its own checks in the release run,
+and they stand beside its verdict:
+
+- The RTL-to-netlist comparison ran with ``scan_en`` and ``test_mode`` low,
+  left the eight ``scan_out`` outputs out, and decided 197 of 30,736 compare
+  points (product bits of the array's processing elements) on 20,000 random
+  cycles rather than by proof. Shifting through the chains of the netlist is
+  simulated by the own scan-shift check.
+- The DRC deck ran on 72 of the die's 360 windows, with the SRAM macros taken
+  as their LEF pins. 52,755 markers in 19 rules that stock blocks also break
+  were not judged.
+- The IR analysis is static, with ideal supplies at the M9 pins.
 
 Known limitations, misses and weaknesses
 ========================================
@@ -179,7 +201,7 @@ Each item below is also listed in the README.
 - Cells: 78,931 routed against the plan's 50,000 (ceiling 100,000). The
   specification's cell plan explains the excess by unit; nothing was padded
   or cut.
-- Setup at SS was met before the ECO in ``route_10`` (+12.3 ps); in
+- Setup at SS was met before the ECO in ``route_11`` (+12.3 ps); in
   ``route_06`` and ``route_08``, whose trees differed, the routed database
   missed by 0.7 and 7.4 ps before the ECO. Those worst paths started at the
   interpolator's slot register ``two_column``, which drives all eight lanes
@@ -197,11 +219,6 @@ Each item below is also listed in the README.
 - Mutant survivor 100 (the 64-cycle spacing after a job ends in
   ``dce_ctrl``) changes only how many wait states a START written right after
   DONE has, which the specification does not bound, so no test catches it.
-- The specification's refill timeline (a row written in cycles t+5 to t+36,
-  the next row's first tap at t+38) runs two cycles ahead of a bench trace of
-  the RTL (t+7 to t+38, t+40). The measured throughput (0.951 taps per cycle)
-  stands; the derived bound of 0.940 has not been worked again from the
-  trace.
 - The four-state check reads only lowercase ``x`` and ``z`` in the
   simulator's output.
 - ``make check-floorplan`` and ``make clock-report`` name a database as a

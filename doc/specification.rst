@@ -13,11 +13,9 @@ it four times.
 Each figure in this document is an estimate from the plan, a figure derived
 here from the specification's numbers, or a measurement, which names the run
 or commit that made it. The design has been taken to GDS and through sign-off
-in full several times, most recently in the clean run ``route_10`` (commit
-``24d2b23``, the frozen RTL with the changes whose reasons the README gives),
-which passed every check except the comparison of its rebuilt views with
-those committed before it, which an earlier run had built; the README lists
-what is open.
+in full several times, and signed off in the release run ``route_11`` (commit
+``e06f21f``, the frozen RTL with the changes whose reasons the README gives),
+which gave SIGNOFF PASS; the README lists what is open.
 The ports, registers and stream formats are specified in ``interface.rst``.
 
 Operation
@@ -1048,7 +1046,7 @@ Targets
 
 The table lists the specification's targets, the figure that the plan or
 this document gives for each, and what has been measured so far, on the
-routed design of the clean run ``route_10`` and the sign-off checks on it.
+routed design of the release run ``route_11`` and the sign-off checks on it.
 
 .. list-table::
    :header-rows: 1
@@ -1061,16 +1059,16 @@ routed design of the clean run ``route_10`` and the sign-off checks on it.
    * - Core clock at SS, 5% OCV
      - 842 ps
      - closed by sign-off timing
-     - setup WNS +12.3 ps at SS (sign-off, ``route_10``)
+     - setup WNS +12.3 ps at SS (sign-off, ``route_11``)
    * - Hold at SS and FF
      - 8 ps uncertainty
      -
      - func and shift +3.4 ps at FF, +13.6 ps at TT, +24.7 ps at SS
-       (sign-off, ``route_10``)
+       (sign-off, ``route_11``)
    * - Port register arrival spread
      - within 42 ps of the mean
      - one balanced subtree (plan)
-     - 36.0 ps at SS (sign-off, ``route_10``)
+     - 36.0 ps at SS (sign-off, ``route_11``)
    * - Sustained throughput
      - at least 0.9 taps per cycle
      - 0.940 for a long strip, 0.951 for the workload run's span (derived)
@@ -1082,28 +1080,28 @@ routed design of the clean run ``route_10`` and the sign-off checks on it.
    * - Placed cells
      - about 50,000, ceiling 100,000
      - about 50,000 (plan)
-     - 78,931 routed (``route_10``)
+     - 78,931 routed (``route_11``)
    * - SLVT share
      - at most 28% of cells
      -
-     - 9.69% routed, 12.27% synthesized (``route_10``)
+     - 9.69% routed, 12.27% synthesized (``route_11``)
    * - Static IR drop per rail
      - at most 3%
      -
-     - VDD 1.15%, VSS 2.21% (sign-off, ``route_10``)
+     - VDD 1.15%, VSS 2.21% (sign-off, ``route_11``)
    * - Idle standard-cell power
      - at most 15% of full load
      -
-     - 12.8%, 4.73 of 37.11 mW (``route_10``, routed with SPEF, TT)
+     - 12.8%, 4.73 of 37.11 mW (``route_11``, routed with SPEF, TT)
    * - Quarter-load standard-cell power
      - at most 40% of full load
      -
-     - 36.1%, 13.41 of 37.11 mW (``route_10``, routed with SPEF, TT)
+     - 36.1%, 13.41 of 37.11 mW (``route_11``, routed with SPEF, TT)
    * - Outline
      - width 1.6 x height, 54% utilization
      - about 224 x 140 um (plan)
      - die 235.008 x 146.880 um, 53.65% (``route_02``), frozen; 53.1%
-       with the netlist of ``route_10``
+       with the netlist of ``route_11``
    * - Array columns
      - 3 to 4
      - 4 (plan)

@@ -11,19 +11,16 @@ The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the plan review is `doc/design_review.rst`, and the notes for chip
 integration, with the hand-off views, are `doc/integration.rst`.
 
-<img src="runs/img/route_10.png" width="480" alt="Routed layout, run route_10">
+<img src="runs/img/route_11.png" width="480" alt="Routed layout, run route_11">
 
-Routed layout of run `route_10` (banks in two rows on the west, weight buffer in the north-east
+Routed layout of run `route_11` (banks in two rows on the west, weight buffer in the north-east
 beside the keep-out, im2col buffer in the east half; M8 and M9 supply straps drawn over the
 cells).
 
-**Release 1.0 is not made yet.** The last clean run, `route_10` (commit `24d2b23`), passed
-every sign-off check but `rebuilt`: the views committed before it came from an earlier run,
-and until this flow the runs did not repeat exactly. The cause, a placement step that flipped
-one flop from run to run, is found and taken out of the flow (`runs/route_07.rst`), and the
-views in `views/` are now those of `route_10`. The release run is the next clean
-`make signoff THREADS=8 SIGNOFF_FLAGS=--release` of this flow, which is to rebuild them;
-`route_10` took 4 h 40 min. The release notes as they stand are `doc/release.rst`.
+**Release 1.0 is commit `e06f21f`.** Its clean `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
+(run `route_11`, record in `runs/route_11.rst`) gave SIGNOFF PASS, with nothing pending. The
+release notes are `doc/release.rst`; the commits after `e06f21f` change records and documents
+only.
 
 ## RTL freeze and outline
 
@@ -52,21 +49,18 @@ the netlist of `route_04` the core starts at 53.1%:
 
 ## Sign-off
 
-`make signoff THREADS=8 SIGNOFF_FLAGS=--release` ran in a fresh clone of commit `24d2b23` beside
-the locked limits, with an empty build folder, uninterrupted (run `route_10`, record in
-`runs/route_10.rst`). It rebuilt every stage from synthesis to the GDS and the hand-off views,
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` ran in a fresh clone of commit `e06f21f` beside
+the locked limits, with an empty build folder, uninterrupted (run `route_11`, record in
+`runs/route_11.rst`). It rebuilt every stage from synthesis to the GDS and the hand-off views,
 then ran `signoff run signoff/terek_dce.toml --release` beside the own checks on that build:
 
-    SIGNOFF FAIL terek_dce (not signed off): 30 passed; failed: rebuilt; not applicable: frozen, antenna, levels
+    SIGNOFF PASS terek_dce: 31 passed; not applicable: frozen, antenna, levels
 
-`rebuilt` failed because the committed views were those of `route_06`, built by a flow whose
-clock-tree stage flipped one flop from run to run; the LEF and both SDC files equalled the
-committed ones, the three timing models did not. Every other check passed, `faults` (9 of 9
-planted faults caught, 2,212 s) and `record` (19 of 19 figures within their tolerance of
-`runs/signoff.csv`) among them, and every own check passed: latency, SLVT (synthesis and
-routed), crossing flops, floorplan targets, clock report, scan shift, four-state, power ratios,
-the timing models against the flat block at SS, TT and FF, and the cell plan. The views in
-`views/` are now those that `route_10` built.
+`rebuilt` found the six committed views equal to the ones just built, `faults` caught all 9 of 9
+planted faults, the four `--release` ones among them, in 2,354 s, and `record` found 19 of 19
+figures within their tolerance of `runs/signoff.csv`. Every own check passed: latency, SLVT
+(synthesis and routed), crossing flops, floorplan targets, clock report, scan shift, four-state,
+power ratios, the timing models against the flat block at SS, TT and FF, and the cell plan.
 
 | Mode | Corner | Setup WNS | Hold WNS |
 |---|---|---|---|
@@ -77,11 +71,11 @@ the timing models against the flat block at SS, TT and FF, and the cell plan. Th
 | shift | TT | +4,695.9 ps | +13.6 ps |
 | shift | FF | +4,740.9 ps | +3.4 ps |
 
-These are the sign-off command's slack check in `route_10`.
+These are the sign-off command's slack check in `route_11`.
 
 ## Targets and results
 
-Figures come from run `route_10` (commit `24d2b23`) and the sign-off checks on its database.
+Figures come from run `route_11` (commit `e06f21f`) and the sign-off checks on its database.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -95,10 +89,10 @@ Figures come from run `route_10` (commit `24d2b23`) and the sign-off checks on i
 | Quarter-load standard-cell power | at most 40% of full load | 36.1% (13.41 of 37.11 mW) | `scripts/power_ratios.sh`, routed with SPEF, TT |
 | Static IR drop | at most 3% per rail | VDD 1.15%, VSS 2.21% at 90.2 mW | sign-off ir |
 | Cells | about 50,000 placed | 78,931 routed, 70,497 synthesized (per unit in the specification) | flow reports, `scripts/cell_plan.py` |
-| Starting utilization | 54% | 53.65% when the outline was frozen (`route_02`); 55.95% routed | `runs/route_10.rst` |
+| Starting utilization | 54% | 53.65% when the outline was frozen (`route_02`); 55.95% routed | `runs/route_11.rst` |
 | Outline | width 1.6 times height, `die_area_um2` 34,517 to 34,519 | die 235.008 x 146.880 um, 34,517.98 um2 | floorplan check, sign-off goals |
 | Routing | no overflow, no DRC marker | global route 0 overflow; detailed route 0 markers | flow, sign-off routing |
-| Full sign-off | SIGNOFF PASS | FAIL in `rebuilt` only (views committed from an earlier run); 30 checks passed | `signoff run --release`, `route_10` |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, nothing pending | `signoff run --release`, `route_11` |
 
 ## Running it
 
@@ -116,22 +110,23 @@ with a count of passed and failed steps.
 rebuilds every result from the committed files: synthesis, scan, floorplan, grid, placement,
 clock tree, global and detailed routing, the ECO stage, fill, the final database, the GDS and
 the hand-off views (`make views`), then runs the sign-off command and every own check
-(`scripts/signoff_all.sh`) and ends with a count. A full run takes about three hours to the
-views at 8 threads, and the sign-off command with its planted faults about 90 minutes more
-(`route_10`). Each stage redoes itself when the content of its inputs changes. OpenROAD runs with address randomization off, the clock-tree stage at one thread, and neither the
-clock-tree nor the hold stage runs `optimize_mirroring`, which flipped one flop from run to run on
-equal databases and so changed every later stage (`runs/route_07.rst`). With that, `route_09`
-and `route_10`, clean runs of this flow on two machines, gave the same figures at every stage
-and the same routed layout, byte for byte in its picture (`runs/route_10.rst`); a third clean run, from the commit that holds `route_10`'s views, repeated `route_10`'s
-databases through detailed routing, written as DEF, byte for byte before it was stopped at
-hand-in.
-The route stage routes the nets around any marker that the router
-leaves again, after moving the cell at the marker away from its supply via stack, and fails while
-one remains. The ECO stage moves cells on failing setup paths one
-threshold flavor faster and data cells on failing hold paths one slower, on the extracted routed
-database, and applies the swaps to the routed database as it was, in a session of its own, so
-every wire stays. Other targets: `make synth`, `floorplan`, `place`, `cts`, `global_route`,
-`route`, `eco`, `finish`, `gds`, `views`, `clock-report`, `check-floorplan`.
+(`scripts/signoff_all.sh`) and ends with a count. A full run at 8 threads takes two and a half
+to three hours to the views (2 h 31 min in `route_11`, 3 h 11 min in `route_10` beside other
+work), and the sign-off command with its planted faults and the own checks about 90 minutes more
+(96 min in `route_11`). Each stage redoes itself when the content of its inputs changes.
+OpenROAD runs with address randomization off, the clock-tree stage at one thread, and neither
+the clock-tree nor the hold stage runs `optimize_mirroring`, which flipped one flop from run to
+run on equal databases and so changed every later stage (`runs/route_07.rst`). With that,
+`route_09`, `route_10` and `route_11`, clean runs of this flow, gave the same figures at every
+stage and the same routed layout picture, and `route_11` rebuilt the views of `route_10` (the
+netlists, the placement and the final DEF byte for byte, the SPEF and GDS apart from their date
+records). The route stage routes the nets around any marker that the router leaves again, after
+moving the cell at the marker away from its supply via stack, and fails while one remains. The
+ECO stage moves cells on failing setup paths one threshold flavor faster and data cells on
+failing hold paths one slower, on the extracted routed database, and applies the swaps to the
+routed database as it was, in a session of its own, so every wire stays. Other targets: `make
+synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `eco`, `finish`, `gds`, `views`,
+`clock-report`, `check-floorplan`.
 
 Own checks, each seen to fail once on a bad input:
 
@@ -183,11 +178,13 @@ under `$FLOW_HOME`.
 
 ## Closed and open
 
-Figures are from run `route_10` (commit `24d2b23`) and the runs named. The README's test command
-passed on a clean clone with an empty HOME at 4 threads, 10 steps passed and 0 failed, on commit
-`24d2b23` and again on `5744dd4`; the commits after it change records and documents.
+Figures are from run `route_11`, the release run of commit `e06f21f`, and the runs named. The
+README's test command passed on a clean clone with an empty HOME at 4 threads, 10 steps passed
+and 0 failed, on commit `e06f21f`, the release commit, beside the release run.
 
 Closed:
+- SIGNOFF PASS with `--release` on the clean run `route_11` of commit `e06f21f`, and with it
+  release 1.0 (`doc/release.rst`).
 - Specification, interface, review tables, reference model, RTL and testbench; bench, coverage
   (99.4% of lines, 98.9% of branches) and mutants (30 of 30, 19 of 20 in control logic) pass.
 - The plan reviews (R1 to R16 in `doc/design_review.rst`), with R12's top-row case: a tap whose
@@ -196,43 +193,40 @@ Closed:
 - RTL freeze at `9b41919`, the outline frozen with it (also a sign-off goal), and the changes
   since, each with its reason.
 - Hold in both modes at every corner: the hold repair after the tree, after global route and in
-  the ECO checks the `func` and `shift` constraints at FF (+3.4 ps at FF in `route_10`).
+  the ECO checks the `func` and `shift` constraints at FF (+3.4 ps at FF in `route_11`).
 - Crossings: each crossing starts on its own flop (`scripts/crossing_flops.py` on the
   synthesized netlist, and sign-off crossings 9 of 9).
-- Setup at every corner in both modes (+12.3 ps at SS). The routed database of `route_10` met
+- Setup at every corner in both modes (+12.3 ps at SS). The routed database of `route_11` met
   setup at SS before the ECO (+12.3 ps), so the ECO was a touch-up (one swap, for hold in shift at FF); in
   `route_06` and `route_08`, whose trees differed, it had missed by 0.7 and 7.4 ps.
 - Routing: the router's last marker (M3 spacing at a VSS via stack, on a flop's scan-enable pin)
   is removed by the route stage's repair, which moves the cell away from the stack and routes
-  the nets around it again (`runs/route_05.rst`); `route_10` routed with 0 markers.
+  the nets around it again (`runs/route_05.rst`); `route_11` routed with 0 markers.
 - The cell plan by unit in the specification, from the netlists of `route_04`.
 - Timing models that are safe for hold at FF and for setup at SS and TT, with an own check that
-  compares them with the flat block; it passed on `route_10` and fails on a model built the
+  compares them with the flat block; it passed on `route_11` and fails on a model built the
   former way (planted fault).
 - Own checks on the final database: scan shift, four-state, SLVT, power ratios, latency,
   floorplan targets (with the frozen outline), the clock report, the crossing flops and the model
   comparison, in `make signoff`; each has a planted fault, and all nine faults were caught in the
-  clean `--release` runs `route_08` and `route_10`.
-- Hand-off views committed in `views/` (those of `route_10`) and held by `[[rebuilt]]`;
-  integration notes (`doc/integration.rst`) with the figures of `route_10`.
-- Runs that repeat: the flop that `optimize_mirroring` flipped from run to run is the cause
-  of every difference between clean runs so far (`runs/route_07.rst`); the step is out of the
+  clean `--release` runs `route_08`, `route_10` and `route_11`.
+- Hand-off views committed in `views/` (those of `route_10`, rebuilt equal by `route_11`) and
+  held by `[[rebuilt]]`; integration notes (`doc/integration.rst`) with the figures of `route_11`.
+- The specification's refill timeline follows a trace of the workload run (rows written in
+  cycles t+7 to t+38, next row's first beat at t+40, 37 cycles lost per refill), so the
+  derived bound of 0.940 and the measured 0.951 rest on the RTL's own timing.
+- Runs that repeat: the flop that `optimize_mirroring` flipped from run to run was the cause
+  of every difference between clean runs (`runs/route_07.rst`); the step is out of the
   clock-tree and hold stages, and OpenROAD runs with address randomization off.
+- The limits in `signoff/terek_dce.limits.toml` were read against the specification's targets
+  (periods, uncertainties, port budgets, IR limit and macro powers, routing layers, throughput
+  and outline) and match them wherever the specification gives a figure.
 
 Open:
-- SIGNOFF PASS, and with it release 1.0. `route_10` failed `rebuilt` only, since the views
-  committed before it came from `route_06`; its own views are now committed. The next clean
-  `--release` run of this flow must rebuild them; that it will rests on `route_09` and
-  `route_10` repeating each other's figures and on the partial third run in
-  `runs/route_10.rst`, not yet on a full run from a commit that holds these views.
 - The interpolator's slot register `two_column` drives all eight lanes through about 115 ps of
   buffers; it set the worst path before the ECO in `route_06`. A copy in each lane is the known
-  RTL change, not made; `route_10` met setup before the ECO without it.
+  RTL change, not made; `route_11` met setup before the ECO without it.
 - Cells are 78,931 against the plan's 50,000; the specification explains the excess by unit.
-- The specification's refill timeline (row written in cycles t+5 to t+36, first tap of the next
-  row at t+38) runs two cycles ahead of a bench trace of the RTL, before and after the fill port
-  register (writes at t+7 to t+38, next tap at t+40). The measured throughput (0.951) stands; the
-  derived bound of 0.940 is to be worked again from the trace.
 - The gate-level netlist, the GDS and the SPEF are built by `make views` but not committed, since
   the project commits no netlist, GDS or SPEF; `doc/release.rst` lists their checksums.
 - Mutant survivor 100 (the 64-cycle spacing after a job ends in `dce_ctrl`) changes only how
