@@ -179,8 +179,9 @@ under `$FLOW_HOME`.
 ## Closed and open
 
 Figures are from run `route_11`, the release run of commit `e06f21f`, and the runs named. The
-README's test command passed on a clean clone with an empty HOME at 4 threads, 10 steps passed
-and 0 failed, on commit `e06f21f`, the release commit, beside the release run.
+README's test command passed on a clean clone with an empty HOME, 10 steps passed and 0 failed,
+on commit `e06f21f`, the release commit, at 4 threads beside the release run, and through
+`.ci/run` on `4582ee1`; the commits after it change documents only.
 
 Closed:
 - SIGNOFF PASS with `--release` on the clean run `route_11` of commit `e06f21f`, and with it
