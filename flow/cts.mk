@@ -13,8 +13,8 @@ $(STAMP_DIR)/cts.hash: $(BUILD_DIR)/3_place.odb FORCE
 # The tree and setup repair, then hold repair in a session whose scenes each have a mode
 $(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/cts.hash
 	@mkdir -p $(BUILD_DIR)/logs
-	$(RUN_OPENROAD) -log $(BUILD_DIR)/logs/4_cts.log $(PNR_DIR)/clock.tcl
-	$(RUN_OPENROAD) -log $(BUILD_DIR)/logs/4_cts_hold.log $(PNR_DIR)/clock_hold.tcl
+	$(call openroad_step,4_cts,$(BUILD_DIR)/logs/4_cts.log,$(PNR_DIR)/clock.tcl)
+	$(call openroad_step,4_cts_hold,$(BUILD_DIR)/logs/4_cts_hold.log,$(PNR_DIR)/clock_hold.tcl)
 
 # Insertion delay, skew by group, port register spread and SRAM advance of the built tree, or of
 # another database given as CLOCK_ODB

@@ -22,7 +22,7 @@ $(STAMP_DIR)/global_route.hash: $(BUILD_DIR)/4_cts.odb FORCE
 
 $(BUILD_DIR)/5_1_grt.odb: $(STAMP_DIR)/global_route.hash
 	@mkdir -p $(BUILD_DIR)/logs
-	$(RUN_OPENROAD) -log $(BUILD_DIR)/logs/5_1_grt.log $(PNR_DIR)/grt.tcl
+	$(call openroad_step,5_1_grt,$(BUILD_DIR)/logs/5_1_grt.log,$(PNR_DIR)/grt.tcl)
 
 $(STAMP_DIR)/route.hash: $(BUILD_DIR)/5_1_grt.odb FORCE
 	@flow/lib/stamp.sh $@ $(BUILD_DIR)/5_1_grt.odb $(PNR_DIR)/setup.tcl \
@@ -31,8 +31,8 @@ $(STAMP_DIR)/route.hash: $(BUILD_DIR)/5_1_grt.odb FORCE
 # Detailed routing, then the nets around any marker left routed again in a session of their own
 $(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/route.hash
 	@mkdir -p $(BUILD_DIR)/logs
-	$(RUN_OPENROAD) -log $(BUILD_DIR)/logs/5_2_route.log $(PNR_DIR)/route.tcl
-	$(RUN_OPENROAD) -log $(BUILD_DIR)/logs/5_route.log $(PNR_DIR)/route_repair.tcl
+	$(call openroad_step,5_2_route,$(BUILD_DIR)/logs/5_2_route.log,$(PNR_DIR)/route.tcl)
+	$(call openroad_step,5_route,$(BUILD_DIR)/logs/5_route.log,$(PNR_DIR)/route_repair.tcl)
 
 $(STAMP_DIR)/eco.hash: $(BUILD_DIR)/5_route.odb FORCE
 	@flow/lib/stamp.sh $@ $(BUILD_DIR)/5_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(PNR_DIR)/setup.tcl \
@@ -40,8 +40,8 @@ $(STAMP_DIR)/eco.hash: $(BUILD_DIR)/5_route.odb FORCE
 
 $(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.hash
 	@mkdir -p $(BUILD_DIR)/logs
-	$(RUN_OPENROAD) -log $(BUILD_DIR)/logs/5_3_eco.log $(PNR_DIR)/eco.tcl
-	ECO_APPLY=1 $(RUN_OPENROAD) -log $(BUILD_DIR)/logs/5_3_eco_apply.log $(PNR_DIR)/eco.tcl
+	$(call openroad_step,5_3_eco,$(BUILD_DIR)/logs/5_3_eco.log,$(PNR_DIR)/eco.tcl)
+	$(call openroad_step,5_3_eco_apply,$(BUILD_DIR)/logs/5_3_eco_apply.log,$(PNR_DIR)/eco.tcl,ECO_APPLY=1)
 
 $(STAMP_DIR)/finish.hash: $(BUILD_DIR)/5_3_eco.odb FORCE
 	@flow/lib/stamp.sh $@ $(BUILD_DIR)/5_3_eco.odb $(FUNC_SDC) $(PNR_DIR)/setup.tcl \
@@ -49,7 +49,7 @@ $(STAMP_DIR)/finish.hash: $(BUILD_DIR)/5_3_eco.odb FORCE
 
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/finish.hash
 	@mkdir -p $(BUILD_DIR)/logs
-	$(RUN_OPENROAD) -log $(BUILD_DIR)/logs/6_final.log $(PNR_DIR)/finish.tcl
+	$(call openroad_step,6_final,$(BUILD_DIR)/logs/6_final.log,$(PNR_DIR)/finish.tcl)
 
 $(BUILD_DIR)/6_final.def: $(BUILD_DIR)/6_final.odb
 

@@ -8,6 +8,7 @@ SIGNOFF_FLAGS ?=
 
 # The views of the three corners are written side by side, each in a session of its own.
 signoff: gds
+	scripts/toolchain.sh $(BUILD_DIR)/toolchain.txt
 	$(MAKE) -j3 views THREADS=$(THREADS)
 	BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
 	    scripts/signoff_all.sh

@@ -54,15 +54,17 @@ $(SYNTH_DIR)/units/synth_units.txt: $(SYNTH_STAMPS)/synth_units.hash
 	$(SYNTH_ENV) SYNTH_OUT=$(@D) SYNTH_BY_UNIT=1 yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 
 $(SYNTH_STAMPS)/scan_swap.hash: $(SYNTH_DIR)/1_synth.v FORCE
-	@flow/lib/stamp.sh $@ $(SYNTH_DIR)/1_synth.v flow/scan_swap.tcl
+	@flow/lib/stamp.sh $@ $(SYNTH_DIR)/1_synth.v flow/scan_swap.tcl flow/lib/openroad.sh
 
 $(SYNTH_DIR)/1_swap.odb: $(SYNTH_STAMPS)/scan_swap.hash
-	$(SCAN_ENV) $(OPENROAD) -no_init -no_splash -exit flow/scan_swap.tcl > $(SYNTH_DIR)/scan_swap.log 2>&1 \
+	$(OPENROAD_STEP) $(SYNTH_DIR) scan_swap $(SCAN_ENV) -- -no_init -no_splash -exit flow/scan_swap.tcl \
+		> $(SYNTH_DIR)/scan_swap.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/scan_swap.log; exit 1; }
 
 $(SYNTH_STAMPS)/scan_stitch.hash: $(SYNTH_DIR)/1_swap.odb FORCE
-	@flow/lib/stamp.sh $@ $(SYNTH_DIR)/1_swap.odb $(SYNTH_DIR)/synchronizers.txt flow/scan_stitch.tcl
+	@flow/lib/stamp.sh $@ $(SYNTH_DIR)/1_swap.odb $(SYNTH_DIR)/synchronizers.txt flow/scan_stitch.tcl flow/lib/openroad.sh
 
 $(SYNTH_DIR)/1_scan.v: $(SYNTH_STAMPS)/scan_stitch.hash
-	$(SCAN_ENV) $(OPENROAD) -no_init -no_splash -exit flow/scan_stitch.tcl > $(SYNTH_DIR)/scan_stitch.log 2>&1 \
+	$(OPENROAD_STEP) $(SYNTH_DIR) scan_stitch $(SCAN_ENV) -- -no_init -no_splash -exit flow/scan_stitch.tcl \
+		> $(SYNTH_DIR)/scan_stitch.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/scan_stitch.log; exit 1; }

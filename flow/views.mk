@@ -26,7 +26,7 @@ $(VIEWS_STAMPS)/abstract.hash: $(BUILD_DIR)/6_final.odb FORCE
 
 $(ABSTRACT_VIEWS) &: $(VIEWS_STAMPS)/abstract.hash
 	@mkdir -p $(VIEWS_LOGS)
-	VIEW=abstract $(RUN_OPENROAD) -log $(VIEWS_LOGS)/abstract.log $(PNR_DIR)/views.tcl
+	$(call openroad_step,views_abstract,$(VIEWS_LOGS)/abstract.log,$(PNR_DIR)/views.tcl,VIEW=abstract)
 
 # The constraints' views are written again when the content of their source or of this file changes.
 $(VIEWS_STAMPS)/model_sdc.hash: FORCE
@@ -59,8 +59,8 @@ $(foreach corner,$(VIEW_CORNERS),$(VIEWS_STAMPS)/$(corner).hash): $(VIEWS_STAMPS
 # The second session times the model under a wrapper, which OpenROAD links against the abstract.
 $(LIBERTY_VIEWS): $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_STAMPS)/%.hash $(VIEWS_DIR)/$(DESIGN).lef
 	@mkdir -p $(VIEWS_LOGS)
-	VIEW=$* VIEW_SIDE=$(call view_side,$*) $(RUN_OPENROAD) -log $(VIEWS_LOGS)/$*.log $(PNR_DIR)/views.tcl
-	VIEW=$* VIEW_STEP=drivers $(RUN_OPENROAD) -log $(VIEWS_LOGS)/$*_drivers.log $(PNR_DIR)/views.tcl
+	$(call openroad_step,views_$*,$(VIEWS_LOGS)/$*.log,$(PNR_DIR)/views.tcl,VIEW=$* VIEW_SIDE=$(call view_side,$*))
+	$(call openroad_step,views_$*_drivers,$(VIEWS_LOGS)/$*_drivers.log,$(PNR_DIR)/views.tcl,VIEW=$* VIEW_STEP=drivers)
 
 # Layout, parasitics and constraints as they are
 $(foreach kind,$(VIEW_COPIES),$(VIEWS_STAMPS)/$(kind).hash): $(VIEWS_STAMPS)/%.hash: \
