@@ -1,0 +1,113 @@
+=====================================================================
+determinism: what changes a stage's result
+=====================================================================
+
+``route_12``, a clean rebuild of release 1.0 on another machine of the same kind, wrote a
+different database after the clock tree and its hold repair from the same placement, and its
+detailed route then took another course (``runs/route_12.rst``). We reran the stages around that
+point on this machine from ``route_11``'s own stage inputs, changing one factor at a time, to find
+the factor that moves the result.
+
+How the runs were made
+======================
+
+Each run started one flow step (``flow/terek_dce/clock.tcl``, ``clock_hold.tcl`` or
+``route.tcl``) from a copy of ``route_11``'s input database in a folder of its own, with
+``setarch -R`` as the flow uses it and an environment built by ``env -i`` from a fixed list of
+variables, to which the factor under test was added. The clock-tree and hold steps ran at the
+flow's 8 threads (the tree builder itself at one), detailed routing at 4 threads and was stopped
+after its first optimization iteration, since ``route_12`` already differed there (16,527
+violations against 16,356).
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Factor changed
+     - Clock tree (``4_1_cts.odb``)
+     - Hold repair (``4_cts.odb``)
+     - Detailed route, iteration 0
+   * - None (control, working folder and build folder paths other than ``route_11``'s)
+     - equal
+     - equal
+     - 16,356, log equal
+   * - Environment 3,000 bytes larger (one variable)
+     - equal
+     - equal
+     - 16,356, log equal
+   * - Environment of 300 more variables, 63 KB, of random lengths
+     - equal
+     - equal
+     - not run
+   * - glibc told to use no processor feature beyond x86-64-v2 (``GLIBC_TUNABLES``
+       ``glibc.cpu.hwcaps`` without AVX, AVX2, FMA, BMI, AVX-512 and the rest), which changes the
+       maths library's code path
+     - equal
+     - equal
+     - 16,356, log equal
+   * - Stack limit unlimited, which moves every library and ``mmap`` region to the legacy
+       bottom-up layout (seen in the process's memory map)
+     - not run
+     - equal
+     - 16,356, log equal
+   * - Working folder of another length (a second clone)
+     - not run
+     - equal (the control's)
+     - 16,356, log equal
+   * - 4 threads in place of 8
+     - not run
+     - not run
+     - 16,356, equal to ``route_11`` at 8
+
+"Equal" means byte-identical to ``route_11``'s file (``c4ebbdef34987ec3`` after the tree,
+``7b23ee580ab34d43`` after hold repair). For detailed routing the log up to the end of iteration 0
+(pin access, track assignment, the violation count by layer and type, wire length by layer) was
+compared with the control's, apart from times and memory, and the count at 30% of iteration 1
+(12,231) was equal where that point was reached.
+
+What this shows
+===============
+
+None of the factors that differ between two clones or two machines of this kind moved any of
+these stages here: the environment's size and shape, the paths, glibc's choice of processor
+features, the memory layout and, for detailed routing, the thread count. ``route_12``'s first
+difference, the database after hold repair, is not reproduced by any of them, so its cause lies
+in something that this machine can't vary. The candidates that remain are a different
+installation (the OpenROAD build, the kit's files), the kernel beyond the memory layout, or the
+processor itself. ``route_12``'s report carries none of these, so we can't tell which.
+
+What the flow does about it
+===========================
+
+The factors were fixed anyway, since they are the ones that a machine or a clone can change
+and a step's memory layout can depend on. Every OpenROAD step that writes a database or a view
+runs through ``flow/lib/openroad.sh``: an environment of its own, a working folder of fixed path
+with links to the build folder and the kit, paths relative to that folder, and a stack limit of
+8,192 KiB. ``make signoff`` also writes ``toolchain.txt`` into the build folder: the checksum of
+each tool, a checksum of the kit's LEF and Liberty files, glibc, the kernel, the processor and a
+checksum of its feature flags, the stack limit and the transparent huge page setting. A rebuild
+that differs can be compared with this machine's on those lines.
+
+The views step through the wrapper, on ``route_11``'s final database, wrote the abstract, the
+three timing models and both SDC files byte-identical to the committed ones (10 min at 8
+threads). The release run of the flow with the wrapper, in a changed environment, build path and
+stack limit, is ``runs/route_13.rst``.
+
+This machine's ``toolchain.txt``::
+
+    tool openroad 612d115f42d6b5f4 /usr/local/bin/openroad.bin
+    tool yosys bef4562caf082b5e /usr/local/bin/yosys
+    tool klayout a9f76c7ab2657329 /usr/local/bin/klayout
+    tool sta 1cb6355a36724d42 /usr/local/bin/sta
+    tool verilator 0b5d925ff8df2ff5 /opt/sim/bin/verilator
+    tool iverilog 54fa310a8ba218f3 /opt/sim/bin/iverilog
+    tool signoff 3550f1a4fd63dd53 /opt/signoff/bin/signoff
+    kit asap7 c1d7026f9d05753a
+    glibc 2.41
+    kernel 6.18.44-fc-v3296
+    cpu Intel(R) Xeon(R) Processor @ 2.00GHz, family 6, model 85, 15 cores
+    cpu_flags 1d77f312d877bbd7
+    stack_limit 8192
+    transparent_hugepage madvise
