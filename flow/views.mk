@@ -12,11 +12,15 @@ ABSTRACT_VIEWS := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DI
 LIBERTY_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
 COPIED_VIEWS := $(foreach kind,$(VIEW_COPIES),$(VIEWS_DIR)/$(DESIGN).$(kind))
 SDC_VIEWS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+HANDOFF_SDC_VIEWS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+    $(VIEWS_DIR)/$(DESIGN)_handoff_$(mode)_$(corner).sdc))
 MODEL_SDC := $(VIEWS_DIR)/$(DESIGN)_model.sdc
 
-.PHONY: views check-views
+.PHONY: views check-views handoff-sdc
 
-views: $(ABSTRACT_VIEWS) $(LIBERTY_VIEWS) $(COPIED_VIEWS) $(SDC_VIEWS)
+views: $(ABSTRACT_VIEWS) $(LIBERTY_VIEWS) $(COPIED_VIEWS) $(SDC_VIEWS) $(HANDOFF_SDC_VIEWS)
+
+handoff-sdc: $(HANDOFF_SDC_VIEWS)
 
 $(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb
 
@@ -77,10 +81,26 @@ $(SDC_VIEWS): $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_STAMPS)/sdc_%.hash
 	  cat constraints/$*.sdc; } > $@.tmp
 	mv $@.tmp $@
 
+# Plain SDC of the routed block for each mode and corner, with the port delays against the reference
+# registers written as numbers, so that no timer needs the sign-off command's sdc.tcl
+handoff_mode = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
+
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_STAMPS)/handoff_$(mode)_$(corner).hash)): \
+    $(VIEWS_STAMPS)/handoff_%.hash: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef FORCE
+	@flow/lib/stamp.sh $@ $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef \
+	    constraints/$(call handoff_mode,$*).sdc $(PNR_DIR)/setup.tcl $(PNR_DIR)/handoff_sdc.tcl $(FLOW_LIBRARY) \
+	    CORNER=$(call handoff_corner,$*)
+
+$(HANDOFF_SDC_VIEWS): $(VIEWS_DIR)/$(DESIGN)_handoff_%.sdc: $(VIEWS_STAMPS)/handoff_%.hash
+	@mkdir -p $(VIEWS_LOGS)
+	HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
+	    $(RUN_OPENROAD) -log $(VIEWS_LOGS)/handoff_$*.log $(PNR_DIR)/handoff_sdc.tcl
+
 # Views committed for chip integration in views/, which sign-off holds to the ones just built
 # ([[rebuilt]] in signoff/terek_dce.toml). The netlists, GDS and SPEF are rebuilt by make views and
 # not committed; doc/release.rst lists their checksums.
-HANDOFF_VIEWS := $(VIEWS_DIR)/$(DESIGN).lef $(LIBERTY_VIEWS) $(SDC_VIEWS)
+HANDOFF_VIEWS := $(VIEWS_DIR)/$(DESIGN).lef $(LIBERTY_VIEWS) $(SDC_VIEWS) $(HANDOFF_SDC_VIEWS)
 
 .PHONY: handoff-views view-checksums
 
