@@ -16,7 +16,7 @@ HANDOFF_SDC_VIEWS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNER
     $(VIEWS_DIR)/$(DESIGN)_handoff_$(mode)_$(corner).sdc))
 MODEL_SDC := $(VIEWS_DIR)/$(DESIGN)_model.sdc
 
-.PHONY: views check-views handoff-sdc
+.PHONY: views check-views handoff-sdc check-handoff-sdc
 
 views: $(ABSTRACT_VIEWS) $(LIBERTY_VIEWS) $(COPIED_VIEWS) $(SDC_VIEWS) $(HANDOFF_SDC_VIEWS)
 
@@ -96,6 +96,11 @@ $(HANDOFF_SDC_VIEWS): $(VIEWS_DIR)/$(DESIGN)_handoff_%.sdc: $(VIEWS_STAMPS)/hand
 	@mkdir -p $(VIEWS_LOGS)
 	HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
 	    $(RUN_OPENROAD) -log $(VIEWS_LOGS)/handoff_$*.log $(PNR_DIR)/handoff_sdc.tcl
+
+# Hand-off SDC in OpenSTA on the final netlist against the implementation's constraints
+check-handoff-sdc: $(HANDOFF_SDC_VIEWS)
+	BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) COMPARE_DIR=$(BUILD_DIR)/compare_handoff_sdc \
+	    scripts/compare_handoff_sdc.sh $(VIEWS_DIR)
 
 # Views committed for chip integration in views/, which sign-off holds to the ones just built
 # ([[rebuilt]] in signoff/terek_dce.toml). The netlists, GDS and SPEF are rebuilt by make views and
