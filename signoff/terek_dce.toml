@@ -31,6 +31,15 @@ built = "$build/views/terek_dce_func.sdc"
 committed = "views/terek_dce_shift.sdc"
 built = "$build/views/terek_dce_shift.sdc"
 
+# Plain hand-off SDC of each mode at SS, TT and FF (make handoff-sdc)
+[[rebuilt]]
+committed = "views/terek_dce_handoff_func_*.sdc"
+built = "$build/views/terek_dce_handoff_func_*.sdc"
+
+[[rebuilt]]
+committed = "views/terek_dce_handoff_shift_*.sdc"
+built = "$build/views/terek_dce_handoff_shift_*.sdc"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
