@@ -241,6 +241,9 @@ and ``interface.rst``). Each input is assumed to be driven by a
 ``BUFx4_ASAP7_75t_R`` and each output to carry 5 fF. The port delays count
 from the mean clock arrival at the block's registers, so the chip's clock at
 its own registers must arrive with the block's pins as the models give it.
+The implementation's constraints name the register nearest that mean with
+``-reference_pin``, and the hand-off SDC files below give the same delays as
+plain numbers for each corner.
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +420,8 @@ Hand-off views
 ``make views`` writes the views from the final database into the folder
 ``views`` of the build (``build/terek_dce/views`` by default), and writes a
 view again only when the content of its inputs has changed. The LEF, the
-three Liberty models and the two SDC files are also committed in ``views/``
+three Liberty models, the two SDC files and the six hand-off SDC files are
+also committed in ``views/``
 (``make handoff-views`` copies them there), and sign-off holds the committed
 files to the ones just built. The netlists, the DEF, the SPEF and the GDS are
 rebuilt by ``make views`` and not committed; ``release.rst`` lists their
@@ -451,6 +455,11 @@ checksums for the release run.
      - ``terek_dce_func.sdc``, ``terek_dce_shift.sdc``
      - yes
      - ``func`` and ``shift``
+   * - Hand-off constraints
+     - ``terek_dce_handoff_func_ss.sdc`` and the same for ``shift`` and for
+       ``tt`` and ``ff``
+     - yes
+     - ``func`` and ``shift`` at SS, TT and FF
    * - Netlist
      - ``terek_dce.v``
      - no
@@ -539,6 +548,42 @@ with a first line that names their source. They source ``sdc.tcl`` of the
 sign-off command, which sets each port delay against the mean clock arrival at
 the registers of the routed tree.
 
+Hand-off constraints
+--------------------
+
+The two SDC files above can only be read where the sign-off command is
+installed. ``make handoff-sdc`` (also part of ``make views``) writes a plain
+SDC file for each mode and corner, which any timer can read with the netlist,
+the Liberty of that corner and the SPEF. It holds the mode's clocks,
+uncertainties, derates, case analysis, drivers, loads and crossing exceptions
+with their reasons, as the block's constraints give them, with the clocks
+propagated, since it describes the routed block.
+
+Each port delay is written as a number. The flow reads the block's
+constraints on the final database with its SPEF at that corner and takes the
+register that they name as the reference. An input delay is then its budget
+plus that register's clock arrival, and an output delay its budget minus it,
+with the late arrival in every ``-max`` delay and the early arrival in every
+``-min`` delay. A ``-reference_pin`` delay is timed the same way, so the two
+launch and capture at the same times. A comment in each file names the
+register and both arrivals. At SS the ``clk`` reference is
+``u_interp.g_slot[0].neighbor_pixel[189]``, with a late arrival of 338.552 ps
+and an early arrival of 287.703 ps. The files hold for the routed parasitics
+only, so read each with the SPEF, at its own corner.
+
+OpenSTA with the kit's Liberty passes no clock through a clock gate whose test
+enable is held at 1, so with the shift files it leaves the registers behind
+clock gates untimed. The flow measures the shift references with ``scan_en``
+and ``test_mode`` free, so they are the registers that sign-off uses, and the
+files keep the case analysis of shift mode.
+
+``scripts/compare_handoff_sdc.sh`` (``make check-handoff-sdc``) times the
+routed block under the block's constraints in OpenROAD and under each hand-off
+file in a fresh OpenSTA session on the final netlist. It fails when the worst
+setup or hold slack of any port group (fill, offset, output, ``rst_n``, scan,
+APB, ``irq``) or of all paths differs by more than 0.01 ps. For the files of
+``route_11`` every figure agreed within 0.001 ps (``runs/handoff_sdc_01.rst``).
+
 Known limitations
 =================
 
@@ -551,5 +596,6 @@ Known limitations
   with ``out_valid``.
 - ``test_mode`` is not read inside the block, which has synchronous resets
   and no clock multiplexer; the chip drives it for its own test controller.
+- The hand-off SDC files have been read in OpenSTA only.
 - The block was signed off alone, in R0. No chip with four instances was
   timed flat here; the block's worst hold slack is +3.4 ps at FF.

@@ -19,8 +19,9 @@ cells).
 
 **Release 1.0 is commit `e06f21f`.** Its clean `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
 (run `route_11`, record in `runs/route_11.rst`) gave SIGNOFF PASS, with nothing pending. The
-release notes are `doc/release.rst`; the commits after `e06f21f` change records and documents
-only.
+release notes are `doc/release.rst`. The commits after `e06f21f` change records and documents,
+and add the plain hand-off SDC files (`make handoff-sdc`), built from the database of `route_11`
+and checked against the block's constraints in `runs/handoff_sdc_01.rst`.
 
 ## RTL freeze and outline
 
@@ -126,7 +127,8 @@ ECO stage moves cells on failing setup paths one threshold flavor faster and dat
 failing hold paths one slower, on the extracted routed database, and applies the swaps to the
 routed database as it was, in a session of its own, so every wire stays. Other targets: `make
 synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `eco`, `finish`, `gds`, `views`,
-`clock-report`, `check-floorplan`.
+`clock-report`, `check-floorplan`, `handoff-sdc` (plain SDC of each mode at SS, TT and FF for
+the chip's timer) and `check-handoff-sdc`.
 
 Own checks, each seen to fail once on a bad input:
 
@@ -148,11 +150,15 @@ or its views (scan enable tied low, a delayed clock branch, the interpolator's c
 on, the FF model written from the latest paths) run only with `--release`.
 `scripts/cell_plan.py NETLIST` counts cells, flops and area per unit for the cell plan in the
 specification. `make signoff` runs the sign-off command beside the own checks.
+`scripts/compare_handoff_sdc.sh VIEWS_DIR` (`make check-handoff-sdc`) compares the hand-off SDC
+files with the block's constraints by worst port slack at SS, TT and FF. It was seen to fail on a
+file with its `-max` and `-min` arrivals swapped (`runs/handoff_sdc_01.rst`), but it is not yet
+part of `make signoff` and has no `[[fault]]`.
 
 The hand-off views are built by `make views` into `build/terek_dce/views`; `make handoff-views`
-copies the abstract, the three timing models and the two SDC files into `views/`, where they are
-committed and held to the ones just built by `[[rebuilt]]`, and `make view-checksums` prints the
-checksums of every view. `doc/integration.rst` describes them.
+copies the abstract, the three timing models, the two SDC files and the six hand-off SDC files
+into `views/`, where they are committed and held to the ones just built by `[[rebuilt]]`, and
+`make view-checksums` prints the checksums of every view. `doc/integration.rst` describes them.
 
 Tools the project needs, as installed on the build machine: the `signoff` command (the project's
 sign-off; only SIGNOFF PASS is signed off), OpenROAD and OpenSTA, Yosys with `read_slang`,
@@ -181,7 +187,8 @@ under `$FLOW_HOME`.
 Figures are from run `route_11`, the release run of commit `e06f21f`, and the runs named. The
 README's test command passed on a clean clone with an empty HOME, 10 steps passed and 0 failed,
 on commit `e06f21f`, the release commit, at 4 threads beside the release run, and through
-`.ci/run` on `4582ee1`; the commits after it change documents only.
+`.ci/run` on `4582ee1`; the commits after it change documents only, apart from the hand-off SDC
+targets, on which CI has not run.
 
 Closed:
 - SIGNOFF PASS with `--release` on the clean run `route_11` of commit `e06f21f`, and with it
@@ -213,6 +220,10 @@ Closed:
   clean `--release` runs `route_08`, `route_10` and `route_11`.
 - Hand-off views committed in `views/` (those of `route_10`, rebuilt equal by `route_11`) and
   held by `[[rebuilt]]`; integration notes (`doc/integration.rst`) with the figures of `route_11`.
+- Plain hand-off SDC files for each mode at SS, TT and FF, built from the database of `route_11`
+  with the port delays as numbers against sign-off's reference registers, need no sign-off
+  command. In OpenSTA they give every port group's worst setup and hold slack within 0.001 ps of
+  the block's constraints (`runs/handoff_sdc_01.rst`).
 - The specification's refill timeline follows a trace of the workload run (rows written in
   cycles t+7 to t+38, next row's first beat at t+40, 37 cycles lost per refill), so the
   derived bound of 0.940 and the measured 0.951 rest on the RTL's own timing.
@@ -239,5 +250,8 @@ Open:
 - `test_mode` is not read by the netlist (listed in the sign-off configuration with its reason).
 - Each timing model carries one side of clock-to-output: hold at SS and setup at FF at the
   block's outputs need flat timing (`doc/integration.rst`).
+- No clean `make signoff` has built the hand-off SDC files yet. `rebuilt` held them to the files
+  that `make handoff-sdc` built on a copy of `route_11`'s build folder. They were read in OpenSTA
+  only, and their comparison is not in `make signoff`.
 - The four-state check reads only lowercase `x` and `z`; `make check-floorplan` and `make
   clock-report` rebuild their database first when its stages are out of date.
