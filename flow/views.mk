@@ -94,8 +94,8 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_STAMPS)/ha
 
 $(HANDOFF_SDC_VIEWS): $(VIEWS_DIR)/$(DESIGN)_handoff_%.sdc: $(VIEWS_STAMPS)/handoff_%.hash
 	@mkdir -p $(VIEWS_LOGS)
-	HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
-	    $(RUN_OPENROAD) -log $(VIEWS_LOGS)/handoff_$*.log $(PNR_DIR)/handoff_sdc.tcl
+	$(call openroad_step,views_handoff_$*,$(VIEWS_LOGS)/handoff_$*.log,$(PNR_DIR)/handoff_sdc.tcl,\
+	    HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*))
 
 # Hand-off SDC in OpenSTA on the final netlist against the implementation's constraints
 check-handoff-sdc: $(HANDOFF_SDC_VIEWS)
