@@ -389,9 +389,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # Buffers left driving nothing
+# The nets are visited by name. Sorted as object handles, which carry their addresses, they were
+# removed in an order that followed the process's memory layout, and the database's lists with it.
 set removed_buffers 0
-foreach net [lsort -unique $old_nets] {
-    if {[llength [$net getBTerms]] > 0} continue
+foreach name [lsort -unique [lmap net $old_nets {$net getName}]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
     set driver ""
     set loaded 0
     foreach iterm [$net getITerms] {
