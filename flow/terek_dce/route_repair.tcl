@@ -34,7 +34,9 @@ proc read_markers {report} {
         if {[regexp {^\s*violation type:} $line]} {
             set nets {}
         } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-            foreach source $sources {
+            # Split on blanks, not as a Tcl list, which would drop the backslashes of escaped
+            # names such as data\[53\] and so lose the net's name in the database.
+            foreach source [regexp -all -inline {\S+} $sources] {
                 if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
                     lappend nets $name
                 }
@@ -176,7 +178,11 @@ proc move_marker_cells {markers min_sites} {
         set reach [ord::microns_to_dbu 0.3]
         set direction [expr {($left + $right) / 2 < $centre ? -1 : 1}]
         foreach name $named {
-            foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net eq "NULL"} {
+                error "route_repair: marker net $name not found"
+            }
+            foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
                 set box [$inst getBBox]
                 if {[$box xMax] < $left - $reach || [$box xMin] > $right + $reach ||
