@@ -174,6 +174,37 @@ at every stage and the same routed layout picture, byte for byte, and
 and the final DEF byte for byte, the SPEF and GDS apart from their date
 records).
 
+Rebuilding on another machine, and release 1.0.1
+================================================
+
+A clean release run of this release on another machine of the same kind
+(``route_12``) failed ``rebuilt``: the abstract and the SDC files were equal,
+the three timing models were not, since its detailed route had taken another
+course. Its placement was equal as DEF. The cause was in the scan stage, which
+removed the scan output buffers that its stitch left unloaded in the order of
+their nets' object handles. A handle's text carries the object's address, so
+the order, and with it the numbers that the next stage gave its new cells,
+followed the process's memory layout, which the size of the environment
+shifts. The clock-tree, hold and routing stages visit cells in that numbering
+(``runs/determinism.rst``).
+
+Release 1.0 therefore rebuilds byte for byte only where the scan stage's
+process sees an environment of the same size as in ``route_11``; it did on
+this machine (``route_10``, ``route_11``) and not on ``route_12``'s.
+
+Main fixes this for release 1.0.1. The scan stage removes the buffers in name
+order (``7573c1c``), and every OpenROAD step that writes a database or a view
+runs in an environment, from paths and with a stack limit that the flow sets
+(``79fad30``). Two clean runs in different environments, build folders and
+stack limits built byte-identical databases through detailed routing
+(``route_13`` and ``route_14``, ``runs/route_13.rst``). The order by name is
+not ``route_11``'s, so the route differs from release 1.0's, and the route
+stage's repair has not yet finished it: both runs stopped in its second round,
+on a fault that ``eedb126`` fixes. Release 1.0.1 is therefore not released.
+It needs a route that the repair finishes, new views in ``views/``, its
+recorded sign-off and its clean release run. Until then ``views/`` holds the
+views of release 1.0 listed above.
+
 What sign-off left out
 ======================
 

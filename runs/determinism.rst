@@ -67,33 +67,75 @@ Results
 compared with the control's, apart from times and memory, and the count at 30% of iteration 1
 (12,231) was equal where that point was reached.
 
-What this shows
-===============
+The cause: the scan stage
+=========================
 
-None of the factors that differ between two clones or two machines of this kind moved any of
-these stages here: the environment's size and shape, the paths, glibc's choice of processor
-features, the memory layout and, for detailed routing, the thread count. ``route_12``'s first
-difference, the database after hold repair, is not reproduced by any of them, so its cause lies
-in something that this machine can't vary. The candidates that remain are a different
-installation (the OpenROAD build, the kit's files), the kernel beyond the memory layout, or the
-processor itself. ``route_12``'s report carries none of these, so we can't tell which.
+The stages above were rerun from ``route_11``'s own inputs. A clean rebuild with the step
+wrapper (below) but before the fix, whose steps therefore saw another environment than
+``route_11``'s, was stopped in the tree stage once it had written ``3_1_gpl.odb`` byte-identical
+to ``route_11``'s, but ``3_2_scan.odb`` and ``3_place.odb`` different, while ``3_place.def`` was
+equal: the pattern of ``route_12``. Three runs of the scan stage alone from ``route_11``'s
+``3_1_gpl.odb`` settled it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan stage run
+     - ``3_2_scan.odb``
+     - Chains
+   * - Control
+     - ``82b8e1c98c28db51``
+     - equal to ``route_11``'s
+   * - Control again
+     - ``82b8e1c98c28db51``
+     - equal
+   * - Environment 3,000 bytes larger
+     - ``fa6b423f98efb35c``
+     - equal
+   * - ``route_11`` (its own environment)
+     - ``4423243d433c07b8``
+     - equal
+
+The stage stitches the chains, then removes the scan output buffers that the new stitch leaves
+driving nothing (53 here). It visited their nets in the order of ``lsort -unique`` on the nets'
+object handles, and a handle's text carries the object's address, so the order followed the
+process's memory layout, which the environment's size shifts. The same buffers went, and the
+netlist, the chains and every object's name and number stayed equal, but the database's list
+of free instance numbers came out in another order. The next stage numbers its new cells from
+that list: after placement, 53 cells (tie cells named after ``u_array.u_im2col.u_macro``) had
+other numbers than in ``route_11``, with the DEF still equal. The clock-tree and hold stages
+visit cells in that numbering. The tree stage, run from the rebuild's placement, wrote a log
+equal to ``route_11``'s line for line and a database that differs (``e00c4c345a60e64f`` against
+``c4ebbdef34987ec3``), as ``route_12``'s did after its hold repair, where detailed routing then
+took another course.
+
+The stage now visits the nets by name. Three runs of it, in the control environment, with the
+environment 3,000 bytes larger, and with 300 more variables and the stack limit unlimited, wrote
+the same ``3_2_scan.odb`` (``6a4fe8fd1c43e743``) and the same chains. The placement stage, run
+twice from ``route_11``'s scan database in two environments, gave ``route_11``'s
+``3_place.odb`` both times, so it adds no dependence of its own.
 
 What the flow does about it
 ===========================
 
-The factors were fixed anyway, since they are the ones that a machine or a clone can change
-and a step's memory layout can depend on. Every OpenROAD step that writes a database or a view
-runs through ``flow/lib/openroad.sh``: an environment of its own, a working folder of fixed path
-with links to the build folder and the kit, paths relative to that folder, and a stack limit of
+Besides the fix in the scan stage, the factors that a machine or a clone can change are fixed
+for every OpenROAD step that writes a database or a view: it runs through
+``flow/lib/openroad.sh``, with an environment of its own, a working folder of fixed path with
+links to the build folder and the kit, paths relative to that folder, and a stack limit of
 8,192 KiB. ``make signoff`` also writes ``toolchain.txt`` into the build folder: the checksum of
 each tool, a checksum of the kit's LEF and Liberty files, glibc, the kernel, the processor and a
-checksum of its feature flags, the stack limit and the transparent huge page setting. A rebuild
-that differs can be compared with this machine's on those lines.
+checksum of its feature flags, the stack limit and the transparent huge page setting, so that a
+rebuild that still differs can be compared with this machine's line by line.
 
 The views step through the wrapper, on ``route_11``'s final database, wrote the abstract, the
 three timing models and both SDC files byte-identical to the committed ones (10 min at 8
-threads). The release run of the flow with the wrapper, in a changed environment, build path and
-stack limit, is ``runs/route_13.rst``.
+threads).
+
+Since the removal order is now by name, it is no longer ``route_11``'s, so the database's
+numbering differs from ``route_11``'s from the scan stage on, and the route with it. Two clean
+runs of the fixed flow in different environments, build folders and stack limits, ``route_13``
+and ``route_14``, built byte-identical databases and logs through detailed routing and stopped
+at the same point of the route stage's repair (``runs/route_13.rst``).
 
 This machine's ``toolchain.txt``::
 

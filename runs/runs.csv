@@ -19,3 +19,6 @@ route_08,b0583a3,3,6_final,5.7,0.0,2.0,0,0,78824,55.93,32886.9,route_08.rst
 route_09,9b2b8de (sign-off stopped: the machine was replaced),3,6_final,12.3,0.0,3.4,0,0,78931,55.95,32886.9,route_09.rst
 route_10,24d2b23,3,6_final,12.3,0.0,3.4,0,0,78931,55.95,32886.9,route_10.rst
 route_11,e06f21f (release 1.0),3,6_final,12.3,0.0,3.4,0,0,78931,55.95,32886.9,route_11.rst
+route_12,43a1d36 (another machine; figures as that run reported them),3,6_final,12.1,,3.1,0,0,78931,55.95,32886.9,route_12.rst
+route_13,7573c1c (stopped in the route repair),3,5_2_route,,,,0,1,,,32886.9,route_13.rst
+route_14,7573c1c (stopped in the route repair; other environment and folders),3,5_2_route,,,,0,1,,,32886.9,route_13.rst

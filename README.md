@@ -19,9 +19,23 @@ cells).
 
 **Release 1.0 is commit `e06f21f`.** Its clean `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
 (run `route_11`, record in `runs/route_11.rst`) gave SIGNOFF PASS, with nothing pending. The
-release notes are `doc/release.rst`. The commits after `e06f21f` change records and documents,
-and add the plain hand-off SDC files (`make handoff-sdc`), built from the database of `route_11`
-and checked against the block's constraints in `runs/handoff_sdc_01.rst`.
+release notes are `doc/release.rst`.
+
+**Main is release 1.0.1 in the making: it does not yet build to GDS and is not signed off.** A
+clean rebuild of release 1.0 on another machine of the same kind (`route_12`) failed `rebuilt`,
+since its detailed route took another course. The cause was the scan stage, which removed the
+scan buffers that its stitch left unloaded in an order set by memory addresses, so the
+database's numbering, and every later stage with it, followed the size of the environment
+(`runs/determinism.rst`). Commit `7573c1c` removes them in name order, and since `79fad30` every
+OpenROAD step runs in an environment, from paths and with a stack limit that the flow sets. Two
+clean runs of the fixed flow in different environments, build folders and stack limits,
+`route_13` and `route_14`, built byte-identical databases through detailed routing
+(`runs/route_13.rst`). The new order gives another route than release 1.0's, which the route
+stage's repair did not finish: both runs stopped in its second round, on a fault in reading
+escaped net names that `eedb126` fixes, with 19 markers left after its first round. So
+`views/` still holds release 1.0's views, which main's flow will not rebuild. Main also holds
+the plain hand-off SDC files (`make handoff-sdc`, `runs/handoff_sdc_01.rst`), built from
+`route_11`'s database. The figures below are release 1.0's (`route_11`).
 
 ## RTL freeze and outline
 
@@ -117,11 +131,15 @@ work), and the sign-off command with its planted faults and the own checks about
 (96 min in `route_11`). Each stage redoes itself when the content of its inputs changes.
 OpenROAD runs with address randomization off, the clock-tree stage at one thread, and neither
 the clock-tree nor the hold stage runs `optimize_mirroring`, which flipped one flop from run to
-run on equal databases and so changed every later stage (`runs/route_07.rst`). With that,
-`route_09`, `route_10` and `route_11`, clean runs of this flow, gave the same figures at every
-stage and the same routed layout picture, and `route_11` rebuilt the views of `route_10` (the
-netlists, the placement and the final DEF byte for byte, the SPEF and GDS apart from their date
-records). The route stage routes the nets around any marker that the router leaves again, after
+run on equal databases and so changed every later stage (`runs/route_07.rst`). Each OpenROAD
+step that writes a database or a view runs through `flow/lib/openroad.sh`, in an environment of
+its own, from a working folder of fixed path and with a fixed stack limit, and no flow script
+orders objects by their handles, whose text carries their addresses (`runs/determinism.rst`).
+`make signoff` writes the tools, kit and machine that it used to
+`build/terek_dce/toolchain.txt`. With that, `route_13` and `route_14`, clean runs in different
+environments, build folders and stack limits, built the same databases byte for byte through
+detailed routing, where both stopped (`runs/route_13.rst`); `route_09`, `route_10` and
+`route_11`, before the fix, repeated on this machine. The route stage routes the nets around any marker that the router leaves again, after
 moving the cell at the marker away from its supply via stack, and fails while one remains. The
 ECO stage moves cells on failing setup paths one threshold flavor faster and data cells on
 failing hold paths one slower, on the extracted routed database, and applies the swaps to the
@@ -186,9 +204,8 @@ under `$FLOW_HOME`.
 
 Figures are from run `route_11`, the release run of commit `e06f21f`, and the runs named. The
 README's test command passed on a clean clone with an empty HOME, 10 steps passed and 0 failed,
-on commit `e06f21f`, the release commit, at 4 threads beside the release run, and through
-`.ci/run` on `4582ee1`; the commits after it change documents only, apart from the hand-off SDC
-targets, on which CI has not run.
+on commit `e06f21f` and through `.ci/run` on `4582ee1` and on `7573c1c`; the commits after it
+change the route stage's repair, which CI does not run, records and documents.
 
 Closed:
 - SIGNOFF PASS with `--release` on the clean run `route_11` of commit `e06f21f`, and with it
@@ -230,11 +247,28 @@ Closed:
 - Runs that repeat: the flop that `optimize_mirroring` flipped from run to run was the cause
   of every difference between clean runs (`runs/route_07.rst`); the step is out of the
   clock-tree and hold stages, and OpenROAD runs with address randomization off.
+- The cause of `route_12`'s different route: the scan stage ordered its buffer removal by object
+  handles, whose text carries addresses (`runs/determinism.rst`). It now removes them in name
+  order (`7573c1c`), and every OpenROAD step runs through `flow/lib/openroad.sh` (`79fad30`).
+  `route_13` and `route_14`, clean runs in different environments, build folders and stack
+  limits, built byte-identical databases and logs through detailed routing
+  (`runs/route_13.rst`).
 - The limits in `signoff/terek_dce.limits.toml` were read against the specification's targets
   (periods, uncertainties, port budgets, IR limit and macro powers, routing layers, throughput
   and outline) and match them wherever the specification gives a figure.
 
 Open:
+- Main's flow stops in the route stage's repair. With the fixed scan order the router leaves one
+  marker (M3 spacing at a VSS via stack), the repair's first round leaves 19, and its second
+  round stopped on escaped net names (fixed in `eedb126`, not yet run on a full build). Until
+  the route is repaired and a full run builds new views, `views/` holds release 1.0's views,
+  which main does not rebuild, so `make signoff` on main can't pass `rebuilt`. Release 1.0.1
+  then needs its recorded sign-off and its clean release run.
+- Release 1.0 (`e06f21f`) repeats on this machine (`route_10`, `route_11`) and did not on the
+  machine of `route_12`. The fixed flow has run on this machine only.
+- The database after global routing (`5_1_grt.odb`) differs in its bytes between runs whose DEF,
+  routing guides, access points, object numbers, logs and every later file are equal; the part
+  that differs was not identified.
 - The interpolator's slot register `two_column` drives all eight lanes through about 115 ps of
   buffers; it set the worst path before the ECO in `route_06`. A copy in each lane is the known
   RTL change, not made; `route_11` met setup before the ECO without it.
