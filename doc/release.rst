@@ -226,6 +226,16 @@ Known limitations, misses and weaknesses
 
 Each item below is also listed in the README.
 
+- Early DONE after a back-to-back operation. New testbench cases written for
+  release 1.1, not part of this release's bench, fail on this release's RTL:
+  in the first cycle of a run, ``dce_ctrl`` still sees the done levels that
+  the previous operation left high, so a job started right after a job can end
+  once its offsets and outputs are done while fill rows past its last window
+  are still to come, and a weight load right after a weight load can end
+  before all its beats are taken. Which timing of the streams is needed to
+  show it has not yet been worked out here. The fix is prepared for release
+  1.1 and has not been reviewed or been through sign-off.
+
 - The SRAM macros have only a typical timing and power view in the kit, so
   every figure that passes through them (their paths at SS and FF, 52.8 mW of
   macro power at the workload) is an estimate.

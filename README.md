@@ -264,6 +264,13 @@ Open:
   the route is repaired and a full run builds new views, `views/` holds release 1.0's views,
   which main does not rebuild, so `make signoff` on main can't pass `rebuilt`. Release 1.0.1
   then needs its recorded sign-off and its clean release run.
+- Early DONE after a back-to-back operation, found by new testbench cases written for release
+  1.1 and not yet on main's bench: in the first cycle of a run, `dce_ctrl` still sees the done
+  levels that the previous operation left high, so a job started right after a job can end once
+  its offsets and outputs are done while fill rows past its last window are still to come, and a
+  weight load right after a weight load can end before all its beats are taken. Release 1.0 and
+  main have this fault. A fix (no done level collected in a run's first cycle) is prepared as a
+  release 1.1 patch; it has not been reviewed, landed or run through sign-off.
 - Release 1.0 (`e06f21f`) repeats on this machine (`route_10`, `route_11`) and did not on the
   machine of `route_12`. The fixed flow has run on this machine only.
 - The database after global routing (`5_1_grt.odb`) differs in its bytes between runs whose DEF,
