@@ -102,7 +102,7 @@ object handles, and a handle's text carries the object's address, so the order f
 process's memory layout, which the environment's size shifts. The same buffers went, and the
 netlist, the chains and every object's name and number stayed equal, but the database's list
 of free instance numbers came out in another order. The next stage numbers its new cells from
-that list: after placement, 53 cells (tie cells named after ``u_array.u_im2col.u_macro``) had
+that list: after placement, 53 cells that it added (named after ``u_array.u_im2col.u_macro``) had
 other numbers than in ``route_11``, with the DEF still equal. The clock-tree and hold stages
 visit cells in that numbering. The tree stage, run from the rebuild's placement, wrote a log
 equal to ``route_11``'s line for line and a database that differs (``e00c4c345a60e64f`` against
