@@ -26,13 +26,33 @@ $(BUILD_DIR)/5_1_grt.odb: $(STAMP_DIR)/global_route.hash
 
 $(STAMP_DIR)/route.hash: $(BUILD_DIR)/5_1_grt.odb FORCE
 	@flow/lib/stamp.sh $@ $(BUILD_DIR)/5_1_grt.odb $(PNR_DIR)/setup.tcl \
-	    $(PNR_DIR)/route.tcl $(PNR_DIR)/route_repair.tcl $(FLOW_LIBRARY) THREADS=$(THREADS)
+	    $(PNR_DIR)/route.tcl $(FLOW_LIBRARY) THREADS=$(THREADS)
 
-# Detailed routing, then the nets around any marker left routed again in a session of their own
-$(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/route.hash
+# Detailed routing
+$(BUILD_DIR)/5_2_route.odb: $(STAMP_DIR)/route.hash
 	@mkdir -p $(BUILD_DIR)/logs
 	$(call openroad_step,5_2_route,$(BUILD_DIR)/logs/5_2_route.log,$(PNR_DIR)/route.tcl)
-	$(call openroad_step,5_route,$(BUILD_DIR)/logs/5_route.log,$(PNR_DIR)/route_repair.tcl)
+
+$(STAMP_DIR)/route_repair.hash: $(BUILD_DIR)/5_2_route.odb FORCE
+	@flow/lib/stamp.sh $@ $(BUILD_DIR)/5_1_grt.odb $(BUILD_DIR)/5_2_route.odb \
+	    $(BUILD_DIR)/reports/5_2_route.drc.rpt $(PNR_DIR)/setup.tcl $(PNR_DIR)/route_repair.tcl \
+	    $(FLOW_LIBRARY) THREADS=$(THREADS)
+
+# While the router leaves a marker, a round moves the cells at the markers and routes the block
+# again from its guides, at most three times; the last step checks and writes the stage's database.
+$(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/route_repair.hash
+	@mkdir -p $(BUILD_DIR)/logs
+	rm -f $(BUILD_DIR)/5_route.moves $(BUILD_DIR)/5_route_[123].odb $(BUILD_DIR)/reports/5_route_[123].drc.rpt
+	last=0; \
+	for round in 1 2 3; do \
+	    if [ $$last = 0 ]; then report=$(BUILD_DIR)/reports/5_2_route.drc.rpt; \
+	    else report=$(BUILD_DIR)/reports/5_route_$$last.drc.rpt; fi; \
+	    grep -q 'violation type' $$report || break; \
+	    $(call openroad_step,5_route_$$round,$(BUILD_DIR)/logs/5_route_$$round.log,$(PNR_DIR)/route_repair.tcl,ROUTE_ROUND=$$round) \
+	        || exit 1; \
+	    last=$$round; \
+	done; \
+	$(call openroad_step,5_route,$(BUILD_DIR)/logs/5_route.log,$(PNR_DIR)/route_repair.tcl,ROUTE_ROUND=end ROUTE_LAST=$$last)
 
 $(STAMP_DIR)/eco.hash: $(BUILD_DIR)/5_route.odb FORCE
 	@flow/lib/stamp.sh $@ $(BUILD_DIR)/5_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(PNR_DIR)/setup.tcl \

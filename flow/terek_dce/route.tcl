@@ -13,6 +13,6 @@ set block [ord::get_db_block]
 set drc_report [report_file 5_2_route.drc.rpt]
 detailed_route -output_drc $drc_report -verbose 1
 
-# The database as the router left it; flow/terek_dce/route_repair.tcl routes the nets of any
-# marker left again, in a session of its own.
+# The database as the router left it; where a marker remains, flow/terek_dce/route_repair.tcl moves
+# the cells at it and routes the block again from its guides, in sessions of their own.
 write_db $build_dir/5_2_route.odb

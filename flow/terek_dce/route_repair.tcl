@@ -1,24 +1,44 @@
-# Terek-DCE routing repair: the cells and nets at each marker that the router left are moved and
-# routed again
+# Terek-DCE routing repair: the cells at each marker that the router left are moved, and the block is
+# routed again from the global route
 #
 # The router of route_04 ended with one spacing marker on M3 between the scan-enable net of a flop
 # and the VSS via stack under an M9 strap, which sign-off's routing check fails. Routing that net
 # again, alone or with every signal net within 1 or 2.5 um, gave the marker again each time
-# (route_05): the flop's pin lay so close to the stack that its access could not avoid it. Each
-# round here therefore moves each cell with a pin of a marker's net at the marker along its row,
-# away from the stack, to the next free place at least 4, 8 or 12 sites off, takes the wires off
-# its nets and off every signal net with a pin within 1, 2.5 or 5 um of the marker, and routes
-# again in a session that reads the routed database afresh. The ECO stage after it times the moved
-# cells with the rest. The stage fails while a marker remains after the third round.
+# (route_05): the flop's pin lay so close to the stack that its access could not avoid it. Moving
+# the cells at the marker and routing their nets and their neighbours' again on the routed block
+# did not converge either (route_13): the router reroutes every net of the block in its first pass
+# on a routed database, it stopped with DRT-1231 on a pin far from the marker (a pin whose access
+# other wires of the routed block now blocked), and after removing that net's wire it ended with 19
+# markers where it had started from 1. Each round here therefore
+#   - reads the global route's database afresh (guides, no wires) and applies the moves of the
+#     rounds before it, listed in 5_route.moves;
+#   - moves each core cell with a pin of a marker's net at the marker along its row, away from the
+#     supply stack at the marker (or from the marker's centre where there is none), to the first
+#     place at least 4, 8 or 12 sites off that leaves the placer's padding free on both sides;
+#   - routes the block from its guides, as the first route did, into 5_route_N.odb.
+# The step with ROUTE_ROUND=end reads the last round's database, checks that no marker remains and
+# that every net is routed, and writes 5_route.odb. The ECO stage after it times the moved cells
+# with the rest. flow/route.mk runs at most three rounds.
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/lib/platform.tcl
 source $flow_dir/lib/stage.tcl
 set_thread_count $threads
 
-read_db $build_dir/5_2_route.odb
-set_routing_layers -signal $route_layers -clock $route_layers
-set block [ord::get_db_block]
+set round $::env(ROUTE_ROUND)
+set moves_file $build_dir/5_route.moves
+proc round_report {round} {
+    if {$round == 0} {
+        return [report_file 5_2_route.drc.rpt]
+    }
+    return [report_file 5_route_$round.drc.rpt]
+}
+proc round_db {round} {
+    if {$round == 0} {
+        return $::build_dir/5_2_route.odb
+    }
+    return $::build_dir/5_route_$round.odb
+}
 
 # Markers of a router report: the signal nets that each one names and its box in microns
 proc read_markers {report} {
@@ -53,34 +73,10 @@ proc read_markers {report} {
     return $markers
 }
 
-# Signal nets with a pin on a cell that reaches into a box widened by a margin (microns). Clock
-# nets keep their wires unless a marker names them.
-proc nets_near {box margin} {
-    lassign [lmap value $box {ord::microns_to_dbu $value}] left bottom right top
-    set margin [ord::microns_to_dbu $margin]
-    set left [expr {$left - $margin}]
-    set bottom [expr {$bottom - $margin}]
-    set right [expr {$right + $margin}]
-    set top [expr {$top + $margin}]
-    set nets {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set bbox [$inst getBBox]
-        if {[$bbox xMax] < $left || [$bbox xMin] > $right || [$bbox yMax] < $bottom || [$bbox yMin] > $top} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            lappend nets [$net getName]
-        }
-    }
-    return $nets
-}
-
 # A marker that stays where it was lies between a pin and a supply via stack that the pin's
 # access cannot avoid. The cell with a pin of the marker's net at the marker moves along its row,
 # away from the stack's centre, to the first free place at least min_sites sites off (or, with no
-# room on that side, past the stack on the other side). Returns the nets of each cell moved.
+# room on that side, past the stack on the other side).
 proc stack_centre_x {box} {
     lassign [lmap value $box {ord::microns_to_dbu $value}] left bottom right top
     set reach [ord::microns_to_dbu 1.0]
@@ -143,6 +139,9 @@ proc shift_cell {inst direction min_sites} {
     set left [$bbox xMin]
     set width [expr {[$bbox xMax] - $left}]
     set spans [row_spans $inst]
+    # The moved cell keeps the placer's padding free on both sides: a cell set against its neighbour
+    # leaves their pins' access to the router alone.
+    set pad [expr {$::cell_padding * $site}]
     # The other side needs a shift past the stack: the cell's width and four sites more.
     set other_sites [expr {($width + $site - 1) / $site + $min_sites}]
     foreach {sign first} [list $direction $min_sites [expr {-$direction}] $other_sites] {
@@ -152,7 +151,7 @@ proc shift_cell {inst direction min_sites} {
             set free 1
             foreach span $spans {
                 lassign $span span_left span_right
-                if {$new_left < $span_right && $new_left + $width > $span_left} {
+                if {$new_left - $pad < $span_right && $new_left + $width + $pad > $span_left} {
                     set free 0
                     break
                 }
@@ -160,6 +159,8 @@ proc shift_cell {inst direction min_sites} {
             if {$free} {
                 lassign [$inst getLocation] x y
                 $inst setLocation [expr {$x + $new_left - $left}] $y
+                lassign [$inst getLocation] x y
+                puts $::moves [list [$inst getName] $x $y]
                 return [expr {$sign * $sites}]
             }
         }
@@ -168,15 +169,17 @@ proc shift_cell {inst direction min_sites} {
 }
 
 proc move_marker_cells {markers min_sites} {
-    set nets {}
     set moved {}
     foreach marker $markers {
         lassign $marker named box
-        set centre [stack_centre_x $box]
-        if {$centre eq ""} continue
         lassign [lmap value $box {ord::microns_to_dbu $value}] left bottom right top
+        set centre [stack_centre_x $box]
+        set from "the supply stack at"
+        if {$centre eq ""} {
+            set centre [expr {($left + $right) / 2}]
+            set from "the marker at"
+        }
         set reach [ord::microns_to_dbu 0.3]
-        set direction [expr {($left + $right) / 2 < $centre ? -1 : 1}]
         foreach name $named {
             set net [[ord::get_db_block] findNet $name]
             if {$net eq "NULL"} {
@@ -188,94 +191,78 @@ proc move_marker_cells {markers min_sites} {
                 if {[$box xMax] < $left - $reach || [$box xMin] > $right + $reach ||
                     [$box yMax] < $bottom - $reach || [$box yMin] > $top + $reach} continue
                 if {[[$inst getMaster] getType] ne "CORE" || [$inst getName] in $moved} continue
+                set direction [expr {([$box xMin] + [$box xMax]) / 2 < $centre ? -1 : 1}]
                 set sites [shift_cell $inst $direction $min_sites]
                 lappend moved [$inst getName]
-                puts "route_repair: [$inst getName] moved by $sites sites, away from the supply stack at\
+                puts "route_repair: [$inst getName] moved by $sites sites, away from $from\
                     [format %.3f [ord::dbu_to_microns $centre]] um"
-                foreach cell_iterm [$inst getITerms] {
-                    set net [$cell_iterm getNet]
-                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                        lappend nets [$net getName]
-                    }
-                }
             }
         }
     }
-    return $nets
+    return $moved
 }
 
-proc destroy_wires {names} {
-    foreach name $names {
-        set net [[ord::get_db_block] findNet $name]
-        if {$net eq "NULL"} {
-            error "route_repair: net $name not found"
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
+if {$round eq "end"} {
+    # The last round's database, checked and written as the stage's
+    set last $::env(ROUTE_LAST)
+    read_db [round_db $last]
+    set markers [read_markers [round_report $last]]
+    if {[llength $markers] > 0} {
+        error "route_repair: [llength $markers] router markers left after round $last"
     }
+    if {$last > 0} {
+        set fp [open $moves_file]
+        puts "route_repair: no router marker left after $last rounds; cells moved:\n[string trim [read $fp]]"
+        close $fp
+    } else {
+        puts "route_repair: the first route left no router marker"
+    }
+    check_routed
+    stage_end 5_route
+    exit
+}
+if {![string is integer -strict $round] || $round < 1 || $round > 3} {
+    error "route_repair: ROUTE_ROUND must be 1, 2, 3 or end, not '$round'"
 }
 
-# On a routed block the router can stop with DRT-1231 on a pin of a net that was not touched,
-# whose wire blocks the pin's access. That net loses its wire too, and the router starts again.
-proc route_again {drc_report} {
-    for {set attempt 1} {$attempt <= 5} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
-        set log [utl::teeStringEnd]
-        if {!$failed} {
-            return
+# Round N: the global route's database with the moves of the rounds before it
+read_db $build_dir/5_1_grt.odb
+set_routing_layers -signal $route_layers -clock $route_layers
+set block [ord::get_db_block]
+if {$round > 1} {
+    set fp [open $moves_file]
+    set applied 0
+    foreach line [split [read $fp] \n] {
+        if {[string trim $line] eq ""} continue
+        lassign $line name x y
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "route_repair: moved cell $name not found"
         }
-        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
-            error "route_repair: detailed_route failed: $message"
-        }
-        set iterm NULL
-        foreach name [list $pin [string map {\\ {}} $pin]] {
-            set inst [[ord::get_db_block] findInst [file dirname $name]]
-            if {$inst ne "NULL"} {
-                set iterm [$inst findITerm [file tail $name]]
-                break
-            }
-        }
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "route_repair: no net on $pin, which has no access point"
-        }
-        puts "route_repair: $pin has no access point, its net [[$iterm getNet] getName] is routed again"
-        destroy_wires [list [[$iterm getNet] getName]]
+        $inst setLocation $x $y
+        incr applied
     }
-    error "route_repair: detailed_route still fails after five attempts"
+    close $fp
+    puts "route_repair: $applied moves of earlier rounds applied"
+} elseif {[file exists $moves_file]} {
+    error "route_repair: $moves_file is left from another run"
 }
 
-# Rounds with a window of 1, 2.5 and 5 um around each marker, the cells at markers moved by at
-# least 4, 8 and 12 sites
-set report [report_file 5_2_route.drc.rpt]
-set repair_report [report_file 5_route.drc.rpt]
-set round 0
-foreach margin {1.0 2.5 5.0} min_sites {4 8 12} {
-    set markers [read_markers $report]
-    if {[llength $markers] == 0} break
-    incr round
-    set nets [move_marker_cells $markers $min_sites]
-    foreach marker $markers {
-        lassign $marker named box
-        lappend nets {*}$named {*}[nets_near $box $margin]
-    }
-    set nets [lsort -unique $nets]
-    if {[llength $nets] == 0} {
-        error "route_repair: [llength $markers] router markers with no signal net near them"
-    }
-    puts "route_repair: round $round, [llength $markers] markers, [llength $nets] nets within $margin um\
-        routed again: [join $nets {, }]"
-    destroy_wires $nets
-    route_again $repair_report
-    set report $repair_report
+# The cells at the markers of the round before, moved by at least 4, 8 or 12 sites
+set markers [read_markers [round_report [expr {$round - 1}]]]
+if {[llength $markers] == 0} {
+    error "route_repair: round $round has no marker to repair"
 }
-set markers [read_markers $report]
-if {[llength $markers] > 0} {
-    error "route_repair: [llength $markers] router markers left after round $round"
+set min_sites [lindex {4 8 12} [expr {$round - 1}]]
+set moves [open $moves_file a]
+set moved [move_marker_cells $markers $min_sites]
+close $moves
+if {[llength $moved] == 0} {
+    error "route_repair: no core cell has a pin of a marker's net at any of the [llength $markers] markers,\
+        and routing the same placement again would repeat the route"
 }
-puts "route_repair: no router marker left after $round rounds"
+puts "route_repair: round $round, [llength $markers] markers, [llength $moved] cells moved"
 
-check_routed
-stage_end 5_route
+# The block routed from its guides
+detailed_route -output_drc [round_report $round] -verbose 1
+write_db [round_db $round]
