@@ -14,7 +14,7 @@
 #     rounds before it, listed in 5_route.moves;
 #   - moves each core cell with a pin of a marker's net at the marker along its row, away from the
 #     supply stack at the marker (or from the marker's centre where there is none), to the first
-#     place at least 4, 8 or 12 sites off that leaves the placer's padding free on both sides;
+#     free place at least 4, 8 or 12 sites off;
 #   - routes the block from its guides, as the first route did, into 5_route_N.odb.
 # The step with ROUTE_ROUND=end reads the last round's database, checks that no marker remains and
 # that every net is routed, and writes 5_route.odb. The ECO stage after it times the moved cells
@@ -139,9 +139,6 @@ proc shift_cell {inst direction min_sites} {
     set left [$bbox xMin]
     set width [expr {[$bbox xMax] - $left}]
     set spans [row_spans $inst]
-    # The moved cell keeps the placer's padding free on both sides: a cell set against its neighbour
-    # leaves their pins' access to the router alone.
-    set pad [expr {$::cell_padding * $site}]
     # The other side needs a shift past the stack: the cell's width and four sites more.
     set other_sites [expr {($width + $site - 1) / $site + $min_sites}]
     foreach {sign first} [list $direction $min_sites [expr {-$direction}] $other_sites] {
@@ -151,7 +148,7 @@ proc shift_cell {inst direction min_sites} {
             set free 1
             foreach span $spans {
                 lassign $span span_left span_right
-                if {$new_left - $pad < $span_right && $new_left + $width + $pad > $span_left} {
+                if {$new_left < $span_right && $new_left + $width > $span_left} {
                     set free 0
                     break
                 }
