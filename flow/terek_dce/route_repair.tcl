@@ -170,11 +170,16 @@ proc move_marker_cells {markers min_sites} {
     foreach marker $markers {
         lassign $marker named box
         lassign [lmap value $box {ord::microns_to_dbu $value}] left bottom right top
+        # Away from the stack: each cell moves to the side of the stack on which the marker lies.
+        # With no stack at the marker, each cell moves away from the marker's centre.
         set centre [stack_centre_x $box]
         set from "the supply stack at"
+        set side ""
         if {$centre eq ""} {
             set centre [expr {($left + $right) / 2}]
             set from "the marker at"
+        } else {
+            set side [expr {($left + $right) / 2 < $centre ? -1 : 1}]
         }
         set reach [ord::microns_to_dbu 0.3]
         foreach name $named {
@@ -188,7 +193,10 @@ proc move_marker_cells {markers min_sites} {
                 if {[$box xMax] < $left - $reach || [$box xMin] > $right + $reach ||
                     [$box yMax] < $bottom - $reach || [$box yMin] > $top + $reach} continue
                 if {[[$inst getMaster] getType] ne "CORE" || [$inst getName] in $moved} continue
-                set direction [expr {([$box xMin] + [$box xMax]) / 2 < $centre ? -1 : 1}]
+                set direction $side
+                if {$direction eq ""} {
+                    set direction [expr {([$box xMin] + [$box xMax]) / 2 < $centre ? -1 : 1}]
+                }
                 set sites [shift_cell $inst $direction $min_sites]
                 lappend moved [$inst getName]
                 puts "route_repair: [$inst getName] moved by $sites sites, away from $from\
