@@ -198,12 +198,15 @@ runs in an environment, from paths and with a stack limit that the flow sets
 (``79fad30``). Two clean runs in different environments, build folders and
 stack limits built byte-identical databases through detailed routing
 (``route_13`` and ``route_14``, ``runs/route_13.rst``). The order by name is
-not ``route_11``'s, so the route differs from release 1.0's, and the route
-stage's repair has not yet finished it: both runs stopped in its second round,
-on a fault that ``eedb126`` fixes. Release 1.0.1 is therefore not released.
-It needs a route that the repair finishes, new views in ``views/``, its
-recorded sign-off and its clean release run. Until then ``views/`` holds the
-views of release 1.0 listed above.
+not ``route_11``'s, so the route differs from release 1.0's and left one
+marker. The route stage's repair now moves the cells at a marker and routes the
+block again from the global route's guides (``0568091``), and two runs that
+went on from those builds reached 0 markers in one round and built
+byte-identical final databases and views (``route_15`` and ``route_16``,
+``runs/route_15.rst``). Their views were lost with their build machine before
+they were committed. Release 1.0.1 is therefore not released. It needs the
+views of a full run in ``views/``, its recorded sign-off and its clean release
+run. Until then ``views/`` holds the views of release 1.0 listed above.
 
 What sign-off left out
 ======================

@@ -153,3 +153,15 @@ This machine's ``toolchain.txt``::
     cpu_flags 1d77f312d877bbd7
     stack_limit 8192
     transparent_hugepage madvise
+
+Another processor
+=================
+
+``route_17`` is a clean ``make gds THREADS=8`` of ``0568091`` in a fresh clone on a machine with
+another processor, an AMD EPYC (family 23, model 1, 15 cores), with the same tools, kit, glibc
+and stack limit as the Intel Xeon machine of ``route_13`` (its ``toolchain.txt`` lines differ
+only in the kernel's build number, the processor and its feature flags). Every database that
+it had written when this was recorded equals ``route_13``'s byte for byte: ``1_synth.v``,
+``1_scan.v``, ``1_scan.odb``, ``2_floorplan.odb``, ``3_1_gpl.odb``, ``3_2_scan.odb``,
+``3_2_scan_chains.txt``, ``3_place.odb``, ``3_place.def``, ``4_1_cts.odb`` and ``4_cts.odb``.
+It was in detailed routing, which was not compared.

@@ -22,3 +22,6 @@ route_11,e06f21f (release 1.0),3,6_final,12.3,0.0,3.4,0,0,78931,55.95,32886.9,ro
 route_12,43a1d36 (another machine; figures as that run reported them),3,6_final,12.1,,3.1,0,0,78931,55.95,32886.9,route_12.rst
 route_13,7573c1c (stopped in the route repair),3,5_2_route,,,,0,1,,,32886.9,route_13.rst
 route_14,7573c1c (stopped in the route repair; other environment and folders),3,5_2_route,,,,0,1,,,32886.9,route_13.rst
+route_15,0568091 (went on from route_13's build at 5_2_route),3,6_final,12.8,0.0,4.2,0,0,78931,55.95,32886.9,route_15.rst
+route_16,0568091 (went on from route_14's build at 5_2_route; other environment and folders),3,6_final,12.8,0.0,4.2,0,0,78931,55.95,32886.9,route_15.rst
+route_17,0568091 (clean; AMD EPYC machine; detailed routing when recorded),3,5_1_grt,,,,0,,,,32886.9,route_15.rst

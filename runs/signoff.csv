@@ -8,11 +8,11 @@ terek_dce,core_area_um2,32886.9
 terek_dce,die_area_um2,34518
 terek_dce,excepted_endpoints,1304
 terek_dce,exceptions,8
-terek_dce,hold_slack_ns,0.003392
+terek_dce,hold_slack_ns,0.004193
 terek_dce,max_delays_ns,0.842
 terek_dce,period_ns,0.842
-terek_dce,power_mw,90.1518
-terek_dce,setup_slack_ns,0.012327
+terek_dce,power_mw,90.1502
+terek_dce,setup_slack_ns,0.012793
 terek_dce,synth_cells,70497
 terek_dce,timed_endpoints,41592
-terek_dce,wire_length_um,459329
+terek_dce,wire_length_um,459310

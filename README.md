@@ -21,21 +21,26 @@ cells).
 (run `route_11`, record in `runs/route_11.rst`) gave SIGNOFF PASS, with nothing pending. The
 release notes are `doc/release.rst`.
 
-**Main is release 1.0.1 in the making: it does not yet build to GDS and is not signed off.** A
-clean rebuild of release 1.0 on another machine of the same kind (`route_12`) failed `rebuilt`,
-since its detailed route took another course. The cause was the scan stage, which removed the
-scan buffers that its stitch left unloaded in an order set by memory addresses, so the
-database's numbering, and every later stage with it, followed the size of the environment
+**Main is release 1.0.1 in the making: it builds to GDS but is not yet signed off.** A clean
+rebuild of release 1.0 on another machine of the same kind (`route_12`) failed `rebuilt`, since
+its detailed route took another course. The cause was the scan stage, which removed the scan
+buffers that its stitch left unloaded in an order set by memory addresses, so the database's
+numbering, and every later stage with it, followed the size of the environment
 (`runs/determinism.rst`). Commit `7573c1c` removes them in name order, and since `79fad30` every
-OpenROAD step runs in an environment, from paths and with a stack limit that the flow sets. Two
-clean runs of the fixed flow in different environments, build folders and stack limits,
-`route_13` and `route_14`, built byte-identical databases through detailed routing
-(`runs/route_13.rst`). The new order gives another route than release 1.0's, which the route
-stage's repair did not finish: both runs stopped in its second round, on a fault in reading
-escaped net names that `eedb126` fixes, with 19 markers left after its first round. So
-`views/` still holds release 1.0's views, which main's flow will not rebuild. Main also holds
-the plain hand-off SDC files (`make handoff-sdc`, `runs/handoff_sdc_01.rst`), built from
-`route_11`'s database. The figures below are release 1.0's (`route_11`).
+OpenROAD step runs in an environment, from paths and with a stack limit that the flow sets.
+Clean runs of the fixed flow in different environments, build folders and stack limits
+(`route_13`, `route_14`) built byte-identical databases through detailed routing, whose route
+differs from release 1.0's and left one marker. The route stage's repair now routes the block
+again from the global route's guides after moving the cells at the marker (`0568091`), and
+`route_15` and `route_16`, which went on from those two builds, reached 0 markers in one round
+and built byte-identical final databases and views (`runs/route_15.rst`). Those views were lost
+with their build machine before they were committed, so `views/` still holds release 1.0's
+views, which main's flow will not rebuild. A clean run on a machine with another processor
+(`route_17`, AMD EPYC) was in detailed routing when this was written, with every database
+through the clock tree equal to `route_13`'s. The release 1.0.1 views, the recorded sign-off
+and the release run are still to come. Main also holds the plain hand-off SDC files (`make
+handoff-sdc`, `runs/handoff_sdc_01.rst`), built from `route_11`'s database. The figures below are
+release 1.0's (`route_11`).
 
 ## RTL freeze and outline
 
@@ -138,9 +143,11 @@ orders objects by their handles, whose text carries their addresses (`runs/deter
 `make signoff` writes the tools, kit and machine that it used to
 `build/terek_dce/toolchain.txt`. With that, `route_13` and `route_14`, clean runs in different
 environments, build folders and stack limits, built the same databases byte for byte through
-detailed routing, where both stopped (`runs/route_13.rst`); `route_09`, `route_10` and
-`route_11`, before the fix, repeated on this machine. The route stage routes the nets around any marker that the router leaves again, after
-moving the cell at the marker away from its supply via stack, and fails while one remains. The
+detailed routing (`runs/route_13.rst`), and `route_15` and `route_16`, which went on from them
+with the new repair, byte-identical final databases and views (`runs/route_15.rst`); `route_09`, `route_10` and
+`route_11`, before the fix, repeated on this machine. The route stage's repair moves the cells at any marker that the
+router leaves and routes the block again from the global route's guides, up to three rounds,
+and fails while a marker remains (`runs/route_15.rst`). The
 ECO stage moves cells on failing setup paths one threshold flavor faster and data cells on
 failing hold paths one slower, on the extracted routed database, and applies the swaps to the
 routed database as it was, in a session of its own, so every wire stays. Other targets: `make
@@ -258,12 +265,12 @@ Closed:
   and outline) and match them wherever the specification gives a figure.
 
 Open:
-- Main's flow stops in the route stage's repair. With the fixed scan order the router leaves one
-  marker (M3 spacing at a VSS via stack), the repair's first round leaves 19, and its second
-  round stopped on escaped net names (fixed in `eedb126`, not yet run on a full build). Until
-  the route is repaired and a full run builds new views, `views/` holds release 1.0's views,
-  which main does not rebuild, so `make signoff` on main can't pass `rebuilt`. Release 1.0.1
-  then needs its recorded sign-off and its clean release run.
+- Release 1.0.1 has no committed views yet. Main's flow builds to GDS (`route_15`, `route_16`),
+  but their views were lost with their build machine before they were committed, so `views/`
+  holds release 1.0's views, which main does not rebuild, and `make signoff` on main can't pass
+  `rebuilt`. Release 1.0.1 needs the views of a full run, its recorded sign-off and its clean
+  release run. `runs/signoff.csv` holds the figures that `route_15`'s run with `--record` wrote;
+  that run's verdict was lost with its log.
 - Early DONE after a back-to-back operation, found by new testbench cases written for release
   1.1 and not yet on main's bench: in the first cycle of a run, `dce_ctrl` still sees the done
   levels that the previous operation left high, so a job started right after a job can end once
@@ -271,8 +278,10 @@ Open:
   weight load right after a weight load can end before all its beats are taken. Release 1.0 and
   main have this fault. A fix (no done level collected in a run's first cycle) is prepared as a
   release 1.1 patch; it has not been reviewed, landed or run through sign-off.
-- Release 1.0 (`e06f21f`) repeats on this machine (`route_10`, `route_11`) and did not on the
-  machine of `route_12`. The fixed flow has run on this machine only.
+- Release 1.0 (`e06f21f`) repeated on the machine of `route_10` and `route_11` and did not on the
+  machine of `route_12`. The fixed flow ran to GDS on one machine (Intel Xeon, `route_15`,
+  `route_16`); on an AMD EPYC machine (`route_17`) it built the same databases through the clock
+  tree and had not finished when this was written.
 - The database after global routing (`5_1_grt.odb`) differs in its bytes between runs whose DEF,
   routing guides, access points, object numbers, logs and every later file are equal; the part
   that differs was not identified.
