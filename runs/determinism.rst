@@ -164,4 +164,6 @@ only in the kernel's build number, the processor and its feature flags). Every d
 it had written when this was recorded equals ``route_13``'s byte for byte: ``1_synth.v``,
 ``1_scan.v``, ``1_scan.odb``, ``2_floorplan.odb``, ``3_1_gpl.odb``, ``3_2_scan.odb``,
 ``3_2_scan_chains.txt``, ``3_place.odb``, ``3_place.def``, ``4_1_cts.odb`` and ``4_cts.odb``.
-It was in detailed routing, which was not compared.
+Its detailed route followed ``route_13``'s as far as it had gone: the violations after
+iterations 0 to 2 were 16,387, 2,347 and 1,966, as there. It was stopped in detailed routing
+when this was landed, so its later databases were not compared.
