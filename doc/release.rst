@@ -204,9 +204,70 @@ block again from the global route's guides (``0568091``), and two runs that
 went on from those builds reached 0 markers in one round and built
 byte-identical final databases and views (``route_15`` and ``route_16``,
 ``runs/route_15.rst``). Their views were lost with their build machine before
-they were committed. Release 1.0.1 is therefore not released. It needs the
-views of a full run in ``views/``, its recorded sign-off and its clean release
-run. Until then ``views/`` holds the views of release 1.0 listed above.
+they were committed. A clean run of ``0568091`` on a machine with another
+processor (``route_17``, AMD EPYC) then built every database that was compared,
+from the synthesized netlist to the final database, and every view,
+byte-identical to theirs (``runs/determinism.rst``). Its views are now in
+``views/``. The abstract and the two SDC files of the implementation are
+unchanged from release 1.0. The three timing models and the six hand-off SDC
+files changed, since the route did. Release 1.0.1 is not yet released. It still
+needs its recorded sign-off with these views and its clean release run.
+
+SHA-256 of the views of ``route_17`` (equal to those of ``route_15`` and
+``route_16``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - File
+     - Committed
+     - SHA-256
+   * - ``terek_dce.lef``
+     - yes
+     - ``be159aecdd1ced4480255a9a4644285d3c0989106442452cbbe5d2b908de7da9``
+   * - ``terek_dce_ss.lib``
+     - yes
+     - ``f796ba1b75e3342863b11cb7e2b5b7bc58217e41356aa0f95f2a33ce7c97ff6f``
+   * - ``terek_dce_tt.lib``
+     - yes
+     - ``e43704cfce200a2904319a2a82335c5b6ea7f0ef60b4c2dd9804bd131bd642db``
+   * - ``terek_dce_ff.lib``
+     - yes
+     - ``0725ac099aec7e388173acfa01e5a0e51ec54567e4f6d781b5ed419ec7d57676``
+   * - ``terek_dce_func.sdc``
+     - yes
+     - ``919dd2b435d46c09017c90ced73a8cfb902a0bb8c9634e8cb936f6dc45585973``
+   * - ``terek_dce_shift.sdc``
+     - yes
+     - ``c2a33f7dcee352e99931fd07872bc240bddb15542e4108579978fce2532c816b``
+   * - ``terek_dce_handoff_func_ss.sdc``
+     - yes
+     - ``87d90d7a10d4d36a730d63e5c0a35f63de842b298f42d694ef00abc63a20b906``
+   * - ``terek_dce_handoff_func_tt.sdc``
+     - yes
+     - ``a6b047efa7b138e5e75537f2acdf17bc21b0bacc35e91f6288a378709daa4c45``
+   * - ``terek_dce_handoff_func_ff.sdc``
+     - yes
+     - ``b7e8699d1d6ef7445fc7eb953fd6895e6fcc0c80faa807a1d9a24b0ff3037740``
+   * - ``terek_dce_handoff_shift_ss.sdc``
+     - yes
+     - ``130528c43050ed09257366535ccd17d9fb6eb003ed1470a1f3d13cdf4eee90d0``
+   * - ``terek_dce_handoff_shift_tt.sdc``
+     - yes
+     - ``f7e365bb5d65be937f5ca8a5b19adf80f71c957e07793f05a0eb33812c4ea565``
+   * - ``terek_dce_handoff_shift_ff.sdc``
+     - yes
+     - ``f6aa00d8cf1bc11bded00cda96a74be44cdfaf6cfc6336e720a11d6c93212ce7``
+   * - ``terek_dce.v``
+     - no
+     - ``c45ae237ef46d1de95904677ff6e177e611fb091c339f276ea0ada84dec7f092``
+   * - ``terek_dce_power.v``
+     - no
+     - ``9b891547c03e3effe05c33440b172a8c4e86e89d74a4a32a81a09723a9da3360``
+   * - ``terek_dce.def``
+     - no
+     - ``8a84b54d6b953e91414652aae11e4e35df060ab5aef63d98989e13122c04a386``
 
 What sign-off left out
 ======================

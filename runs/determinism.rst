@@ -164,6 +164,20 @@ only in the kernel's build number, the processor and its feature flags). Every d
 it had written when this was recorded equals ``route_13``'s byte for byte: ``1_synth.v``,
 ``1_scan.v``, ``1_scan.odb``, ``2_floorplan.odb``, ``3_1_gpl.odb``, ``3_2_scan.odb``,
 ``3_2_scan_chains.txt``, ``3_place.odb``, ``3_place.def``, ``4_1_cts.odb`` and ``4_cts.odb``.
-Its detailed route followed ``route_13``'s as far as it had gone: the violations after
-iterations 0 to 2 were 16,387, 2,347 and 1,966, as there. It was stopped in detailed routing
-when this was landed, so its later databases were not compared.
+Its detailed route followed ``route_13``'s (16,387, 2,347 and 1,966 violations after iterations
+0 to 2, one marker at the end), and from there every compared file equals ``route_15``'s and
+``route_16``'s::
+
+    equal    5_2_route.odb      b94b6aa9252f852c
+    equal    5_route.moves      (the same two flops, the same places)
+    equal    5_route.odb        453fb49d9b1aa5d3
+    equal    5_3_eco.odb        ac3b382facbef850
+    equal    6_final.odb        ee558591b165572c
+    equal    6_final.def        8a84b54d6b953e91
+    equal    6_final.v          c45ae237ef46d1de
+    equal    every view: the abstract, the three timing models, the two SDC files, the six
+             hand-off SDC files and the power netlist
+
+``make gds`` took 3 h 9 min at 8 threads (detailed routing 45 min, the repair round 40 min), and
+``make -j3 views`` 15 min. The views of ``route_17`` are those now committed. The sign-off
+command has not been run on this build.

@@ -99,7 +99,9 @@ Sign-off
 +12.793 ps, hold slack +4.193 ps, 90.15 mW, 459,310 um of wire. Its log and report were lost
 with the build machine before they were read, so its verdict is not known here. It could not
 pass ``rebuilt``, since ``views/`` still held release 1.0's views. The views of both runs were
-lost with the machine as well, and no view of this route is committed from them.
+lost with the machine as well. The views now committed are those of ``route_17``, a clean run
+on another machine that built every compared database and view equal to these
+(``runs/determinism.rst``).
 
 Layout
 ======

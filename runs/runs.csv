@@ -24,4 +24,4 @@ route_13,7573c1c (stopped in the route repair),3,5_2_route,,,,0,1,,,32886.9,rout
 route_14,7573c1c (stopped in the route repair; other environment and folders),3,5_2_route,,,,0,1,,,32886.9,route_13.rst
 route_15,0568091 (went on from route_13's build at 5_2_route),3,6_final,12.8,0.0,4.2,0,0,78931,55.95,32886.9,route_15.rst
 route_16,0568091 (went on from route_14's build at 5_2_route; other environment and folders),3,6_final,12.8,0.0,4.2,0,0,78931,55.95,32886.9,route_15.rst
-route_17,0568091 (clean; AMD EPYC machine; detailed routing when recorded),3,5_1_grt,,,,0,,,,32886.9,route_15.rst
+route_17,0568091 (clean; AMD EPYC machine),3,6_final,12.8,0.0,4.2,0,0,78931,55.95,32886.9,route_15.rst

@@ -35,45 +35,45 @@ set_load 5 [all_outputs]
 # The reference registers at FF, nearest that mean, are listed below. Each input delay is
 # its budget plus the register's clock arrival and each output delay its budget minus that arrival,
 # with the late arrival in -max delays and the early arrival in -min delays.
-#   clk       u_featbuf.buffer_data[1][21]/CLK, late 200.305 ps, early 171.190 ps
-#   apb_pclk  u_apb.cfg_scale[39]/CLK, late 203.350 ps, early 179.153 ps
+#   clk       u_array.g_row[1].g_column[0].u_pe.drain_sum[21]/CLK, late 199.575 ps, early 171.800 ps
+#   apb_pclk  u_apb.cfg_scale[38]/CLK, late 203.393 ps, early 179.191 ps
 
 # Fill stream
-set_input_delay -clock clk -max 663.305 [get_ports {fill_valid fill_data[*]}]
-set_input_delay -clock clk -min 171.190 [get_ports {fill_valid fill_data[*]}]
-set_output_delay -clock clk -max 178.695 [get_ports fill_ready]
-set_output_delay -clock clk -min -171.190 [get_ports fill_ready]
+set_input_delay -clock clk -max 662.575 [get_ports {fill_valid fill_data[*]}]
+set_input_delay -clock clk -min 171.800 [get_ports {fill_valid fill_data[*]}]
+set_output_delay -clock clk -max 179.425 [get_ports fill_ready]
+set_output_delay -clock clk -min -171.800 [get_ports fill_ready]
 
 # Offset stream
-set_input_delay -clock clk -max 537.305 [get_ports {offs_valid offs_data[*]}]
-set_input_delay -clock clk -min 171.190 [get_ports {offs_valid offs_data[*]}]
-set_output_delay -clock clk -max 178.695 [get_ports offs_ready]
-set_output_delay -clock clk -min -171.190 [get_ports offs_ready]
+set_input_delay -clock clk -max 536.575 [get_ports {offs_valid offs_data[*]}]
+set_input_delay -clock clk -min 171.800 [get_ports {offs_valid offs_data[*]}]
+set_output_delay -clock clk -max 179.425 [get_ports offs_ready]
+set_output_delay -clock clk -min -171.800 [get_ports offs_ready]
 
 # Output stream
-set_input_delay -clock clk -max 663.305 [get_ports out_ready]
-set_input_delay -clock clk -min 171.190 [get_ports out_ready]
-set_output_delay -clock clk -max 178.695 [get_ports {out_valid out_data[*]}]
-set_output_delay -clock clk -min -171.190 [get_ports {out_valid out_data[*]}]
+set_input_delay -clock clk -max 662.575 [get_ports out_ready]
+set_input_delay -clock clk -min 171.800 [get_ports out_ready]
+set_output_delay -clock clk -max 179.425 [get_ports {out_valid out_data[*]}]
+set_output_delay -clock clk -min -171.800 [get_ports {out_valid out_data[*]}]
 
 # Core reset
-set_input_delay -clock clk -max 663.305 [get_ports rst_n]
-set_input_delay -clock clk -min 171.190 [get_ports rst_n]
+set_input_delay -clock clk -max 662.575 [get_ports rst_n]
+set_input_delay -clock clk -min 171.800 [get_ports rst_n]
 
 # Scan data
 # Chain 0 starts on the APB flops, so its input is timed to apb_pclk.
-set_input_delay -clock clk -max 663.305 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk -min 171.190 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock apb_pclk -max 666.350 [get_ports {scan_in[0]}]
-set_input_delay -clock apb_pclk -min 179.153 [get_ports {scan_in[0]}]
-set_output_delay -clock clk -max 178.695 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -171.190 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max 662.575 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk -min 171.800 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock apb_pclk -max 666.393 [get_ports {scan_in[0]}]
+set_input_delay -clock apb_pclk -min 179.191 [get_ports {scan_in[0]}]
+set_output_delay -clock clk -max 179.425 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -171.800 [get_ports {scan_out[*]}]
 
 # APB and interrupt
-set_input_delay -clock apb_pclk -max 2703.350 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay -clock apb_pclk -min 179.153 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_output_delay -clock apb_pclk -max 2296.650 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
-set_output_delay -clock apb_pclk -min -179.153 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_input_delay -clock apb_pclk -max 2703.393 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay -clock apb_pclk -min 179.191 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay -clock apb_pclk -max 2296.607 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_output_delay -clock apb_pclk -min -179.191 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
 
 # Clock domain crossings
 # Every path between clk and apb_pclk ends on a two-flop synchronizer or on held data that a synchronized

@@ -34,17 +34,17 @@ set_load 5 [all_outputs]
 # The reference registers at FF, nearest that mean, are listed below. Each input delay is
 # its budget plus the register's clock arrival and each output delay its budget minus that arrival,
 # with the late arrival in -max delays and the early arrival in -min delays.
-#   clk       u_featbuf.buffer_data[1][21]/CLK, late 200.305 ps, early 171.190 ps
-#   apb_pclk  u_apb.cfg_scale[39]/CLK, late 203.350 ps, early 179.153 ps
+#   clk       u_array.g_row[1].g_column[0].u_pe.drain_sum[21]/CLK, late 199.575 ps, early 171.800 ps
+#   apb_pclk  u_apb.cfg_scale[38]/CLK, late 203.393 ps, early 179.191 ps
 
 # Core clock ports
-set_input_delay -clock clk -max 3200.305 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_in[*]}]
-set_input_delay -clock clk -min 171.190 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_in[*]}]
-set_output_delay -clock clk -max 2799.695 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
-set_output_delay -clock clk -min -171.190 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
+set_input_delay -clock clk -max 3199.575 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_in[*]}]
+set_input_delay -clock clk -min 171.800 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_in[*]}]
+set_output_delay -clock clk -max 2800.425 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
+set_output_delay -clock clk -min -171.800 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
 
 # APB and interrupt
-set_input_delay -clock apb_pclk -max 3203.350 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay -clock apb_pclk -min 179.153 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_output_delay -clock apb_pclk -max 2796.650 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
-set_output_delay -clock apb_pclk -min -179.153 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_input_delay -clock apb_pclk -max 3203.393 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay -clock apb_pclk -min 179.191 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay -clock apb_pclk -max 2796.607 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_output_delay -clock apb_pclk -min -179.191 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]

@@ -34,17 +34,17 @@ set_load 5 [all_outputs]
 # The reference registers at SS, nearest that mean, are listed below. Each input delay is
 # its budget plus the register's clock arrival and each output delay its budget minus that arrival,
 # with the late arrival in -max delays and the early arrival in -min delays.
-#   clk       u_interp.g_slot[0].neighbor_pixel[189]/CLK, late 338.552 ps, early 287.703 ps
-#   apb_pclk  u_apb.cfg_scale[371]/CLK, late 348.481 ps, early 304.980 ps
+#   clk       u_array.g_row[2].g_column[2].u_pe.drain_sum[1]/CLK, late 339.084 ps, early 286.871 ps
+#   apb_pclk  u_apb.cfg_scale[355]/CLK, late 348.626 ps, early 305.026 ps
 
 # Core clock ports
-set_input_delay -clock clk -max 3338.552 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_in[*]}]
-set_input_delay -clock clk -min 287.703 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_in[*]}]
-set_output_delay -clock clk -max 2661.448 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
-set_output_delay -clock clk -min -287.703 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
+set_input_delay -clock clk -max 3339.084 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_in[*]}]
+set_input_delay -clock clk -min 286.871 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_in[*]}]
+set_output_delay -clock clk -max 2660.916 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
+set_output_delay -clock clk -min -286.871 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
 
 # APB and interrupt
-set_input_delay -clock apb_pclk -max 3348.481 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay -clock apb_pclk -min 304.980 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_output_delay -clock apb_pclk -max 2651.519 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
-set_output_delay -clock apb_pclk -min -304.980 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_input_delay -clock apb_pclk -max 3348.626 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay -clock apb_pclk -min 305.026 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay -clock apb_pclk -max 2651.374 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_output_delay -clock apb_pclk -min -305.026 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]

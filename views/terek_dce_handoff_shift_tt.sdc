@@ -34,17 +34,17 @@ set_load 5 [all_outputs]
 # The reference registers at TT, nearest that mean, are listed below. Each input delay is
 # its budget plus the register's clock arrival and each output delay its budget minus that arrival,
 # with the late arrival in -max delays and the early arrival in -min delays.
-#   clk       u_array.g_row[4].g_column[1].u_pe.drain_sum[20]/CLK, late 249.478 ps, early 213.047 ps
-#   apb_pclk  u_apb.cfg_scale[350]/CLK, late 257.182 ps, early 225.788 ps
+#   clk       u_interp.g_slot[0].g_lane[4].sum[13]/CLK, late 249.580 ps, early 212.750 ps
+#   apb_pclk  u_apb.cfg_scale[350]/CLK, late 257.273 ps, early 225.860 ps
 
 # Core clock ports
-set_input_delay -clock clk -max 3249.478 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_in[*]}]
-set_input_delay -clock clk -min 213.047 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_in[*]}]
-set_output_delay -clock clk -max 2750.522 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
-set_output_delay -clock clk -min -213.047 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
+set_input_delay -clock clk -max 3249.580 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_in[*]}]
+set_input_delay -clock clk -min 212.750 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_in[*]}]
+set_output_delay -clock clk -max 2750.420 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
+set_output_delay -clock clk -min -212.750 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
 
 # APB and interrupt
-set_input_delay -clock apb_pclk -max 3257.182 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay -clock apb_pclk -min 225.788 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_output_delay -clock apb_pclk -max 2742.818 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
-set_output_delay -clock apb_pclk -min -225.788 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_input_delay -clock apb_pclk -max 3257.273 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay -clock apb_pclk -min 225.860 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay -clock apb_pclk -max 2742.727 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_output_delay -clock apb_pclk -min -225.860 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]

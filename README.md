@@ -34,11 +34,10 @@ differs from release 1.0's and left one marker. The route stage's repair now rou
 again from the global route's guides after moving the cells at the marker (`0568091`), and
 `route_15` and `route_16`, which went on from those two builds, reached 0 markers in one round
 and built byte-identical final databases and views (`runs/route_15.rst`). Those views were lost
-with their build machine before they were committed, so `views/` still holds release 1.0's
-views, which main's flow will not rebuild. A clean run on a machine with another processor
-(`route_17`, AMD EPYC) was in detailed routing when this was written, with every database
-through the clock tree equal to `route_13`'s. The release 1.0.1 views, the recorded sign-off
-and the release run are still to come. Main also holds the plain hand-off SDC files (`make
+with their build machine before they were committed. A clean run on a machine with another
+processor (`route_17`, AMD EPYC) built the same databases and views byte for byte, and its views
+are now in `views/` (`runs/determinism.rst`). The recorded sign-off with these views and the
+release run of 1.0.1 are still to come. Main also holds the plain hand-off SDC files (`make
 handoff-sdc`, `runs/handoff_sdc_01.rst`), built from `route_11`'s database. The figures below are
 release 1.0's (`route_11`).
 
@@ -265,12 +264,11 @@ Closed:
   and outline) and match them wherever the specification gives a figure.
 
 Open:
-- Release 1.0.1 has no committed views yet. Main's flow builds to GDS (`route_15`, `route_16`),
-  but their views were lost with their build machine before they were committed, so `views/`
-  holds release 1.0's views, which main does not rebuild, and `make signoff` on main can't pass
-  `rebuilt`. Release 1.0.1 needs the views of a full run, its recorded sign-off and its clean
-  release run. `runs/signoff.csv` holds the figures that `route_15`'s run with `--record` wrote;
-  that run's verdict was lost with its log.
+- Release 1.0.1 is not signed off. Its views, built by `route_17` and equal to those of
+  `route_15` and `route_16`, are committed, but no sign-off run has judged them yet: the
+  recorded sign-off with them and the clean release run are still to come.
+  `runs/signoff.csv` holds the figures that `route_15`'s run with `--record` wrote; that run's
+  verdict was lost with its log.
 - Early DONE after a back-to-back operation, found by new testbench cases written for release
   1.1 and not yet on main's bench: in the first cycle of a run, `dce_ctrl` still sees the done
   levels that the previous operation left high, so a job started right after a job can end once
@@ -279,9 +277,8 @@ Open:
   main have this fault. A fix (no done level collected in a run's first cycle) is prepared as a
   release 1.1 patch; it has not been reviewed, landed or run through sign-off.
 - Release 1.0 (`e06f21f`) repeated on the machine of `route_10` and `route_11` and did not on the
-  machine of `route_12`. The fixed flow ran to GDS on one machine (Intel Xeon, `route_15`,
-  `route_16`); on an AMD EPYC machine (`route_17`) it built the same databases through the clock
-  tree and had not finished when this was written.
+  machine of `route_12`. The fixed flow ran to GDS on an Intel Xeon machine (`route_15`,
+  `route_16`) and on an AMD EPYC machine (`route_17`) with byte-identical results.
 - The database after global routing (`5_1_grt.odb`) differs in its bytes between runs whose DEF,
   routing guides, access points, object numbers, logs and every later file are equal; the part
   that differs was not identified.
