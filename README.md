@@ -38,7 +38,7 @@ with their build machine before they were committed. A clean run on a machine wi
 processor (`route_17`, AMD EPYC) built the same databases and views byte for byte, and its views
 are now in `views/` (`runs/determinism.rst`). The recorded sign-off with these views and the
 release run of 1.0.1 are still to come. Main also holds the plain hand-off SDC files (`make
-handoff-sdc`, `runs/handoff_sdc_01.rst`), built from `route_11`'s database. The figures below are
+handoff-sdc`, `runs/handoff_sdc_01.rst`), now those of `route_17`. The figures below are
 release 1.0's (`route_11`).
 
 ## RTL freeze and outline
