@@ -16,6 +16,7 @@ include flow/route.mk
 include flow/views.mk
 include flow/signoff.mk
 include flow/ci.mk
+include flow/eco1.mk
 
 clean:
 	rm -rf $(BUILD_DIR)
