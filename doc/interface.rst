@@ -375,7 +375,8 @@ ignore writes. Unmapped addresses read 0 and ignore writes, with
    * - 0x008
      - STATUS
      - RO and W1C
-     - BUSY, DONE, ERROR, CORE_RESET, CORE_READY
+     - BUSY, DONE, ERROR, CORE_RESET, CORE_READY, and SATURATED from
+       release 1.1
    * - 0x00C
      - IRQ_ENABLE
      - RW
@@ -431,11 +432,25 @@ ID (0x000)
    * - REVISION
      - [7:0]
      - RO
-     - 0x01
-     - revision
+     - 0x02
+     - revision, 0x01 in release 1.0
 
-The register reads 0x7DCE0301 with C = 3, as built, and 0x7DCE0401 with
-C = 4.
+Release 1.1 reads REVISION as 0x02, so that software can tell it from release
+1.0, which reads 0x01.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Release
+     - ID with C = 3, as built
+     - ID with C = 4
+   * - 1.0
+     - 0x7DCE0301
+     - 0x7DCE0401
+   * - 1.1
+     - 0x7DCE0302
+     - 0x7DCE0402
 
 CTRL (0x004)
 ------------
@@ -497,6 +512,16 @@ STATUS (0x008)
      - RO
      - live
      - the core is out of reset and can take a request
+   * - SATURATED
+     - [5]
+     - W1C
+     - 0
+     - release 1.1: the last operation was a requantized job that ended
+       without error, and at least one of its output values saturated.
+       Release 1.0 reads 0.
+
+SATURATED is set together with DONE, and is defined on the rounded value as
+given under Requests and status.
 
 IRQ_ENABLE (0x00C)
 ------------------
@@ -528,6 +553,8 @@ IRQ_ENABLE (0x00C)
 
 ``irq`` is high while any of STATUS.DONE, STATUS.ERROR and STATUS.CORE_RESET
 is set together with its enable. A write to IRQ_ENABLE acts at once.
+STATUS.SATURATED has no enable and does not raise ``irq``, because it is only
+set together with DONE.
 
 STRIP (0x010)
 -------------
@@ -655,10 +682,10 @@ Requests and status
 A write to CTRL with START or WLOAD set is a request. It is refused at once,
 with ``apb_pslverr`` high and no effect, when both bits are set, when BUSY is
 1 or when CORE_READY is 0. A CTRL write with neither bit set has no effect and
-completes normally. An accepted request sets BUSY, clears DONE and ERROR and
-raises the request level, and the write holds ``apb_pready`` low until the
-core's acknowledge arrives. It then completes with ``apb_pslverr`` low. The
-handshake has four phases (request up, acknowledge up, request down,
+completes normally. An accepted request sets BUSY, clears DONE, ERROR and
+SATURATED and raises the request level, and the write holds ``apb_pready`` low
+until the core's acknowledge arrives. It then completes with ``apb_pslverr``
+low. The handshake has four phases (request up, acknowledge up, request down,
 acknowledge down), and a new request waits for the acknowledge to fall. If
 CORE_READY falls while the write waits, the write completes with
 ``apb_pslverr`` high, BUSY is cleared and CORE_RESET is set.
@@ -675,23 +702,48 @@ last weight load since the core reset (0 after a core reset). A WLOAD with
 BLOCKS not in 1 to 7 likewise ends at once with ERROR and DONE. An operation
 that ends in error accepts no stream beat.
 
-The core keeps a status word (busy, done, error), holds it stable and then
-flips one toggle. The APB side captures the whole word when the synchronized
-toggle changes, so the three bits change together in one ``apb_pclk`` cycle.
+The core keeps a status word (busy, done, error, and saturated in release
+1.1), holds it stable and then flips one toggle. The APB side captures the
+whole word when the synchronized toggle changes, so its bits change together
+in one ``apb_pclk`` cycle.
 BUSY is set when a request is accepted and afterwards follows the captured
 word. A STATUS read after a request write has completed never shows the state
 of an earlier operation. It shows BUSY set until the new operation ends, and
 then BUSY clear with DONE set. CORE_READY crosses on its own synchronizer, and
-its fall sets CORE_RESET and clears BUSY. DONE and ERROR keep their values
-across a core reset.
+its fall sets CORE_RESET and clears BUSY. DONE, ERROR and SATURATED keep their
+values across a core reset.
 
 The core also drives a busy level, which rises when it takes a request and
 falls when it sends the final status word of that operation. It crosses on its
 own synchronizer. While CORE_READY reads 1, the synchronized level sets BUSY,
 and STATUS reads BUSY as 1 while either is set. BUSY therefore stays set from
 the first access after an APB reset until the operation that the core still
-runs sends its final word, and then it clears together with the update of DONE
-and ERROR.
+runs sends its final word, and then it clears together with the update of DONE,
+ERROR and SATURATED.
+
+Saturation status (release 1.1)
+-------------------------------
+
+A requantized job (MODE.RAW = 0) that ends without error sets SATURATED
+together with DONE when at least one of its output values saturated. A value
+saturates when its value after rounding half to even,
+``rne(acc * SCALE / 2^SHIFT)``, lies below -128 or above 127. The bit is
+built on that rounded value, so a value of -128.5, which rounds to -128, does
+not set it, while -129.5 and 127.5 (which rounds to 128) do. The
+specification gives the full rule and examples (section Requantizer). Every
+value of the job counts, the last one included.
+
+A raw-mode job, a weight load and a request that ends at once in ERROR never
+set SATURATED. The core clears its own flag whenever it takes a request, so
+such an operation after a saturating job ends with SATURATED clear, and a
+request refused by the APB side changes nothing. The bit is cleared by
+writing 1 to STATUS[5] and by every accepted request, like ERROR.
+
+The final status word of a job is taken at the third ``clk`` edge after the
+transfer of the job's last output beat at the earliest, and later when a
+fill or offset beat of the job is still to come or the 64-cycle status
+spacing has not yet passed. By the edge at which the last beat is transferred,
+the core's flag already holds every value of the job.
 
 Resets
 ======
@@ -736,11 +788,12 @@ after the release until a status bit and its enable raise it again.
 
 A running job or weight load continues in the core and finishes. From the
 first access after the release, STATUS reads BUSY as 1, from the core's busy
-level, with DONE, ERROR and CORE_RESET at 0 and CORE_READY live. A START or
-WLOAD written while the core still runs that operation is refused at once
-with ``apb_pslverr`` high and has no effect, as for any request while BUSY is
-1. When the operation ends, its final status word clears BUSY and sets DONE,
-and ERROR if it failed, and ``irq`` rises where enabled. A core reset that
+level, with DONE, ERROR, CORE_RESET and SATURATED at 0 and CORE_READY live. A
+START or WLOAD written while the core still runs that operation is refused at
+once with ``apb_pslverr`` high and has no effect, as for any request while
+BUSY is 1. When the operation ends, its final status word clears BUSY and sets
+DONE, ERROR if it failed and SATURATED if it saturated, and ``irq`` rises
+where enabled. A core reset that
 happens while the APB domain is in reset does not set CORE_RESET.
 
 When both resets are applied together, as at power-up, CORE_RESET reads 0
@@ -798,7 +851,9 @@ both are correct.
        a request level that rose before its reset.
    * - A job or weight load is running when the core is reset.
      - It is dropped, BUSY is cleared, CORE_RESET is set and ``irq`` rises
-       while its enable is set. DONE is not set for the dropped operation.
+       while its enable is set. DONE is not set for the dropped operation,
+       and DONE, ERROR and SATURATED keep the values of the operation before
+       it.
    * - Any APB access during an APB reset.
      - ``apb_pready`` is 0 and the access waits. It is carried out as a new
        access after the release.
@@ -810,6 +865,12 @@ both are correct.
        same bit.
      - The update wins and the bit stays set. Bits that the update does not
        touch are cleared as written.
+   * - A START or WLOAD accepted while SATURATED is set from the previous
+       job (release 1.1).
+     - SATURATED clears when the request is accepted. The new operation sets
+       it again only if it is a requantized job that ends without error and
+       saturates a value. A weight load, a raw-mode job and a START that ends
+       at once in ERROR end with it clear.
    * - A register write while a job or weight load runs.
      - The running operation keeps the values it captured. The write affects
        only the next operation. IRQ_ENABLE acts at once.

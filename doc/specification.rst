@@ -89,7 +89,9 @@ Here ``weight(w, c, i)`` is byte ``8c + i`` of weight word ``w``. With
 ``SHIFT = 0`` no rounding takes place, and unlike in the interpolator,
 ``sat8`` can act in the requantizer. In raw
 mode (``RAW = 1``) the accumulator itself is sent as a 32-bit two's-complement
-word.
+word. From release 1.1, a requantized job also reports whether ``sat8`` acted
+on any of its values, defined on the value after ``rne`` (section
+Requantizer).
 
 Pipeline
 --------
@@ -632,6 +634,141 @@ its sum to a drain register when its 72nd product lands. The drain feeds the
 requantizer while the next batch accumulates. With B output-channel blocks the
 array replays each batch B times from the im2col buffer.
 
+Requantizer
+===========
+
+The requantizer takes one accumulator a cycle from the drain registers, pixel
+by pixel and within a pixel column by column, and computes
+``sat8(rne(acc * SCALE / 2^SHIFT))`` with the scale and shift of the
+accumulator's output channel. Raw mode runs the accumulator through with scale
+1 and shift 0 and sends the whole quotient. A beat is reserved in the
+four-entry output queue before its first accumulator is taken, so
+backpressure holds the drain and no beat is dropped. Stage numbers count
+from the cycle in which the accumulator is taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Stage
+     - Name
+     - Work
+   * - 1
+     - select
+     - accumulator, scale and shift of its channel registered
+   * - 2
+     - carry-save
+     - the sixteen shifted copies of the accumulator reduced to a sum word
+       and a carry word, without a carry chain
+   * - 3
+     - product
+     - 48-bit product, sum plus carry
+   * - 4
+     - shift and round
+     - arithmetic shift right by SHIFT, the half bit and the sticky bits
+       below it give the round-up of ties to even, and the quotient is tested
+       against [-128, 127]
+   * - 5
+     - saturate
+     - the clamped or rounded byte is placed in its beat, and a finished beat
+       is written to the output queue
+   * - 6
+     - saturation flag
+     - release 1.1: the value's flag registered (``value_saturated``)
+   * - 7
+     - job flag
+     - release 1.1: the flag collected into the controller's job flag
+       (``job_saturated``)
+
+Saturation flag
+---------------
+
+From release 1.1, STATUS.SATURATED tells whether ``sat8`` acted on any value
+of a requantized job. A value saturates when its rounded value
+``rne(acc * SCALE / 2^SHIFT)`` lies below -128 or above 127. The flag is built
+on that rounded value and not on the clamp branch of stage 5, which is taken
+whenever the quotient before rounding lies outside [-128, 127]. The two differ
+for a quotient of -129 that rounds up. For example, an accumulator of -257
+with scale 1 and shift 1 gives -128.5. Its quotient is -129, so stage 5 takes
+the clamp branch and outputs -128, but the tie rounds to the even value -128,
+which is in range, so the value does not saturate. The output byte is the same
+either way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ``acc * SCALE / 2^SHIFT``
+     - Rounded value
+     - Output byte
+     - Saturated
+   * - -130
+     - -130
+     - -128
+     - yes
+   * - -129.5
+     - -130
+     - -128
+     - yes
+   * - -128.5
+     - -128
+     - -128
+     - no
+   * - 126.5
+     - 126
+     - 126
+     - no
+   * - 127.375
+     - 127
+     - 127
+     - no
+   * - 127.5
+     - 128
+     - 127
+     - yes
+
+Stage 5 forms the flag from the registers of stage 4. A quotient in range
+saturates only when it is 127 and rounds up. A quotient out of range
+saturates unless it is -129 and rounds up. Stage 4 keeps only the low 32 bits
+of the 48-bit quotient, so it also registers whether bits [47:32] are all ones
+(``round_high_ones``), and -129 is recognized from both. Without that bit, a
+quotient of 2^32 - 129 would pass for -129. An accumulator of 162,605 with
+scale 52,827 and shift 1 gives one, 4,294,967,167.5, which rounds up and
+saturates. ``round_high_ones`` has no enable, so it joins none of the
+requantizer's clock gates, and its input changes only with the product.
+
+The flag leaves stage 5 through a register of its own, so the path from the
+stage 4 registers to the output queue is not lengthened. The controller sets
+its job flag from that register one cycle later. The job flag is cleared by
+a core reset and in the cycle in which the controller takes any request,
+START or WLOAD, including one that then ends in ERROR. The controller puts it
+into the final status word only for a job with ``RAW = 0`` that ended without
+error, so a raw-mode job, a weight load and a request that ends at once in
+ERROR always report the bit clear.
+
+The last value of a job leaves stage 5 at the ``clk`` edge that writes its
+beat into the output queue. Its flag is registered at that edge and reaches
+the job flag at the next, which is the earliest edge at which that beat can
+be transferred on the output stream. The end of the output stream is
+registered at the edge after the transfer, collected by the controller at
+the second and moves the controller to its finish state at the third. The
+final status word is therefore loaded at the third edge after the transfer
+of the last beat at the earliest, and later while a fill or offset beat of
+the job is still to come or the 64-cycle status spacing runs. The job flag
+holds every value of the job at least three edges before the word is
+loaded.
+
+On the APB side the saturated bit of the status word is captured on the
+same status change as busy, done and error, but by a flop with a reset and an
+enable of its own (``status_captured_saturated``). The other three capture
+flops share one enable, and a fourth flop on it would reach the synthesis
+clock-gating threshold of four flops and put all of them behind a new clock
+gate. With its reset overriding the enable, synthesis keeps an enable
+multiplexer for it instead. The STATUS bit itself (``saturated``) sits beside
+ERROR and follows the same rules, so it is cleared by an APB reset and by an
+accepted request, keeps its value across a core reset, and is cleared by a
+write of 1.
+
 Throughput
 ==========
 
@@ -835,8 +972,8 @@ domains meet in five crossings, each a two-flop synchronizer:
        final status word
      - core to APB
      - synchronizer
-   * - status toggle, with the status word (busy, done, error) held stable
-       before it flips
+   * - status toggle, with the status word (busy, done, error, and
+       saturated in release 1.1) held stable before it flips
      - core to APB
      - synchronizer, qualified
 
