@@ -361,15 +361,86 @@
  
  
  def case_fillstall(rng, columns):
-@@ -285,6 +517,7 @@
+@@ -278,6 +510,69 @@
+     return job
+ 
+ 
++# Requantizer value whose quotient is 2^32 - 128.5
++# This is the example of the specification's requantizer section. The low 32 bits of the
++# quotient read -129, and it rounds up, so a flag that looks at those bits alone takes it for
++# -128.5. It rounds to 2^32 - 128 and saturates.
++ALIAS_ACCUMULATOR = 162605
++ALIAS_QUANT = (52827, 1)
++ALIAS_PIXEL = 3
++
++
++def balanced_samples(rng, target):
++    """72 samples, tap-major, whose sum is target when every weight is 127 but the last, 1."""
++    samples = [rng.randint(-20, 20) for _ in range(71)]
++    remaining = target - 127 * sum(samples)
++    last = (remaining + 63) % 127 - 63
++    whole = (remaining - last) // 127
++    for index in range(71):
++        samples[index] += whole // 71 + (1 if index < whole % 71 else 0)
++    samples.append(last)
++    if any(not -128 <= sample <= 127 for sample in samples):
++        raise ValueError(f"accumulator {target} is out of reach")
++    return samples
++
++
++def case_alias(rng, columns):
++    # Job 0 gives channel 0 the scale and shift of the example and an accumulator of 0 at every
++    # other pixel, so that value is the only clamp. Job 1 clamps nothing.
++    job = new_job(columns, strip_width=64, strip_height=2, out_batches=1, out_height=1,
++                  x0=0, y0=12, stride=1, blocks=1, raw=False)
++    job.weights = random_weights(rng, job.blocks)
++    for k in range(model.KERNEL_TAPS):
++        job.weights[k][:model.CHANNELS] = [127] * model.CHANNELS
++    job.weights[model.KERNEL_TAPS - 1][model.CHANNELS - 1] = 1
++
++    job.strip = [[list(pixel) for pixel in line] for line in random_strip(rng, job.strip_height)]
++    for pixel in range(model.BATCH_PIXELS):
++        target = ALIAS_ACCUMULATOR if pixel == ALIAS_PIXEL else 0
++        samples = balanced_samples(rng, target)
++        for k in range(model.KERNEL_TAPS):
++            place = model.BATCH_PIXELS * k + pixel
++            job.strip[place // 64][place % 64] = samples[model.CHANNELS * k:model.CHANNELS * (k + 1)]
++    job.strip = [[tuple(pixel) for pixel in line] for line in job.strip]
++    job.taps = [None] * job.tap_count()
++    for k in range(model.KERNEL_TAPS):
++        for pixel in range(model.BATCH_PIXELS):
++            place = model.BATCH_PIXELS * k + pixel
++            job.taps[tap_index(job, 0, 0, k, pixel)] = exact_tap(job, 0, pixel, k, place % 64, place // 64)
++
++    values = channel_accumulators(job)
++    if values[0] != [ALIAS_ACCUMULATOR if pixel == ALIAS_PIXEL else 0 for pixel in range(model.BATCH_PIXELS)]:
++        raise RuntimeError(f"alias: channel 0 accumulators are {values[0]}")
++    if model.round_half_even(ALIAS_ACCUMULATOR * ALIAS_QUANT[0], ALIAS_QUANT[1]) != (1 << 32) - 128:
++        raise RuntimeError("alias: the quotient does not round to 2^32 - 128")
++    job.scale = []
++    job.shift = []
++    for channel in range(job.output_channels()):
++        scale, shift = fitted_quant(values[channel], rng.uniform(100, 126))
++        job.scale.append(scale)
++        job.shift.append(shift)
++    jobs = [(with_quant(job, {0: ALIAS_QUANT}), [(ALIAS_PIXEL, 0)]), (job, [])]
++    expect_clamps("alias", jobs)
++    return [job for job, _ in jobs]
++
++
+ CASES = {
+     "workload": (case_workload, 1001),
+     "edges": (case_edges, 1002),
+@@ -285,6 +580,8 @@
      "raw": (case_raw, 1004),
      "small": (case_small, 1005),
      "fillstall": (case_fillstall, 1006),
 +    "clamp": (case_clamp, 1007),
++    "alias": (case_alias, 1008),
  }
  
  
-@@ -299,13 +532,26 @@
+@@ -299,13 +596,26 @@
      path.write_text("".join(lines))
  
  
@@ -400,7 +471,7 @@
  
      # Stream rules
      expected = [
-@@ -313,29 +559,32 @@
+@@ -313,29 +623,32 @@
          ("fill beats", len(fill), 32 * job.strip_height),
          ("offset beats", len(offsets), job.out_height * job.out_batches * 36),
          ("output beats", len(outputs), model.output_beat_count(job)),
@@ -439,7 +510,7 @@
      if name != "workload":
          return
      values = []
-@@ -361,9 +610,11 @@
+@@ -361,9 +674,11 @@
  
      for name, (builder, seed) in CASES.items():
          rng = random.Random(seed)
@@ -456,7 +527,7 @@
  if __name__ == "__main__":
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -124,6 +124,25 @@
+@@ -124,6 +124,27 @@
  # 1179648 * 65535 / 2^31 = 35.9995
  expect("requant shift 31", model.requantize(1179648, 65535, 31), 36)
  
@@ -477,12 +548,14 @@
 +expect("flag -1 x 257 / 2", model.requantize_flagged(-1, 257, 1), (-128, False))
 +expect("flag -1 x 259 / 2", model.requantize_flagged(-1, 259, 1), (-128, True))
 +expect("flag shift 0", model.requantize_flagged(128, 1, 0), (127, True))
++# 162605 * 52827 / 2 = 2^32 - 128.5, whose low 32 bits read as -129, rounds to 2^32 - 128
++expect("flag 2^32 - 128.5", model.requantize_flagged(162605, 52827, 1), (127, True))
 +expect("flag scale 0", model.requantize_flagged(-1179648, 0, 0), (0, False))
 +
  # Whole job
  # pixels 2, mask 128 and no offset give samples of 1, so weights of 1 sum 72 per column
  job = small_job(pixel_value=2)
-@@ -140,6 +159,31 @@
+@@ -140,6 +161,31 @@
  # byte 24 is column 3, which 3 columns ignore
  expect("weight byte order", model.output_beats(job)[0], 0x00484248)
  

@@ -326,7 +326,7 @@
      irq_check(1'b0, "register test");
    endtask
  
-@@ -874,13 +984,46 @@
+@@ -874,13 +984,57 @@
    endtask
  
    // stream pacing runs
@@ -354,8 +354,8 @@
 +  endtask
 +
 +  // Requantized values next to the clamp
-+  // Each job of case clamp is run with SATURATED still set from the job before, so the START
-+  // must clear it, and job 0, which clamps nothing, must end without it.
++  // Each job of cases clamp and alias is run with SATURATED still set from the job before, so
++  // the START must clear it, and a job that clamps nothing must end without it.
 +  task automatic clamp_jobs();
 +    int order[6] = '{1, 0, 2, 3, 4, 0};
 +    load_case("clamp");
@@ -367,13 +367,24 @@
 +      status_check(CoreReady | saturated_bit(), $sformatf("W1C of DONE after job %0d of case clamp", order[n]));
 +      irq_check(1'b0, "after W1C of DONE");
 +    end
++
++    // The quotient 2^32 - 128.5 rounds up to 2^32 - 128 and saturates, although its low 32
++    // bits read -129 (case alias, job 0). Job 1 clamps nothing.
++    load_case("alias");
++    write_case_registers();
++    weight_load();
++    for (int job = 0; job < 2; job++) begin
++      run_case_job(job, PaceRandom, PaceRandom, ReadyRandom, 1'b0);
++      register_write(AddressStatus, Done);
++      status_check(CoreReady | saturated_bit(), $sformatf("W1C of DONE after job %0d of case alias", job));
++    end
 +    register_write(AddressStatus, Saturated);
 +    status_check(CoreReady, "W1C of SATURATED");
-+    $display("clamp: %0d jobs, SATURATED as the model gives it", $size(order));
++    $display("clamp and alias: %0d jobs, SATURATED as the model gives it", $size(order) + 2);
    endtask
  
    // The stalls must reach back to the offset port, which shows that the buffers between
-@@ -994,6 +1137,8 @@
+@@ -994,6 +1148,8 @@
    task automatic made_job(input string name, input int strip_height, input int output_rows, input int x0,
                            input int y0);
      case_name = name;
@@ -382,7 +393,7 @@
      made_x0 = x0;
      made_y0 = y0;
      made_strip_height = strip_height;
-@@ -1264,13 +1409,13 @@
+@@ -1264,13 +1420,13 @@
        end
        begin
          @(posedge apb_pclk);
@@ -398,7 +409,7 @@
              fail($sformatf("%s: STATUS %s during the core reset", what, status_text(status)));
            end
            if (!status[4]) begin
-@@ -1519,9 +1664,10 @@
+@@ -1519,9 +1675,10 @@
      prologue();
      register_write(AddressIrqEnable, 32'h7);
      load_case("small");
@@ -410,7 +421,7 @@
      weight_load();
      set_pacing(PaceFull, PaceFull, 1);
      u_out.start_case(case_name, ReadyAlways);
-@@ -1619,7 +1765,7 @@
+@@ -1619,7 +1776,7 @@
      core_reset_pulse();
      core_reset_outcome(1'b0, "one-cycle core reset in a job", done_seen);
  
@@ -419,7 +430,7 @@
      u_fill.set_pacing(PaceFull, 1);
      @(negedge clk);
      u_fill.drop();
-@@ -1627,7 +1773,16 @@
+@@ -1627,7 +1784,16 @@
      @(posedge apb_pclk);
      register_write(AddressIrqEnable, 32'h4);
      weight_load();
@@ -437,7 +448,7 @@
    endtask
  
    // APB reset
-@@ -1639,6 +1794,7 @@
+@@ -1639,6 +1805,7 @@
      @(negedge apb_pclk);
      apb_presetn = 1'b0;
      irq_enable_shadow = 3'h4;
@@ -445,7 +456,7 @@
      repeat (3) @(negedge apb_pclk);
      apb_presetn = 1'b1;
      repeat (delay_cycles) @(negedge apb_pclk);
-@@ -1704,6 +1860,7 @@
+@@ -1704,6 +1871,7 @@
      status_check(CoreReady, "STATUS cleared after the START");
  
      load_case("small");
@@ -453,7 +464,7 @@
      write_case_registers();
      register_write(AddressIrqEnable, 32'h7);
      weight_load();
-@@ -1725,6 +1882,7 @@
+@@ -1725,6 +1893,7 @@
          repeat (4) @(negedge apb_pclk);
          apb_presetn = 1'b1;
          irq_enable_shadow = 3'h4;
@@ -461,7 +472,7 @@
          release_cycle = u_apb.cycle + 1;
        end
        begin
-@@ -1744,7 +1902,7 @@
+@@ -1744,7 +1913,7 @@
        fail("job ended before the register defaults were read");
      end
      status_check(Busy | CoreReady, "STATUS after the APB reset while the job runs");
@@ -470,7 +481,7 @@
      register_check(AddressControl, 32'h0, "CTRL after the APB reset");
      for (int n = 0; n < 5 + QuantRegisters; n++) begin
        logic [11:0] address;
-@@ -1786,18 +1944,32 @@
+@@ -1786,18 +1955,32 @@
      end
  
      // DONE enabled after the reset, so the end of the job raises irq
@@ -505,7 +516,7 @@
    task automatic test_start_status();
      int phases;
      logic [31:0] status;
-@@ -1809,6 +1981,10 @@
+@@ -1809,6 +1992,10 @@
      set_pacing(PaceFull, PaceFull, 1);
      phases = 32;
      for (int phase = 0; phase < phases; phase++) begin
@@ -516,7 +527,7 @@
        u_out.start_case(case_name, ReadyAlways);
        queue_job_streams();
        queue_job_outputs();
-@@ -1840,27 +2016,37 @@
+@@ -1840,27 +2027,37 @@
        end
        if (phase % 2 == 0) begin
          register_write(AddressStatus, Done);
@@ -558,7 +569,7 @@
      int rises;
      int fill_before;
      int offs_before;
-@@ -1870,9 +2056,13 @@
+@@ -1870,9 +2067,13 @@
      rises = irq_rises;
      u_out.start_case(case_name, ReadyAlways);
      register_write(AddressMode, failing[0] ? (case_mode & 32'hFFFF_FFF8) : case_mode);
@@ -573,7 +584,7 @@
          queue_job_streams();
          queue_job_outputs();
        end
-@@ -1881,6 +2071,7 @@
+@@ -1881,6 +2082,7 @@
        request_accepted(Start, what);
        if (n + 1 < Operations) begin
          register_write(AddressMode, failing[n + 1] ? (case_mode & 32'hFFFF_FFF8) : case_mode);
@@ -581,7 +592,7 @@
        end
        polls = 0;
        forever begin
-@@ -1893,7 +2084,7 @@
+@@ -1893,7 +2095,7 @@
            fail($sformatf("%s: no DONE after %0d reads", what, polls));
          end
        end
@@ -590,7 +601,7 @@
        if (status !== expected) begin
          fail($sformatf("%s: STATUS %s at its end, expected %08h", what, status_text(status), expected));
        end
-@@ -1912,7 +2103,7 @@
+@@ -1912,7 +2114,7 @@
      if (irq_rises - rises != Operations) begin
        fail($sformatf("%0d rises of irq for %0d back-to-back operations", irq_rises - rises, Operations));
      end
@@ -599,7 +610,7 @@
      status_check(CoreReady, "STATUS cleared after the back-to-back operations");
      irq_check(1'b0, "interrupt cleared after the back-to-back operations");
    endtask
-@@ -1962,17 +2153,21 @@
+@@ -1962,17 +2164,21 @@
      core_reset_outcome(1'b0, "core reset in a job after five status changes", done_seen);
  
      // cycles from the last output beat to the first STATUS read with DONE
@@ -624,7 +635,7 @@
      $display("status toggle: DONE read %0d clk cycles after the last output beat", latency);
  
      with_done = 0;
-@@ -2136,9 +2331,37 @@
+@@ -2136,9 +2342,37 @@
      end
  
      // a good job still runs
@@ -663,7 +674,7 @@
    endtask
  
    // watchdog
-@@ -2173,6 +2396,11 @@
+@@ -2173,6 +2407,11 @@
      measure_start_ns = 0.0;
      measure_end_ns = 0.0;
      irq_rise_cycle = -1;
@@ -675,7 +686,7 @@
      irq_rises = 0;
      irq_before = 1'b0;
      row_probe = 1'b0;
-@@ -2198,6 +2426,7 @@
+@@ -2198,6 +2437,7 @@
      join_none
  
      power_up_reset();
