@@ -610,32 +610,66 @@
      status_check(CoreReady, "STATUS cleared after the back-to-back operations");
      irq_check(1'b0, "interrupt cleared after the back-to-back operations");
    endtask
-@@ -1962,17 +2164,21 @@
+@@ -1934,6 +2136,8 @@
+     logic [31:0] status;
+     longint last_beat_cycle;
+     int latency;
++    int latency_limit;
++    int measured;
+     int with_done;
+     int without_done;
+     bit done_seen;
+@@ -1962,18 +2166,39 @@
      core_reset_outcome(1'b0, "core reset in a job after five status changes", done_seen);
  
      // cycles from the last output beat to the first STATUS read with DONE
 +    // The job clamps only its last value, so a DONE that the reset sweep lets through must
-+    // come with SATURATED.
++    // come with SATURATED. Once the 64-cycle status spacing has passed, the final status word
++    // is taken at the third clk edge after the last output beat. With two clk cycles for the
++    // toggle and for this bench's sampling, it is read within eight apb_pclk cycles after that
++    // (two synchronizer stages, the status change, the capture, a read of two cycles that has
++    // just missed it and the next read). The output is held after START for longer than the
++    // job needs to send its first beat, and the hold grows by 7 cycles a job, so that the job
++    // ends move over 175 cycles against the spacing count.
 +    select_job(1);
 +    write_case_registers();
      weight_load();
-     start_small_job();
-     wait_until_outputs(output_beats, 20000);
-     last_beat_cycle = clock_cycle;
-     status_poll(Busy, 32'h0, 0, 200, "job end", status);
-     latency = int'(clock_cycle - last_beat_cycle);
+-    start_small_job();
+-    wait_until_outputs(output_beats, 20000);
+-    last_beat_cycle = clock_cycle;
+-    status_poll(Busy, 32'h0, 0, 200, "job end", status);
+-    latency = int'(clock_cycle - last_beat_cycle);
 -    if (status !== (Done | CoreReady)) begin
 -      fail($sformatf("job ended with STATUS %s", status_text(status)));
-+    if (status !== (Done | CoreReady | Saturated)) begin
-+      fail($sformatf("job ended with STATUS %s, expected DONE and SATURATED", status_text(status)));
++    latency = 0;
++    latency_limit = 5 + (8 * 5000 + 2 * clock_half_ps - 1) / (2 * clock_half_ps);
++    for (int hold = 0; hold < 26; hold++) begin
++      start_small_job();
++      u_out.hold(600 + 7 * hold);
++      wait_until_outputs(output_beats, 20000);
++      last_beat_cycle = clock_cycle;
++      status_poll(Busy, 32'h0, 0, 200, "job end", status);
++      measured = int'(clock_cycle - last_beat_cycle);
++      if (status !== (Done | CoreReady | Saturated)) begin
++        fail($sformatf("job ended with STATUS %s, expected DONE and SATURATED", status_text(status)));
++      end
++      if (measured > latency_limit) begin
++        fail($sformatf("DONE read %0d clk cycles after the last output beat, with the output held for %0d cycles after START, expected at most %0d",
++                       measured, 600 + 7 * hold, latency_limit));
++      end
++      latency = (measured > latency) ? measured : latency;
++      quiet_expected = 1'b1;
++      register_write(AddressStatus, Done | Saturated);
      end
-     quiet_expected = 1'b1;
+-    quiet_expected = 1'b1;
 -    register_write(AddressStatus, Done);
-+    register_write(AddressStatus, Done | Saturated);
-     $display("status toggle: DONE read %0d clk cycles after the last output beat", latency);
+-    $display("status toggle: DONE read %0d clk cycles after the last output beat", latency);
++    $display("status toggle: DONE read at most %0d clk cycles after the last output beat (limit %0d)", latency,
++             latency_limit);
  
      with_done = 0;
-@@ -2136,9 +2342,37 @@
+     without_done = 0;
+@@ -2136,9 +2361,37 @@
      end
  
      // a good job still runs
@@ -674,7 +708,7 @@
    endtask
  
    // watchdog
-@@ -2173,6 +2407,11 @@
+@@ -2173,6 +2426,11 @@
      measure_start_ns = 0.0;
      measure_end_ns = 0.0;
      irq_rise_cycle = -1;
@@ -686,7 +720,7 @@
      irq_rises = 0;
      irq_before = 1'b0;
      row_probe = 1'b0;
-@@ -2198,6 +2437,7 @@
+@@ -2198,6 +2456,7 @@
      join_none
  
      power_up_reset();
