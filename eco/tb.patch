@@ -629,8 +629,8 @@
 +    // toggle and for this bench's sampling, it is read within eight apb_pclk cycles after that
 +    // (two synchronizer stages, the status change, the capture, a read of two cycles that has
 +    // just missed it and the next read). The output is held after START for longer than the
-+    // job needs to send its first beat, and the hold grows by 7 cycles a job, so that the job
-+    // ends move over 175 cycles against the spacing count.
++    // job needs to send its first beat, and the hold grows by 12 cycles a job, so that the job
++    // ends move over 300 cycles against the spacing count.
 +    select_job(1);
 +    write_case_registers();
      weight_load();
@@ -645,7 +645,7 @@
 +    latency_limit = 5 + (8 * 5000 + 2 * clock_half_ps - 1) / (2 * clock_half_ps);
 +    for (int hold = 0; hold < 26; hold++) begin
 +      start_small_job();
-+      u_out.hold(600 + 7 * hold);
++      u_out.hold(700 + 12 * hold);
 +      wait_until_outputs(output_beats, 20000);
 +      last_beat_cycle = clock_cycle;
 +      status_poll(Busy, 32'h0, 0, 200, "job end", status);
@@ -655,7 +655,7 @@
 +      end
 +      if (measured > latency_limit) begin
 +        fail($sformatf("DONE read %0d clk cycles after the last output beat, with the output held for %0d cycles after START, expected at most %0d",
-+                       measured, 600 + 7 * hold, latency_limit));
++                       measured, 700 + 12 * hold, latency_limit));
 +      end
 +      latency = (measured > latency) ? measured : latency;
 +      quiet_expected = 1'b1;
