@@ -32,6 +32,12 @@ step lint scripts/lint_rtl.sh
 step signoff_function signoff run signoff/terek_dce.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-function
 step latency tests/latency/run_latency.sh 15
 
+# Release 1.1 function: the patched copy, its model, lint and function sign-off
+step eco1 make eco1
+step eco1_model python3 build/eco1/model/test_model.py
+step eco1_lint make eco1-lint
+step eco1_function signoff run signoff/terek_dce_eco1.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-eco1-function
+
 # Flow through global placement
 step synthesis make synth THREADS="$threads"
 step slvt tclsh scripts/slvt_share.tcl build/terek_dce/1_synth.v

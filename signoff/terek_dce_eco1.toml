@@ -1,0 +1,117 @@
+# Terek-DCE release 1.1 sign-off: the ECO on the release 1.0 database
+include = "signoff/terek_dce.limits.toml"
+name = "terek_dce_eco1"
+design = "eco/design.json"
+
+# flat block of about 50,000 cells: every tool gets four times its usual time
+patience = 4
+
+# the release 1.0 database that the same make run built, and the ECO's own folder
+[vars]
+base = "build/terek_dce"
+build = "build/terek_dce_eco1"
+
+[files]
+synth = "build/eco1-synth/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# feature banks: the kit's model, whose OR-ed writes sign-off corrects
+[[macro]]
+name = "fakeram_256x64"
+
+# the kit ships a model with other pins than its Liberty and LEF
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# the kit ships only an empty stub
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the clock gates' test enables are added after synthesis"
+
+# Both resets are synchronous and timed at their ports against their own clocks, so they are no
+# asynchronous inputs and have no entry here.
+
+# APB to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_level"]
+reason = "The START and weight-load request level of the four-phase handshake enters the core through the two-flop u_ctrl.u_request_sync."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cfg_*", "u_apb.request_wload"]
+reason = "The APB side holds the job registers and the request kind from the rise of the request level until the acknowledge returns. The core loads them on u_ctrl.capture, one cycle after it takes the synchronized request level."
+
+# core to APB
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.acknowledge"]
+reason = "The acknowledge level of the four-phase handshake enters the APB domain through the two-flop u_apb.u_core_sync."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.core_ready"]
+reason = "The core-ready level falls with a core reset and rises 64 cycles after the reset tree releases. It enters the APB domain through the two-flop u_apb.u_core_sync."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.core_busy"]
+reason = "The busy level rises when the core takes a request and falls with the final status word. It enters the APB domain through the two-flop u_apb.u_core_sync and sets BUSY again after an APB reset."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.status_toggle"]
+reason = "The status toggle flips once the status word is stable and enters the APB domain through the two-flop u_apb.u_core_sync."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.status_word"]
+reason = "Busy, done, error and saturated are held stable from before the toggle flips until at least 64 core cycles later. The APB side captures the whole word on u_apb.status_change, which follows the synchronized toggle: the three bits of release 1.0 into u_apb.status_captured and the saturated bit into u_apb.status_captured_saturated."
+
+# scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch_0"]
+reason = "Lockup latch of chain 0, added by the scan stitch where the chain passes from the APB flops to the core flops. It is open while apb_pclk is low, so the first core flop takes the bit half a shift cycle after the last APB flop launched it."
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "The block has synchronous resets and no clock multiplexer, so test mode has nothing to select. The port is kept for the chip's test controller and is held low in functional use."
+
+# APB register map
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "Registers are 32-bit words, so the byte address bits are ignored."
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "No writable register field lies above bit 26, so writes to these bits are ignored."
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[31]"]
+reason = "No register has a bit 31 that can be set, and ID reads 0 there, so the bit always reads 0."
+
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
