@@ -253,3 +253,135 @@ and was fixed in the RTL; the other four were already handled.
        ``apb_presetn`` and ``apb_penable`` follows: writes to IRQ_ENABLE and
        STRIP wait one cycle and read back, and a START is accepted and not
        lost.
+
+Release 1.1 review
+==================
+
+The plan for release 1.1 (the SATURATED status bit and the revision change,
+made as an ECO on the routed release 1.0 database, and a hand-off SDC that
+reads outside the build machine) was reviewed in the same way before work
+started. E1 to E9 are its findings. E10 is a fault of release 1.0 that new
+bench sequences of 1.1 found, and whose fix goes into 1.1.
+
+Figures below come from ``make eco1`` and the sign-off command run with
+``signoff/terek_dce_eco1.toml``. Items whose run is still to come say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The sign-off command refuses ``--record`` together with
+       ``--release``, and a configuration with no recorded row fails
+       ``record``, so a single release run of a new ECO configuration
+       cannot pass.
+     - serious
+     - A full recorded run of the ECO build comes first, with its rows and
+       views committed. The release run follows without ``--record``, which
+       needs an ECO stage that repeats exactly.
+     - The recorded run and the release run of 1.1. Neither has been run
+       yet.
+   * - E2
+     - A fourth ``status_captured`` flop on the one ``status_change``
+       enable reaches the synthesis clock-gating threshold, so the
+       resynthesized netlist gets a new clock gate that re-clocks the three
+       1.0 flops and breaks ``clock_tree`` and chain 0. Filler cells are not
+       compared by ``placement``, so an exception naming them matches
+       nothing and fails.
+     - serious
+     - The saturated bit is captured in a register of its own,
+       ``u_apb.status_captured_saturated``, whose reset overrides the
+       enable, so synthesis keeps an enable multiplexer. New registers take
+       the leaf clock of their neighbours. Exceptions list only what the
+       check reports.
+     - Synthesis of the patched RTL (``make eco1-synth``): 122 clock gates
+       as in 1.0, each with the same flops and enables, and the six new
+       flops ungated. A plain 4-bit ``status_captured`` gave 123 gates, with
+       the three 1.0 flops behind a new one. ``frozen`` and scan shift on
+       the ECO database are still to come.
+   * - E3
+     - The route repair that the plan builds on moved two 1.0 flops by four
+       sites and stripped 42 nets around one marker at a supply via stack,
+       on a scan-enable pin, the pin kind that every new scan flop adds.
+     - serious
+     - 1.0 cells are fixed in the ECO's repair, which moves only new cells.
+       New flops keep clear of the M8/M9 via stacks. The ``nets_rerouted``
+       bound comes from a trial route on the 1.0 database.
+     - ``frozen`` figures ``cells_moved`` and ``nets_rerouted`` against
+       their goals, still to come.
+   * - E4
+     - An accumulator of -257 with scale 1 and shift 1 gives -128.5, which
+       rounds half to even to -128, so the bit must stay clear, while the
+       requantizer's clamp branch is taken for a quotient of -129. A flag
+       taken from that branch is wrong, and a test at -128.0 would not show
+       it.
+     - serious
+     - The flag is defined and built on the rounded value, one register
+       stage after the rounding.
+     - Case ``clamp`` in bench run ``extremes``: -128.5, -128, -127.5,
+       +126.5, +127 and 127.39999992 (83,817 x 25,501 / 2^24, the nearest to
+       +127.4 that the case's scales give) clear, and -129.5 as a
+       job's first value, -130 and +127.5 as its last value set the bit.
+       Case ``alias`` (162,605 x 52,827 / 2, whose low 32 bits read -129)
+       sets it. The model's self-check holds the same values. Run on the
+       RTL. Gate-level runs of the bench on the ECO netlists are still to
+       come.
+   * - E5
+     - A hand-off SDC with one mean clock arrival as a number launches
+       ``-max`` and ``-min`` from the same point, where ``-reference_pin``
+       uses the late and early arrivals, and without the SPEF the arrivals
+       are not the routed ones.
+     - serious
+     - The hand-off SDC writes the late arrival into ``-max`` and the early
+       one into ``-min`` per corner, and the comparison session reads the
+       SPEF.
+     - ``runs/handoff_sdc_01.rst``: every port group's worst setup and hold
+       slack within 0.001 ps of the implementation's constraints at SS, TT
+       and FF in both modes, on release 1.0's database.
+   * - E6
+     - 1.0's clean run alone took 4 h 6 min, so a serial second sign-off
+       puts the release run past six hours.
+     - minor
+     - The ECO and its sign-off run beside 1.0's sign-off, sharing only
+       1.0's routed database. The bound is set from a timed trial.
+     - Run time in the run record of 1.1, still to come.
+   * - E7
+     - A weight load, or a START refused for BLOCKS = 0, after a clamping
+       job could report DONE with SATURATED if the core flag clears only at
+       a job start.
+     - minor
+     - The flag clears on every request taken and is reported only for a
+       requantized job without error.
+     - Bench runs ``raw`` and ``error_phase`` (a clamping job, then a weight
+       load, then a START refused for BLOCKS = 0) and ``start_status``.
+   * - E8
+     - The bench already has twelve runs, the sign-off command's maximum,
+       within a 40 s total.
+     - minor
+     - New cases join existing runs.
+     - ``design`` and ``bench`` checks of ``terek_dce_eco1``: twelve runs,
+       2.4 s of simulation in total.
+   * - E9
+     - ``[[rebuilt]]`` of 1.0 holds the committed SDC views to copies of the
+       implementation's constraints, so replacing them breaks release 1.0.
+     - minor
+     - The plain SDC is written as new files by a new make target
+       (``make handoff-sdc``), held by new ``[[rebuilt]]`` entries.
+     - ``rebuilt`` of ``terek_dce`` (12 of 12 views). The entries of
+       ``terek_dce_eco1`` come with the views of 1.1.
+   * - E10
+     - In the first cycle of a run, ``dce_ctrl`` still sees the done levels
+       that the previous operation left high, so a job started right after
+       a job can end once its offsets and outputs are done while fill rows
+       past its last window are still to come, and a weight load right after
+       a weight load can end before all its beats are taken.
+     - serious
+     - The controller does not collect the units' done levels in the cycle
+       of the start pulse (``eco/rtl_done_levels.patch``).
+     - The bench of 1.1 passes on the patched RTL without this fix too, so
+       no run shows the fault yet.
