@@ -25,3 +25,5 @@ route_14,7573c1c (stopped in the route repair; other environment and folders),3,
 route_15,0568091 (went on from route_13's build at 5_2_route),3,6_final,12.8,0.0,4.2,0,0,78931,55.95,32886.9,route_15.rst
 route_16,0568091 (went on from route_14's build at 5_2_route; other environment and folders),3,6_final,12.8,0.0,4.2,0,0,78931,55.95,32886.9,route_15.rst
 route_17,0568091 (clean; AMD EPYC machine),3,6_final,12.8,0.0,4.2,0,0,78931,55.95,32886.9,route_15.rst
+route_18,288b94b (clean; Intel Xeon model 106; sign-off --record rerun on its build),3,6_final,12.8,0.0,4.2,0,0,78931,55.95,32886.9,route_18.rst
+route_19,288b94b (clean; Intel Xeon model 106; other environment and folders; sign-off --release rerun on its build),3,6_final,12.8,0.0,4.2,0,0,78931,55.95,32886.9,route_18.rst
