@@ -9,10 +9,13 @@ NPU. All four instances are the same layout with the same ``COLUMNS`` value
 signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a fresh clone of commit
 ``e06f21f``, record in ``runs/route_11.rst``) and the sign-off checks run on
 its database, unless another run is named. That run gave SIGNOFF PASS. The views
-now in ``views/`` are those of release 1.0.1 in the making (run ``route_17``),
-which no sign-off run has judged yet. Their abstract and implementation SDC
-files equal release 1.0's, and their timing models and hand-off SDC files
-follow a different detailed route (release notes, section on release 1.0.1). A figure that rests on the SRAM
+now in ``views/`` are those of release 1.0.1 (commit ``288b94b``, built by
+``route_17`` and rebuilt equal by its release run ``route_19``, which gave
+SIGNOFF PASS). Their abstract and implementation SDC files equal release
+1.0's, and their timing models and hand-off SDC files follow a different
+detailed route (release notes, section on release 1.0.1). Release 1.0.1's
+slack differs from ``route_11``'s by at most 2 ps: setup +12.8 ps at SS, hold
++4.2 ps at FF. A figure that rests on the SRAM
 macros' timing or power is an estimate, because the kit gives those macros
 only a typical view.
 

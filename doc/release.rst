@@ -2,6 +2,12 @@
 Terek-DCE release 1.0
 ==========================
 
+Release 1.0.1 (commit ``288b94b``) replaces release 1.0 for chip
+integration. It has the same RTL, constraints and abstract, and a flow whose
+result no longer depends on the build machine's environment, paths or
+processor. Its timing models and hand-off SDC files changed with its route.
+The section on release 1.0.1 below gives the cause, the fix and its sign-off.
+
 Release 1.0 is commit ``e06f21f``. Its clean ``make signoff THREADS=8
 SIGNOFF_FLAGS=--release`` (a fresh clone, an empty build folder,
 uninterrupted, beside the locked limits; run ``route_11``, record
@@ -210,8 +216,27 @@ from the synthesized netlist to the final database, and every view,
 byte-identical to theirs (``runs/determinism.rst``). Its views are now in
 ``views/``. The abstract and the two SDC files of the implementation are
 unchanged from release 1.0. The three timing models and the six hand-off SDC
-files changed, since the route did. Release 1.0.1 is not yet released. It still
-needs its recorded sign-off with these views and its clean release run.
+files changed, since the route did.
+
+Release 1.0.1 is commit ``288b94b``. Two clean runs of it on a machine with a
+third processor, an Intel Xeon of model 106, built every database and view
+byte-identical to ``route_15`` to ``route_17`` again (``runs/route_18.rst``).
+``route_18`` ran the sign-off command with ``--record`` and wrote
+``runs/signoff.csv`` unchanged. ``route_19`` ran ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` in another environment, build folder and stack
+limit, and gave::
+
+    SIGNOFF PASS terek_dce: 31 passed; not applicable: frozen, antenna, levels
+
+with ``rebuilt`` 12 of 12, ``faults`` 9 of 9 and ``record`` 19 of 19, and
+every own check passed. Setup WNS is +12.8 ps at SS, hold WNS +4.2 ps at FF in
+both modes, static IR drop 2.20% at 90.15 mW. The sign-off step of each run
+passed on its second pass over the finished build. The first pass of
+``route_19`` could not raise the stack limit for its simulations, since the
+run's shell had lowered the hard limit, and that of ``route_18`` was ended by
+the kernel for want of memory. The record gives both. Release 1.0.1 has now
+been rebuilt byte for byte on three processors: Intel Xeon models 85 and 106
+and AMD EPYC family 23.
 
 SHA-256 of the views of ``route_17`` (equal to those of ``route_15`` and
 ``route_16``):

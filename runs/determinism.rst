@@ -181,3 +181,19 @@ Its detailed route followed ``route_13``'s (16,387, 2,347 and 1,966 violations a
 ``make gds`` took 3 h 9 min at 8 threads (detailed routing 45 min, the repair round 40 min), and
 ``make -j3 views`` 15 min. The views of ``route_17`` are those now committed. The sign-off
 command has not been run on this build.
+
+A third processor
+=================
+
+``route_18`` and ``route_19`` are clean runs of ``288b94b`` on an Intel Xeon of family 6,
+model 106 (2.60 GHz), side by side, in different clones, build folders, environments and stack
+limits. Both built every compared database and view byte for byte equal to ``route_15``,
+``route_16`` and ``route_17`` (``runs/route_18.rst``), and their sign-off gave SIGNOFF PASS,
+with ``rebuilt`` 12 of 12 in the release run. Their ``toolchain.txt``::
+
+    kernel 6.18.44-fc-v5701
+    cpu Intel(R) Xeon(R) Processor @ 2.60GHz, family 6, model 106, 15 cores
+    cpu_flags 9361988ae06058cf
+    stack_limit 16384
+
+with the tool, kit and glibc lines of the machine above.
