@@ -11,35 +11,31 @@ The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the plan review is `doc/design_review.rst`, and the notes for chip
 integration, with the hand-off views, are `doc/integration.rst`.
 
-<img src="runs/img/route_11.png" width="480" alt="Routed layout, run route_11">
+<img src="runs/img/route_15.png" width="480" alt="Routed layout of release 1.0.1">
 
-Routed layout of run `route_11` (banks in two rows on the west, weight buffer in the north-east
+Routed layout of release 1.0.1, from the final DEF of run `route_15`, which equals `route_19`'s (banks in two rows on the west, weight buffer in the north-east
 beside the keep-out, im2col buffer in the east half; M8 and M9 supply straps drawn over the
 cells).
 
-**Release 1.0 is commit `e06f21f`.** Its clean `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
-(run `route_11`, record in `runs/route_11.rst`) gave SIGNOFF PASS, with nothing pending. The
-release notes are `doc/release.rst`.
+**Release 1.0.1 is commit `288b94b`, signed off.** Its clean `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` in a changed environment, build folder and stack limit (run `route_19`,
+record in `runs/route_18.rst`) rebuilt every database and view byte for byte and gave SIGNOFF
+PASS, with nothing pending. The release notes are `doc/release.rst`. Release 1.0.1 has release
+1.0's RTL, constraints and abstract. Release 1.0 (commit `e06f21f`, run `route_11`) rebuilt only
+on machines whose detailed route repeated its own (`route_12` failed `rebuilt` on another
+machine). The cause was the scan stage, which removed the scan buffers that its stitch left
+unloaded in an order set by memory addresses, so the database's numbering, and every later stage
+with it, followed the size of the environment (`runs/determinism.rst`). Release 1.0.1 removes
+them in name order, runs every OpenROAD step in an environment, from paths and with a stack
+limit that the flow sets, and repairs the route's last marker by routing the block again from
+the global route's guides. Its build has been repeated byte for byte on three processors (Intel
+Xeon models 85 and 106, AMD EPYC family 23). Its timing models and hand-off SDC files changed
+with its route and are committed in `views/`.
 
-**Main is release 1.0.1 in the making: it builds to GDS but is not yet signed off.** A clean
-rebuild of release 1.0 on another machine of the same kind (`route_12`) failed `rebuilt`, since
-its detailed route took another course. The cause was the scan stage, which removed the scan
-buffers that its stitch left unloaded in an order set by memory addresses, so the database's
-numbering, and every later stage with it, followed the size of the environment
-(`runs/determinism.rst`). Commit `7573c1c` removes them in name order, and since `79fad30` every
-OpenROAD step runs in an environment, from paths and with a stack limit that the flow sets.
-Clean runs of the fixed flow in different environments, build folders and stack limits
-(`route_13`, `route_14`) built byte-identical databases through detailed routing, whose route
-differs from release 1.0's and left one marker. The route stage's repair now routes the block
-again from the global route's guides after moving the cells at the marker (`0568091`), and
-`route_15` and `route_16`, which went on from those two builds, reached 0 markers in one round
-and built byte-identical final databases and views (`runs/route_15.rst`). Those views were lost
-with their build machine before they were committed. A clean run on a machine with another
-processor (`route_17`, AMD EPYC) built the same databases and views byte for byte, and its views
-are now in `views/` (`runs/determinism.rst`). The recorded sign-off with these views and the
-release run of 1.0.1 are still to come. Main also holds the plain hand-off SDC files (`make
-handoff-sdc`, `runs/handoff_sdc_01.rst`), now those of `route_17`. The figures below are
-release 1.0's (`route_11`).
+**Main also holds release 1.1 in the making**, made as an ECO on the release 1.0.1 database (see
+"Release 1.1" below). Its function is done and passes its function sign-off. Its layout ECO is
+not done, so release 1.1 is not signed off. The figures below are release 1.0.1's (`route_19`)
+unless a run is named.
 
 ## RTL freeze and outline
 
@@ -68,50 +64,54 @@ the netlist of `route_04` the core starts at 53.1%:
 
 ## Sign-off
 
-`make signoff THREADS=8 SIGNOFF_FLAGS=--release` ran in a fresh clone of commit `e06f21f` beside
-the locked limits, with an empty build folder, uninterrupted (run `route_11`, record in
-`runs/route_11.rst`). It rebuilt every stage from synthesis to the GDS and the hand-off views,
-then ran `signoff run signoff/terek_dce.toml --release` beside the own checks on that build:
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` ran in a fresh clone of commit `288b94b` beside
+the locked limits, with an empty build folder (run `route_19`, record in `runs/route_18.rst`).
+It rebuilt every stage from synthesis to the GDS and the hand-off views, then ran `signoff run
+signoff/terek_dce.toml --release` beside the own checks on that build:
 
     SIGNOFF PASS terek_dce: 31 passed; not applicable: frozen, antenna, levels
 
-`rebuilt` found the six committed views equal to the ones just built, `faults` caught all 9 of 9
-planted faults, the four `--release` ones among them, in 2,354 s, and `record` found 19 of 19
-figures within their tolerance of `runs/signoff.csv`. Every own check passed: latency, SLVT
-(synthesis and routed), crossing flops, floorplan targets, clock report, scan shift, four-state,
-power ratios, the timing models against the flat block at SS, TT and FF, and the cell plan.
+`rebuilt` found the twelve committed views equal to the ones just built, `faults` caught all 9
+of 9 planted faults, the four `--release` ones among them, and `record` found 19 of 19 figures
+within their tolerance of `runs/signoff.csv`, which `route_18`'s run with `--record` wrote. Every
+own check passed: latency, SLVT (synthesis and routed), crossing flops, floorplan targets, clock
+report, scan shift, four-state, power ratios, the timing models against the flat block at SS, TT
+and FF, and the cell plan. The sign-off step passed on its second pass over the finished build.
+The first could not raise the stack limit for its simulations, because the run's shell had
+lowered the hard limit (`runs/route_18.rst`).
 
 | Mode | Corner | Setup WNS | Hold WNS |
 |---|---|---|---|
-| func | SS | +12.3 ps | +24.7 ps |
-| func | TT | +91.6 ps | +13.6 ps |
-| func | FF | +131.7 ps | +3.4 ps |
-| shift | SS | +4,606.7 ps | +24.7 ps |
-| shift | TT | +4,695.9 ps | +13.6 ps |
-| shift | FF | +4,740.9 ps | +3.4 ps |
+| func | SS | +12.8 ps | +23.4 ps |
+| func | TT | +92.6 ps | +12.9 ps |
+| func | FF | +133.7 ps | +4.2 ps |
+| shift | SS | +4,606.7 ps | +23.4 ps |
+| shift | TT | +4,695.7 ps | +12.9 ps |
+| shift | FF | +4,740.8 ps | +4.2 ps |
 
-These are the sign-off command's slack check in `route_11`.
+These are the sign-off command's slack check in `route_19`.
 
 ## Targets and results
 
-Figures come from run `route_11` (commit `e06f21f`) and the sign-off checks on its database.
+Figures come from run `route_19` (release 1.0.1, commit `288b94b`) and the sign-off checks on its
+database.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 842 ps | setup WNS +12.3 ps (+12.3 ps routed before the ECO; the ECO made one swap, for hold in shift at FF) | sign-off slack |
-| Hold | 0 ps at every corner, 8 ps uncertainty | +3.4 ps at FF, +13.6 ps at TT, +24.7 ps at SS, in both modes | sign-off slack |
-| Port registers | within 42.1 ps of the mean | 36.0 ps at SS | sign-off clocks |
+| Core clock at SS | 842 ps | setup WNS +12.8 ps (+12.8 ps routed before the ECO; the ECO made one swap, for hold in shift at FF) | sign-off slack |
+| Hold | 0 ps at every corner, 8 ps uncertainty | +4.2 ps at FF, +12.9 ps at TT, +23.4 ps at SS, in both modes | sign-off slack |
+| Port registers | within 42.1 ps of the mean | 35.5 ps at SS | sign-off clocks |
 | Sustained throughput | at least 0.9 taps per cycle | 0.951 | bench run `test=workload` |
 | Offset port to im2col write | at most 15 cycles | 14 | `tests/latency/run_latency.sh` |
 | SLVT share | at most 28% of cells | 9.69% routed, 12.27% synthesized | `scripts/slvt_share.tcl` |
 | Idle standard-cell power | at most 15% of full load | 12.8% (4.73 of 37.11 mW) | `scripts/power_ratios.sh`, routed with SPEF, TT |
 | Quarter-load standard-cell power | at most 40% of full load | 36.1% (13.41 of 37.11 mW) | `scripts/power_ratios.sh`, routed with SPEF, TT |
-| Static IR drop | at most 3% per rail | VDD 1.15%, VSS 2.21% at 90.2 mW | sign-off ir |
+| Static IR drop | at most 3% per rail | VDD 1.15%, VSS 2.20% at 90.15 mW | sign-off ir |
 | Cells | about 50,000 placed | 78,931 routed, 70,497 synthesized (per unit in the specification) | flow reports, `scripts/cell_plan.py` |
 | Starting utilization | 54% | 53.65% when the outline was frozen (`route_02`); 55.95% routed | `runs/route_11.rst` |
 | Outline | width 1.6 times height, `die_area_um2` 34,517 to 34,519 | die 235.008 x 146.880 um, 34,517.98 um2 | floorplan check, sign-off goals |
 | Routing | no overflow, no DRC marker | global route 0 overflow; detailed route 0 markers | flow, sign-off routing |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, nothing pending | `signoff run --release`, `route_11` |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, nothing pending | `signoff run --release`, `route_19` |
 
 ## Running it
 
@@ -129,10 +129,10 @@ with a count of passed and failed steps.
 rebuilds every result from the committed files: synthesis, scan, floorplan, grid, placement,
 clock tree, global and detailed routing, the ECO stage, fill, the final database, the GDS and
 the hand-off views (`make views`), then runs the sign-off command and every own check
-(`scripts/signoff_all.sh`) and ends with a count. A full run at 8 threads takes two and a half
-to three hours to the views (2 h 31 min in `route_11`, 3 h 11 min in `route_10` beside other
-work), and the sign-off command with its planted faults and the own checks about 90 minutes more
-(96 min in `route_11`). Each stage redoes itself when the content of its inputs changes.
+(`scripts/signoff_all.sh`) and ends with a count. A full run at 8 threads takes two to three hours to the views (2 h 3 min in `route_19`,
+3 h 24 min in `route_17`, on different machines), and the sign-off command with its planted
+faults and the own checks 50 to 100 minutes more (50 min in `route_19`'s second pass, 96 min in
+`route_11`). Each stage redoes itself when the content of its inputs changes.
 OpenROAD runs with address randomization off, the clock-tree stage at one thread, and neither
 the clock-tree nor the hold stage runs `optimize_mirroring`, which flipped one flop from run to
 run on equal databases and so changed every later stage (`runs/route_07.rst`). Each OpenROAD
@@ -208,14 +208,20 @@ under `$FLOW_HOME`.
 
 ## Closed and open
 
-Figures are from run `route_11`, the release run of commit `e06f21f`, and the runs named. The
+Figures are from run `route_19`, the release run of release 1.0.1 (commit `288b94b`), and the
+runs named. The
 README's test command passed on a clean clone with an empty HOME, 10 steps passed and 0 failed,
 on commit `e06f21f` and through `.ci/run` on `4582ee1` and on `7573c1c`; the commits after it
 change the route stage's repair, which CI does not run, records and documents.
 
 Closed:
-- SIGNOFF PASS with `--release` on the clean run `route_11` of commit `e06f21f`, and with it
-  release 1.0 (`doc/release.rst`).
+- SIGNOFF PASS with `--release` on the clean run `route_19` of commit `288b94b`, and with it
+  release 1.0.1 (`doc/release.rst`); `route_18` recorded its figures. Release 1.0 passed the same
+  way in `route_11` (commit `e06f21f`).
+- Release 1.0.1 rebuilds byte for byte, databases and views, in other environments, build
+  folders and stack limits and on three processors: Intel Xeon model 85 (`route_15`,
+  `route_16`), AMD EPYC family 23 (`route_17`) and Intel Xeon model 106 (`route_18`, `route_19`).
+  Release 1.0 rebuilt only on the machine of `route_10` and `route_11`.
 - Specification, interface, review tables, reference model, RTL and testbench; bench, coverage
   (99.4% of lines, 98.9% of branches) and mutants (30 of 30, 19 of 20 in control logic) pass.
 - The plan reviews (R1 to R16 in `doc/design_review.rst`), with R12's top-row case: a tap whose
@@ -224,25 +230,26 @@ Closed:
 - RTL freeze at `9b41919`, the outline frozen with it (also a sign-off goal), and the changes
   since, each with its reason.
 - Hold in both modes at every corner: the hold repair after the tree, after global route and in
-  the ECO checks the `func` and `shift` constraints at FF (+3.4 ps at FF in `route_11`).
+  the ECO checks the `func` and `shift` constraints at FF (+4.2 ps at FF in `route_19`).
 - Crossings: each crossing starts on its own flop (`scripts/crossing_flops.py` on the
   synthesized netlist, and sign-off crossings 9 of 9).
-- Setup at every corner in both modes (+12.3 ps at SS). The routed database of `route_11` met
-  setup at SS before the ECO (+12.3 ps), so the ECO was a touch-up (one swap, for hold in shift at FF); in
+- Setup at every corner in both modes (+12.8 ps at SS). The routed database of `route_19` met
+  setup at SS before the ECO (+12.8 ps), so the ECO was a touch-up (one swap, for hold in shift at FF); in
   `route_06` and `route_08`, whose trees differed, it had missed by 0.7 and 7.4 ps.
 - Routing: the router's last marker (M3 spacing at a VSS via stack, on a flop's scan-enable pin)
   is removed by the route stage's repair, which moves the cell away from the stack and routes
-  the nets around it again (`runs/route_05.rst`); `route_11` routed with 0 markers.
+  the nets around it again (`runs/route_05.rst`, `runs/route_15.rst`); `route_19` routed with 0 markers.
 - The cell plan by unit in the specification, from the netlists of `route_04`.
 - Timing models that are safe for hold at FF and for setup at SS and TT, with an own check that
-  compares them with the flat block; it passed on `route_11` and fails on a model built the
+  compares them with the flat block; it passed on `route_19` and fails on a model built the
   former way (planted fault).
 - Own checks on the final database: scan shift, four-state, SLVT, power ratios, latency,
   floorplan targets (with the frozen outline), the clock report, the crossing flops and the model
   comparison, in `make signoff`; each has a planted fault, and all nine faults were caught in the
-  clean `--release` runs `route_08`, `route_10` and `route_11`.
-- Hand-off views committed in `views/` (those of `route_10`, rebuilt equal by `route_11`) and
-  held by `[[rebuilt]]`; integration notes (`doc/integration.rst`) with the figures of `route_11`.
+  clean `--release` runs `route_08`, `route_10`, `route_11` and `route_19`.
+- Hand-off views committed in `views/` (those of `route_17`, rebuilt equal by `route_19`) and
+  held by `[[rebuilt]]`; integration notes (`doc/integration.rst`) with the figures of `route_11`
+  and the differences of release 1.0.1.
 - Plain hand-off SDC files for each mode at SS, TT and FF, built from the database of `route_11`
   with the port delays as numbers against sign-off's reference registers, need no sign-off
   command. In OpenSTA they give every port group's worst setup and hold slack within 0.001 ps of
@@ -264,11 +271,6 @@ Closed:
   and outline) and match them wherever the specification gives a figure.
 
 Open:
-- Release 1.0.1 is not signed off. Its views, built by `route_17` and equal to those of
-  `route_15` and `route_16`, are committed, but no sign-off run has judged them yet: the
-  recorded sign-off with them and the clean release run are still to come.
-  `runs/signoff.csv` holds the figures that `route_15`'s run with `--record` wrote; that run's
-  verdict was lost with its log.
 - Early DONE after a back-to-back operation, found by new testbench cases written for release
   1.1 and not yet on main's bench: in the first cycle of a run, `dce_ctrl` still sees the done
   levels that the previous operation left high, so a job started right after a job can end once
@@ -276,9 +278,6 @@ Open:
   weight load right after a weight load can end before all its beats are taken. Release 1.0 and
   main have this fault. A fix (no done level collected in a run's first cycle) is prepared as a
   release 1.1 patch; it has not been reviewed, landed or run through sign-off.
-- Release 1.0 (`e06f21f`) repeated on the machine of `route_10` and `route_11` and did not on the
-  machine of `route_12`. The fixed flow ran to GDS on an Intel Xeon machine (`route_15`,
-  `route_16`) and on an AMD EPYC machine (`route_17`) with byte-identical results.
 - The database after global routing (`5_1_grt.odb`) differs in its bytes between runs whose DEF,
   routing guides, access points, object numbers, logs and every later file are equal; the part
   that differs was not identified.
@@ -297,8 +296,8 @@ Open:
 - `test_mode` is not read by the netlist (listed in the sign-off configuration with its reason).
 - Each timing model carries one side of clock-to-output: hold at SS and setup at FF at the
   block's outputs need flat timing (`doc/integration.rst`).
-- No clean `make signoff` has built the hand-off SDC files yet. `rebuilt` held them to the files
-  that `make handoff-sdc` built on a copy of `route_11`'s build folder. They were read in OpenSTA
-  only, and their comparison is not in `make signoff`.
+- The hand-off SDC files were read in OpenSTA only, and their comparison
+  (`make check-handoff-sdc`) is not in `make signoff`. `route_19` built them clean and `rebuilt`
+  held the committed ones equal.
 - The four-state check reads only lowercase `x` and `z`; `make check-floorplan` and `make
   clock-report` rebuild their database first when its stages are out of date.
