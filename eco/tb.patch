@@ -1,3 +1,54 @@
+--- a/tb/tb_stream_source.sv
++++ b/tb/tb_stream_source.sv
+@@ -21,6 +21,7 @@
+   int gap;
+   int sent;
+   bit drop_pending;
++  int pause_beat;
+ 
+   initial begin
+     valid = 1'b0;
+@@ -31,6 +32,7 @@
+     gap = 0;
+     sent = 0;
+     drop_pending = 1'b0;
++    pause_beat = -1;
+   end
+ 
+   task automatic push(input logic [WIDTH-1:0] beat);
+@@ -47,11 +49,21 @@
+     gap = 0;
+   endtask
+ 
++  // Once sent reaches beat, the beats that follow are held back until resume is called.
++  task automatic pause_at(input int beat);
++    pause_beat = beat;
++  endtask
++
++  task automatic resume();
++    pause_beat = -1;
++  endtask
++
+   // Used only while the port cannot take a beat (core reset, or no job or weight load): the
+   // beat on the port is withdrawn on the next edge and the beats pushed afterwards follow.
+   task automatic drop();
+     beats.delete();
+     drop_pending = 1'b1;
++    pause_beat = -1;
+   endtask
+ 
+   always @(posedge clk) begin
+@@ -72,7 +84,9 @@
+       end
+       holding = valid && !ready;
+       if (!holding) begin
+-        if (gap > 0) begin
++        if (pause_beat >= 0 && sent >= pause_beat) begin
++          valid <= 1'b0;
++        end else if (gap > 0) begin
+           gap = gap - 1;
+           valid <= 1'b0;
+         end else if (beats.size() > 0) begin
 --- a/tb/terek_dce_tb.sv
 +++ b/tb/terek_dce_tb.sv
 @@ -14,6 +14,7 @@
@@ -47,7 +98,181 @@
    int           register_writes;
    int           weight_beats;
    int           fill_beats;
-@@ -364,6 +375,9 @@
+@@ -253,6 +264,173 @@
+     irq_before = irq;
+   end
+ 
++  // operation ends against their beats
++  // Beats are counted at the ports from the first access cycle of the request write that the
++  // APB side accepts, and again from a core reset that this write waits across. The end is
++  // judged at the first rise of irq with the DONE or ERROR enable set, else at the first STATUS
++  // read with DONE. A job must by then have taken all its fill and offset beats and sent its
++  // last output beat, a weight load all of its 18 * BLOCKS beats, and an operation that ends
++  // in ERROR none. A rise of irq that an IRQ_ENABLE write may have caused is not taken.
++  longint      fill_total;
++  longint      offset_total;
++  longint      output_total;
++  logic [31:0] port_strip;
++  logic [31:0] port_output;
++  logic [31:0] port_mode;
++  logic [2:0]  port_irq_enable;
++  longint      enable_write_cycle;
++  logic        irq_seen;
++  bit          request_open;
++  longint      request_fill;
++  longint      request_offsets;
++  longint      request_outputs;
++  bit          operation_open;
++  bit          operation_ended;
++  string       operation_name;
++  string       operation_seen;
++  int          operation_fill;
++  int          operation_offsets;
++  int          operation_outputs;
++  longint      base_fill;
++  longint      base_offsets;
++  longint      base_outputs;
++  int          end_fill;
++  int          end_offsets;
++  int          end_outputs;
++  int          ends_checked;
++  int          ends_at_irq;
++
++  always @(posedge clk) begin
++    if (fill_valid && fill_ready) begin
++      fill_total = fill_total + 1;
++    end
++    if (offs_valid && offs_ready) begin
++      offset_total = offset_total + 1;
++    end
++    if (out_valid && out_ready) begin
++      output_total = output_total + 1;
++    end
++    if (!rst_n) begin
++      operation_open = 1'b0;
++      if (request_open) begin
++        request_fill = fill_total;
++        request_offsets = offset_total;
++        request_outputs = output_total;
++      end
++    end
++  end
++
++  function automatic string beat_counts(input int fill, input int offsets, input int outputs);
++    if (operation_name.substr(0, 2) == "job") begin
++      return $sformatf("%0d of %0d fill beats, %0d of %0d offset beats and %0d of %0d output beats", fill,
++                       operation_fill, offsets, operation_offsets, outputs, operation_outputs);
++    end
++    return $sformatf("%0d of %0d fill beats, %0d offset beats and %0d output beats", fill, operation_fill,
++                     offsets, outputs);
++  endfunction
++
++  task automatic operation_start(input bit weights);
++    int blocks;
++    blocks = int'(port_mode[2:0]);
++    base_fill = request_fill;
++    base_offsets = request_offsets;
++    base_outputs = request_outputs;
++    if (weights) begin
++      operation_name = $sformatf("weight load (BLOCKS %0d)", blocks);
++      operation_fill = 18 * blocks;
++      operation_offsets = 0;
++      operation_outputs = 0;
++    end else begin
++      operation_name = $sformatf("job (STRIP_H %0d, OUT_H %0d, OUT_BATCHES %0d, BLOCKS %0d, RAW %0d)",
++                                 port_strip[26:16], port_output[26:16], port_output[3:0], blocks, port_mode[8]);
++      operation_fill = 32 * int'(port_strip[26:16]);
++      operation_offsets = 36 * int'(port_output[26:16]) * int'(port_output[3:0]);
++      operation_outputs = 8 * int'(port_output[26:16]) * int'(port_output[3:0]) * blocks
++                          * (port_mode[8] ? columns : 1);
++    end
++    operation_open = 1'b1;
++    operation_ended = 1'b0;
++  endtask
++
++  task automatic operation_end(input string seen);
++    end_fill = int'(fill_total - base_fill);
++    end_offsets = int'(offset_total - base_offsets);
++    end_outputs = int'(output_total - base_outputs);
++    operation_seen = seen;
++    operation_ended = 1'b1;
++    ends_checked = ends_checked + 1;
++  endtask
++
++  // ERROR is known only from STATUS, so an end seen at irq is first held to either outcome.
++  task automatic operation_judge(input bit known, input bit error);
++    bit none;
++    bit all;
++    string outcome;
++    none = end_fill == 0 && end_offsets == 0 && end_outputs == 0;
++    all = end_fill == operation_fill && end_offsets == operation_offsets && end_outputs == operation_outputs;
++    if (known ? (error ? !none : !all) : !(none || all)) begin
++      outcome = "ended";
++      if (known && error) begin
++        outcome = "ended in ERROR";
++      end
++      fail($sformatf("%s %s (DONE %s) with %s transferred", operation_name, outcome, operation_seen,
++                     beat_counts(end_fill, end_offsets, end_outputs)));
++    end
++  endtask
++
++  always @(posedge apb_pclk) begin
++    logic [11:0] word;
++    word = {apb_paddr[11:2], 2'b00};
++    if (!apb_presetn) begin
++      port_strip = 32'h0;
++      port_output = 32'h0;
++      port_mode = 32'h0;
++      port_irq_enable = 3'h4;
++      request_open = 1'b0;
++    end else if (apb_psel && apb_penable) begin
++      if (apb_pwrite && word == AddressControl && (apb_pwdata[0] ^ apb_pwdata[1]) && !request_open) begin
++        request_open = 1'b1;
++        request_fill = fill_total;
++        request_offsets = offset_total;
++        request_outputs = output_total;
++      end
++      if (apb_pready === 1'b1) begin
++        if (apb_pwrite && apb_pslverr === 1'b0) begin
++          case (word)
++            AddressStrip: port_strip = apb_pwdata & register_mask(word);
++            AddressOutput: port_output = apb_pwdata & register_mask(word);
++            AddressMode: port_mode = apb_pwdata & register_mask(word);
++            AddressIrqEnable: begin
++              port_irq_enable = apb_pwdata[2:0];
++              enable_write_cycle = u_apb.cycle;
++            end
++            default: ;
++          endcase
++        end
++        if (request_open) begin
++          request_open = 1'b0;
++          if (apb_pslverr === 1'b0) begin
++            operation_start(apb_pwdata[1]);
++          end
++        end
++        if (!apb_pwrite && word == AddressStatus && apb_prdata[1] && operation_open) begin
++          if (!operation_ended) begin
++            operation_end("at a STATUS read");
++          end
++          operation_judge(1'b1, apb_prdata[2]);
++          operation_open = 1'b0;
++        end
++      end
++    end
++    if (irq === 1'b1 && irq_seen !== 1'b1 && operation_open && !operation_ended && port_irq_enable[1:0] != 0
++        && u_apb.cycle > enable_write_cycle + 2) begin
++      operation_end("at the rise of irq");
++      ends_at_irq = ends_at_irq + 1;
++      operation_judge(1'b0, 1'b0);
++    end
++    irq_seen = irq;
++  end
++
+   // fill row against the last taps of each output row
+   // While row_probe is set, the last offset beat of output row v must be accepted while the
+   // fill stream offers the first beat of strip row T(v) + 32, the row that overwrites T(v). A
+@@ -364,6 +542,9 @@
      if ({address[11:2], 2'b00} == AddressIrqEnable) begin
        irq_enable_shadow = value[2:0];
      end
@@ -57,7 +282,7 @@
      if (error !== 1'b0) begin
        fail($sformatf("write of %08h to 0x%03h completed with apb_pslverr %b", value, address, error));
      end
-@@ -393,13 +407,20 @@
+@@ -393,13 +574,20 @@
  
    // STATUS
    function automatic string status_text(input logic [31:0] status);
@@ -81,7 +306,7 @@
        fail($sformatf("inconsistent STATUS %s", status_text(status)));
      end
    endtask
-@@ -448,6 +469,9 @@
+@@ -448,6 +636,9 @@
      if (error === 1'bx) begin
        fail("request write completed with unknown apb_pslverr");
      end
@@ -91,7 +316,7 @@
    endtask
  
    task automatic request_accepted(input logic [31:0] bits, input string what);
-@@ -505,25 +529,29 @@
+@@ -505,25 +696,29 @@
    // CORE_RESET must come with BUSY and ERROR clear, and DONE clear too unless the operation may
    // have ended just before the reset. Once CORE_READY is back, the core must not take a request
    // that was raised before the reset.
@@ -127,7 +352,7 @@
      status_check(CoreReady, {what, ": STATUS cleared"});
      irq_check(1'b0, {what, ": interrupt cleared"});
    endtask
-@@ -587,7 +615,7 @@
+@@ -587,7 +782,7 @@
  
    task automatic check_lines(input string file, input int expected);
      int lines;
@@ -136,7 +361,7 @@
      if (lines < 0) begin
        fail($sformatf("case %s: %s missing", case_name, file));
      end else if (lines != expected) begin
-@@ -595,10 +623,38 @@
+@@ -595,10 +790,38 @@
      end
    endtask
  
@@ -176,7 +401,7 @@
      check_lines("counts.hex", 5);
      $readmemh({folder, "counts.hex"}, case_counts);
      register_writes = int'(case_counts[0]);
-@@ -609,20 +665,38 @@
+@@ -609,20 +832,38 @@
      if (register_writes < 4 || register_writes > MaxRegisterWrites || weight_beats < 18
          || weight_beats > MaxWeightBeats || weight_beats % 18 != 0 || fill_beats < 32
          || fill_beats > MaxFillBeats || offset_beats < 36 || offset_beats > MaxOffsetBeats
@@ -220,7 +445,7 @@
  
      case_strip = 32'h0;
      case_output = 32'h0;
-@@ -639,7 +713,7 @@
+@@ -639,7 +880,7 @@
      case_out_h = int'(case_output[26:16]);
      if (case_out_batches < 1 || case_out_h < 1 || offset_beats != case_out_h * case_out_batches * 36
          || weight_beats != 18 * int'(case_mode[2:0]) || fill_beats != 32 * int'(case_strip[26:16])) begin
@@ -229,7 +454,7 @@
      end
    endtask
  
-@@ -689,7 +763,7 @@
+@@ -689,7 +930,7 @@
      request_accepted(WeightLoad, "WLOAD");
      status_poll(Busy, 32'h0, 8, 20000, "weight load", status);
      if (status !== (Done | CoreReady)) begin
@@ -238,7 +463,7 @@
      end
      if (u_fill.sent - first != weight_beats) begin
        fail($sformatf("weight load took %0d fill beats, expected %0d", u_fill.sent - first, weight_beats));
-@@ -701,15 +775,25 @@
+@@ -701,15 +942,25 @@
      irq_follows(CoreReady, "interrupt after DONE was cleared");
    endtask
  
@@ -265,7 +490,7 @@
        if (status != (Busy | CoreReady)) begin
          fail($sformatf("job of case %s: STATUS %s while running", case_name, status_text(status)));
        end
-@@ -726,15 +810,41 @@
+@@ -726,15 +977,41 @@
        fail($sformatf("job of case %s: DONE with %0d fill and %0d offset beats not taken", case_name,
                       u_fill.pending(), u_offs.pending()));
      end
@@ -308,7 +533,7 @@
    task automatic run_job(input int fill_mode, input int offs_mode, input int offs_interval, input int ready_mode);
      set_pacing(fill_mode, offs_mode, offs_interval);
      u_out.start_case(case_name, ready_mode);
-@@ -750,7 +860,7 @@
+@@ -750,7 +1027,7 @@
      @(posedge apb_pclk);
      register_read(AddressId, value);
      columns = int'(value[11:8]);
@@ -317,7 +542,7 @@
        fail($sformatf("ID reads %08h", value));
      end
      status_poll(CoreReady, CoreReady, 2, 200, "core ready after reset", status);
-@@ -849,7 +959,7 @@
+@@ -849,7 +1126,7 @@
      end
      register_write(AddressStrip | 12'h003, 32'h0123_4567);
      register_check(AddressStrip | 12'h002, 32'h0123_4567 & register_mask(AddressStrip), "byte address bits");
@@ -326,7 +551,7 @@
      irq_check(1'b0, "register test");
    endtask
  
-@@ -874,13 +984,57 @@
+@@ -874,13 +1151,57 @@
    endtask
  
    // stream pacing runs
@@ -384,7 +609,7 @@
    endtask
  
    // The stalls must reach back to the offset port, which shows that the buffers between
-@@ -994,6 +1148,8 @@
+@@ -994,6 +1315,8 @@
    task automatic made_job(input string name, input int strip_height, input int output_rows, input int x0,
                            input int y0);
      case_name = name;
@@ -393,7 +618,134 @@
      made_x0 = x0;
      made_y0 = y0;
      made_strip_height = strip_height;
-@@ -1264,13 +1420,13 @@
+@@ -1179,6 +1502,101 @@
+     end
+   endtask
+ 
++  // Operations of one kind back to back
++  // The second request is written right after the STATUS read that shows the first one's DONE,
++  // and its source holds back its last beats while the rest of it completes. It must not end
++  // before they are taken.
++  task automatic wait_end(input string what, input logic [31:0] expected);
++    logic [31:0] status;
++    int polls;
++    polls = 0;
++    do begin
++      status_read(status);
++      polls = polls + 1;
++      if (polls > 20000) begin
++        fail($sformatf("%s: no DONE after %0d reads", what, polls));
++      end
++    end while (status[0]);
++    if (status !== expected) begin
++      fail($sformatf("%s: STATUS %s at its end, expected %08h", what, status_text(status), expected));
++    end
++  endtask
++
++  // The fill rows below the last window of the second job are held back until 300 cycles after
++  // its last output beat, since no tap waits for them.
++  localparam int HeldCycles = 300;
++
++  task automatic job_after_job(input int top, input int stride);
++    int free_row;
++    int held_beats;
++    free_row = top + stride * (case_out_h - 1) + 32;
++    held_beats = fill_beats - 32 * free_row;
++    if (held_beats <= 0) begin
++      fail($sformatf("case %s has no fill row below its last window", case_name));
++    end
++
++    set_pacing(PaceFull, PaceFull, 1);
++    u_out.start_case({case_name, " first of two jobs"}, ReadyAlways);
++    queue_job_streams();
++    queue_job_outputs();
++    request_accepted(Start, "START of the first of two jobs");
++    wait_end("first of two jobs", Done | CoreReady | (case_saturated ? Saturated : 32'h0));
++    if (u_out.outstanding() != 0 || u_fill.pending() != 0 || u_offs.pending() != 0) begin
++      fail($sformatf("first of two jobs: DONE with %0d output, %0d fill and %0d offset beats left",
++                     u_out.outstanding(), u_fill.pending(), u_offs.pending()));
++    end
++    row_probe_check();
++
++    u_out.start_case({case_name, " job right after a job"}, ReadyAlways);
++    queue_job_streams();
++    queue_job_outputs();
++    u_fill.pause_at(u_fill.sent + 32 * free_row);
++    request_accepted(Start, "START right after a job");
++    wait_until_outputs(output_beats, 20000);
++    if (u_offs.pending() != 0 || u_fill.pending() != held_beats) begin
++      fail($sformatf("job right after a job: last output beat with %0d offset and %0d fill beats left, expected 0 and %0d",
++                     u_offs.pending(), u_fill.pending(), held_beats));
++    end
++    repeat (HeldCycles) @(posedge clk);
++    status_check(Busy | CoreReady, $sformatf("job right after a job, with fill rows %0d and up held back", free_row));
++    u_fill.resume();
++    job_end(1'b1);
++    $display("job right after a job: fill rows %0d to %0d held back until %0d cycles after the last output beat",
++             free_row, fill_beats / 32 - 1, HeldCycles);
++  endtask
++
++  task automatic weight_load_after_weight_load();
++    logic [31:0] status;
++    int first;
++    first = u_fill.sent;
++    queue_weights();
++    request_accepted(WeightLoad, "first of two WLOADs");
++    wait_end("first of two weight loads", Done | CoreReady);
++    if (u_fill.sent - first != weight_beats) begin
++      fail($sformatf("first of two weight loads took %0d fill beats, expected %0d", u_fill.sent - first,
++                     weight_beats));
++    end
++
++    first = u_fill.sent;
++    queue_weights();
++    u_fill.pause_at(first + weight_beats - 2);
++    request_accepted(WeightLoad, "WLOAD right after a weight load");
++    wait_until_fill(first + weight_beats - 2, 2000);
++    repeat (HeldCycles) @(posedge clk);
++    status_check(Busy | CoreReady, "weight load right after a weight load, with its last two beats held back");
++    u_fill.resume();
++    status_poll(Busy, 32'h0, 0, 2000, "weight load right after a weight load", status);
++    if (status !== (Done | CoreReady) || u_fill.sent - first != weight_beats) begin
++      fail($sformatf("weight load right after a weight load ended with STATUS %s and %0d fill beats, expected DONE alone and %0d",
++                     status_text(status), u_fill.sent - first, weight_beats));
++    end
++    quiet_expected = 1'b1;
++    irq_follows(status, "interrupt after the weight loads");
++    register_write(AddressStatus, Done);
++    status_check(CoreReady, "DONE cleared after the weight loads");
++    $display("weight load right after a weight load: its last two beats held back for %0d cycles", HeldCycles);
++  endtask
++
+   // +fillstall_job=NAME runs one job of the run alone (case, stall or top_row), to show which of
+   // them catches a fault.
+   task automatic test_fillstall();
+@@ -1186,6 +1604,7 @@
+     int top;
+     int stride;
+     prologue();
++    register_write(AddressIrqEnable, 32'h7);
+     if (!$value$plusargs("fillstall_job=%s", only)) begin
+       only = "";
+     end
+@@ -1206,14 +1625,13 @@
+         end
+       end
+       row_probe_arm(top, stride, int'(case_strip[26:16]));
+-      run_job(PaceFull, PaceFull, 1, ReadyAlways);
+-      row_probe_check();
++      job_after_job(top, stride);
+     end
+ 
+     if (only == "" || only == "stall") begin
+       made_case();
+       write_case_registers();
+-      weight_load();
++      weight_load_after_weight_load();
+       run_job(PaceFull, PaceFull, 1, ReadyAlways);
+     end
+ 
+@@ -1264,13 +1682,13 @@
        end
        begin
          @(posedge apb_pclk);
@@ -409,7 +761,7 @@
              fail($sformatf("%s: STATUS %s during the core reset", what, status_text(status)));
            end
            if (!status[4]) begin
-@@ -1519,9 +1675,10 @@
+@@ -1519,9 +1937,10 @@
      prologue();
      register_write(AddressIrqEnable, 32'h7);
      load_case("small");
@@ -421,7 +773,7 @@
      weight_load();
      set_pacing(PaceFull, PaceFull, 1);
      u_out.start_case(case_name, ReadyAlways);
-@@ -1619,7 +1776,7 @@
+@@ -1619,7 +2038,7 @@
      core_reset_pulse();
      core_reset_outcome(1'b0, "one-cycle core reset in a job", done_seen);
  
@@ -430,7 +782,7 @@
      u_fill.set_pacing(PaceFull, 1);
      @(negedge clk);
      u_fill.drop();
-@@ -1627,7 +1784,16 @@
+@@ -1627,7 +2046,16 @@
      @(posedge apb_pclk);
      register_write(AddressIrqEnable, 32'h4);
      weight_load();
@@ -448,7 +800,7 @@
    endtask
  
    // APB reset
-@@ -1639,6 +1805,7 @@
+@@ -1639,6 +2067,7 @@
      @(negedge apb_pclk);
      apb_presetn = 1'b0;
      irq_enable_shadow = 3'h4;
@@ -456,7 +808,7 @@
      repeat (3) @(negedge apb_pclk);
      apb_presetn = 1'b1;
      repeat (delay_cycles) @(negedge apb_pclk);
-@@ -1704,6 +1871,7 @@
+@@ -1704,6 +2133,7 @@
      status_check(CoreReady, "STATUS cleared after the START");
  
      load_case("small");
@@ -464,7 +816,7 @@
      write_case_registers();
      register_write(AddressIrqEnable, 32'h7);
      weight_load();
-@@ -1725,6 +1893,7 @@
+@@ -1725,6 +2155,7 @@
          repeat (4) @(negedge apb_pclk);
          apb_presetn = 1'b1;
          irq_enable_shadow = 3'h4;
@@ -472,7 +824,7 @@
          release_cycle = u_apb.cycle + 1;
        end
        begin
-@@ -1744,7 +1913,7 @@
+@@ -1744,7 +2175,7 @@
        fail("job ended before the register defaults were read");
      end
      status_check(Busy | CoreReady, "STATUS after the APB reset while the job runs");
@@ -481,7 +833,7 @@
      register_check(AddressControl, 32'h0, "CTRL after the APB reset");
      for (int n = 0; n < 5 + QuantRegisters; n++) begin
        logic [11:0] address;
-@@ -1786,18 +1955,32 @@
+@@ -1786,18 +2217,32 @@
      end
  
      // DONE enabled after the reset, so the end of the job raises irq
@@ -516,7 +868,7 @@
    task automatic test_start_status();
      int phases;
      logic [31:0] status;
-@@ -1809,6 +1992,10 @@
+@@ -1809,6 +2254,10 @@
      set_pacing(PaceFull, PaceFull, 1);
      phases = 32;
      for (int phase = 0; phase < phases; phase++) begin
@@ -527,7 +879,7 @@
        u_out.start_case(case_name, ReadyAlways);
        queue_job_streams();
        queue_job_outputs();
-@@ -1840,27 +2027,37 @@
+@@ -1840,27 +2289,37 @@
        end
        if (phase % 2 == 0) begin
          register_write(AddressStatus, Done);
@@ -569,7 +921,7 @@
      int rises;
      int fill_before;
      int offs_before;
-@@ -1870,9 +2067,13 @@
+@@ -1870,9 +2329,13 @@
      rises = irq_rises;
      u_out.start_case(case_name, ReadyAlways);
      register_write(AddressMode, failing[0] ? (case_mode & 32'hFFFF_FFF8) : case_mode);
@@ -584,7 +936,7 @@
          queue_job_streams();
          queue_job_outputs();
        end
-@@ -1881,6 +2082,7 @@
+@@ -1881,6 +2344,7 @@
        request_accepted(Start, what);
        if (n + 1 < Operations) begin
          register_write(AddressMode, failing[n + 1] ? (case_mode & 32'hFFFF_FFF8) : case_mode);
@@ -592,7 +944,7 @@
        end
        polls = 0;
        forever begin
-@@ -1893,7 +2095,7 @@
+@@ -1893,7 +2357,7 @@
            fail($sformatf("%s: no DONE after %0d reads", what, polls));
          end
        end
@@ -601,7 +953,7 @@
        if (status !== expected) begin
          fail($sformatf("%s: STATUS %s at its end, expected %08h", what, status_text(status), expected));
        end
-@@ -1912,7 +2114,7 @@
+@@ -1912,7 +2376,7 @@
      if (irq_rises - rises != Operations) begin
        fail($sformatf("%0d rises of irq for %0d back-to-back operations", irq_rises - rises, Operations));
      end
@@ -610,7 +962,7 @@
      status_check(CoreReady, "STATUS cleared after the back-to-back operations");
      irq_check(1'b0, "interrupt cleared after the back-to-back operations");
    endtask
-@@ -1934,6 +2136,8 @@
+@@ -1934,6 +2398,8 @@
      logic [31:0] status;
      longint last_beat_cycle;
      int latency;
@@ -619,7 +971,7 @@
      int with_done;
      int without_done;
      bit done_seen;
-@@ -1962,18 +2166,39 @@
+@@ -1962,18 +2428,39 @@
      core_reset_outcome(1'b0, "core reset in a job after five status changes", done_seen);
  
      // cycles from the last output beat to the first STATUS read with DONE
@@ -669,7 +1021,7 @@
  
      with_done = 0;
      without_done = 0;
-@@ -2136,9 +2361,37 @@
+@@ -2136,9 +2623,37 @@
      end
  
      // a good job still runs
@@ -708,7 +1060,7 @@
    endtask
  
    // watchdog
-@@ -2173,6 +2426,11 @@
+@@ -2173,9 +2688,28 @@
      measure_start_ns = 0.0;
      measure_end_ns = 0.0;
      irq_rise_cycle = -1;
@@ -720,7 +1072,24 @@
      irq_rises = 0;
      irq_before = 1'b0;
      row_probe = 1'b0;
-@@ -2198,6 +2456,7 @@
++    fill_total = 0;
++    offset_total = 0;
++    output_total = 0;
++    port_strip = 32'h0;
++    port_output = 32'h0;
++    port_mode = 32'h0;
++    port_irq_enable = 3'h4;
++    enable_write_cycle = 0;
++    irq_seen = 1'b0;
++    request_open = 1'b0;
++    operation_open = 1'b0;
++    operation_ended = 1'b0;
++    ends_checked = 0;
++    ends_at_irq = 0;
+     if ($value$plusargs("seed=%d", seed)) begin
+       void'($urandom(seed));
+     end
+@@ -2198,6 +2732,7 @@
      join_none
  
      power_up_reset();
@@ -728,3 +1097,12 @@
      case (test_name)
        "workload": test_workload();
        "quarter": test_quarter();
+@@ -2216,6 +2751,8 @@
+     if (u_checker.core_resets == 0 || u_checker.apb_resets == 0) begin
+       fail("reset checks never armed");
+     end
++    $display("operation ends checked against their beats: %0d, %0d of them at the rise of irq", ends_checked,
++             ends_at_irq);
+     $display("FIGURE cycles %0d", clock_cycle);
+     $display("BENCH PASS");
+     $finish;
