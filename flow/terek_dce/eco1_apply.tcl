@@ -1,0 +1,726 @@
+# Terek-DCE release 1.1 ECO on release 1.0's routed database: patch, scan, placement and routing
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/lib/platform.tcl
+source $flow_dir/lib/stage.tcl
+set_thread_count $threads
+
+set mode $::env(ECO1_ROUTE)
+set attempt [expr {[info exists ::env(ECO1_ATTEMPT)] ? $::env(ECO1_ATTEMPT) : 0}]
+set strip_file $build_dir/eco1_route.strip
+set chain_count 8
+
+proc attempt_db {attempt} {
+    return $::build_dir/5_3_eco1_route_$attempt.odb
+}
+proc attempt_report {attempt} {
+    return [report_file 5_3_eco1_route_$attempt.drc.rpt]
+}
+
+# Patch file words, split on blanks: a Tcl list would drop the backslashes of escaped names.
+proc words {line} {
+    return [regexp -all -inline {\S+} $line]
+}
+
+# Last step: the last attempt's database, checked and written as the one that finish.tcl reads
+if {$mode eq "end"} {
+    set last $::env(ECO1_LAST)
+    read_db [attempt_db $last]
+    set fp [open [attempt_report $last]]
+    set markers [regexp -all {violation type:} [read $fp]]
+    close $fp
+    if {$markers > 0} {
+        error "eco1: $markers router markers left after attempt $last"
+    }
+    check_routed
+    puts "eco1: attempt $last routed with no marker"
+    stage_end 5_3_eco
+    exit
+}
+
+read_db $build_dir/eco1_base.odb
+set_routing_layers -signal $route_layers -clock $route_layers
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Cell groups
+proc is_buffer {inst} {
+    return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+proc is_flop {inst} {
+    return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+# Statuses and places of 1.0's cells, kept to set them back after legalization and to count moves
+set old_status [dict create]
+set old_places [dict create]
+foreach inst [$block getInsts] {
+    dict set old_status [$inst getName] [$inst getPlacementStatus]
+    dict set old_places [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+}
+
+if {$mode eq "incremental"} {
+    global_route -start_incremental
+}
+
+# Patch
+set fp [open $build_dir/eco1.patch]
+set records [lmap line [split [read $fp] \n] {
+    if {[string trim $line] eq "" || [string match #* $line]} continue
+    words $line
+}]
+close $fp
+
+set touched [dict create]
+set new_cells {}
+set new_flops {}
+set ties 0
+
+proc touch {net} {
+    if {$net ne "NULL"} {
+        dict set ::touched [$net getName] 1
+    }
+}
+
+proc old_net {candidates} {
+    foreach candidate [split $candidates ,] {
+        set cut [string last / $candidate]
+        set owner [string range $candidate 0 [expr {$cut - 1}]]
+        set pin [string range $candidate [expr {$cut + 1}] end]
+        if {$owner eq "port"} {
+            set bterm [$::block findBTerm $pin]
+            if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+                return [$bterm getNet]
+            }
+            continue
+        }
+        set inst [$::block findInst $owner]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    error "eco1: no net of the database for $candidates"
+}
+
+# A constant input gets a tie cell of its own beside the gate, as repair_tie_fanout gives.
+proc net_of {reference} {
+    if {[string match new:* $reference]} {
+        set name [string range $reference 4 end]
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $::block $name]
+        }
+        return $net
+    }
+    if {[string match old:* $reference]} {
+        return [old_net [string range $reference 4 end]]
+    }
+    if {$reference in {const:0 const:1}} {
+        set master [expr {$reference eq "const:1" ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
+        set name eco1_tie_$::ties
+        incr ::ties
+        set tie [odb::dbInst_create $::block [$::db findMaster $master] $name]
+        set net [odb::dbNet_create $::block ${name}_net]
+        [$tie findITerm [expr {$reference eq "const:1" ? "H" : "L"}]] connect $net
+        lappend ::new_cells $tie
+        return $net
+    }
+    error "eco1: unknown net reference $reference"
+}
+
+# A changed endpoint takes its new net at the far end of the buffers that serve it alone (hold and
+# port buffers), so that they stay in its path.
+proc endpoint_pin {pin} {
+    while {1} {
+        set net [$pin getNet]
+        if {$net eq "NULL"} {
+            return $pin
+        }
+        set driver ""
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$driver eq "" || $loads != 1 || ![is_buffer $driver]} {
+            return $pin
+        }
+        set pin [$driver findITerm A]
+    }
+}
+
+set swept_from {}
+proc reconnect {pin net} {
+    set old [$pin getNet]
+    if {$old ne "NULL"} {
+        touch $old
+        foreach iterm [$old getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend ::swept_from [[$iterm getInst] getName]
+            }
+        }
+        $pin disconnect
+    }
+    $pin connect $net
+    touch $net
+}
+
+set clock_specs [dict create]
+set removed_flops {}
+foreach record $records {
+    set kind [lindex $record 0]
+    switch $kind {
+        cell {
+            lassign $record kind name master
+            set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+            if {$inst eq "NULL"} {
+                error "eco1: cannot create $name ($master)"
+            }
+            lappend new_cells $inst
+        }
+        flop {
+            set name [lindex $record 1]
+            set inst [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_R] $name]
+            if {$inst eq "NULL"} {
+                error "eco1: cannot create the register $name"
+            }
+            lappend new_cells $inst
+            lappend new_flops $inst
+            dict set clock_specs $name [lrange $record 2 end]
+        }
+        conn {
+            lassign $record kind name pin reference
+            set inst [$block findInst $name]
+            set net [net_of $reference]
+            [$inst findITerm $pin] connect $net
+            touch $net
+        }
+        endpoint {
+            lassign $record kind where name pin reference
+            set net [net_of $reference]
+            if {$where eq "port"} {
+                set bterm [$block findBTerm $name]
+                set target [endpoint_pin $bterm]
+            } else {
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} {
+                    error "eco1: endpoint $name is not in the database"
+                }
+                set target [endpoint_pin [$inst findITerm $pin]]
+            }
+            if {[string match *dbBTerm* $target]} {
+                error "eco1: port $name has no driver to replace"
+            }
+            reconnect $target $net
+        }
+        remove {
+            set inst [$block findInst [lindex $record 1]]
+            if {$inst eq "NULL"} {
+                error "eco1: removed register [lindex $record 1] is not in the database"
+            }
+            lappend removed_flops $inst
+        }
+        default {
+            error "eco1: unknown patch record $record"
+        }
+    }
+}
+puts "eco1: [llength $new_cells] cells made, [llength $new_flops] of them registers, [dict size $touched] nets touched"
+
+# Scan chains
+# The next scan pin behind a net: a scan input, the lockup latch's input or the input of the buffer
+# that drives a scan output port, found through buffers. "" where the net itself reaches no further.
+proc scan_next_pin {net} {
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {([string match SDFH* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
+                return $iterm
+            }
+            if {![is_buffer $inst]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL"} continue
+            foreach bterm [$output getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} {
+                    return $iterm
+                }
+            }
+            lappend nets $output
+        }
+    }
+    return ""
+}
+
+proc chain_lengths {} {
+    set lengths {}
+    for {set chain 0} {$chain < $::chain_count} {incr chain} {
+        set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
+        set count 0
+        while {1} {
+            set pin [scan_next_pin $net]
+            if {$pin eq ""} {
+                error "eco1: chain $chain breaks at net [$net getName]"
+            }
+            set inst [$pin getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master]} {
+                incr count
+                set net [[$inst findITerm QN] getNet]
+            } elseif {[string match DLL* $master]} {
+                set net [[$inst findITerm Q] getNet]
+            } else {
+                break
+            }
+            if {$count > 20000} {
+                error "eco1: chain $chain does not end"
+            }
+        }
+        lappend lengths $count
+    }
+    return $lengths
+}
+
+# Removed registers
+# Each leaves its chain: the pin after it takes its scan input's net.
+set lengths_before [chain_lengths]
+set new_flop_names [lmap flop $new_flops {$flop getName}]
+foreach flop $removed_flops {
+    set input [[$flop findITerm SI] getNet]
+    set output [[$flop findITerm QN] getNet]
+    set next [scan_next_pin $output]
+    if {$next eq ""} {
+        error "eco1: removed register [$flop getName] has no scan successor"
+    }
+    reconnect [endpoint_pin $next] $input
+    foreach iterm [$flop getITerms] {
+        touch [$iterm getNet]
+        if {[$iterm getNet] ne "NULL" && ![$iterm isOutputSignal]} {
+            $iterm disconnect
+        }
+    }
+    lappend swept_from [$flop getName]
+}
+
+# Synchronizer flops stay out of the new links.
+set fp [open $build_dir/synchronizers.txt]
+set synchronizers [split [string trim [read $fp]] \n]
+close $fp
+proc is_synchronizer {name} {
+    foreach path $::synchronizers {
+        if {[string match "[string map {[ \\[ ] \\]} $path].*" [string map {\\ ""} $name]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Clock domain of a flop: the clock port behind its clock pin through buffers and inverters only,
+# or "" when a clock gate lies on the way
+proc ungated_root {net} {
+    while {1} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set input ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            if {[regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+                set input [$driver findITerm A]
+            }
+        }
+        if {$input eq ""} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_new {inst} {
+    return [expr {[string match eco1_* [$inst getName]] || [$inst getName] in $::new_flop_names}]
+}
+
+# Place targets: the mean of the placed cells that share a net, repeated so that new cells
+# chained to each other settle between their placed ends
+set targets [dict create]
+for {set round 0} {$round < 20} {incr round} {
+    foreach inst $new_cells {
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            if {[llength [$net getITerms]] > 40} continue
+            foreach other [$net getITerms] {
+                set peer [$other getInst]
+                if {$peer eq $inst} continue
+                if {[is_new $peer]} {
+                    if {![dict exists $targets [$peer getName]]} continue
+                    lassign [dict get $targets [$peer getName]] x y
+                } else {
+                    lassign [centre $peer] x y
+                }
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+            }
+        }
+        if {$count > 0} {
+            dict set targets [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        }
+    }
+}
+
+# New flops
+# Each joins the chain after the nearest flop of its clock that is no synchronizer, takes the leaf
+# net that clocks that flop and its scan enable net, and is placed near it.
+set links {}
+foreach flop $new_flops {
+    set name [$flop getName]
+    set spec [dict get $clock_specs $name]
+    if {![dict exists $targets $name]} {
+        error "eco1: register $name connects to no placed cell"
+    }
+    lassign [dict get $targets $name] target_x target_y
+    set best ""
+    set best_distance 0
+    if {[lindex $spec 0] eq "port"} {
+        set peers {}
+        set root [lindex $spec 1]
+        foreach inst [$block getInsts] {
+            if {![is_flop $inst] || [is_new $inst]} continue
+            lappend peers $inst
+        }
+    } else {
+        set peers [lmap peer [lrange $spec 1 end] {$block findInst $peer}]
+        set root ""
+    }
+    foreach peer $peers {
+        if {$peer eq "NULL" || [is_synchronizer [$peer getName]] || $peer in $removed_flops} continue
+        lassign [centre $peer] x y
+        set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+        if {$best ne "" && $distance >= $best_distance} continue
+        if {$root ne "" && [ungated_root [[$peer findITerm CLK] getNet]] ne $root} continue
+        set best $peer
+        set best_distance $distance
+    }
+    if {$best eq ""} {
+        error "eco1: no flop of the clock of $name to join"
+    }
+    foreach pin {CLK SE} {
+        [$flop findITerm $pin] connect [[$best findITerm $pin] getNet]
+    }
+    set link [[$best findITerm QN] getNet]
+    set next [scan_next_pin $link]
+    if {$next eq ""} {
+        error "eco1: [$best getName] has no scan successor"
+    }
+    set next [endpoint_pin $next]
+    [$flop findITerm SI] connect [$next getNet]
+    touch [$next getNet]
+    reconnect $next [[$flop findITerm QN] getNet]
+    touch $link
+    dict set targets $name [centre $best]
+    lappend links "$name after [$best getName] ([ord::dbu_to_microns $best_distance] um from its target), clock [[[$best findITerm CLK] getNet] getName]"
+}
+
+# Dead logic
+# The cells whose outputs the patch left without a load go, and so on back through their inputs.
+set removed_cells 0
+set pending [lsort -unique $swept_from]
+while {[llength $pending] > 0} {
+    set pending [lassign $pending name]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [is_new $inst]} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]] || [string match DLL* [$master getName]]} continue
+    if {[is_flop $inst] && $inst ni $removed_flops} continue
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1} {
+            set loaded 1
+        }
+    }
+    if {$loaded} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        touch $net
+        if {[$iterm isInputSignal]} {
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal]} {
+                    lappend pending [[$driver getInst] getName]
+                }
+            }
+        }
+    }
+    odb::dbInst_destroy $inst
+    incr removed_cells
+}
+
+# Nets left with no pin
+set removed_nets 0
+foreach name [lsort [dict keys $touched]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        dict unset touched $name
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+        dict unset touched $name
+        incr removed_nets
+    }
+}
+puts "eco1: $removed_cells dead cells and $removed_nets empty nets removed"
+
+# Placement
+# Each new cell goes to the free place nearest its target, on a row, in the row's orientation, and
+# new flops keep clear of the via stacks under the M9 straps, where route_04's marker lay on a
+# flop's scan-enable pin. detailed_placement then legalizes with every 1.0 cell locked.
+# Rows are cut at the macros, so a row line can hold several rows.
+set row_list [lsort -integer -index 0 [lmap row [$block getRows] {list [[$row getBBox] yMin] $row}]]
+set row_height [[[lindex $row_list 0 1] getSite] getHeight]
+set site_width [[[lindex $row_list 0 1] getSite] getWidth]
+set first_row_y [lindex $row_list 0 0]
+set row_lines [expr {([lindex $row_list end 0] - $first_row_y) / $row_height + 1}]
+set rows_at [dict create]
+foreach entry $row_list {
+    dict lappend rows_at [expr {([lindex $entry 0] - $first_row_y) / $row_height}] [lindex $entry 1]
+}
+set occupied [dict create]
+proc occupy {box {key ""}} {
+    set first [expr {([$box yMin] - $::first_row_y) / $::row_height}]
+    set last [expr {([$box yMax] - $::first_row_y + $::row_height - 1) / $::row_height - 1}]
+    for {set index [expr {max($first, 0)}]} {$index <= $last && $index < $::row_lines} {incr index} {
+        dict lappend ::occupied $key$index [list [$box xMin] [$box xMax]]
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    occupy [$inst getBBox]
+}
+foreach blockage [$block getBlockages] {
+    occupy [$blockage getBBox]
+}
+
+set stack_clearance [ord::microns_to_dbu 0.5]
+set stacks {}
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M9"} continue
+            lappend stacks [list [expr {[$shape xMin] - $stack_clearance}] [expr {[$shape xMax] + $stack_clearance}]]
+        }
+    }
+}
+if {[llength $stacks] == 0} {
+    error "eco1: no M9 straps found"
+}
+
+# The free place nearest the target: for each row by distance, the gaps between the cells in it
+proc place_free {inst target clear} {
+    lassign $target target_x target_y
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    set count $::row_lines
+    set middle [expr {max(0, min($count - 1, ($target_y - $::first_row_y) / $::row_height))}]
+    for {set offset 0} {$offset < $count} {incr offset} {
+        set dy [expr {$offset * $::row_height}]
+        if {$best ne "" && $dy >= [lindex $best 0]} break
+        foreach index [lsort -unique [list [expr {$middle - $offset}] [expr {$middle + $offset}]]] {
+            if {$index < 0 || $index >= $count || ![dict exists $::rows_at $index]} continue
+            set spans [expr {[dict exists $::occupied $index] ? [dict get $::occupied $index] : {}}]
+            if {$clear} {
+                lappend spans {*}$::stacks
+            }
+            set spans [lsort -integer -index 0 $spans]
+            foreach row [dict get $::rows_at $index] {
+                set row_box [$row getBBox]
+                set y [$row_box yMin]
+                set gap_left [$row_box xMin]
+                foreach span [concat $spans [list [list [$row_box xMax] [$row_box xMax]]]] {
+                    lassign $span span_left span_right
+                    set gap_right [expr {min($span_left, [$row_box xMax])}]
+                    set low [expr {[$row_box xMin] + (($gap_left - [$row_box xMin] + $::site_width - 1) / $::site_width) * $::site_width}]
+                    set high [expr {[$row_box xMin] + (($gap_right - $width - [$row_box xMin]) / $::site_width) * $::site_width}]
+                    if {$high >= $low} {
+                        set wanted [expr {[$row_box xMin] + (($target_x - $width / 2 - [$row_box xMin]) / $::site_width) * $::site_width}]
+                        set left [expr {max($low, min($high, $wanted))}]
+                        set cost [expr {abs($left + $width / 2 - $target_x) + $dy}]
+                        if {$best eq "" || $cost < [lindex $best 0]} {
+                            set best [list $cost $left $y $row $index]
+                        }
+                    }
+                    set gap_left [expr {max($gap_left, $span_right)}]
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "eco1: no free place for [$inst getName]"
+    }
+    lassign $best cost left y row index
+    $inst setOrient [$row getOrient]
+    $inst setLocation $left $y
+    $inst setPlacementStatus PLACED
+    occupy [$inst getBBox]
+}
+
+foreach inst [concat $new_flops [lmap inst $new_cells {if {$inst in $new_flops} continue; set inst}]] {
+    set name [$inst getName]
+    if {[dict exists $targets $name]} {
+        set target [dict get $targets $name]
+    } else {
+        set target [centre [lindex $new_flops 0]]
+    }
+    place_free $inst $target [expr {$inst in $new_flops}]
+}
+
+foreach inst [$block getInsts] {
+    if {![is_new $inst]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_status $name]} {
+        $inst setPlacementStatus [dict get $old_status $name]
+    }
+}
+check_placement -verbose
+
+# No 1.0 cell may move.
+set moved 0
+foreach inst [$block getInsts] {
+    if {[is_new $inst]} continue
+    if {[concat [$inst getLocation] [$inst getOrient]] ne [dict get $old_places [$inst getName]] ||
+        [$inst getPlacementStatus] ne [dict get $old_status [$inst getName]]} {
+        incr moved
+    }
+}
+if {$moved > 0} {
+    error "eco1: $moved cells of release 1.0 moved"
+}
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+    }
+}
+global_connect
+
+# Report of the patch
+set fp [open [report_file 5_3_eco1.patch.rpt] w]
+puts $fp "cells made       [llength $new_cells]"
+puts $fp "registers made   [llength $new_flops]"
+puts $fp "registers gone   [llength $removed_flops]"
+puts $fp "cells removed    $removed_cells"
+puts $fp "nets touched     [dict size $touched]"
+puts $fp "chain lengths    $lengths_before before, [chain_lengths] after"
+foreach link $links {
+    puts $fp "scan link        $link"
+}
+foreach inst $new_cells {
+    lassign [$inst getLocation] x y
+    puts $fp [format "placed           %-40s %-24s %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+close $fp
+puts "eco1: chain lengths $lengths_before before, [chain_lengths] after"
+foreach link $links {
+    puts "eco1: $link"
+}
+
+if {$mode eq "place"} {
+    write_db $build_dir/5_3_eco1_place.odb
+    exit
+}
+
+# Routing
+# Nets whose pins the router could not reach in an earlier attempt (DRT-1231) lose their wires too.
+set stripped {}
+if {[file exists $strip_file]} {
+    set fp [open $strip_file]
+    foreach line [split [read $fp] \n] {
+        foreach name [words $line] {
+            if {[$block findNet $name] ne "NULL"} {
+                dict set touched $name 1
+                lappend stripped $name
+            }
+        }
+    }
+    close $fp
+}
+
+set wires 0
+if {$mode eq "full"} {
+    # Fallback: every signal net is routed again from new guides, with the placement fixed.
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr wires
+        }
+    }
+    global_route
+} else {
+    foreach name [lsort [dict keys $touched]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr wires
+        }
+    }
+    global_route -end_incremental
+}
+puts "eco1: attempt $attempt ($mode), wires removed from $wires nets, [llength $stripped] of them for DRT-1231"
+set fp [open [report_file 5_3_eco1_route_$attempt.nets.rpt] w]
+foreach name [lsort [dict keys $touched]] {
+    puts $fp $name
+}
+close $fp
+
+if {[catch {detailed_route -output_drc [attempt_report $attempt] -verbose 1} message]} {
+    # DRT-1231 names a pin without an access point; its net is stripped in the next attempt.
+    set pins [regexp -all -inline {No access point for (\S+)} $message]
+    set nets {}
+    foreach {match pin} $pins {
+        set cut [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend nets [[$iterm getNet] getName]
+        }
+    }
+    puts "eco1: attempt $attempt stopped: $message"
+    if {[string match *DRT-1231* $message] && [llength $nets] > 0} {
+        set fp [open $strip_file a]
+        puts $fp [join $nets " "]
+        close $fp
+        puts "eco1: nets to strip next: $nets"
+        exit 3
+    }
+    exit 1
+}
+write_db [attempt_db $attempt]
