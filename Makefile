@@ -15,6 +15,7 @@ include flow/cts.mk
 include flow/route.mk
 include flow/views.mk
 include flow/signoff.mk
+include flow/eco1_layout.mk
 include flow/ci.mk
 
 clean:
