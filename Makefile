@@ -17,6 +17,7 @@ include flow/views.mk
 include flow/signoff.mk
 include flow/eco1_layout.mk
 include flow/ci.mk
+include flow/eco1.mk
 
 clean:
 	rm -rf $(BUILD_DIR)
