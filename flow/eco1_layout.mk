@@ -5,90 +5,96 @@
 ECO1_BASE_ODB ?= $(BUILD_DIR)/5_3_eco.odb
 ECO1_BASE_SYNTH ?= $(BUILD_DIR)/1_synth.v
 ECO1_BASE_SYNCHRONIZERS ?= $(dir $(ECO1_BASE_SYNTH))synchronizers.txt
-ECO1_SYNTH ?= build/eco1/1_synth.v
-ECO1_DIR ?= $(BUILD_DIR)_eco1
-ECO1_STAMPS := $(ECO1_DIR)/stamps
-ECO1_LOGS := $(ECO1_DIR)/logs
+ECO1_SYNTH ?= build/eco1-synth/1_synth.v
+ECO1_LAYOUT_DIR ?= $(BUILD_DIR)_eco1
+ECO1_LAYOUT_STAMPS := $(ECO1_LAYOUT_DIR)/stamps
+ECO1_LAYOUT_LOGS := $(ECO1_LAYOUT_DIR)/logs
 ECO1_PATCH_SCRIPT := $(PNR_DIR)/eco1_patch.py
 ECO1_APPLY_SCRIPT := $(PNR_DIR)/eco1_apply.tcl
-ECO1_ENV = BUILD_DIR=$(ECO1_DIR) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(THREADS)
-eco1_step = $(OPENROAD_STEP) $(ECO1_DIR) $(1) $(ECO1_ENV) $(4) -- -no_init -exit -threads $(THREADS) -log $(2) $(3)
+ECO1_ENV = BUILD_DIR=$(ECO1_LAYOUT_DIR) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(THREADS)
+eco1_step = $(OPENROAD_STEP) $(ECO1_LAYOUT_DIR) $(1) $(ECO1_ENV) $(4) -- -no_init -exit -threads $(THREADS) -log $(2) $(3)
 
 .PHONY: eco1-layout eco1-patch eco1-route
 
-eco1-layout: $(ECO1_DIR)/6_final.gds
+# The patched netlist at its usual place is made by make eco1-synth, whose own stamps decide
+# whether it runs again.
+ifeq ($(ECO1_SYNTH),build/eco1-synth/1_synth.v)
+ECO1_SYNTH_MAKE := eco1-synth
+endif
 
-eco1-patch: $(ECO1_DIR)/eco1.patch
+eco1-layout: $(ECO1_LAYOUT_DIR)/6_final.gds
 
-eco1-route: $(ECO1_DIR)/5_3_eco.odb
+eco1-patch: $(ECO1_LAYOUT_DIR)/eco1.patch
+
+eco1-route: $(ECO1_LAYOUT_DIR)/5_3_eco.odb
 
 # Inputs copied into the ECO folder, so that every step reads its own files
-$(ECO1_STAMPS)/base.hash: $(ECO1_BASE_ODB) $(ECO1_BASE_SYNTH) FORCE
+$(ECO1_LAYOUT_STAMPS)/base.hash: $(ECO1_BASE_ODB) $(ECO1_BASE_SYNTH) FORCE
 	@flow/lib/stamp.sh $@ $(ECO1_BASE_ODB) $(ECO1_BASE_SYNTH) $(ECO1_BASE_SYNCHRONIZERS)
 
-$(ECO1_DIR)/eco1_base.odb: $(ECO1_STAMPS)/base.hash
+$(ECO1_LAYOUT_DIR)/eco1_base.odb: $(ECO1_LAYOUT_STAMPS)/base.hash
 	cp $(ECO1_BASE_ODB) $@
-	cp $(ECO1_BASE_SYNTH) $(ECO1_DIR)/base_synth.v
-	cp $(ECO1_BASE_SYNCHRONIZERS) $(ECO1_DIR)/synchronizers.txt
+	cp $(ECO1_BASE_SYNTH) $(ECO1_LAYOUT_DIR)/base_synth.v
+	cp $(ECO1_BASE_SYNCHRONIZERS) $(ECO1_LAYOUT_DIR)/synchronizers.txt
 
 # Netlist patch
-$(ECO1_STAMPS)/patch.hash: $(ECO1_DIR)/eco1_base.odb $(ECO1_SYNTH) FORCE
-	@flow/lib/stamp.sh $@ $(ECO1_DIR)/base_synth.v $(ECO1_SYNTH) $(ECO1_PATCH_SCRIPT)
+$(ECO1_LAYOUT_STAMPS)/patch.hash: $(ECO1_LAYOUT_DIR)/eco1_base.odb $(ECO1_SYNTH_MAKE) FORCE
+	@flow/lib/stamp.sh $@ $(ECO1_LAYOUT_DIR)/base_synth.v $(ECO1_SYNTH) $(ECO1_PATCH_SCRIPT)
 
-$(ECO1_DIR)/eco1.patch: $(ECO1_STAMPS)/patch.hash
-	@mkdir -p $(ECO1_LOGS)
-	python3 $(ECO1_PATCH_SCRIPT) --old $(ECO1_DIR)/base_synth.v --new $(ECO1_SYNTH) \
-	    --platform $(FLOW_HOME)/platforms/asap7 --out $@.tmp > $(ECO1_LOGS)/eco1_patch.log 2>&1 \
-	    || { tail -20 $(ECO1_LOGS)/eco1_patch.log; exit 1; }
+$(ECO1_LAYOUT_DIR)/eco1.patch: $(ECO1_LAYOUT_STAMPS)/patch.hash
+	@mkdir -p $(ECO1_LAYOUT_LOGS)
+	python3 $(ECO1_PATCH_SCRIPT) --old $(ECO1_LAYOUT_DIR)/base_synth.v --new $(ECO1_SYNTH) \
+	    --platform $(FLOW_HOME)/platforms/asap7 --out $@.tmp > $(ECO1_LAYOUT_LOGS)/eco1_patch.log 2>&1 \
+	    || { tail -20 $(ECO1_LAYOUT_LOGS)/eco1_patch.log; exit 1; }
 	mv $@.tmp $@
 
 # Patch, placement and routing
 # An attempt that stops with DRT-1231 lists the nets of the pins it could not reach, whose wires
 # the next attempt removes as well; three attempts at most. If they all stop, or the router leaves
 # a marker, every signal net is routed again from new guides with the placement fixed.
-$(ECO1_STAMPS)/route.hash: $(ECO1_DIR)/eco1.patch FORCE
-	@flow/lib/stamp.sh $@ $(ECO1_DIR)/eco1_base.odb $(ECO1_DIR)/eco1.patch $(ECO1_DIR)/synchronizers.txt \
+$(ECO1_LAYOUT_STAMPS)/route.hash: $(ECO1_LAYOUT_DIR)/eco1.patch FORCE
+	@flow/lib/stamp.sh $@ $(ECO1_LAYOUT_DIR)/eco1_base.odb $(ECO1_LAYOUT_DIR)/eco1.patch $(ECO1_LAYOUT_DIR)/synchronizers.txt \
 	    $(PNR_DIR)/setup.tcl $(ECO1_APPLY_SCRIPT) $(FLOW_LIBRARY) THREADS=$(THREADS)
 
-$(ECO1_DIR)/5_3_eco.odb: $(ECO1_STAMPS)/route.hash
-	@mkdir -p $(ECO1_LOGS)
-	rm -f $(ECO1_DIR)/eco1_route.strip $(ECO1_DIR)/5_3_eco1_route_*.odb $(ECO1_DIR)/reports/5_3_eco1_route_*
+$(ECO1_LAYOUT_DIR)/5_3_eco.odb: $(ECO1_LAYOUT_STAMPS)/route.hash
+	@mkdir -p $(ECO1_LAYOUT_LOGS)
+	rm -f $(ECO1_LAYOUT_DIR)/eco1_route.strip $(ECO1_LAYOUT_DIR)/5_3_eco1_route_*.odb $(ECO1_LAYOUT_DIR)/reports/5_3_eco1_route_*
 	last=; \
 	for attempt in 1 2 3; do \
 	    status=0; \
-	    $(call eco1_step,eco1_route,$(ECO1_LOGS)/5_3_eco1_route_$$attempt.log,$(ECO1_APPLY_SCRIPT),ECO1_ROUTE=incremental ECO1_ATTEMPT=$$attempt) \
+	    $(call eco1_step,eco1_route,$(ECO1_LAYOUT_LOGS)/5_3_eco1_route_$$attempt.log,$(ECO1_APPLY_SCRIPT),ECO1_ROUTE=incremental ECO1_ATTEMPT=$$attempt) \
 	        || status=$$?; \
 	    echo "eco1: routing attempt $$attempt ended with status $$status"; \
 	    if [ $$status = 0 ]; then \
-	        grep -q 'violation type' $(ECO1_DIR)/reports/5_3_eco1_route_$$attempt.drc.rpt || last=$$attempt; \
+	        grep -q 'violation type' $(ECO1_LAYOUT_DIR)/reports/5_3_eco1_route_$$attempt.drc.rpt || last=$$attempt; \
 	        break; \
 	    fi; \
 	    [ $$status = 3 ] || exit 1; \
 	done; \
 	if [ -z "$$last" ]; then \
 	    echo "eco1: incremental routing failed, every signal net is routed again"; \
-	    $(call eco1_step,eco1_route,$(ECO1_LOGS)/5_3_eco1_route_4.log,$(ECO1_APPLY_SCRIPT),ECO1_ROUTE=full ECO1_ATTEMPT=4) \
+	    $(call eco1_step,eco1_route,$(ECO1_LAYOUT_LOGS)/5_3_eco1_route_4.log,$(ECO1_APPLY_SCRIPT),ECO1_ROUTE=full ECO1_ATTEMPT=4) \
 	        || exit 1; \
 	    last=4; \
 	fi; \
-	$(call eco1_step,eco1_route_end,$(ECO1_LOGS)/5_3_eco.log,$(ECO1_APPLY_SCRIPT),ECO1_ROUTE=end ECO1_LAST=$$last)
+	$(call eco1_step,eco1_route_end,$(ECO1_LAYOUT_LOGS)/5_3_eco.log,$(ECO1_APPLY_SCRIPT),ECO1_ROUTE=end ECO1_LAST=$$last)
 
 # Fill, final checks and views by release 1.0's finishing script, in the ECO folder
-$(ECO1_STAMPS)/finish.hash: $(ECO1_DIR)/5_3_eco.odb FORCE
-	@flow/lib/stamp.sh $@ $(ECO1_DIR)/5_3_eco.odb $(FUNC_SDC) $(PNR_DIR)/setup.tcl \
+$(ECO1_LAYOUT_STAMPS)/finish.hash: $(ECO1_LAYOUT_DIR)/5_3_eco.odb FORCE
+	@flow/lib/stamp.sh $@ $(ECO1_LAYOUT_DIR)/5_3_eco.odb $(FUNC_SDC) $(PNR_DIR)/setup.tcl \
 	    $(PNR_DIR)/finish.tcl $(ROUTE_LIBRARY)
 
-$(ECO1_DIR)/6_final.odb: $(ECO1_STAMPS)/finish.hash
-	@mkdir -p $(ECO1_LOGS)
-	$(call eco1_step,eco1_final,$(ECO1_LOGS)/6_final.log,$(PNR_DIR)/finish.tcl)
+$(ECO1_LAYOUT_DIR)/6_final.odb: $(ECO1_LAYOUT_STAMPS)/finish.hash
+	@mkdir -p $(ECO1_LAYOUT_LOGS)
+	$(call eco1_step,eco1_final,$(ECO1_LAYOUT_LOGS)/6_final.log,$(PNR_DIR)/finish.tcl)
 
-$(ECO1_DIR)/6_final.def: $(ECO1_DIR)/6_final.odb
+$(ECO1_LAYOUT_DIR)/6_final.def: $(ECO1_LAYOUT_DIR)/6_final.odb
 
-$(ECO1_STAMPS)/gds.hash: $(ECO1_DIR)/6_final.def FORCE
-	@flow/lib/stamp.sh $@ $(ECO1_DIR)/6_final.def $(STREAM_SCRIPT)
+$(ECO1_LAYOUT_STAMPS)/gds.hash: $(ECO1_LAYOUT_DIR)/6_final.def FORCE
+	@flow/lib/stamp.sh $@ $(ECO1_LAYOUT_DIR)/6_final.def $(STREAM_SCRIPT)
 
-$(ECO1_DIR)/6_final.gds: $(ECO1_STAMPS)/gds.hash
-	@mkdir -p $(ECO1_LOGS)
+$(ECO1_LAYOUT_DIR)/6_final.gds: $(ECO1_LAYOUT_STAMPS)/gds.hash
+	@mkdir -p $(ECO1_LAYOUT_LOGS)
 	$(KLAYOUT) -zz -r $(STREAM_SCRIPT) -rd design=$(DESIGN) \
-	    -rd def_file=$(ECO1_DIR)/6_final.def -rd gds_file=$@ \
-	    > $(ECO1_LOGS)/6_final_gds.log 2>&1 || { tail -20 $(ECO1_LOGS)/6_final_gds.log; exit 1; }
+	    -rd def_file=$(ECO1_LAYOUT_DIR)/6_final.def -rd gds_file=$@ \
+	    > $(ECO1_LAYOUT_LOGS)/6_final_gds.log 2>&1 || { tail -20 $(ECO1_LAYOUT_LOGS)/6_final_gds.log; exit 1; }
