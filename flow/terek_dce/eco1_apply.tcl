@@ -388,8 +388,10 @@ for {set round 0} {$round < 20} {incr round} {
 }
 
 # New flops
-# Each joins the chain after the nearest flop of its clock that is no synchronizer, takes the leaf
-# net that clocks that flop and its scan enable net, and is placed near it.
+# Each joins the chain after the flop of its clock nearest to its own cells, if that flop is no
+# synchronizer, and takes the leaf net that clocks that flop and its scan enable net. It is placed
+# near its own cells, so that its data paths stay short and only the leaf net and the scan link
+# reach over.
 set links {}
 foreach flop $new_flops {
     set name [$flop getName]
@@ -436,7 +438,6 @@ foreach flop $new_flops {
     touch [$next getNet]
     reconnect $next [[$flop findITerm QN] getNet]
     touch $link
-    dict set targets $name [centre $best]
     lappend links "$name after [$best getName] ([ord::dbu_to_microns $best_distance] um from its target), clock [[[$best findITerm CLK] getNet] getName]"
 }
 
