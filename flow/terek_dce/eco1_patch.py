@@ -148,6 +148,11 @@ def python_expression(text):
     return code, names
 
 
+def db_name(name):
+    """An instance name as the database holds it, with its brackets escaped."""
+    return name.replace('[', '\\[').replace(']', '\\]')
+
+
 def plain(name):
     name = name.strip()
     return name[1:] if name.startswith('\\') else name
@@ -387,6 +392,102 @@ def dependents(netlist, order, registers):
     return marked
 
 
+class Cones:
+    """Exact comparison of small cones, by every assignment of their inputs."""
+
+    def __init__(self, netlist, functions, keys, limit=16):
+        self.netlist = netlist
+        self.functions = functions
+        self.keys = keys
+        self.limit = limit
+        self.supports = {}
+
+    def leaf(self, net):
+        if net.startswith('const:'):
+            return ('const', net)
+        driver = self.netlist.drivers.get(net)
+        if driver is None:
+            return ('const', 'const:0')
+        inst, pin = driver
+        if inst == 'port':
+            return ('port', net)
+        kind = self.netlist.kind(inst)
+        if kind == 'flop':
+            return ('register', self.keys[inst], pin)
+        if kind in ('macro', 'gate'):
+            return (kind, inst, pin)
+        return None
+
+    def inputs(self, net):
+        inst = self.netlist.drivers[net][0]
+        return self.netlist.inputs[inst]
+
+    def support(self, net):
+        """The cone's inputs, or None beyond the limit."""
+        if net in self.supports:
+            return self.supports[net]
+        leaf = self.leaf(net)
+        if leaf is not None:
+            result = frozenset() if leaf[0] == 'const' else frozenset([leaf])
+        else:
+            result = frozenset()
+            for bit in self.inputs(net).values():
+                part = self.support(bit)
+                if part is None:
+                    result = None
+                    break
+                result = result | part
+                if len(result) > self.limit:
+                    result = None
+                    break
+        self.supports[net] = result
+        return result
+
+    def evaluate(self, net, assignment, mask, memo):
+        if net in memo:
+            return memo[net]
+        leaf = self.leaf(net)
+        if leaf is not None:
+            if leaf[0] == 'const':
+                value = mask if leaf[1] == 'const:1' else 0
+            else:
+                value = assignment[leaf]
+        else:
+            inst = self.netlist.drivers[net][0]
+            master, pins = self.netlist.cells[inst]
+            inputs = self.netlist.inputs[inst]
+            if self.netlist.kind(inst) == 'buffer':
+                value = self.evaluate(inputs['A'], assignment, mask, memo)
+            else:
+                pin = self.netlist.drivers[net][1]
+                function, names = self.functions[VT_SUFFIX.sub('', master)][pin]
+                value = function(mask, *[self.evaluate(inputs[name], assignment, mask, memo) for name in names])
+        memo[net] = value
+        return value
+
+
+def same_function(old_cones, old_net, new_cones, new_net, limit=16, other_inputs=False):
+    """True or False where both cones are small enough to try every input, else None. Cones on
+    other inputs give other_inputs."""
+    old_support = old_cones.support(old_net)
+    new_support = new_cones.support(new_net)
+    if old_support is None or new_support is None or len(old_support) > limit:
+        return None
+    if old_support != new_support:
+        return other_inputs
+    leaves = sorted(old_support)
+    count = 1 << len(leaves)
+    mask = (1 << count) - 1
+    assignment = {}
+    for index, leaf in enumerate(leaves):
+        pattern = 0
+        for value in range(count):
+            if value >> index & 1:
+                pattern |= 1 << value
+        assignment[leaf] = pattern
+    return old_cones.evaluate(old_net, assignment, mask, {}) == new_cones.evaluate(new_net, assignment, mask, {})
+
+
 def clock_signature(netlist, values, net):
     signature = []
     while True:
@@ -514,9 +615,18 @@ def main():
     new_reads = dependents(new, new_order, added)
     old_reads = dependents(old, old_order, removed)
 
+    old_cones = Cones(old, functions, old_keys)
+    new_cones = Cones(new, functions, new_keys)
+    wide_old = Cones(old, functions, old_keys, 1000)
+    wide_new = Cones(new, functions, new_keys, 1000)
+
     def differs(old_net, new_net):
-        return (old_values.get(old_net, 0) != new_values.get(new_net, 0) or
-                new_net in new_reads or old_net in old_reads)
+        if (old_values.get(old_net, 0) != new_values.get(new_net, 0) or
+                new_net in new_reads or old_net in old_reads):
+            return True
+        # Registers that synthesis merged in one netlist and not in the other can give equal
+        # cones on other inputs, which the random vectors have already judged.
+        return same_function(old_cones, old_net, new_cones, new_net, 12, None) is False
 
     endpoints = []
     for flop in sorted(covered):
@@ -542,11 +652,11 @@ def main():
         if driver and not driver[0].startswith('assign:'):
             old_nets[value].append(net)
 
-    def old_reference(value):
+    def old_reference(nets):
         candidates = []
-        for net in sorted(old_nets[value]):
+        for net in sorted(nets):
             inst, pin = old.drivers[net]
-            candidates.append(f'port/{net}' if inst == 'port' else f'{inst}/{pin}')
+            candidates.append(f'port/{net}' if inst == 'port' else f'{db_name(inst)}/{pin}')
         return 'old:' + ','.join(candidates)
 
     net_names = {}
@@ -566,18 +676,30 @@ def main():
             return f'old:port/{net}'
         kind = new.kind(inst)
         if kind == 'flop':
-            return new_net(net) if inst in added else f'old:{new_keys[inst]}/{pin}'
+            return new_net(net) if inst in added else f'old:{db_name(new_keys[inst])}/{pin}'
         if kind == 'macro':
-            return f'old:{inst}/{pin}'
+            return f'old:{db_name(inst)}/{pin}'
         if kind == 'gate':
             raise SystemExit(f'eco1_patch: {net} comes from the clock gate {inst}, which the patch cannot copy')
         master = new.cells[inst][0]
         if master.startswith('TIE'):
             return 'const:1' if master.startswith('TIEHI') else 'const:0'
-        # A vector with few ones or few zeros may stand for a rare function, so it is copied.
+        # A 1.0 net with the same vector is reused where its cone, small enough to try every
+        # input, agrees. A larger cone must read the same registers and ports, and its vector must
+        # not be made of few ones or few zeros. Vectors alone matched nets that read the new
+        # STATUS bit with nets that do not, since a read of one address is rare among them.
         value = new_values.get(net, 0)
-        if RARE <= value.bit_count() <= WIDTH - RARE and value in old_nets:
-            return old_reference(value)
+        if value in old_nets:
+            verdicts = {old_net: same_function(old_cones, old_net, new_cones, net) for old_net in old_nets[value]}
+            proved = [old_net for old_net, verdict in verdicts.items() if verdict]
+            if proved:
+                return old_reference(proved)
+            if RARE <= value.bit_count() <= WIDTH - RARE:
+                inputs = wide_new.support(net)
+                open_nets = [old_net for old_net, verdict in verdicts.items()
+                             if verdict is None and wide_old.support(old_net) == inputs]
+                if open_nets:
+                    return old_reference(open_nets)
         if kind == 'buffer':
             return reference(new.inputs[inst]['A'])
         if inst not in copied:
@@ -597,15 +719,15 @@ def main():
             clock = 'port ' + pins['CLK']
         else:
             peers = old_clocks[clock_signature(new, new_values, pins['CLK'])]
-            clock = 'gated ' + ' '.join(peers)
-        records.append(('flop', flop, clock))
-        records.append(('conn', flop, 'QN', new_net(pins['QN'])))
+            clock = 'gated ' + ' '.join(db_name(peer) for peer in peers)
+        records.append(('flop', db_name(flop), clock))
+        records.append(('conn', db_name(flop), 'QN', new_net(pins['QN'])))
     for flop in added:
-        records.append(('conn', flop, 'D', reference(new.cells[flop][1]['D'])))
+        records.append(('conn', db_name(flop), 'D', reference(new.cells[flop][1]['D'])))
     for kind, name, pin, net in endpoints:
-        records.append(('endpoint', kind, name, pin, reference(net)))
+        records.append(('endpoint', kind, name if kind == 'port' else db_name(name), pin, reference(net)))
     for flop in removed:
-        records.append(('remove', flop))
+        records.append(('remove', db_name(flop)))
 
     summary = (f'{len(added)} registers added, {len(removed)} removed, {len(paired)} paired by function, '
                f'{len(endpoints)} endpoints changed, {len(copied)} gates copied')
