@@ -49,8 +49,8 @@ $(ECO1_LAYOUT_DIR)/eco1.patch: $(ECO1_LAYOUT_STAMPS)/patch.hash
 	mv $@.tmp $@
 
 # Patch, placement and routing
-# An attempt that stops with DRT-1231 lists the nets of the pins it could not reach, whose wires
-# the next attempt removes as well; three attempts at most. If they all stop, or the router leaves
+# An attempt that stops with DRT-1231 names the pins it could not reach, and the next attempt
+# removes their nets' wires as well; three attempts at most. If they all stop, or the router leaves
 # a marker, every signal net is routed again from new guides with the placement fixed.
 $(ECO1_LAYOUT_STAMPS)/route.hash: $(ECO1_LAYOUT_DIR)/eco1.patch FORCE
 	@flow/lib/stamp.sh $@ $(ECO1_LAYOUT_DIR)/eco1_base.odb $(ECO1_LAYOUT_DIR)/eco1.patch $(ECO1_LAYOUT_DIR)/synchronizers.txt \
@@ -58,7 +58,7 @@ $(ECO1_LAYOUT_STAMPS)/route.hash: $(ECO1_LAYOUT_DIR)/eco1.patch FORCE
 
 $(ECO1_LAYOUT_DIR)/5_3_eco.odb: $(ECO1_LAYOUT_STAMPS)/route.hash
 	@mkdir -p $(ECO1_LAYOUT_LOGS)
-	rm -f $(ECO1_LAYOUT_DIR)/eco1_route.strip $(ECO1_LAYOUT_DIR)/5_3_eco1_route_*.odb $(ECO1_LAYOUT_DIR)/reports/5_3_eco1_route_*
+	rm -f $(ECO1_LAYOUT_DIR)/eco1_route.pins $(ECO1_LAYOUT_DIR)/5_3_eco1_route_*.odb $(ECO1_LAYOUT_DIR)/reports/5_3_eco1_route_*
 	last=; \
 	for attempt in 1 2 3; do \
 	    status=0; \
@@ -70,6 +70,11 @@ $(ECO1_LAYOUT_DIR)/5_3_eco.odb: $(ECO1_LAYOUT_STAMPS)/route.hash
 	        break; \
 	    fi; \
 	    [ $$status = 3 ] || exit 1; \
+	    pins=$$(sed -n 's/.*ERROR DRT-1231. Pin \([^ ]*\) does not have access point.*/\1/p' \
+	        $(ECO1_LAYOUT_LOGS)/5_3_eco1_route_$$attempt.log); \
+	    [ -n "$$pins" ] || { echo "eco1: attempt $$attempt stopped on another error"; exit 1; }; \
+	    echo "eco1: DRT-1231 at $$pins"; \
+	    echo "$$pins" >> $(ECO1_LAYOUT_DIR)/eco1_route.pins; \
 	done; \
 	if [ -z "$$last" ]; then \
 	    echo "eco1: incremental routing failed, every signal net is routed again"; \

@@ -7,7 +7,7 @@ set_thread_count $threads
 
 set mode $::env(ECO1_ROUTE)
 set attempt [expr {[info exists ::env(ECO1_ATTEMPT)] ? $::env(ECO1_ATTEMPT) : 0}]
-set strip_file $build_dir/eco1_route.strip
+set strip_file $build_dir/eco1_route.pins
 set chain_count 8
 
 proc attempt_db {attempt} {
@@ -657,16 +657,21 @@ if {$mode eq "place"} {
 }
 
 # Routing
-# Nets whose pins the router could not reach in an earlier attempt (DRT-1231) lose their wires too.
+# Nets of the pins that the router could not reach in an earlier attempt (DRT-1231, listed by
+# flow/eco1_layout.mk from the attempt's log) lose their wires too.
 set stripped {}
 if {[file exists $strip_file]} {
     set fp [open $strip_file]
-    foreach line [split [read $fp] \n] {
-        foreach name [words $line] {
-            if {[$block findNet $name] ne "NULL"} {
-                dict set touched $name 1
-                lappend stripped $name
-            }
+    foreach pin [words [read $fp]] {
+        set cut [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco1: DRT-1231 pin $pin is not in the database"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+        if {$net ne "NULL" && [$net getName] ni $stripped} {
+            dict set touched [$net getName] 1
+            lappend stripped [$net getName]
         }
     }
     close $fp
@@ -701,27 +706,9 @@ foreach name [lsort [dict keys $touched]] {
 }
 close $fp
 
+# A router error ends the attempt with status 3, and flow/eco1_layout.mk reads its log.
 if {[catch {detailed_route -output_drc [attempt_report $attempt] -verbose 1} message]} {
-    # DRT-1231 names a pin without an access point; its net is stripped in the next attempt.
-    set pins [regexp -all -inline {No access point for (\S+)} $message]
-    set nets {}
-    foreach {match pin} $pins {
-        set cut [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-        if {$inst eq "NULL"} continue
-        set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            lappend nets [[$iterm getNet] getName]
-        }
-    }
     puts "eco1: attempt $attempt stopped: $message"
-    if {[string match *DRT-1231* $message] && [llength $nets] > 0} {
-        set fp [open $strip_file a]
-        puts $fp [join $nets " "]
-        close $fp
-        puts "eco1: nets to strip next: $nets"
-        exit 3
-    }
-    exit 1
+    exit 3
 }
 write_db [attempt_db $attempt]
