@@ -15,7 +15,7 @@ for path in cell_views + macro_views:
         for name, width, height in re.findall(r"^MACRO (\S+)\s*\n.*?^\s*SIZE ([\d.]+) BY ([\d.]+)", lef.read(), re.S | re.M):
             sizes[name] = (float(width), float(height))
 
-# New cells: the patch's gates and registers, and the tie cells the database made for it
+# New cells: the patch's gates and registers, and the tie cells made for it
 with open(patch) as records:
     registers = [line.split()[1] for line in records if line.startswith("flop ")]
 new_names = set(registers)
@@ -65,8 +65,6 @@ view.clear_layers()
 shown = [
     ("CELLS", "#4a6fa5", "#c9d6ea", 1),
     ("MACROS", "#5d6d7e", "#aeb6bf", 0),
-    ("M2", "#9a9a9a", "#d0d0d0", 1),
-    ("M3", "#6c8e5c", "#b5d1a8", 1),
     ("M9", "#7d3c98", "#c39bd3", 1),
     ("NEW", "#c0392b", "#e74c3c", 0),
 ]
@@ -83,4 +81,4 @@ for name, frame, fill, dither in shown:
 
 view.max_hier()
 view.zoom_box(focus.enlarged(8.0, 8.0))
-view.save_image_with_options(image, 1600, 1000, 0, 0, 0, view.box(), False)
+view.save_image_with_options(image, 1600, 1000, 0, 0, 0, pya.DBox(), False)
