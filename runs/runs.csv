@@ -25,3 +25,4 @@ route_14,7573c1c (stopped in the route repair; other environment and folders),3,
 route_15,0568091 (went on from route_13's build at 5_2_route),3,6_final,12.8,0.0,4.2,0,0,78931,55.95,32886.9,route_15.rst
 route_16,0568091 (went on from route_14's build at 5_2_route; other environment and folders),3,6_final,12.8,0.0,4.2,0,0,78931,55.95,32886.9,route_15.rst
 route_17,0568091 (clean; AMD EPYC machine),3,6_final,12.8,0.0,4.2,0,0,78931,55.95,32886.9,route_15.rst
+eco1_trial_01,ad778b0 (make eco1-layout on 1.0's 5_3_eco.odb),3,6_final,12.9,0.0,3.6,,0,78994,55.97,32886.9,eco1_trial_01.rst

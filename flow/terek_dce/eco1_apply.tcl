@@ -5,6 +5,7 @@ source $flow_dir/lib/platform.tcl
 source $flow_dir/lib/stage.tcl
 set_thread_count $threads
 
+# ECO1_ROUTE: incremental, full (every signal net from new guides), place or end
 set mode $::env(ECO1_ROUTE)
 set attempt [expr {[info exists ::env(ECO1_ATTEMPT)] ? $::env(ECO1_ATTEMPT) : 0}]
 set strip_file $build_dir/eco1_route.pins
@@ -651,6 +652,7 @@ foreach link $links {
     puts "eco1: $link"
 }
 
+# ECO1_ROUTE=place stops here, so that equiv can judge the patch before the route.
 if {$mode eq "place"} {
     write_db $build_dir/5_3_eco1_place.odb
     exit

@@ -14,13 +14,15 @@
 # netlist has is paired with a register of the other whose data and clock vectors are equal, and
 # the simulation repeats until no more pairs form; what stays unpaired is added or removed.
 #
-# An endpoint (a register's data pin, a macro input or an output port) whose vectors differ is
-# changed, which the simulation shows by a pattern. For each changed endpoint and each added
-# register we copy the patched netlist's cone back from it, and stop at every net whose vector a
-# 1.0 net has, which the copy then reuses. Buffers are passed through. Equal vectors are not a
-# proof: the sign-off check equiv proves the patched database against the patched netlist. What
-# the changed endpoints no longer load in the database is swept there
-# (flow/terek_dce/eco1_apply.tcl).
+# An endpoint (a register's data pin, a macro input or an output port) is changed where its
+# vectors differ, where its cone reads an added or removed register, or where a cone of at most
+# 12 inputs differs for some input value. For each changed endpoint and each added register we
+# copy the patched netlist's cone back from it, and stop at every net that a 1.0 net computes,
+# which the copy then reuses: a cone of at most 16 inputs must agree for every input value, a
+# larger one must read the same registers and ports and have the same vector. Buffers are passed
+# through. Equal vectors are not a proof: the sign-off check equiv proves the patched database
+# against the patched netlist. What the changed endpoints no longer load in the database is swept
+# there (flow/terek_dce/eco1_apply.tcl).
 #
 # Clocks are compared by structure: the clock port, or a clock gate given by its enable's vector
 # and its own clock. A 1.0 register whose clock changes, or an added register behind a clock gate
