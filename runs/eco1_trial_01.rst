@@ -184,12 +184,27 @@ database (setup at SS, hold at FF):
 The worst hold path at FF now ends on a new register, ``u_requant.round_high_ones/D``, at
 +3.6 ps in both modes. No hold repair was needed, so the ECO added no buffer.
 
+Further checks
+==============
+
+Later ``structure``, ``placement`` and ``routing`` of the same configuration passed (7 of 7,
+4 of 4, 6 of 6; ``antenna`` is not applicable on this kit). The project's scan check
+(``scripts/scan_shift.sh`` on the ECO's ``6_final.odb``) failed before its shift simulation::
+
+    trace_chains: FAIL: chain lengths from 1228 to 1232 differ by more than one
+
+Release 1.0's chains are 1,228 and 1,229 flops long. Chain 0 holds every APB flop, so both new
+APB registers must join it, and with a new core register beside them it grew to 1,232. Even with
+the four core registers on the shortest chains, chain 0 would stay at 1,231 against 1,229
+elsewhere. Meeting the check needs one 1.0 core flop of chain 0 stitched into a shorter chain,
+which the ECO does not do yet. The scan shift through the new chains was therefore not
+simulated.
+
 Not run
 =======
 
-The checks of the layout and decks groups (placement, routing, antenna, grid, ir, power, drc,
-lvs), gatesim on the ECO's netlist, the project's own checks (scan shift through the new chains
-among them), the hand-off views and a recorded run were not run on this database. The
+The power, ir, grid, macros, drc and lvs checks, gatesim on the ECO's netlist, the project's
+other own checks, the hand-off views and a recorded run were not run on this database. The
 configuration is a scratch copy and is not committed.
 
 Layout
