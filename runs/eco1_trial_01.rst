@@ -1,6 +1,6 @@
-=====================================================================
+=============================================================================
 eco1_trial_01: the layout ECO of release 1.1 on release 1.0's routed database
-=====================================================================
+=============================================================================
 
 This is the first run of ``make eco1-layout``, which makes release 1.1's netlist change in release
 1.0's routed database without a new synthesis, placement or route of the block. The base is the
@@ -103,6 +103,7 @@ The third attempt (160 touched nets and the two scan-enable nets) routed without
     [INFO DRT-0199]   Number of violations = 675.
     [INFO DRT-0199]   Number of violations = 66.
     [INFO DRT-0199]   Number of violations = 58.
+    [INFO DRT-0199]   Number of violations = 5.
     [INFO DRT-0199]   Number of violations = 5.
     [INFO DRT-0199]   Number of violations = 0.
     eco1: attempt 3 routed with no marker
