@@ -383,5 +383,10 @@ Figures below come from ``make eco1`` and the sign-off command run with
      - serious
      - The controller does not collect the units' done levels in the cycle
        of the start pulse (``eco/rtl_done_levels.patch``).
-     - The bench of 1.1 passes on the patched RTL without this fix too, so
-       no run shows the fault yet.
+     - Bench run ``fillstall``: a job right after a job, with fill row 34
+       (below its last window) held back until 300 cycles after the last
+       output beat, and a weight load right after a weight load with its last
+       two beats held back. Every run checks at the first sign of DONE that
+       the operation has taken all its beats. Without the fix ``fillstall``
+       fails (DONE with 1,088 of 1,120 fill beats, and a weight load with 16
+       of 18), and with it all twelve runs pass.
