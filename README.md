@@ -120,7 +120,9 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model self-check, RTL lint, `signoff run --only lock,design,bench,coverage,mutants`
-(coverage is in CI), the latency check, synthesis, the SLVT check, the flow through global
+(coverage is in CI), the latency check, release 1.1's patched copy (`make eco1`) with its model
+self-check, lint and `signoff run signoff/terek_dce_eco1.toml --only
+lock,design,bench,coverage,mutants`, synthesis, the SLVT check, the flow through global
 placement, the floorplan target check and `signoff run --early` on the placed database, and ends
 with a count of passed and failed steps.
 
@@ -188,6 +190,34 @@ Tools the project needs, as installed on the build machine: the `signoff` comman
 sign-off; only SIGNOFF PASS is signed off), OpenROAD and OpenSTA, Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts
 under `$FLOW_HOME`.
+
+## Release 1.1
+
+Release 1.1 adds `STATUS[5]` SATURATED (W1C, set with DONE at the end of a requantized job in
+which a value, after rounding half to even, lay outside -128 to +127), reads ID as 0x7DCE0302,
+and fixes the early DONE of release 1.0 (design review E10). It is made as an ECO, as the
+specification describes one. Release 1.0.1's RTL, scripts and database stay as they are, and:
+
+- `eco/rtl.patch`, `eco/rtl_done_levels.patch`, `eco/model.patch` and `eco/tb.patch` hold the
+  RTL, model and testbench changes. `make eco1` copies `rtl/`, `sim/`, `model/`, `tb/` and
+  `tests/` into `build/eco1`, applies the patches and generates the cases again with the patched
+  model. `make eco1-synth` synthesizes the patched RTL with release 1.0's scripts, and `make
+  eco1-lint` lints it. `doc/interface.rst` and `doc/specification.rst` describe both releases.
+- `make eco1-layout` makes the netlist change in release 1.0's routed database (`5_3_eco.odb`
+  of the same build): six new scan flops and 86 gates, 29 dead cells removed, no 1.0 cell moved,
+  the touched nets routed again, then fill and the final database in `build/terek_dce_eco1`
+  (`runs/eco1_trial_01.rst`).
+- `signoff/terek_dce_eco1.toml` is its sign-off configuration, with the same locked limits.
+
+Function (CI, `make ci` on `5d30d7d` with an empty HOME: 14 of 14 steps passed): the bench's
+twelve runs pass on the patched RTL, with the new cases folded in. `fillstall` fails on the
+patched RTL without the done-level fix and passes with it.
+
+Layout (`eco1_trial_01`, a trial on the database of `route_18`): `frozen` (cells added 92,
+removed 29, moved 0, nets routed again 304), `equiv`, `rtl`, `crossings` and every timing check
+passed on scratch configurations, with setup +12.9 ps at SS and hold +3.6 ps at FF. The project's
+scan check failed, because the two new APB flops left chain 0 three flops longer than the
+shortest chain. Release 1.1 is not signed off.
 
 ## Layout of the repository
 
@@ -271,13 +301,18 @@ Closed:
   and outline) and match them wherever the specification gives a figure.
 
 Open:
-- Early DONE after a back-to-back operation, found by new testbench cases written for release
-  1.1 and not yet on main's bench: in the first cycle of a run, `dce_ctrl` still sees the done
-  levels that the previous operation left high, so a job started right after a job can end once
-  its offsets and outputs are done while fill rows past its last window are still to come, and a
-  weight load right after a weight load can end before all its beats are taken. Release 1.0 and
-  main have this fault. A fix (no done level collected in a run's first cycle) is prepared as a
-  release 1.1 patch; it has not been reviewed, landed or run through sign-off.
+- Early DONE after a back-to-back operation (design review E10): in the first cycle of a run,
+  `dce_ctrl` still sees the done levels that the previous operation left high, so a job started
+  right after a job can end once its offsets and outputs are done while fill rows past its last
+  window are still to come, and a weight load right after a weight load can end before all its
+  beats are taken. Releases 1.0 and 1.0.1 have this fault, and their bench does not show it.
+  Release 1.1 fixes it (`eco/rtl_done_levels.patch`), and its bench run `fillstall` fails
+  without the fix.
+- Release 1.1 is not signed off. Open: the scan chains of the layout ECO (chain 0 three flops
+  longer than the shortest, against the own scan check's one), the ECO's own configuration's
+  `[frozen]` table and goals from a trial, its full sign-off with the own checks on the ECO
+  database, its views in a folder of their own with `[[rebuilt]]`, its hand-off SDC files, the
+  integration notes' chain lengths, and its recorded and release runs.
 - The database after global routing (`5_1_grt.odb`) differs in its bytes between runs whose DEF,
   routing guides, access points, object numbers, logs and every later file are equal; the part
   that differs was not identified.
