@@ -315,15 +315,19 @@ Known limitations, misses and weaknesses
 
 Each item below is also listed in the README.
 
-- Early DONE after a back-to-back operation. New testbench cases written for
-  release 1.1, not part of this release's bench, fail on this release's RTL:
+- Early DONE after a back-to-back operation (design review E10). New testbench
+  cases written for release 1.1, not part of this release's bench, fail on
+  this release's RTL:
   in the first cycle of a run, ``dce_ctrl`` still sees the done levels that
   the previous operation left high, so a job started right after a job can end
   once its offsets and outputs are done while fill rows past its last window
   are still to come, and a weight load right after a weight load can end
-  before all its beats are taken. Which timing of the streams is needed to
-  show it has not yet been worked out here. The fix is prepared for release
-  1.1 and has not been reviewed or been through sign-off.
+  before all its beats are taken. Bench run ``fillstall`` of release 1.1 shows
+  it with a job started as soon as the previous job's DONE is read and a fill
+  row below its last window held back (DONE after 1,088 of 1,120 fill beats),
+  and with a weight load right after a weight load whose last two beats are
+  held back. Releases 1.0 and 1.0.1 have the fault. Release 1.1 fixes it and
+  is not yet signed off.
 
 - The SRAM macros have only a typical timing and power view in the kit, so
   every figure that passes through them (their paths at SS and FF, 52.8 mW of
