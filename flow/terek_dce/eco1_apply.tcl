@@ -262,11 +262,12 @@ proc scan_next_pin {net} {
     return ""
 }
 
-proc chain_lengths {} {
-    set lengths {}
+# Members of each chain in scan order, lockup latches included
+proc chain_members {} {
+    set members {}
     for {set chain 0} {$chain < $::chain_count} {incr chain} {
         set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
-        set count 0
+        set list {}
         while {1} {
             set pin [scan_next_pin $net]
             if {$pin eq ""} {
@@ -275,20 +276,37 @@ proc chain_lengths {} {
             set inst [$pin getInst]
             set master [[$inst getMaster] getName]
             if {[string match SDFH* $master]} {
-                incr count
                 set net [[$inst findITerm QN] getNet]
             } elseif {[string match DLL* $master]} {
                 set net [[$inst findITerm Q] getNet]
             } else {
                 break
             }
-            if {$count > 20000} {
+            lappend list $inst
+            if {[llength $list] > 20000} {
                 error "eco1: chain $chain does not end"
             }
         }
-        lappend lengths $count
+        lappend members $list
     }
-    return $lengths
+    return $members
+}
+
+proc flop_count {list} {
+    set count 0
+    foreach inst $list {
+        if {[is_flop $inst]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc chain_lengths {{members ""}} {
+    if {$members eq ""} {
+        set members [chain_members]
+    }
+    return [lmap list $members {flop_count $list}]
 }
 
 # Removed registers
@@ -388,58 +406,238 @@ for {set round 0} {$round < 20} {incr round} {
     }
 }
 
-# New flops
-# Each joins the chain after the flop of its clock nearest to its own cells, if that flop is no
-# synchronizer, and takes the leaf net that clocks that flop and its scan enable net. It is placed
-# near its own cells, so that its data paths stay short and only the leaf net and the scan link
-# reach over.
-set links {}
-foreach flop $new_flops {
-    set name [$flop getName]
-    set spec [dict get $clock_specs $name]
-    if {![dict exists $targets $name]} {
-        error "eco1: register $name connects to no placed cell"
+proc distance {a b} {
+    lassign $a ax ay
+    lassign $b bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+proc microns {dbu} {
+    return [format %.3f [ord::dbu_to_microns $dbu]]
+}
+
+proc link_list {pairs} {
+    set words {}
+    foreach {from to} $pairs {
+        lappend words "[$from getName] to [$to getName] [microns [distance [centre $from] [centre $to]]] um"
     }
-    lassign [dict get $targets $name] target_x target_y
-    set best ""
-    set best_distance 0
-    if {[lindex $spec 0] eq "port"} {
-        set peers {}
-        set root [lindex $spec 1]
-        foreach inst [$block getInsts] {
-            if {![is_flop $inst] || [is_new $inst]} continue
-            lappend peers $inst
-        }
-    } else {
-        set peers [lmap peer [lrange $spec 1 end] {$block findInst $peer}]
-        set root ""
-    }
-    foreach peer $peers {
-        if {$peer eq "NULL" || [is_synchronizer [$peer getName]] || $peer in $removed_flops} continue
-        lassign [centre $peer] x y
-        set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
-        if {$best ne "" && $distance >= $best_distance} continue
-        if {$root ne "" && [ungated_root [[$peer findITerm CLK] getNet]] ne $root} continue
-        set best $peer
-        set best_distance $distance
-    }
-    if {$best eq ""} {
-        error "eco1: no flop of the clock of $name to join"
-    }
-    foreach pin {CLK SE} {
-        [$flop findITerm $pin] connect [[$best findITerm $pin] getNet]
-    }
-    set link [[$best findITerm QN] getNet]
-    set next [scan_next_pin $link]
+    return "[join [lrange $words 0 end-1] {, }] and [lindex $words end]"
+}
+
+# Scan links
+# A flop enters a chain behind a peer: its scan input takes the peer's link, and the peer's old
+# successor takes the flop's output. The buffers that serve one scan input alone go with it.
+proc link_after {input output peer} {
+    set next [scan_next_pin [[$peer findITerm QN] getNet]]
     if {$next eq ""} {
-        error "eco1: [$best getName] has no scan successor"
+        error "eco1: [$peer getName] has no scan successor"
     }
     set next [endpoint_pin $next]
-    [$flop findITerm SI] connect [$next getNet]
-    touch [$next getNet]
-    reconnect $next [[$flop findITerm QN] getNet]
-    touch $link
-    lappend links "$name after [$best getName] ([ord::dbu_to_microns $best_distance] um from its target), clock [[[$best findITerm CLK] getNet] getName]"
+    reconnect $input [$next getNet]
+    reconnect $next $output
+}
+
+# A flop leaves its chain: its successor takes its scan input's net, and its own scan input pin
+# is returned for link_after.
+proc unlink {flop} {
+    set input [endpoint_pin [$flop findITerm SI]]
+    set next [scan_next_pin [[$flop findITerm QN] getNet]]
+    if {$next eq ""} {
+        error "eco1: [$flop getName] has no scan successor"
+    }
+    reconnect [endpoint_pin $next] [$input getNet]
+    return $input
+}
+
+# Clock roots of 1.0's flops
+set roots [dict create]
+set leaf_roots [dict create]
+set synchronizer_flops [dict create]
+foreach inst [$block getInsts] {
+    if {![is_flop $inst] || [is_new $inst] || $inst in $removed_flops} continue
+    set leaf [[$inst findITerm CLK] getNet]
+    if {![dict exists $leaf_roots [$leaf getName]]} {
+        dict set leaf_roots [$leaf getName] [ungated_root $leaf]
+    }
+    dict set roots [$inst getName] [dict get $leaf_roots [$leaf getName]]
+    if {[is_synchronizer [$inst getName]]} {
+        dict set synchronizer_flops [$inst getName] 1
+    }
+}
+
+proc joinable {inst} {
+    return [expr {$inst ne "NULL" && [is_flop $inst] && ![is_new $inst] && $inst ni $::removed_flops &&
+        ![dict exists $::synchronizer_flops [$inst getName]]}]
+}
+
+# A peer shares the new flop's clock port, through no clock gate, or is one of the flops that the
+# patch names for a gated clock.
+proc allowed {flop inst} {
+    set spec [dict get $::clock_specs [$flop getName]]
+    if {[lindex $spec 0] eq "port"} {
+        return [expr {[dict get $::roots [$inst getName]] eq [lindex $spec 1]}]
+    }
+    return [expr {[$inst getName] in [lrange $spec 1 end]}]
+}
+
+# The nearest peer of a new flop as {distance flop}, or "" where there is none
+proc nearest_peer {flop members} {
+    set target [dict get $::targets [$flop getName]]
+    set best ""
+    foreach list $members {
+        foreach inst $list {
+            if {![joinable $inst] || ![allowed $flop $inst]} continue
+            set gap [distance [centre $inst] $target]
+            if {$best eq "" || $gap < [lindex $best 0]} {
+                set best [list $gap $inst]
+            }
+        }
+    }
+    return $best
+}
+
+set links {}
+set moves {}
+proc join_new {flop peer gap} {
+    set name [$flop getName]
+    foreach pin {CLK SE} {
+        [$flop findITerm $pin] connect [[$peer findITerm $pin] getNet]
+    }
+    link_after [$flop findITerm SI] [[$flop findITerm QN] getNet] $peer
+    lappend ::links "$name after [$peer getName] ([microns $gap] um from its target), clock [[[$peer findITerm CLK] getNet] getName]"
+}
+
+# New flops
+# Each joins a chain behind the flop of its clock nearest to its own cells, if that flop is no
+# synchronizer, and takes the leaf net that clocks that flop and its scan enable net. It is placed
+# near its own cells, so that its data paths stay short and only the leaf net and the scan link
+# reach over. The APB flops lie on chain 0 only, so the new APB registers join it.
+set members [chain_members]
+foreach flop $new_flops {
+    if {![dict exists $targets [$flop getName]]} {
+        error "eco1: register [$flop getName] connects to no placed cell"
+    }
+    set best [nearest_peer $flop $members]
+    if {$best eq ""} {
+        error "eco1: no flop of the clock of [$flop getName] to join"
+    }
+    lassign $best gap peer
+    join_new $flop $peer $gap
+}
+
+# Chain balance
+# The chains end within one flop of each other, as in release 1.0. Until they do, a chain gives a
+# 1.0 flop to one at least two flops shorter, so the spread narrows, and the cheapest such move
+# goes first. A short chain far from the longest one can so take a flop of a near chain, which in
+# turn takes one of the longest. A moved flop comes from behind the donor's last lockup latch, and
+# is neither the first flop there, so that the latch keeps its link, nor the last, which drives
+# scan_out. It goes between two neighbours of the receiving chain. The cost of a move is the
+# length of its new links: the one that joins the flop's old neighbours and its two links in its
+# new place. No synchronizer flop takes part in a changed link, and no cell moves.
+set members [chain_members]
+set lengths [chain_lengths $members]
+
+proc donor_candidates {list} {
+    set first 0
+    for {set index 0} {$index < [llength $list]} {incr index} {
+        if {![is_flop [lindex $list $index]]} {
+            set first [expr {$index + 1}]
+        }
+    }
+    set candidates {}
+    for {set index [expr {$first + 1}]} {$index < [llength $list] - 1} {incr index} {
+        set before [lindex $list [expr {$index - 1}]]
+        set flop [lindex $list $index]
+        set after [lindex $list [expr {$index + 1}]]
+        if {![joinable $before] || ![joinable $flop] || ![joinable $after]} continue
+        lappend candidates [list $before $flop $after [centre $before] [centre $flop] [centre $after]]
+    }
+    return $candidates
+}
+
+# Places between two neighbours of a chain, in squares of the grid by the first neighbour's centre
+set grid [ord::microns_to_dbu 20]
+proc receiver_places {list} {
+    set places [dict create]
+    for {set index 0} {$index < [llength $list] - 1} {incr index} {
+        set peer [lindex $list $index]
+        set next [lindex $list [expr {$index + 1}]]
+        if {![joinable $peer] || ![joinable $next]} continue
+        lassign [centre $peer] x y
+        dict lappend places "[expr {$x / $::grid}] [expr {$y / $::grid}]" [list $peer $next [centre $peer] [centre $next]]
+    }
+    return $places
+}
+
+# The cheapest place of a chain for a flop as {cost peer next}, searched in rings of squares
+# around the flop until a ring's nearest point costs more than the best so far
+proc cheapest_place {places here joined bound} {
+    lassign $here x y
+    set column [expr {$x / $::grid}]
+    set row [expr {$y / $::grid}]
+    set best ""
+    for {set ring 0} {$ring < 200} {incr ring} {
+        set floor [expr {$joined + max(0, $ring - 1) * $::grid}]
+        if {($best ne "" && $floor >= [lindex $best 0]) || ($bound ne "" && $floor >= $bound)} break
+        for {set i [expr {-$ring}]} {$i <= $ring} {incr i} {
+            for {set j [expr {-$ring}]} {$j <= $ring} {incr j} {
+                if {max(abs($i), abs($j)) != $ring} continue
+                set key "[expr {$column + $i}] [expr {$row + $j}]"
+                if {![dict exists $places $key]} continue
+                foreach place [dict get $places $key] {
+                    lassign $place peer next peer_place next_place
+                    set cost [expr {$joined + [distance $peer_place $here] + [distance $here $next_place]}]
+                    if {$best eq "" || $cost < [lindex $best 0]} {
+                        set best [list $cost $peer $next]
+                    }
+                }
+            }
+        }
+    }
+    return $best
+}
+
+while {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    set best ""
+    set place_sets [dict create]
+    for {set donor 0} {$donor < $chain_count} {incr donor} {
+        set receivers {}
+        for {set receiver 0} {$receiver < $chain_count} {incr receiver} {
+            if {[lindex $lengths $donor] - [lindex $lengths $receiver] < 2} continue
+            lappend receivers $receiver
+            if {![dict exists $place_sets $receiver]} {
+                dict set place_sets $receiver [receiver_places [lindex $members $receiver]]
+            }
+        }
+        if {[llength $receivers] == 0} continue
+        foreach candidate [donor_candidates [lindex $members $donor]] {
+            lassign $candidate before flop after before_place here after_place
+            set joined [distance $before_place $after_place]
+            if {$best ne "" && $joined >= [lindex $best 0]} continue
+            foreach receiver $receivers {
+                set place [cheapest_place [dict get $place_sets $receiver] $here $joined \
+                    [expr {$best eq "" ? "" : [lindex $best 0]}]]
+                if {$place eq ""} continue
+                lassign $place cost peer next
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $donor $before $flop $after $receiver $peer $next]
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "eco1: no flop can move to balance chains of $lengths"
+    }
+    lassign $best cost donor before flop after receiver peer next
+    link_after [unlink $flop] [[$flop findITerm QN] getNet] $peer
+    lassign [centre $flop] x y
+    lappend moves [format "%s at (%s, %s) um, chain %d to chain %d, new links %s in place of %s" \
+        [$flop getName] [microns $x] [microns $y] $donor $receiver \
+        [link_list [list $before $after $peer $flop $flop $next]] \
+        [link_list [list $before $flop $flop $after $peer $next]]]
+    lset lengths $donor [expr {[lindex $lengths $donor] - 1}]
+    lset lengths $receiver [expr {[lindex $lengths $receiver] + 1}]
+    set members [chain_members]
 }
 
 # Dead logic
@@ -641,6 +839,9 @@ puts $fp "chain lengths    $lengths_before before, [chain_lengths] after"
 foreach link $links {
     puts $fp "scan link        $link"
 }
+foreach move $moves {
+    puts $fp "scan move        $move"
+}
 foreach inst $new_cells {
     lassign [$inst getLocation] x y
     puts $fp [format "placed           %-40s %-24s %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] \
@@ -650,6 +851,9 @@ close $fp
 puts "eco1: chain lengths $lengths_before before, [chain_lengths] after"
 foreach link $links {
     puts "eco1: $link"
+}
+foreach move $moves {
+    puts "eco1: $move"
 }
 
 # ECO1_ROUTE=place stops here, so that equiv can judge the patch before the route.
