@@ -53,8 +53,8 @@ Chain 1 was the one chain left at 1,228 after the new registers had joined, and 
 from chain 0's core flops. A first version of the step, which moved flops out of chain 0 only and
 straight into a shortest chain, chose on the placed database a move into chain 1 with new links
 of 91.7 and 92.1 um. In this run chain 2 passes one of its own flops on to chain 1 and takes one
-from chain 0 in turn, and every new link is shorter than 2.3 um. The apply step's log and its report ``5_3_eco1.patch.rpt`` list each move
-with the names and lengths of its links.
+from chain 0 in turn, and every new link is shorter than 2.3 um. The apply step's log and its
+report ``5_3_eco1.patch.rpt`` list each move with the names and lengths of its links.
 
 .. list-table::
    :header-rows: 1
