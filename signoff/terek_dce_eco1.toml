@@ -16,6 +16,36 @@ synth = "build/eco1-synth/1_synth.v"
 odb = "$build/6_final.odb"
 gds = "$build/6_final.gds"
 
+# The ECO starts from release 1.0's routed database before fill, which make eco1-layout copies
+# into its folder unchanged.
+[frozen]
+start = "$base/5_3_eco.odb"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    # placement: 1.0 gates of the ID read, the STATUS read and the done-level collection that the patch leaves without a load, and one repair buffer between them
+    "_106699_", "_106702_", "_106705_", "_106706_", "_106707_", "_106708_", "_106709_", "_106719_", "_106720_", "_106721_", "_106722_", "_106831_", "_106832_", "_106833_", "_106834_", "_106835_", "_106836_", "_106860_", "_106862_", "_106863_", "_106864_", "_106865_", "_106866_", "_126447_", "_126448_", "_126449_", "_126450_", "_126451_", "place15846",
+    # clock_tree: the release 1.1 registers, each on the leaf net of the flop that it follows in its scan chain
+    "u_apb.saturated", "u_apb.status_captured_saturated", "u_ctrl.job_saturated", "u_ctrl.status_word[3]", "u_requant.round_high_ones", "u_requant.value_saturated",
+]
+reason = "Release 1.1 ECO: the removed cells are 1.0 logic that the patched netlist no longer uses (ID.REVISION, STATUS read, done levels), and the added flops are the new SATURATED registers, clocked from existing leaf nets with no new clock gate"
+
+# ECO targets
+# Bounds from the trial routes on the 1.0 database (eco1_trial_01 and eco1_trial_02): 92 cells
+# added in both, and 304 and 311 nets routed again. The stage repeats exactly, so the bounds
+# leave room only for a hold repair on the new paths (8 buffers and their nets) and about 5% more
+# nets routed for a different balance of the scan chains.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "nets_rerouted"
+max = 330
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
