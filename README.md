@@ -209,15 +209,31 @@ specification describes one. Release 1.0.1's RTL, scripts and database stay as t
   (`runs/eco1_trial_01.rst`).
 - `signoff/terek_dce_eco1.toml` is its sign-off configuration, with the same locked limits.
 
-Function (CI, `make ci` on `5d30d7d` with an empty HOME: 14 of 14 steps passed): the bench's
-twelve runs pass on the patched RTL, with the new cases folded in. `fillstall` fails on the
-patched RTL without the done-level fix and passes with it.
+Function (CI, `make ci` through `.ci/run` with an empty HOME on `8ca3858`: 14 of 14 steps
+passed): the bench's twelve runs pass on the patched RTL with the new cases folded in (1.95 s of
+simulation), coverage 99.60% of lines and 99.13% of branches, mutants 30 of 30 and 19 of 20 in
+control logic (survivor 100, the spacing after a job, as in release 1.0). `fillstall` fails on
+the patched RTL without the done-level fix (DONE after 1,088 of 1,120 fill beats) and passes
+with it.
 
-Layout (`eco1_trial_01`, a trial on the database of `route_18`): `frozen` (cells added 92,
-removed 29, moved 0, nets routed again 304), `equiv`, `rtl`, `crossings` and every timing check
-passed on scratch configurations, with setup +12.9 ps at SS and hold +3.6 ps at FF. The project's
-scan check failed, because the two new APB flops left chain 0 three flops longer than the
-shortest chain. Release 1.1 is not signed off.
+Layout (`eco1_trial_02`, on the database of `route_18`, `runs/eco1_trial_02.rst`): 92 cells
+added, 29 removed, 0 moved, 311 nets routed again, chains of 1,229 and 1,230 flops after three
+scan links were moved. The route stopped twice on DRT-1231 at untouched scan-enable pins and
+routed clean on the third attempt with those nets stripped too. With the committed configuration
+`frozen` and the three ECO goals pass, and with a scratch copy of it `equiv`, `crossings` and
+every timing check passed, as did the own scan shift check:
+
+| Mode | Corner | Setup WNS 1.0.1 | Setup WNS 1.1 | Hold WNS 1.0.1 | Hold WNS 1.1 |
+|---|---|---|---|---|---|
+| func | SS | +12.8 ps | +12.9 ps | +23.4 ps | +24.5 ps |
+| func | TT | +92.6 ps | +92.7 ps | +12.9 ps | +13.9 ps |
+| func | FF | +133.7 ps | +133.5 ps | +4.2 ps | +3.7 ps |
+| shift | SS | +4,606.7 ps | +4,609.4 ps | +23.4 ps | +24.5 ps |
+| shift | TT | +4,695.7 ps | +4,697.7 ps | +12.9 ps | +13.9 ps |
+| shift | FF | +4,740.8 ps | +4,742.2 ps | +4.2 ps | +3.7 ps |
+
+The worst hold of 1.1 at FF ends at a new flop, `u_requant.round_high_ones/D`. Release 1.1 is
+not signed off: its full sign-off run, views and release run are still to come.
 
 ## Layout of the repository
 
@@ -308,11 +324,13 @@ Open:
   beats are taken. Releases 1.0 and 1.0.1 have this fault, and their bench does not show it.
   Release 1.1 fixes it (`eco/rtl_done_levels.patch`), and its bench run `fillstall` fails
   without the fix.
-- Release 1.1 is not signed off. Open: the scan chains of the layout ECO (chain 0 three flops
-  longer than the shortest, against the own scan check's one), the ECO's own configuration's
-  `[frozen]` table and goals from a trial, its full sign-off with the own checks on the ECO
-  database, its views in a folder of their own with `[[rebuilt]]`, its hand-off SDC files, the
-  integration notes' chain lengths, and its recorded and release runs.
+- Release 1.1 is not signed off. Open: `make eco1-layout` inside `make signoff` and the full
+  sign-off of the ECO database with the own checks (`rtl`, power, IR, grid, DRC, LVS and gatesim
+  were not run on it, nor the own checks other than scan shift), its views in a folder of their
+  own with `[[rebuilt]]`, its hand-off SDC files, the integration notes' chain lengths, the
+  faults of its configuration, and its recorded and release runs. Each layout ECO run loses
+  about 10 minutes to two DRT-1231 stops at untouched scan-enable pins before its third attempt
+  routes.
 - The database after global routing (`5_1_grt.odb`) differs in its bytes between runs whose DEF,
   routing guides, access points, object numbers, logs and every later file are equal; the part
   that differs was not identified.
