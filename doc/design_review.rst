@@ -302,8 +302,10 @@ Figures below come from ``make eco1`` and the sign-off command run with
      - Synthesis of the patched RTL (``make eco1-synth``): 122 clock gates
        as in 1.0, each with the same flops and enables, and the six new
        flops ungated. A plain 4-bit ``status_captured`` gave 123 gates, with
-       the three 1.0 flops behind a new one. ``frozen`` and scan shift on
-       the ECO database are still to come.
+       the three 1.0 flops behind a new one. ``eco1_trial_02``: ``frozen``
+       passes with only the 29 swept cells and the 6 new flops excepted,
+       ``equiv`` proves the netlist, and the scan shift check passes on
+       chains of 1,229 and 1,230 flops.
    * - E3
      - The route repair that the plan builds on moved two 1.0 flops by four
        sites and stripped 42 nets around one marker at a supply via stack,
@@ -312,8 +314,10 @@ Figures below come from ``make eco1`` and the sign-off command run with
      - 1.0 cells are fixed in the ECO's repair, which moves only new cells.
        New flops keep clear of the M8/M9 via stacks. The ``nets_rerouted``
        bound comes from a trial route on the 1.0 database.
-     - ``frozen`` figures ``cells_moved`` and ``nets_rerouted`` against
-       their goals, still to come.
+     - ``eco1_trial_02``: ``cells_moved`` 0 and ``nets_rerouted`` 311
+       (bound 330, from the trials), new flops placed clear of the via
+       stacks under the M9 straps.
+       The recorded run is still to come.
    * - E4
      - An accumulator of -257 with scale 1 and shift 1 gives -128.5, which
        rounds half to even to -128, so the bit must stay clear, while the
@@ -349,7 +353,9 @@ Figures below come from ``make eco1`` and the sign-off command run with
      - minor
      - The ECO and its sign-off run beside 1.0's sign-off, sharing only
        1.0's routed database. The bound is set from a timed trial.
-     - Run time in the run record of 1.1, still to come.
+     - ``make eco1-layout`` took 25 min at 8 threads in
+       ``eco1_trial_02``. The run time of 1.1's release run is still to
+       come.
    * - E7
      - A weight load, or a START refused for BLOCKS = 0, after a clamping
        job could report DONE with SATURATED if the core flag clears only at

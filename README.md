@@ -256,9 +256,10 @@ not signed off: its full sign-off run, views and release run are still to come.
 
 Figures are from run `route_19`, the release run of release 1.0.1 (commit `288b94b`), and the
 runs named. The
-README's test command passed on a clean clone with an empty HOME, 10 steps passed and 0 failed,
-on commit `e06f21f` and through `.ci/run` on `4582ee1` and on `7573c1c`; the commits after it
-change the route stage's repair, which CI does not run, records and documents.
+README's test command passed through `.ci/run` on a clean clone with an empty HOME, 14 steps
+passed and 0 failed, on `8ca3858`. The commits after it change the layout ECO's scripts, which
+CI does not run, the release 1.1 configuration's `[frozen]` table and goals, which CI's checks
+do not read, records and documents.
 
 Closed:
 - SIGNOFF PASS with `--release` on the clean run `route_19` of commit `288b94b`, and with it
