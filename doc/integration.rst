@@ -380,6 +380,13 @@ latch adds no shift cycle: each chain shifts in as many cycles as it has
 flops. The other chains hold core flops only. No chain ends on the first stage of a synchronizer. Capture uses the
 functional clocks with ``scan_en`` low.
 
+Release 1.1 adds six scan flops, 9,836 in all, and its layout ECO moves three
+flops between chains to keep them within one flop of each other. Its chains
+hold 1,230 (chains 0, 3, 4 and 7) and 1,229 flops (chains 1, 2, 5 and 6), so
+chains 0, 3, 4 and 7 are non-inverting and the others inverting, and each
+ends on the same flop as in release 1.0. These figures come from the trial
+``eco1_trial_02``, since release 1.1 has not been signed off yet.
+
 In functional use ``scan_en`` and ``test_mode`` are tied or driven low. After
 test mode both resets are applied before functional use. Outside test mode
 each ``scan_out`` follows the last flop of its chain, so it is unknown until
