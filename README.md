@@ -209,7 +209,7 @@ specification describes one. Release 1.0.1's RTL, scripts and database stay as t
   (`runs/eco1_trial_01.rst`).
 - `signoff/terek_dce_eco1.toml` is its sign-off configuration, with the same locked limits.
 
-Function (CI, `make ci` through `.ci/run` with an empty HOME on `8ca3858`: 14 of 14 steps
+Function (CI, `make ci` through `.ci/run` with an empty HOME on `9687057`: 14 of 14 steps
 passed): the bench's twelve runs pass on the patched RTL with the new cases folded in (1.95 s of
 simulation), coverage 99.60% of lines and 99.13% of branches, mutants 30 of 30 and 19 of 20 in
 control logic (survivor 100, the spacing after a job, as in release 1.0). `fillstall` fails on
@@ -257,9 +257,8 @@ not signed off: its full sign-off run, views and release run are still to come.
 Figures are from run `route_19`, the release run of release 1.0.1 (commit `288b94b`), and the
 runs named. The
 README's test command passed through `.ci/run` on a clean clone with an empty HOME, 14 steps
-passed and 0 failed, on `8ca3858`. The commits after it change the layout ECO's scripts, which
-CI does not run, the release 1.1 configuration's `[frozen]` table and goals, which CI's checks
-do not read, records and documents.
+passed and 0 failed, on `9687057` (and on `8ca3858` before it); the commit after it changes
+only this line.
 
 Closed:
 - SIGNOFF PASS with `--release` on the clean run `route_19` of commit `288b94b`, and with it
