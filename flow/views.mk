@@ -1,6 +1,9 @@
 # Hand-off views from the final database
 
-VIEWS_DIR := $(BUILD_DIR)/views
+# The views of release 1.1 are written from the ECO's folder by the same rules: make views
+# VIEWS_BUILD=$(ECO1_LAYOUT_DIR). BUILD_DIR stays release 1.0's, whose stages build the ECO's start.
+VIEWS_BUILD ?= $(BUILD_DIR)
+VIEWS_DIR := $(VIEWS_BUILD)/views
 VIEWS_STAMPS := $(VIEWS_DIR)/stamps
 VIEWS_LOGS := $(VIEWS_DIR)/logs
 VIEW_CORNERS := ss ff tt
@@ -15,6 +18,9 @@ SDC_VIEWS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
 HANDOFF_SDC_VIEWS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
     $(VIEWS_DIR)/$(DESIGN)_handoff_$(mode)_$(corner).sdc))
 MODEL_SDC := $(VIEWS_DIR)/$(DESIGN)_model.sdc
+# Each view step sees its own build folder; for release 1.0 this is openroad_step itself.
+VIEWS_ENV = BUILD_DIR=$(VIEWS_BUILD) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(THREADS)
+views_step = $(OPENROAD_STEP) $(VIEWS_BUILD) $(1) $(VIEWS_ENV) $(4) -- -no_init -exit -threads $(THREADS) -log $(2) $(3)
 
 .PHONY: views check-views handoff-sdc check-handoff-sdc
 
@@ -22,15 +28,15 @@ views: $(ABSTRACT_VIEWS) $(LIBERTY_VIEWS) $(COPIED_VIEWS) $(SDC_VIEWS) $(HANDOFF
 
 handoff-sdc: $(HANDOFF_SDC_VIEWS)
 
-$(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb
+$(VIEWS_BUILD)/6_final.spef: $(VIEWS_BUILD)/6_final.odb
 
 # Each view is written again when the content of its inputs changes.
-$(VIEWS_STAMPS)/abstract.hash: $(BUILD_DIR)/6_final.odb FORCE
-	@flow/lib/stamp.sh $@ $(BUILD_DIR)/6_final.odb $(VIEW_SCRIPTS)
+$(VIEWS_STAMPS)/abstract.hash: $(VIEWS_BUILD)/6_final.odb FORCE
+	@flow/lib/stamp.sh $@ $(VIEWS_BUILD)/6_final.odb $(VIEW_SCRIPTS)
 
 $(ABSTRACT_VIEWS) &: $(VIEWS_STAMPS)/abstract.hash
 	@mkdir -p $(VIEWS_LOGS)
-	$(call openroad_step,views_abstract,$(VIEWS_LOGS)/abstract.log,$(PNR_DIR)/views.tcl,VIEW=abstract)
+	$(call views_step,views_abstract,$(VIEWS_LOGS)/abstract.log,$(PNR_DIR)/views.tcl,VIEW=abstract)
 
 # The constraints' views are written again when the content of their source or of this file changes.
 $(VIEWS_STAMPS)/model_sdc.hash: FORCE
@@ -56,24 +62,24 @@ VIEW_SIDES := ss:late tt:late ff:early
 view_side = $(patsubst $(1):%,%,$(filter $(1):%,$(VIEW_SIDES)))
 
 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_STAMPS)/$(corner).hash): $(VIEWS_STAMPS)/%.hash: \
-    $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(MODEL_SDC) FORCE
-	@flow/lib/stamp.sh $@ $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(MODEL_SDC) $(VIEW_SCRIPTS) \
+    $(VIEWS_BUILD)/6_final.odb $(VIEWS_BUILD)/6_final.spef $(MODEL_SDC) FORCE
+	@flow/lib/stamp.sh $@ $(VIEWS_BUILD)/6_final.odb $(VIEWS_BUILD)/6_final.spef $(MODEL_SDC) $(VIEW_SCRIPTS) \
 	    SIDE=$(call view_side,$*)
 
 # The second session times the model under a wrapper, which OpenROAD links against the abstract.
 $(LIBERTY_VIEWS): $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_STAMPS)/%.hash $(VIEWS_DIR)/$(DESIGN).lef
 	@mkdir -p $(VIEWS_LOGS)
-	$(call openroad_step,views_$*,$(VIEWS_LOGS)/$*.log,$(PNR_DIR)/views.tcl,VIEW=$* VIEW_SIDE=$(call view_side,$*))
-	$(call openroad_step,views_$*_drivers,$(VIEWS_LOGS)/$*_drivers.log,$(PNR_DIR)/views.tcl,VIEW=$* VIEW_STEP=drivers)
+	$(call views_step,views_$*,$(VIEWS_LOGS)/$*.log,$(PNR_DIR)/views.tcl,VIEW=$* VIEW_SIDE=$(call view_side,$*))
+	$(call views_step,views_$*_drivers,$(VIEWS_LOGS)/$*_drivers.log,$(PNR_DIR)/views.tcl,VIEW=$* VIEW_STEP=drivers)
 
 # Layout, parasitics and constraints as they are
 $(foreach kind,$(VIEW_COPIES),$(VIEWS_STAMPS)/$(kind).hash): $(VIEWS_STAMPS)/%.hash: \
-    $(BUILD_DIR)/6_final.% FORCE
-	@flow/lib/stamp.sh $@ $(BUILD_DIR)/6_final.$*
+    $(VIEWS_BUILD)/6_final.% FORCE
+	@flow/lib/stamp.sh $@ $(VIEWS_BUILD)/6_final.$*
 
 $(COPIED_VIEWS): $(VIEWS_DIR)/$(DESIGN).%: $(VIEWS_STAMPS)/%.hash
 	@mkdir -p $(@D)
-	cp $(BUILD_DIR)/6_final.$* $@
+	cp $(VIEWS_BUILD)/6_final.$* $@
 
 $(SDC_VIEWS): $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_STAMPS)/sdc_%.hash
 	@mkdir -p $(@D)
@@ -87,19 +93,19 @@ handoff_mode = $(word 1,$(subst _, ,$(1)))
 handoff_corner = $(word 2,$(subst _, ,$(1)))
 
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_STAMPS)/handoff_$(mode)_$(corner).hash)): \
-    $(VIEWS_STAMPS)/handoff_%.hash: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef FORCE
-	@flow/lib/stamp.sh $@ $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef \
+    $(VIEWS_STAMPS)/handoff_%.hash: $(VIEWS_BUILD)/6_final.odb $(VIEWS_BUILD)/6_final.spef FORCE
+	@flow/lib/stamp.sh $@ $(VIEWS_BUILD)/6_final.odb $(VIEWS_BUILD)/6_final.spef \
 	    constraints/$(call handoff_mode,$*).sdc $(PNR_DIR)/setup.tcl $(PNR_DIR)/handoff_sdc.tcl $(FLOW_LIBRARY) \
 	    CORNER=$(call handoff_corner,$*)
 
 $(HANDOFF_SDC_VIEWS): $(VIEWS_DIR)/$(DESIGN)_handoff_%.sdc: $(VIEWS_STAMPS)/handoff_%.hash
 	@mkdir -p $(VIEWS_LOGS)
-	$(call openroad_step,views_handoff_$*,$(VIEWS_LOGS)/handoff_$*.log,$(PNR_DIR)/handoff_sdc.tcl,\
+	$(call views_step,views_handoff_$*,$(VIEWS_LOGS)/handoff_$*.log,$(PNR_DIR)/handoff_sdc.tcl,\
 	    HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*))
 
 # Hand-off SDC in OpenSTA on the final netlist against the implementation's constraints
 check-handoff-sdc: $(HANDOFF_SDC_VIEWS)
-	BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) COMPARE_DIR=$(BUILD_DIR)/compare_handoff_sdc \
+	BUILD_DIR=$(VIEWS_BUILD) THREADS=$(THREADS) COMPARE_DIR=$(VIEWS_BUILD)/compare_handoff_sdc \
 	    scripts/compare_handoff_sdc.sh $(VIEWS_DIR)
 
 # Views committed for chip integration in views/, which sign-off holds to the ones just built
@@ -109,9 +115,13 @@ HANDOFF_VIEWS := $(VIEWS_DIR)/$(DESIGN).lef $(LIBERTY_VIEWS) $(SDC_VIEWS) $(HAND
 
 .PHONY: handoff-views view-checksums
 
+# Release 1.1's are committed in views_eco1/ (make handoff-views VIEWS_BUILD=$(ECO1_LAYOUT_DIR)
+# HANDOFF_FOLDER=views_eco1), held by signoff/terek_dce_eco1.toml.
+HANDOFF_FOLDER ?= views
+
 handoff-views: $(HANDOFF_VIEWS)
-	@mkdir -p views
-	cp $(HANDOFF_VIEWS) views/
+	@mkdir -p $(HANDOFF_FOLDER)
+	cp $(HANDOFF_VIEWS) $(HANDOFF_FOLDER)/
 
 view-checksums: views
 	cd $(VIEWS_DIR) && sha256sum $(DESIGN).v $(DESIGN)_power.v $(DESIGN).gds $(DESIGN).spef $(DESIGN).def \
@@ -119,5 +129,5 @@ view-checksums: views
 
 # Models against flat timing of the routed block
 check-views: $(LIBERTY_VIEWS) $(VIEWS_DIR)/$(DESIGN).lef
-	BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) VIEW_SIDES="$(VIEW_SIDES)" COMPARE_DIR=$(BUILD_DIR)/compare \
+	BUILD_DIR=$(VIEWS_BUILD) THREADS=$(THREADS) VIEW_SIDES="$(VIEW_SIDES)" COMPARE_DIR=$(VIEWS_BUILD)/compare \
 	    scripts/compare_models.sh $(VIEWS_DIR)
