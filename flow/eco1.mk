@@ -3,7 +3,9 @@
 ECO1_DIR := build/eco1
 ECO1_STAMPS := $(ECO1_DIR)/stamps
 ECO1_SYNTH_DIR := build/eco1-synth
-ECO1_FOLDERS := rtl sim model tb tests
+# scripts and constraints come along so that the own checks that read the RTL or the bench (latency,
+# four-state, power ratios) run in the copy on the patched sources.
+ECO1_FOLDERS := rtl sim model tb tests scripts constraints
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO1_SOURCES := $(shell find $(ECO1_FOLDERS) -name __pycache__ -prune -o -type f ! -name '*.pyc' -print | LC_ALL=C sort)
 
