@@ -16,6 +16,34 @@ synth = "build/eco1-synth/1_synth.v"
 odb = "$build/6_final.odb"
 gds = "$build/6_final.gds"
 
+# Release 1.1's hand-off views, committed in views_eco1/ (make handoff-views
+# VIEWS_BUILD=build/terek_dce_eco1 HANDOFF_FOLDER=views_eco1), against the ones make views has just
+# built from the ECO's database
+[[rebuilt]]
+committed = "views_eco1/terek_dce.lef"
+built = "$build/views/terek_dce.lef"
+
+[[rebuilt]]
+committed = "views_eco1/terek_dce_*.lib"
+built = "$build/views/terek_dce_*.lib"
+
+[[rebuilt]]
+committed = "views_eco1/terek_dce_func.sdc"
+built = "$build/views/terek_dce_func.sdc"
+
+[[rebuilt]]
+committed = "views_eco1/terek_dce_shift.sdc"
+built = "$build/views/terek_dce_shift.sdc"
+
+# Plain hand-off SDC of each mode at SS, TT and FF
+[[rebuilt]]
+committed = "views_eco1/terek_dce_handoff_func_*.sdc"
+built = "$build/views/terek_dce_handoff_func_*.sdc"
+
+[[rebuilt]]
+committed = "views_eco1/terek_dce_handoff_shift_*.sdc"
+built = "$build/views/terek_dce_handoff_shift_*.sdc"
+
 # The ECO starts from release 1.0's routed database before fill, which make eco1-layout copies
 # into its folder unchanged.
 [frozen]
@@ -145,3 +173,84 @@ reason = "No register has a bit 31 that can be set, and ID reads 0 there, so the
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# Own checks, each with a fault that it must catch, on the ECO's sources and database
+# Every fault is planted in a copy of the project. The RTL faults go through make eco1, which copies
+# the sources and applies the ECO's patches after them; a fault with release = true damages the
+# ECO's routed database (6_final.odb), so it runs only with --release.
+
+[[fault]]
+name = "latency_extra_stages"
+patch = "signoff/faults/latency_extra_stages.patch"
+build = "make eco1"
+command = "build/eco1/tests/latency/run_latency.sh 15"
+says = "16 cycles is over the limit of 15"
+
+[[fault]]
+name = "four_state_fill_ready"
+patch = "signoff/faults/four_state_fill_ready.patch"
+build = "make eco1-synth"
+command = "build/eco1/scripts/four_state.sh build/eco1-synth/1_synth.v"
+says = "four_state: FAIL: rtl fail, netlist fail"
+needs = ["build/eco1-synth/1_synth.v"]
+
+[[fault]]
+name = "slvt_swap"
+build = "env FAULT_NETLIST=build/eco1-synth/1_synth.v signoff/faults/slvt_swap.sh"
+command = "tclsh scripts/slvt_share.tcl build/eco1-synth/1_synth.v"
+says = "is over 28%"
+needs = ["build/eco1-synth/1_synth.v"]
+
+# The ECO keeps release 1.0's floorplan, and the floorplan check reads both databases with the
+# same script; this fault plants release 1.0's floorplan fault and checks the floorplan it builds.
+[[fault]]
+name = "floorplan_im2col_beside_weight"
+patch = "signoff/faults/floorplan_im2col_beside_weight.patch"
+build = "make floorplan THREADS=4"
+command = "make check-floorplan CHECK_ODB=build/terek_dce/2_floorplan.odb THREADS=4"
+says = "FAIL  weight and im2col buffers"
+needs = ["build/terek_dce/1_synth.v", "build/terek_dce/1_swap.odb", "build/terek_dce/1_scan.v", "build/terek_dce/2_floorplan.odb"]
+
+# The clock report and the scan and power checks are called as scripts/signoff_all.sh calls them,
+# not through make, because make would rebuild a missing stage of the copy's flow.
+[[fault]]
+name = "scan_enable_tied_low"
+build = "env FAULT_BUILD=build/terek_dce_eco1 openroad -no_init -no_splash -exit signoff/faults/scan_enable_tied_low.tcl"
+command = "scripts/scan_shift.sh build/terek_dce_eco1/6_final.odb"
+says = "scan shift mismatch"
+needs = ["build/terek_dce_eco1/6_final.odb"]
+release = true
+
+[[fault]]
+name = "clock_branch_delay"
+build = "env FAULT_BUILD=build/terek_dce_eco1 openroad -no_init -no_splash -exit signoff/faults/clock_branch_delay.tcl"
+command = "env BUILD_DIR=build/terek_dce_eco1 CLOCK_ODB=build/terek_dce_eco1/6_final.odb openroad -no_init -exit -threads 4 scripts/clock_report.tcl"
+says = "clock_report: FAIL"
+needs = ["build/terek_dce_eco1/6_final.odb"]
+release = true
+
+[[fault]]
+name = "interp_gates_on"
+build = "env FAULT_BUILD=build/terek_dce_eco1 openroad -no_init -no_splash -exit -threads 4 signoff/faults/interp_gates_on.tcl"
+command = "env THREADS=8 build/eco1/scripts/power_ratios.sh build/terek_dce_eco1/6_final.odb"
+# the idle row of the ratio table
+says = "15%    FAIL"
+# The gate-level bench that make signoff built at 8 threads in the patched copy serves the clean
+# copy, whose netlist is the same; the planted copy builds its own.
+needs = ["build/terek_dce_eco1/6_final.odb", "build/terek_dce_eco1/6_final.spef", "build/eco1/build/power-routed/obj/power_bench", "build/eco1/build/power-routed/obj/stamp"]
+release = true
+
+[[fault]]
+name = "crossing_merged_busy"
+build = "signoff/faults/eco1_crossing_merged_busy.sh"
+command = "python3 scripts/crossing_flops.py signoff/terek_dce_eco1.toml build/eco1-synth/1_synth.v"
+says = "crossing_flops: FAIL"
+needs = ["build/eco1-synth/1_synth.v"]
+
+[[fault]]
+name = "model_ff_late"
+build = "env FAULT_BUILD=build/terek_dce_eco1 FAULT_SCAN_NETLIST=build/terek_dce/1_scan.v signoff/faults/model_ff_late.sh"
+command = "env BUILD_DIR=build/terek_dce_eco1 THREADS=4 scripts/compare_models.sh build/terek_dce_eco1/views ff"
+says = "compare_models: FAIL"
+needs = ["build/terek_dce_eco1/6_final.odb", "build/terek_dce_eco1/6_final.spef", "build/terek_dce/1_scan.v", "build/terek_dce_eco1/views/terek_dce.lef", "build/terek_dce_eco1/views/terek_dce_model.sdc", "build/terek_dce_eco1/views/terek_dce_ff.lib"]
+release = true

@@ -3,7 +3,8 @@
 # (u_ctrl.reset_port_n) and every sink of its net. It adds about 60 ps at SS, so that leaf's port
 # registers lag the others by more than 5% of the period.
 
-set database build/terek_dce/6_final.odb
+# FAULT_BUILD names another build folder, such as release 1.1's ECO folder.
+set database [expr {[info exists ::env(FAULT_BUILD)] ? $::env(FAULT_BUILD) : "build/terek_dce"}]/6_final.odb
 read_db $database
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]

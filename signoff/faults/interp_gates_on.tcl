@@ -4,7 +4,8 @@
 # pipeline ignores, so the function is unchanged and only the power rises. The parasitics are
 # extracted again, as the finishing stage does, so that the SPEF matches the changed nets.
 
-set database build/terek_dce/6_final.odb
+# FAULT_BUILD names another build folder, such as release 1.1's ECO folder.
+set database [expr {[info exists ::env(FAULT_BUILD)] ? $::env(FAULT_BUILD) : "build/terek_dce"}]/6_final.odb
 read_db $database
 set block [ord::get_db_block]
 

@@ -5,12 +5,14 @@
 # earliest and passes where the flat block would miss. The model comparison must find it optimistic.
 set -euo pipefail
 
-build=build/terek_dce
-for file in "$build/6_final.odb" "$build/6_final.spef" "$build/1_scan.v" "$build/views/terek_dce.lef" \
+# FAULT_BUILD names another build folder, such as release 1.1's ECO folder.
+build=${FAULT_BUILD:-build/terek_dce}
+scan_netlist=${FAULT_SCAN_NETLIST:-$build/1_scan.v}
+for file in "$build/6_final.odb" "$build/6_final.spef" "$scan_netlist" "$build/views/terek_dce.lef" \
         "$build/views/terek_dce_model.sdc"; do
     [ -f "$file" ] || { echo "model_ff_late: $file not found" >&2; exit 1; }
 done
-export BUILD_DIR=$build NETLIST=$build/1_scan.v FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc
+export BUILD_DIR=$build NETLIST=$scan_netlist FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc
 export THREADS=4
 VIEW=ff VIEW_SIDE=late openroad -no_init -exit -threads 4 flow/terek_dce/views.tcl > model_ff_late.log 2>&1 \
     || { tail -20 model_ff_late.log >&2; exit 1; }

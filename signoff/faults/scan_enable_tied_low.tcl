@@ -3,7 +3,8 @@
 # that flop loads its functional input and the chain through it breaks. The chain itself is still
 # stitched, so only the shift simulation can see it.
 
-set database build/terek_dce/6_final.odb
+# FAULT_BUILD names another build folder, such as release 1.1's ECO folder.
+set database [expr {[info exists ::env(FAULT_BUILD)] ? $::env(FAULT_BUILD) : "build/terek_dce"}]/6_final.odb
 read_db $database
 set block [ord::get_db_block]
 

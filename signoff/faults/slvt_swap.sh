@@ -4,7 +4,8 @@
 # 33% of the cells.
 set -euo pipefail
 
-netlist=build/terek_dce/1_synth.v
+# FAULT_NETLIST names another netlist, such as release 1.1's patched synthesis.
+netlist=${FAULT_NETLIST:-build/terek_dce/1_synth.v}
 before=$(grep -cE '^\s*(DFFHQNx1|INVx1)_ASAP7_75t_R ' "$netlist" || true)
 if [ "$before" -eq 0 ]; then
     echo "slvt_swap: no RVT DFFHQNx1 or INVx1 in $netlist" >&2
