@@ -37,11 +37,14 @@ step eco1 make eco1
 step eco1_model python3 build/eco1/model/test_model.py
 step eco1_lint make eco1-lint
 step eco1_function signoff run signoff/terek_dce_eco1.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-eco1-function
+step eco1_latency build/eco1/tests/latency/run_latency.sh 15
 
 # Flow through global placement
 step synthesis make synth THREADS="$threads"
 step slvt tclsh scripts/slvt_share.tcl build/terek_dce/1_synth.v
 step crossing_flops python3 scripts/crossing_flops.py signoff/terek_dce.toml build/terek_dce/1_synth.v
+step eco1_synthesis make eco1-synth THREADS="$threads"
+step eco1_crossing_flops python3 scripts/crossing_flops.py signoff/terek_dce_eco1.toml build/eco1-synth/1_synth.v
 step placement make global_place THREADS="$threads"
 step floorplan_targets make check-floorplan THREADS="$threads"
 step signoff_early signoff run signoff/terek_dce.toml --early build/terek_dce/3_1_gpl.odb -j "$threads"
