@@ -42,8 +42,10 @@ FLOW_KINDS = [
     ("scan stitch", re.compile(r"^scan_(lockup_latch|out_buffer)_\d+$")),
 ]
 
-# Yosys names the logic it maps _123456_, and a copy made by the flow gets a second number.
-ANONYMOUS = re.compile(r"^_\d+_(_\d+)?$")
+# Yosys names the logic it maps _123456_, and a copy made by the flow gets a second number. The
+# release 1.1 ECO names the gates that it copies from the patched netlist eco1_cell_N; like Yosys's,
+# they take the unit of the logic that they connect to.
+ANONYMOUS = re.compile(r"^(_\d+_(_\d+)?|eco1_cell_\d+)$")
 
 
 def master_kind(master):

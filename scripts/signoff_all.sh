@@ -46,6 +46,31 @@ step() {
     tail -3 "$log_dir/$name.log" | sed 's/^/    /'
 }
 
+# A step in the background, and its result once it ends
+background_step() {
+    local name=$1
+    shift
+    echo "signoff: $name (in the background): $*"
+    "$@" > "$log_dir/$name.log" 2>&1 &
+    background_pids[$name]=$!
+    background_started[$name]=$SECONDS
+}
+
+collect() {
+    local name=$1
+    if wait "${background_pids[$name]}"; then
+        passed=$((passed + 1))
+        echo "signoff: $name passed ($((SECONDS - ${background_started[$name]})) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "signoff: $name FAILED ($((SECONDS - ${background_started[$name]})) s); last lines of $log_dir/$name.log:"
+        tail -25 "$log_dir/$name.log"
+    fi
+    tail -3 "$log_dir/$name.log" | sed 's/^/    /'
+}
+declare -A background_pids background_started
+
 for file in "$synth_netlist" "$build/6_final.odb" "$build/6_final.v" "$build/6_final.spef" "$build/6_final.gds" \
         "$config" "$source_dir/rtl/files.f" "$source_dir/scripts/four_state.sh"; do
     if [ ! -f "$file" ]; then
@@ -70,6 +95,9 @@ env -u BUILD_DIR -u BASE_DIR -u CONFIG -u SYNTH_NETLIST -u SOURCE_DIR -u FLOORPL
 command_pid=$!
 
 # Own checks
+# The power ratios' gate-level runs take longest, so they run beside the others and are collected
+# last; they write only into their own folder.
+background_step power_ratios env THREADS="$threads" "$source_dir/scripts/power_ratios.sh" "$root/$build/6_final.odb"
 step latency "$source_dir/tests/latency/run_latency.sh" 15
 step slvt_synthesis tclsh scripts/slvt_share.tcl "$synth_netlist"
 step crossing_flops python3 scripts/crossing_flops.py "$config" "$synth_netlist"
@@ -80,9 +108,9 @@ step clock_tree env BUILD_DIR="$build" CLOCK_ODB="$build/6_final.odb" \
     openroad -no_init -exit -threads "$threads" scripts/clock_report.tcl
 step scan_shift env SCAN_SHIFT_DIR="$build/scan_shift" scripts/scan_shift.sh "$build/6_final.odb"
 step four_state "$source_dir/scripts/four_state.sh" "$root/$build/6_final.v"
-step power_ratios env THREADS="$threads" "$source_dir/scripts/power_ratios.sh" "$root/$build/6_final.odb"
 step timing_models env BUILD_DIR="$build" THREADS="$threads" scripts/compare_models.sh "$build/views"
 step cell_plan python3 scripts/cell_plan.py "$build/6_final.v" --def "$build/6_final.def" --csv "$build/cell_plan.csv"
+collect power_ratios
 
 if wait "$command_pid"; then
     passed=$((passed + 1))
