@@ -23,6 +23,38 @@ proc words {line} {
     return [regexp -all -inline {\S+} $line]
 }
 
+# Wire shapes of a net, as "LAYER XMIN YMIN XMAX YMAX", vias left out
+proc wire_boxes {net} {
+    set boxes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $boxes
+    }
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+        while {[$itr getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} continue
+            lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $boxes
+}
+
+# Clock nets and their wiring, one line a net: the apply step writes it before the route, and the
+# last step names the clock nets whose wiring the route changed.
+proc clock_wiring {} {
+    set lines {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        lappend lines "[$net getName] [lsort [wire_boxes $net]]"
+    }
+    return [lsort $lines]
+}
+
 # Last step: the last attempt's database, checked and written as the one that finish.tcl reads
 if {$mode eq "end"} {
     set last $::env(ECO1_LAST)
@@ -35,6 +67,19 @@ if {$mode eq "end"} {
     }
     check_routed
     puts "eco1: attempt $last routed with no marker"
+    set block [ord::get_db_block]
+    set fp [open $build_dir/eco1_clock_wiring.txt]
+    set before [split [string trimright [read $fp] "\n"] "\n"]
+    close $fp
+    set changed {}
+    foreach line [clock_wiring] {
+        if {$line ni $before} {
+            lappend changed [lindex [words $line] 0]
+        }
+    }
+    set leaves [lsearch -all -inline -glob $changed clknet_leaf_*]
+    set others [lsearch -all -inline -not -glob $changed clknet_leaf_*]
+    puts "eco1: clock nets whose wiring changed: [llength $leaves] leaf nets ([join $leaves { }]), [llength $others] others ([join $others { }])"
     stage_end 5_3_eco
     exit
 }
@@ -736,6 +781,29 @@ if {[llength $stacks] == 0} {
     error "eco1: no M9 straps found"
 }
 
+# New cells also keep clear of the clock tree's wires on M1 to M3 other than its leaf nets, so
+# that the router need not move a trunk or a delay net of the tree to reach them: in
+# eco1_trial_02 an inverter placed under delaynet_49_clk's M3 wire made the router move that
+# wire, and most clk registers arrived about 2 ps later. The leaf nets that new flops join are
+# routed again in any case.
+set clock_clearance [ord::microns_to_dbu 0.25]
+set clock_spans [dict create]
+set clock_wires 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match clknet_leaf_* [$net getName]]} continue
+    foreach box [wire_boxes $net] {
+        lassign $box layer x_min y_min x_max y_max
+        if {$layer ni {M1 M2 M3}} continue
+        set first [expr {($y_min - $first_row_y) / $row_height}]
+        set last [expr {($y_max - $first_row_y) / $row_height}]
+        for {set index [expr {max($first, 0)}]} {$index <= $last && $index < $row_lines} {incr index} {
+            dict lappend clock_spans $index [list [expr {$x_min - $clock_clearance}] [expr {$x_max + $clock_clearance}]]
+        }
+        incr clock_wires
+    }
+}
+puts "eco1: new cells keep clear of $clock_wires wire shapes of the clock tree on M1 to M3"
+
 # The free place nearest the target: for each row by distance, the gaps between the cells in it
 proc place_free {inst target clear} {
     lassign $target target_x target_y
@@ -749,6 +817,9 @@ proc place_free {inst target clear} {
         foreach index [lsort -unique [list [expr {$middle - $offset}] [expr {$middle + $offset}]]] {
             if {$index < 0 || $index >= $count || ![dict exists $::rows_at $index]} continue
             set spans [expr {[dict exists $::occupied $index] ? [dict get $::occupied $index] : {}}]
+            if {[dict exists $::clock_spans $index]} {
+                lappend spans {*}[dict get $::clock_spans $index]
+            }
             if {$clear} {
                 lappend spans {*}$::stacks
             }
@@ -861,6 +932,11 @@ if {$mode eq "place"} {
     write_db $build_dir/5_3_eco1_place.odb
     exit
 }
+
+# Clock wiring before the route, which the last step compares with
+set fp [open $build_dir/eco1_clock_wiring.txt w]
+puts $fp [join [clock_wiring] "\n"]
+close $fp
 
 # Routing
 # Nets of the pins that the router could not reach in an earlier attempt (DRT-1231, listed by
