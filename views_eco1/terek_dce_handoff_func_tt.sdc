@@ -35,45 +35,45 @@ set_load 5 [all_outputs]
 # The reference registers at TT, nearest that mean, are listed below. Each input delay is
 # its budget plus the register's clock arrival and each output delay its budget minus that arrival,
 # with the late arrival in -max delays and the early arrival in -min delays.
-#   clk       u_array.g_row[2].g_column[2].u_pe.accumulator[12]/CLK, late 251.657 ps, early 214.855 ps
-#   apb_pclk  u_apb.cfg_scale[350]/CLK, late 257.406 ps, early 225.996 ps
+#   clk       u_array.g_row[5].g_column[1].u_pe.accumulator[25]/CLK, late 251.848 ps, early 214.669 ps
+#   apb_pclk  u_apb.cfg_scale[354]/CLK, late 257.306 ps, early 225.877 ps
 
 # Fill stream
-set_input_delay -clock clk -max 714.657 [get_ports {fill_valid fill_data[*]}]
-set_input_delay -clock clk -min 214.855 [get_ports {fill_valid fill_data[*]}]
-set_output_delay -clock clk -max 127.343 [get_ports fill_ready]
-set_output_delay -clock clk -min -214.855 [get_ports fill_ready]
+set_input_delay -clock clk -max 714.848 [get_ports {fill_valid fill_data[*]}]
+set_input_delay -clock clk -min 214.669 [get_ports {fill_valid fill_data[*]}]
+set_output_delay -clock clk -max 127.152 [get_ports fill_ready]
+set_output_delay -clock clk -min -214.669 [get_ports fill_ready]
 
 # Offset stream
-set_input_delay -clock clk -max 588.657 [get_ports {offs_valid offs_data[*]}]
-set_input_delay -clock clk -min 214.855 [get_ports {offs_valid offs_data[*]}]
-set_output_delay -clock clk -max 127.343 [get_ports offs_ready]
-set_output_delay -clock clk -min -214.855 [get_ports offs_ready]
+set_input_delay -clock clk -max 588.848 [get_ports {offs_valid offs_data[*]}]
+set_input_delay -clock clk -min 214.669 [get_ports {offs_valid offs_data[*]}]
+set_output_delay -clock clk -max 127.152 [get_ports offs_ready]
+set_output_delay -clock clk -min -214.669 [get_ports offs_ready]
 
 # Output stream
-set_input_delay -clock clk -max 714.657 [get_ports out_ready]
-set_input_delay -clock clk -min 214.855 [get_ports out_ready]
-set_output_delay -clock clk -max 127.343 [get_ports {out_valid out_data[*]}]
-set_output_delay -clock clk -min -214.855 [get_ports {out_valid out_data[*]}]
+set_input_delay -clock clk -max 714.848 [get_ports out_ready]
+set_input_delay -clock clk -min 214.669 [get_ports out_ready]
+set_output_delay -clock clk -max 127.152 [get_ports {out_valid out_data[*]}]
+set_output_delay -clock clk -min -214.669 [get_ports {out_valid out_data[*]}]
 
 # Core reset
-set_input_delay -clock clk -max 714.657 [get_ports rst_n]
-set_input_delay -clock clk -min 214.855 [get_ports rst_n]
+set_input_delay -clock clk -max 714.848 [get_ports rst_n]
+set_input_delay -clock clk -min 214.669 [get_ports rst_n]
 
 # Scan data
 # Chain 0 starts on the APB flops, so its input is timed to apb_pclk.
-set_input_delay -clock clk -max 714.657 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk -min 214.855 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock apb_pclk -max 720.406 [get_ports {scan_in[0]}]
-set_input_delay -clock apb_pclk -min 225.996 [get_ports {scan_in[0]}]
-set_output_delay -clock clk -max 127.343 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -214.855 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max 714.848 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk -min 214.669 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock apb_pclk -max 720.306 [get_ports {scan_in[0]}]
+set_input_delay -clock apb_pclk -min 225.877 [get_ports {scan_in[0]}]
+set_output_delay -clock clk -max 127.152 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -214.669 [get_ports {scan_out[*]}]
 
 # APB and interrupt
-set_input_delay -clock apb_pclk -max 2757.406 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay -clock apb_pclk -min 225.996 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_output_delay -clock apb_pclk -max 2242.594 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
-set_output_delay -clock apb_pclk -min -225.996 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_input_delay -clock apb_pclk -max 2757.306 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay -clock apb_pclk -min 225.877 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay -clock apb_pclk -max 2242.694 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_output_delay -clock apb_pclk -min -225.877 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
 
 # Clock domain crossings
 # Every path between clk and apb_pclk ends on a two-flop synchronizer or on held data that a synchronized

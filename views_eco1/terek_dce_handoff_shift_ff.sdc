@@ -34,17 +34,17 @@ set_load 5 [all_outputs]
 # The reference registers at FF, nearest that mean, are listed below. Each input delay is
 # its budget plus the register's clock arrival and each output delay its budget minus that arrival,
 # with the late arrival in -max delays and the early arrival in -min delays.
-#   clk       u_interp.g_slot[1].neighbor_pixel[77]/CLK, late 201.332 ps, early 173.128 ps
-#   apb_pclk  u_apb.cfg_scale[338]/CLK, late 203.567 ps, early 179.306 ps
+#   clk       u_array.g_row[0].g_column[1].u_pe.drain_sum[25]/CLK, late 201.220 ps, early 173.237 ps
+#   apb_pclk  u_apb.cfg_scale[338]/CLK, late 203.427 ps, early 179.182 ps
 
 # Core clock ports
-set_input_delay -clock clk -max 3201.332 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_in[*]}]
-set_input_delay -clock clk -min 173.128 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_in[*]}]
-set_output_delay -clock clk -max 2798.668 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
-set_output_delay -clock clk -min -173.128 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
+set_input_delay -clock clk -max 3201.220 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_in[*]}]
+set_input_delay -clock clk -min 173.237 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_in[*]}]
+set_output_delay -clock clk -max 2798.780 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
+set_output_delay -clock clk -min -173.237 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
 
 # APB and interrupt
-set_input_delay -clock apb_pclk -max 3203.567 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay -clock apb_pclk -min 179.306 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_output_delay -clock apb_pclk -max 2796.433 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
-set_output_delay -clock apb_pclk -min -179.306 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_input_delay -clock apb_pclk -max 3203.427 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay -clock apb_pclk -min 179.182 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay -clock apb_pclk -max 2796.573 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_output_delay -clock apb_pclk -min -179.182 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
