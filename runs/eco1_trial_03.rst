@@ -122,16 +122,25 @@ A weakness that this run showed
 ===============================
 
 The sign-off command's mean ``clk`` arrival at SS is 315.99 ps on the ECO database against
-312.97 ps on release 1.0.1's. A comparison of the two final DEFs found the wiring of 6 of the
-1,507 clock nets changed: the five leaf nets that the new flops join, and ``delaynet_49_clk``,
-a net of the ``clk`` tree's delay chain that the patch does not touch. An inverter of the
-patch (``eco1_cell_12``) was placed under that net's M3 wire, and the router took the wire up
-to M4 and M5 around it. Timed alone at SS without derates, 8,207 of the 9,118 ``clk``
-registers common to both databases then arrive later, by 1.6 ps on average and 2.9 ps at most.
-The worst slacks moved by at most 1.1 ps (both ends of most paths move together), and ``frozen``'s
-``clock_tree``, which holds the tree's cells and connections, passed. The port budgets of
-release 1.1 would count from that later mean. ``eco1_trial_04`` keeps new cells off the clock
-tree's wires.
+312.97 ps on release 1.0.1's. Timed alone at SS without derates (a scratch OpenROAD session on
+each final database and its SPEF), 8,207 of the 9,118 ``clk`` registers common to both arrive
+later, most by 1.79 ps. Two things differ in the clock network:
+
+- The wiring of 6 of the 1,507 clock nets changed (a comparison of the two final DEFs): the five
+  leaf nets that the new flops join, and ``delaynet_49_clk``, a net of the ``clk`` tree's delay
+  chain that the patch does not touch. An inverter of the patch (``eco1_cell_12``) was placed
+  under that net's M3 wire, and the router took the wire up to M4 and M5 around it.
+- The ``clk`` port net, which runs on M5 from the pin on the south edge to the root buffer
+  ``clkbuf_0_clk`` about 63 um in, carries 1.29 fF of coupling to the new net ``eco1_net_89``
+  (from ``eco1_cell_83`` to ``eco1_cell_82``), whose 11.9 um M5 segment the router laid on the
+  next track. The net's capacitance rises from 9.30 to 10.30 fF, and the root buffer's delay
+  from 25.87 to 27.66 ps, which every register behind ``clkbuf_0_clk`` follows. This, not the
+  delay net, is most of the shift (``eco1_trial_04``, which keeps the delay net, shows the same).
+
+The worst slacks moved by at most 1.1 ps (both ends of most paths move together), and
+``frozen``'s ``clock_tree``, which holds the tree's cells and connections, passed. The port
+budgets of release 1.1 count from the later mean, so its hand-off SDC files differ from 1.0.1's
+in every port delay.
 
 What else went wrong
 ====================

@@ -29,3 +29,5 @@ route_18,288b94b (clean; Intel Xeon model 106; sign-off --record rerun on its bu
 route_19,288b94b (clean; Intel Xeon model 106; other environment and folders; sign-off --release rerun on its build),3,6_final,12.8,0.0,4.2,0,0,78931,55.95,32886.9,route_18.rst
 eco1_trial_01,ad778b0 (make eco1-layout on 1.0's 5_3_eco.odb),3,6_final,12.9,0.0,3.6,,0,78994,55.97,32886.9,eco1_trial_01.rst
 eco1_trial_02,5ead0bb (make eco1-layout on 1.0's 5_3_eco.odb; chains balanced),3,6_final,12.9,0.0,3.7,,0,78994,55.97,32886.9,eco1_trial_02.rst
+eco1_trial_03,15e3096 (make signoff-eco1 --release on eco1_trial_02's database; trial),3,6_final,12.9,0.0,3.7,,0,78994,55.97,32886.9,eco1_trial_03.rst
+eco1_trial_04,ca121aa (make eco1-layout with new cells off the clock wires; repeated byte for byte; make signoff-eco1 --release; trial),3,6_final,12.9,0.0,3.9,,0,78994,55.97,32886.9,eco1_trial_04.rst
