@@ -284,8 +284,12 @@ Figures below come from ``make eco1`` and the sign-off command run with
      - A full recorded run of the ECO build comes first, with its rows and
        views committed. The release run follows without ``--record``, which
        needs an ECO stage that repeats exactly.
-     - The recorded run and the release run of 1.1. Neither has been run
-       yet.
+     - ``eco1_trial_03`` and ``eco1_trial_04``: ``make signoff-eco1
+       SIGNOFF_FLAGS=--release`` on trial builds failed ``record`` alone,
+       for want of a recorded row, as the finding says. The ECO stage
+       repeated byte for byte in a second clone and build folder
+       (``eco1_trial_04``). The recorded run and the release run of 1.1 have
+       not been run yet.
    * - E2
      - A fourth ``status_captured`` flop on the one ``status_change``
        enable reaches the synthesis clock-gating threshold, so the
@@ -316,7 +320,10 @@ Figures below come from ``make eco1`` and the sign-off command run with
        bound comes from a trial route on the 1.0 database.
      - ``eco1_trial_02``: ``cells_moved`` 0 and ``nets_rerouted`` 311
        (bound 330, from the trials), new flops placed clear of the via
-       stacks under the M9 straps.
+       stacks under the M9 straps. ``eco1_trial_04``, whose new cells also
+       keep clear of the clock tree's wires: ``cells_moved`` 0,
+       ``nets_rerouted`` 321 (bound 330), and only the five leaf nets that new
+       flops join changed their wiring among the clock nets.
        The recorded run is still to come.
    * - E4
      - An accumulator of -257 with scale 1 and shift 1 gives -128.5, which
@@ -333,8 +340,8 @@ Figures below come from ``make eco1`` and the sign-off command run with
        job's first value, -130 and +127.5 as its last value set the bit.
        Case ``alias`` (162,605 x 52,827 / 2, whose low 32 bits read -129)
        sets it. The model's self-check holds the same values. Run on the
-       RTL. Gate-level runs of the bench on the ECO netlists are still to
-       come.
+       RTL, and on the ECO's routed netlist by ``gatesim`` (24 of 24 in
+       ``eco1_trial_03`` and ``eco1_trial_04``).
    * - E5
      - A hand-off SDC with one mean clock arrival as a number launches
        ``-max`` and ``-min`` from the same point, where ``-reference_pin``
@@ -347,6 +354,8 @@ Figures below come from ``make eco1`` and the sign-off command run with
      - ``runs/handoff_sdc_01.rst``: every port group's worst setup and hold
        slack within 0.001 ps of the implementation's constraints at SS, TT
        and FF in both modes, on release 1.0's database.
+       ``runs/handoff_sdc_02.rst``: the same on release 1.0.1's files
+       (``route_19``) and on release 1.1's (``eco1_trial_04``).
    * - E6
      - 1.0's clean run alone took 4 h 6 min, so a serial second sign-off
        puts the release run past six hours.
@@ -354,8 +363,12 @@ Figures below come from ``make eco1`` and the sign-off command run with
      - The ECO and its sign-off run beside 1.0's sign-off, sharing only
        1.0's routed database. The bound is set from a timed trial.
      - ``make eco1-layout`` took 25 min at 8 threads in
-       ``eco1_trial_02``. The run time of 1.1's release run is still to
-       come.
+       ``eco1_trial_02`` and 22 to 30 min in ``eco1_trial_04``; 1.1's
+       sign-off command took 77 min with the release faults
+       (``eco1_trial_03``). ``make signoff`` runs the ECO branch beside
+       1.0.1's finishing and views, and the two sign-offs one after the
+       other, since one alone peaked at 38 GB of the machine's 48: about
+       4 h in all. The run time of 1.1's release run is still to come.
    * - E7
      - A weight load, or a START refused for BLOCKS = 0, after a clamping
        job could report DONE with SATURATED if the core flag clears only at
@@ -378,8 +391,9 @@ Figures below come from ``make eco1`` and the sign-off command run with
      - minor
      - The plain SDC is written as new files by a new make target
        (``make handoff-sdc``), held by new ``[[rebuilt]]`` entries.
-     - ``rebuilt`` of ``terek_dce`` (12 of 12 views). The entries of
-       ``terek_dce_eco1`` come with the views of 1.1.
+     - ``rebuilt`` of ``terek_dce`` (12 of 12 views), and of
+       ``terek_dce_eco1`` against ``views_eco1/`` (12 of 12 in
+       ``eco1_trial_03`` and ``eco1_trial_04``).
    * - E10
      - In the first cycle of a run, ``dce_ctrl`` still sees the done levels
        that the previous operation left high, so a job started right after

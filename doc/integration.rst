@@ -384,8 +384,9 @@ Release 1.1 adds six scan flops, 9,836 in all, and its layout ECO moves three
 flops between chains to keep them within one flop of each other. Its chains
 hold 1,230 (chains 0, 3, 4 and 7) and 1,229 flops (chains 1, 2, 5 and 6), so
 chains 0, 3, 4 and 7 are non-inverting and the others inverting, and each
-ends on the same flop as in release 1.0. These figures come from the trial
-``eco1_trial_02``, since release 1.1 has not been signed off yet.
+ends on the same flop as in release 1.0. These figures come from the trials
+``eco1_trial_02`` and ``eco1_trial_04``, which gave the same chains, since
+release 1.1 has not been signed off yet.
 
 In functional use ``scan_en`` and ``test_mode`` are tied or driven low. After
 test mode both resets are applied before functional use. Outside test mode
@@ -595,7 +596,32 @@ routed block under the block's constraints in OpenROAD and under each hand-off
 file in a fresh OpenSTA session on the final netlist. It fails when the worst
 setup or hold slack of any port group (fill, offset, output, ``rst_n``, scan,
 APB, ``irq``) or of all paths differs by more than 0.01 ps. For the files of
-``route_11`` every figure agreed within 0.001 ps (``runs/handoff_sdc_01.rst``).
+``route_11`` every figure agreed within 0.001 ps (``runs/handoff_sdc_01.rst``),
+and so it did for release 1.0.1's files (``route_19``) and release 1.1's
+(``eco1_trial_04``) in ``runs/handoff_sdc_02.rst``. In release 1.0.1's files
+the ``clk`` reference at SS is ``u_array.g_row[2].g_column[2].u_pe.drain_sum[1]``
+(late 339.084 ps, early 286.871 ps).
+
+Release 1.1 views
+-----------------
+
+Release 1.1's views are in ``views_eco1/``, with the same file names as
+release 1.0.1's in ``views/``. ``make eco1-views`` writes them from the ECO's
+final database (``build/terek_dce_eco1/views``), by the rules that write
+release 1.0.1's, and ``make eco1-handoff-views`` copies them into
+``views_eco1/``, where the sign-off configuration of release 1.1 holds them
+(``[[rebuilt]]`` in ``signoff/terek_dce_eco1.toml``). The abstract LEF and the
+two implementation SDC files equal release 1.0.1's: the ECO keeps the
+outline, the pins and the constraints. The three timing models and the six
+hand-off SDC files differ, since they follow the ECO's routed database: its
+new logic (the ``STATUS`` read reaches ``apb_prdata``), and a mean ``clk``
+arrival at the registers, from which the port budgets count, about 2.6 ps
+later at SS
+(``runs/handoff_sdc_02.rst``): a new net of the ECO runs beside the ``clk``
+port net's wire and slows the root buffer. A chip that moves from 1.0.1 to
+1.1 takes all of ``views_eco1/``. The files now committed come from the trial
+``eco1_trial_04``; release 1.1 has not been signed off yet. Release 1.0 and
+1.0.1 lack ``STATUS[5]`` and read ID revision 0x01 (``doc/interface.rst``).
 
 Known limitations
 =================
