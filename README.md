@@ -33,9 +33,10 @@ Xeon models 85 and 106, AMD EPYC family 23). Its timing models and hand-off SDC 
 with its route and are committed in `views/`.
 
 **Main also holds release 1.1 in the making**, made as an ECO on the release 1.0.1 database (see
-"Release 1.1" below). Its function is done and passes its function sign-off. Its layout ECO is
-not done, so release 1.1 is not signed off. The figures below are release 1.0.1's (`route_19`)
-unless a run is named.
+"Release 1.1" below). `make signoff` now builds and judges both releases. On a trial build
+(`eco1_trial_04`), `make signoff-eco1 SIGNOFF_FLAGS=--release` passed every check but `record`,
+which needs the recorded run of release 1.1 that is still to come, so release 1.1 is not signed
+off. The figures below are release 1.0.1's (`route_19`) unless a run is named.
 
 ## RTL freeze and outline
 
@@ -121,20 +122,26 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model self-check, RTL lint, `signoff run --only lock,design,bench,coverage,mutants`
 (coverage is in CI), the latency check, release 1.1's patched copy (`make eco1`) with its model
-self-check, lint and `signoff run signoff/terek_dce_eco1.toml --only
-lock,design,bench,coverage,mutants`, synthesis, the SLVT check, the flow through global
-placement, the floorplan target check and `signoff run --early` on the placed database, and ends
-with a count of passed and failed steps.
+self-check, lint, `signoff run signoff/terek_dce_eco1.toml --only
+lock,design,bench,coverage,mutants` and latency check, synthesis, the SLVT check, the crossing
+flops, release 1.1's synthesis and crossing flops, the flow through global placement, the
+floorplan target check and `signoff run --early` on the placed database, and ends with a count
+of passed and failed steps.
 
     make signoff THREADS=8
 
 rebuilds every result from the committed files: synthesis, scan, floorplan, grid, placement,
 clock tree, global and detailed routing, the ECO stage, fill, the final database, the GDS and
 the hand-off views (`make views`), then runs the sign-off command and every own check
-(`scripts/signoff_all.sh`) and ends with a count. A full run at 8 threads takes two to three hours to the views (2 h 3 min in `route_19`,
-3 h 24 min in `route_17`, on different machines), and the sign-off command with its planted
-faults and the own checks 50 to 100 minutes more (50 min in `route_19`'s second pass, 96 min in
-`route_11`). Each stage redoes itself when the content of its inputs changes.
+(`scripts/signoff_all.sh`) and ends with a count. Release 1.1's branch (`make eco1-views`:
+patched synthesis, the layout ECO on the same build's `5_3_eco.odb`, its finishing and views)
+runs beside release 1.0.1's finishing and views, and its sign-off (`make signoff-eco1`) follows
+release 1.0.1's; `SIGNOFF_FLAGS` reaches both. A run of release 1.0.1 at 8 threads takes two to
+three hours to the views (2 h 3 min in `route_19`, 3 h 24 min in `route_17`, on different
+machines), and the sign-off command with its planted faults and the own checks 50 to 100
+minutes more (50 min in `route_19`'s second pass, 96 min in `route_11`); release 1.1's branch
+took 22 to 30 min and its sign-off 77 min in the trials (`runs/eco1_trial_03.rst`,
+`runs/eco1_trial_04.rst`). No full `make signoff` of both releases has run yet. Each stage redoes itself when the content of its inputs changes.
 OpenROAD runs with address randomization off, the clock-tree stage at one thread, and neither
 the clock-tree nor the hold stage runs `optimize_mirroring`, which flipped one flop from run to
 run on equal databases and so changed every later stage (`runs/route_07.rst`). Each OpenROAD
@@ -154,7 +161,8 @@ failing hold paths one slower, on the extracted routed database, and applies the
 routed database as it was, in a session of its own, so every wire stays. Other targets: `make
 synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `eco`, `finish`, `gds`, `views`,
 `clock-report`, `check-floorplan`, `handoff-sdc` (plain SDC of each mode at SS, TT and FF for
-the chip's timer) and `check-handoff-sdc`.
+the chip's timer) and `check-handoff-sdc`; for release 1.1 `eco1`, `eco1-synth`, `eco1-lint`,
+`eco1-layout`, `eco1-views`, `eco1-handoff-views` and `signoff-eco1`.
 
 Own checks, each seen to fail once on a bad input:
 
@@ -170,8 +178,9 @@ Own checks, each seen to fail once on a bad input:
 | Every clock-domain crossing of the sign-off configuration starts on flops of its own in the synthesized netlist | `python3 scripts/crossing_flops.py signoff/terek_dce.toml NETLIST` |
 | Timing models against the flat block at SS, TT and FF (setup and hold at inputs, the carried side of clock-to-output) | `scripts/compare_models.sh VIEWS_DIR` |
 
-Each of these has a `[[fault]]` in `signoff/terek_dce.toml`, a bug planted in a copy of the
-project (`signoff/faults/`) that the check must catch; the four that damage the routed database
+Each of these has a `[[fault]]` in `signoff/terek_dce.toml`, and again in
+`signoff/terek_dce_eco1.toml` on release 1.1's sources and database, a bug planted in a copy of
+the project (`signoff/faults/`) that the check must catch; the four that damage the routed database
 or its views (scan enable tied low, a delayed clock branch, the interpolator's clock gates held
 on, the FF model written from the latest paths) run only with `--release`.
 `scripts/cell_plan.py NETLIST` counts cells, flops and area per unit for the cell plan in the
@@ -199,41 +208,60 @@ and fixes the early DONE of release 1.0 (design review E10). It is made as an EC
 specification describes one. Release 1.0.1's RTL, scripts and database stay as they are, and:
 
 - `eco/rtl.patch`, `eco/rtl_done_levels.patch`, `eco/model.patch` and `eco/tb.patch` hold the
-  RTL, model and testbench changes. `make eco1` copies `rtl/`, `sim/`, `model/`, `tb/` and
-  `tests/` into `build/eco1`, applies the patches and generates the cases again with the patched
-  model. `make eco1-synth` synthesizes the patched RTL with release 1.0's scripts, and `make
-  eco1-lint` lints it. `doc/interface.rst` and `doc/specification.rst` describe both releases.
-- `make eco1-layout` makes the netlist change in release 1.0's routed database (`5_3_eco.odb`
+  RTL, model and testbench changes, and `eco/four_state.patch` makes the four-state check's bench
+  expect ID revision 0x02. `make eco1` copies `rtl/`, `sim/`, `model/`, `tb/`, `tests/`,
+  `scripts/` and `constraints/` into `build/eco1`, applies the patches and generates the cases
+  again with the patched model. `make eco1-synth` synthesizes the patched RTL with release 1.0's
+  scripts, and `make eco1-lint` lints it. `doc/interface.rst` and `doc/specification.rst`
+  describe both releases.
+- `make eco1-layout` makes the netlist change in release 1.0.1's routed database (`5_3_eco.odb`
   of the same build): six new scan flops and 86 gates, 29 dead cells removed, no 1.0 cell moved,
-  the touched nets routed again, then fill and the final database in `build/terek_dce_eco1`
-  (`runs/eco1_trial_01.rst`).
-- `signoff/terek_dce_eco1.toml` is its sign-off configuration, with the same locked limits.
+  new cells kept clear of the M9 via stacks and of the clock tree's wires, the touched nets
+  routed again, then fill and the final database in `build/terek_dce_eco1`. `make eco1-views`
+  writes its views, and `make eco1-handoff-views` copies them into `views_eco1/`.
+- `signoff/terek_dce_eco1.toml` is its sign-off configuration, with the same locked limits, a
+  `[frozen]` table that starts from release 1.0.1's `5_3_eco.odb`, the ECO goals, `[[rebuilt]]`
+  entries for `views_eco1/` and nine faults for the own checks. `make signoff-eco1` runs it and
+  the own checks on the ECO build; those that read the RTL or the bench run in the patched copy.
+- `make signoff` builds release 1.0.1 to its routed database, runs the ECO branch beside 1.0.1's
+  finishing and views, and then runs the two sign-offs one after the other (one alone peaked at
+  38 GB of the machine's 48).
 
-Function (CI, `make ci` through `.ci/run` with an empty HOME on `9687057`: 14 of 14 steps
-passed): the bench's twelve runs pass on the patched RTL with the new cases folded in (1.95 s of
-simulation), coverage 99.60% of lines and 99.13% of branches, mutants 30 of 30 and 19 of 20 in
-control logic (survivor 100, the spacing after a job, as in release 1.0). `fillstall` fails on
-the patched RTL without the done-level fix (DONE after 1,088 of 1,120 fill beats) and passes
-with it.
+Function (CI, `make ci` through `.ci/run` with an empty HOME): the bench's twelve runs pass on
+the patched RTL with the new cases folded in (1.95 s of simulation), coverage 99.60% of lines and
+99.13% of branches, mutants 30 of 30 and 19 of 20 in control logic (survivor 100, the spacing
+after a job, as in release 1.0). `fillstall` fails on the patched RTL without the done-level fix
+(DONE after 1,088 of 1,120 fill beats) and passes with it.
 
-Layout (`eco1_trial_02`, on the database of `route_18`, `runs/eco1_trial_02.rst`): 92 cells
-added, 29 removed, 0 moved, 311 nets routed again, chains of 1,229 and 1,230 flops after three
-scan links were moved. The route stopped twice on DRT-1231 at untouched scan-enable pins and
-routed clean on the third attempt with those nets stripped too. With the committed configuration
-`frozen` and the three ECO goals pass, and with a scratch copy of it `equiv`, `crossings` and
-every timing check passed, as did the own scan shift check:
+Layout (`eco1_trial_04`, on a copy of `route_19`'s database, `runs/eco1_trial_04.rst`): 92 cells
+added, 29 removed, 0 moved, 321 nets routed again, chains of 1,229 and 1,230 flops
+after three scan links were moved. Of the clock nets only the five leaf nets that the new flops
+join changed their wiring. The stage repeated byte for byte in a second clone and build folder
+(`5_3_eco.odb`, `6_final.odb`, DEF and netlist). The route stops twice on DRT-1231 at untouched
+scan-enable pins and routes clean on the third attempt with those nets stripped too.
+
+Sign-off (`make signoff-eco1 SIGNOFF_FLAGS=--release` on that build): `SIGNOFF FAIL terek_dce_eco1 (not signed off): 31 passed; failed: record`, faults 9 of 9, own checks 11 of 11; only `record` failed, as it must until a recorded run gives the configuration its row in `runs/signoff.csv` (design review E1). Setup and
+hold from the `slack` check, beside release 1.0.1's (`route_19`):
 
 | Mode | Corner | Setup WNS 1.0.1 | Setup WNS 1.1 | Hold WNS 1.0.1 | Hold WNS 1.1 |
 |---|---|---|---|---|---|
-| func | SS | +12.8 ps | +12.9 ps | +23.4 ps | +24.5 ps |
-| func | TT | +92.6 ps | +92.7 ps | +12.9 ps | +13.9 ps |
-| func | FF | +133.7 ps | +133.5 ps | +4.2 ps | +3.7 ps |
-| shift | SS | +4,606.7 ps | +4,609.4 ps | +23.4 ps | +24.5 ps |
-| shift | TT | +4,695.7 ps | +4,697.7 ps | +12.9 ps | +13.9 ps |
-| shift | FF | +4,740.8 ps | +4,742.2 ps | +4.2 ps | +3.7 ps |
+| func | SS | +12.8 ps | +12.9 ps | +23.4 ps | +25.0 ps |
+| func | TT | +92.6 ps | +92.5 ps | +12.9 ps | +13.8 ps |
+| func | FF | +133.7 ps | +133.6 ps | +4.2 ps | +3.9 ps |
+| shift | SS | +4,606.7 ps | +4,609.7 ps | +23.4 ps | +25.0 ps |
+| shift | TT | +4,695.7 ps | +4,697.8 ps | +12.9 ps | +13.8 ps |
+| shift | FF | +4,740.8 ps | +4,742.3 ps | +4.2 ps | +3.9 ps |
 
-The worst hold of 1.1 at FF ends at a new flop, `u_requant.round_high_ones/D`. Release 1.1 is
-not signed off: its full sign-off run, views and release run are still to come.
+`frozen` against the ECO goals: 92 cells added (at most 100), 29 removed, 0 moved (at most 0),
+0 resized, 321 nets routed again (at most 330). Power 90.17 mW at TT on the workload (1.0.1:
+90.15 mW), idle and quarter-load ratios 12.8% and 36.2% (limits 15% and 40%), IR drop 2.20% at
+worst, port skew 35.6 ps, 78,994 placed cells, 9,836 registers.
+
+The hand-off SDC files of 1.0.1 and 1.1 give the implementation's port slacks within 0.001 ps
+in OpenSTA at SS, TT and FF (`runs/handoff_sdc_02.rst`). Release 1.1 is not signed off: its
+recorded run (`make signoff SIGNOFF_FLAGS=--record` on a clean clone, which records
+`terek_dce_eco1`'s figures in `runs/signoff.csv`) and its release run are still to come, and so
+are its release notes and tag.
 
 ## Layout of the repository
 
@@ -249,16 +277,17 @@ not signed off: its full sign-off run, views and release run are still to come.
 | `scripts/` | own checks, CI and the sign-off driver |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | run table (`runs.csv`), run records and layout pictures; `signoff.csv` holds the recorded sign-off figures |
-| `views/` | hand-off views committed for chip integration (written by `make views`) |
+| `views/` | hand-off views of release 1.0.1 committed for chip integration (written by `make views`) |
+| `views_eco1/` | hand-off views of release 1.1 (written by `make eco1-views`, copied by `make eco1-handoff-views`) |
+| `eco/` | release 1.1's patches to the RTL, model, testbench and four-state bench, and its design file |
 | `doc/` | specification, interface, design review, integration notes, release notes |
 
 ## Closed and open
 
 Figures are from run `route_19`, the release run of release 1.0.1 (commit `288b94b`), and the
-runs named. The
-README's test command passed through `.ci/run` on a clean clone with an empty HOME, 14 steps
-passed and 0 failed, on `9687057` (and on `8ca3858` before it); the commit after it changes
-only this line.
+runs named; release 1.1's are from the trial `eco1_trial_04`. The README's test command passed
+through `.ci/run` on a clean clone with an empty HOME, 17 steps passed and 0 failed, on
+`b05572e`; the commits after it change only the README, the documents and the run records.
 
 Closed:
 - SIGNOFF PASS with `--release` on the clean run `route_19` of commit `288b94b`, and with it
@@ -296,10 +325,11 @@ Closed:
 - Hand-off views committed in `views/` (those of `route_17`, rebuilt equal by `route_19`) and
   held by `[[rebuilt]]`; integration notes (`doc/integration.rst`) with the figures of `route_11`
   and the differences of release 1.0.1.
-- Plain hand-off SDC files for each mode at SS, TT and FF, built from the database of `route_11`
+- Plain hand-off SDC files for each mode at SS, TT and FF, built from the routed database
   with the port delays as numbers against sign-off's reference registers, need no sign-off
   command. In OpenSTA they give every port group's worst setup and hold slack within 0.001 ps of
-  the block's constraints (`runs/handoff_sdc_01.rst`).
+  the block's constraints, on `route_11` (`runs/handoff_sdc_01.rst`), on release 1.0.1's files
+  of `route_19` and on release 1.1's of `eco1_trial_04` (`runs/handoff_sdc_02.rst`).
 - The specification's refill timeline follows a trace of the workload run (rows written in
   cycles t+7 to t+38, next row's first beat at t+40, 37 cycles lost per refill), so the
   derived bound of 0.940 and the measured 0.951 rest on the RTL's own timing.
@@ -324,13 +354,17 @@ Open:
   beats are taken. Releases 1.0 and 1.0.1 have this fault, and their bench does not show it.
   Release 1.1 fixes it (`eco/rtl_done_levels.patch`), and its bench run `fillstall` fails
   without the fix.
-- Release 1.1 is not signed off. Open: `make eco1-layout` inside `make signoff` and the full
-  sign-off of the ECO database with the own checks (`rtl`, power, IR, grid, DRC, LVS and gatesim
-  were not run on it, nor the own checks other than scan shift), its views in a folder of their
-  own with `[[rebuilt]]`, its hand-off SDC files, the integration notes' chain lengths, the
-  faults of its configuration, and its recorded and release runs. Each layout ECO run loses
-  about 10 minutes to two DRT-1231 stops at untouched scan-enable pins before its third attempt
-  routes.
+- Release 1.1 is not signed off. Open: its recorded run and its release run (about 4 h each at
+  8 threads, from the trial's stage times), its release notes in `doc/release.rst` and its tag.
+  On the trial build `eco1_trial_04` every check of `make signoff-eco1 SIGNOFF_FLAGS=--release`
+  passed but `record`.
+- Release 1.1's `clk` root is about 1.8 ps slower than 1.0.1's: a new net of the ECO
+  (`eco1_net_89`) runs 11.9 um on the M5 track next to the `clk` port net's wire and adds 1.29 fF
+  to it, so most `clk` registers arrive later and the hand-off budgets of 1.1 count from a later
+  mean (`runs/eco1_trial_03.rst`). Keeping new nets off the tracks beside the clock tree's root
+  wires was not tried. Setup and hold are met with it.
+- Each layout ECO run loses about 14 minutes to two DRT-1231 stops at untouched scan-enable pins
+  before its third attempt routes.
 - The database after global routing (`5_1_grt.odb`) differs in its bytes between runs whose DEF,
   routing guides, access points, object numbers, logs and every later file are equal; the part
   that differs was not identified.
@@ -351,6 +385,9 @@ Open:
   block's outputs need flat timing (`doc/integration.rst`).
 - The hand-off SDC files were read in OpenSTA only, and their comparison
   (`make check-handoff-sdc`) is not in `make signoff`. `route_19` built them clean and `rebuilt`
-  held the committed ones equal.
+  held the committed ones equal; `runs/handoff_sdc_02.rst` compared those of 1.0.1 and 1.1 by
+  calling the script directly. Called with `VIEWS_BUILD` of the ECO's folder and another
+  `THREADS` than the build's, `make check-handoff-sdc` and `make check-views` rebuild release
+  1.0's stages first, since the stamps hold the thread count.
 - The four-state check reads only lowercase `x` and `z`; `make check-floorplan` and `make
   clock-report` rebuild their database first when its stages are out of date.
