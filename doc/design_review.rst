@@ -367,8 +367,8 @@ Figures below come from ``make eco1`` and the sign-off command run with
        sign-off command took 77 min with the release faults
        (``eco1_trial_03``). ``make signoff`` runs the ECO branch beside
        1.0.1's finishing and views, and the two sign-offs one after the
-       other, since one alone peaked at 38 GB of the machine's 48: about
-       4 h in all. The run time of 1.1's release run is still to come.
+       other, since one reached 23 GB in its checks and the machine 38 GB
+       of its 48 with an ECO layout beside it: 4 to 5 h in all. The run time of 1.1's release run is still to come.
    * - E7
      - A weight load, or a START refused for BLOCKS = 0, after a clamping
        job could report DONE with SATURATED if the core flag clears only at

@@ -11,7 +11,8 @@ ECO1_BRANCH_LOG := build/eco1_branch.log
 # Release 1.0 to its routed database first. From there the ECO branch (patched synthesis, the ECO
 # on 1.0's 5_3_eco.odb, its finishing and its views) runs beside release 1.0's finishing and views,
 # since the two share only that database. The sign-off runs follow one after the other, 1.0's and
-# then 1.1's, because one of them alone takes up to 40 GB of the machine's 48 at its peak. The
+# then 1.1's: in the trials one reached 23 GB in its checks, and the machine 38 GB of its 48 with
+# an ECO layout beside it (runs/eco1_trial_03.rst, runs/eco1_trial_04.rst). The
 # views of the three corners are written side by side, each in a session of its own. Both releases
 # are judged even where one fails.
 signoff: eco

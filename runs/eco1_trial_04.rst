@@ -69,7 +69,8 @@ Sign-off
 (not signed off): 31 passed; failed: record; not applicable: antenna, levels``, with ``faults 9
 of 9 items passed, 5472 s`` and all eleven own checks passed. As in ``eco1_trial_03``, only
 ``record`` failed, for want of a recorded row. The command took 7,092 s, longer than trial 03's
-4,626 s, because a CI run of the project shared the machine during its faults.
+4,626 s, because a CI run of the project shared the machine during its faults. Memory in use on the
+machine reached 23 GB during the command's checks, with a hand-off SDC comparison beside them.
 
 ``frozen``: ``cells_added`` 92, ``cells_removed`` 29, ``cells_moved`` 0, ``cells_resized`` 0 and
 ``nets_rerouted`` 321 (trial 02: 311), against the goals of at most 0 moved, 100 added and 330

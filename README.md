@@ -224,8 +224,8 @@ specification describes one. Release 1.0.1's RTL, scripts and database stay as t
   entries for `views_eco1/` and nine faults for the own checks. `make signoff-eco1` runs it and
   the own checks on the ECO build; those that read the RTL or the bench run in the patched copy.
 - `make signoff` builds release 1.0.1 to its routed database, runs the ECO branch beside 1.0.1's
-  finishing and views, and then runs the two sign-offs one after the other (one alone peaked at
-  38 GB of the machine's 48).
+  finishing and views, and then runs the two sign-offs one after the other (in the trials one
+  reached 23 GB in its checks, and the machine 38 GB of its 48 with an ECO layout beside it).
 
 Function (CI, `make ci` through `.ci/run` with an empty HOME): the bench's twelve runs pass on
 the patched RTL with the new cases folded in (1.95 s of simulation), coverage 99.60% of lines and
