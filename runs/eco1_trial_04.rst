@@ -148,8 +148,8 @@ What is still open
 
 The mean ``clk`` arrival still moves: the ``clk`` port net couples 1.29 fF to the new net
 ``eco1_net_89``, whose M5 segment lies on the next track over 11.9 um, and the root buffer
-``clkbuf_0_clk`` is 1.78 ps slower (``eco1_trial_03``). Keeping new nets off the tracks beside
-the clock tree's root wires in the ECO's route was not tried. The two DRT-1231 stops still cost
+``clkbuf_0_clk`` is 1.78 ps slower (``eco1_trial_03``). ``eco1_trial_05`` tried the keep-out on
+M4 and M5 as well. The two DRT-1231 stops still cost
 about 14 min of each run.
 
 .. image:: img/eco1_trial_04.png

@@ -361,8 +361,10 @@ Open:
 - Release 1.1's `clk` root is about 1.8 ps slower than 1.0.1's: a new net of the ECO
   (`eco1_net_89`) runs 11.9 um on the M5 track next to the `clk` port net's wire and adds 1.29 fF
   to it, so most `clk` registers arrive later and the hand-off budgets of 1.1 count from a later
-  mean (`runs/eco1_trial_03.rst`). Keeping new nets off the tracks beside the clock tree's root
-  wires was not tried. Setup and hold are met with it.
+  mean (`runs/eco1_trial_03.rst`). Setup and hold are met with it. `eco1_trial_05`, a layout run
+  only, kept new cells off the clock tree's M4 and M5 wires too, and the `clk` port net's
+  coupling fell to 0.93 fF (1.0.1: 0.89 fF); that rule is not in the flow, and its database was
+  not signed off (`runs/eco1_trial_05.rst`).
 - Each layout ECO run loses about 14 minutes to two DRT-1231 stops at untouched scan-enable pins
   before its third attempt routes.
 - The database after global routing (`5_1_grt.odb`) differs in its bytes between runs whose DEF,
