@@ -287,7 +287,8 @@ are its release notes and tag.
 Figures are from run `route_19`, the release run of release 1.0.1 (commit `288b94b`), and the
 runs named; release 1.1's are from the trial `eco1_trial_04`. The README's test command passed
 through `.ci/run` on a clean clone with an empty HOME, 17 steps passed and 0 failed, on
-`b05572e`; the commits after it change only the README, the documents and the run records.
+`b05572e` and on `66df321`; the commits after it change only the README, the documents, the run
+records and a comment in `flow/signoff.mk`.
 
 Closed:
 - SIGNOFF PASS with `--release` on the clean run `route_19` of commit `288b94b`, and with it
