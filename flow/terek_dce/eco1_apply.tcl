@@ -781,11 +781,13 @@ if {[llength $stacks] == 0} {
     error "eco1: no M9 straps found"
 }
 
-# New cells also keep clear of the clock tree's wires on M1 to M3 other than its leaf nets, so
-# that the router need not move a trunk or a delay net of the tree to reach them: in
-# eco1_trial_02 an inverter placed under delaynet_49_clk's M3 wire made the router move that
-# wire, and most clk registers arrived about 2 ps later. The leaf nets that new flops join are
-# routed again in any case.
+# New cells also keep clear of the clock tree's wires on M1 to M5 other than its leaf nets, so
+# that the router need not move a trunk or a delay net of the tree to reach them, nor run a new
+# net beside one: in eco1_trial_02 an inverter placed under delaynet_49_clk's M3 wire made the
+# router move that wire, and most clk registers arrived about 2 ps later; in eco1_trial_04 a
+# gate placed under the clk port net's M5 wire gave that net a new neighbour on its M5 track
+# (2.18 fF coupling against 0.89 fF), which M4 and M5 in the list removed in eco1_trial_05
+# (0.93 fF). The leaf nets that new flops join are routed again in any case.
 set clock_clearance [ord::microns_to_dbu 0.25]
 set clock_spans [dict create]
 set clock_wires 0
@@ -793,7 +795,7 @@ foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [string match clknet_leaf_* [$net getName]]} continue
     foreach box [wire_boxes $net] {
         lassign $box layer x_min y_min x_max y_max
-        if {$layer ni {M1 M2 M3}} continue
+        if {$layer ni {M1 M2 M3 M4 M5}} continue
         set first [expr {($y_min - $first_row_y) / $row_height}]
         set last [expr {($y_max - $first_row_y) / $row_height}]
         for {set index [expr {max($first, 0)}]} {$index <= $last && $index < $row_lines} {incr index} {
@@ -802,7 +804,7 @@ foreach net [$block getNets] {
         incr clock_wires
     }
 }
-puts "eco1: new cells keep clear of $clock_wires wire shapes of the clock tree on M1 to M3"
+puts "eco1: new cells keep clear of $clock_wires wire shapes of the clock tree on M1 to M5"
 
 # The free place nearest the target: for each row by distance, the gaps between the cells in it
 proc place_free {inst target clear} {
