@@ -14,7 +14,7 @@ ECO1_APPLY_SCRIPT := $(PNR_DIR)/eco1_apply.tcl
 ECO1_ENV = BUILD_DIR=$(ECO1_LAYOUT_DIR) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(THREADS)
 eco1_step = $(OPENROAD_STEP) $(ECO1_LAYOUT_DIR) $(1) $(ECO1_ENV) $(4) -- -no_init -exit -threads $(THREADS) -log $(2) $(3)
 
-.PHONY: eco1-layout eco1-patch eco1-route
+.PHONY: eco1-layout eco1-patch eco1-route eco1-paths
 
 # The patched netlist at its usual place is made by make eco1-synth, whose own stamps decide
 # whether it runs again.
@@ -103,3 +103,9 @@ $(ECO1_LAYOUT_DIR)/6_final.gds: $(ECO1_LAYOUT_STAMPS)/gds.hash
 	$(KLAYOUT) -zz -r $(STREAM_SCRIPT) -rd design=$(DESIGN) \
 	    -rd def_file=$(ECO1_LAYOUT_DIR)/6_final.def -rd gds_file=$@ \
 	    > $(ECO1_LAYOUT_LOGS)/6_final_gds.log 2>&1 || { tail -20 $(ECO1_LAYOUT_LOGS)/6_final_gds.log; exit 1; }
+
+# Worst setup and hold of the ECO's new paths per mode and corner beside the block's worst, for the
+# run records (scripts/eco1_paths.sh writes $(ECO1_LAYOUT_DIR)/eco1_paths/table.txt). It names no
+# prerequisite, so that it never rebuilds the layout that it reads; it fails when a file is missing.
+eco1-paths:
+	THREADS=$(THREADS) scripts/eco1_paths.sh $(ECO1_LAYOUT_DIR)
