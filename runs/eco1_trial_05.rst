@@ -30,11 +30,73 @@ Result
 - In the final SPEF the ``clk`` port net couples 0.93 fF to other nets, against 0.89 fF in
   release 1.0.1 and 2.18 fF in trials 02 and 04; no net of the ECO couples to it.
 
+Checks run afterwards
+=====================
+
+On the same database, in the scratch clone, ``signoff run signoff/terek_dce_eco1.toml --only
+frozen`` and ``--only slack`` (``-j 4``, each a partial run, ``SIGNOFF PARTIAL``) and ``make
+eco1-paths`` (commit ``3cf0ad2``) ran. ``frozen`` passed 6 of 6 items with ``cells_added`` 92,
+``cells_removed`` 29, ``cells_resized`` 0, ``cells_moved`` 0 and ``nets_rerouted`` 317 (goal at
+most 330; trial 04: 321). ``slack`` passed 36 of 36 items: setup WNS +12.86 ps at SS, hold WNS
++2.80 ps at FF (trial 04: +3.9 ps).
+
+Worst paths from ``make eco1-paths`` (ps; "new": through a pin of one of the 92 new instances):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, all
+     - Setup, new
+     - Hold, all
+     - Hold, new
+   * - func
+     - SS
+     - +12.86
+     - +112.95
+     - +24.06
+     - +42.40
+   * - func
+     - TT
+     - +92.57
+     - +339.65
+     - +12.93
+     - +17.62
+   * - func
+     - FF
+     - +133.62
+     - +468.66
+     - +2.80
+     - +2.80
+   * - shift
+     - SS
+     - +4,606.62
+     - +6,009.30
+     - +24.06
+     - +42.40
+   * - shift
+     - TT
+     - +4,695.67
+     - +6,273.68
+     - +12.93
+     - +17.62
+   * - shift
+     - FF
+     - +4,740.73
+     - +6,416.28
+     - +2.80
+     - +2.80
+
+The block's worst hold path at FF is now a new one, ``u_requant.product[47]`` to the new register
+``u_requant.round_high_ones`` (+2.80 ps); the worst new setup paths at SS end at the same
+register (from ``u_requant.product_shift[0]``), and those of shift mode run from ``u_apb.address_q``
+through new cells to ``apb_prdata``. The "all" figures equal those of the ``slack`` check to 0.01 ps.
+
 Not run
 =======
 
-No sign-off check, view or timing report ran on this database, so its slack, its
-``nets_rerouted`` and the ``clk`` arrivals were not measured. The change is not in the flow:
-the views in ``views_eco1/`` and the trial sign-off of ``eco1_trial_04`` belong to the
-committed placement rule. Taking the change means a new trial sign-off or the recorded run of
-release 1.1 with it, and new views.
+No other sign-off check and no view ran on this database, and the ``clk`` arrivals were not
+measured. Commit ``23946ca`` puts the change in the flow (with the comment and the log line
+naming M1 to M5), so the recorded run of release 1.1 builds this placement rule, and its views
+replace those of ``views_eco1/``, which belong to ``eco1_trial_04``.

@@ -364,8 +364,10 @@ Open:
   to it, so most `clk` registers arrive later and the hand-off budgets of 1.1 count from a later
   mean (`runs/eco1_trial_03.rst`). Setup and hold are met with it. `eco1_trial_05`, a layout run
   only, kept new cells off the clock tree's M4 and M5 wires too, and the `clk` port net's
-  coupling fell to 0.93 fF (1.0.1: 0.89 fF); that rule is not in the flow, and its database was
-  not signed off (`runs/eco1_trial_05.rst`).
+  coupling fell to 0.93 fF (1.0.1: 0.89 fF), with `nets_rerouted` 317 (goal at most 330), the
+  `frozen` and `slack` checks passing alone on it, and hold at FF +2.80 ps on a new path
+  (`runs/eco1_trial_05.rst`). Commit `23946ca` puts that rule in the flow; `views_eco1/` still
+  holds trial 04's views until the recorded run replaces them.
 - Each layout ECO run loses about 14 minutes to two DRT-1231 stops at untouched scan-enable pins
   before its third attempt routes.
 - The database after global routing (`5_1_grt.odb`) differs in its bytes between runs whose DEF,
