@@ -88,7 +88,7 @@ the design as it now stands.
        the chip's grid above those pins lies outside the block. The
        integration notes state the feed that the block assumes.
      - Sign-off ir at the workload's power on ``route_11``, fed at the
-       block's M9 pins as ``integration.rst`` states: VDD drops 1.15% and
+       block's M9 pins as the integration notes state: VDD drops 1.15% and
        VSS 2.21% at 90.2 mW (TT), within the 3% limit.
    * - R7
      - Port registers on separately gated unit branches spread by about

@@ -125,7 +125,7 @@ corner in R0, measured on the pin centres in the abstract of ``route_11``.
 ``clk`` and ``rst_n`` stand together at the west end of the south group, and
 the fill pins between the two bank rows, so that the fill stream reaches the
 banks without crossing the block. The port list, the stream formats and the
-registers are in ``interface.rst``.
+registers are in the Terek-DCE interface.
 
 Keep-out
 ========
@@ -178,7 +178,7 @@ from ``min_clock_tree_path`` and ``max_clock_tree_path`` of the timing models
 of ``route_11`` (routed block, extracted parasitics, no driving cell on the
 clock pins), and their difference as the skew. The earliest ``clk`` sinks are
 the SRAM clock pins, which the tree clocks ahead of the registers on purpose
-(review R5 in ``design_review.rst``). The register mean is the mean clock
+(review R5 in the Terek-DCE design review). The register mean is the mean clock
 arrival at the registers from sign-off's clocks check, which is the reference
 of every port budget, and the last column is how far the port registers lie
 from it. The chip balances its tree to the block's pins against the register
@@ -243,7 +243,7 @@ Port budgets
 
 The block was closed to these budgets, which are the part of each period that
 belongs outside the block (``constraints/func.sdc``, ``constraints/shift.sdc``
-and ``interface.rst``). Each input is assumed to be driven by a
+and the Terek-DCE interface, section Timing budgets). Each input is assumed to be driven by a
 ``BUFx4_ASAP7_75t_R`` and each output to carry 5 fF. The port delays count
 from the mean clock arrival at the block's registers, so the chip's clock at
 its own registers must arrive with the block's pins as the models give it.
@@ -311,7 +311,7 @@ stages and CORE_READY in the STATUS register rises 64 ``clk`` cycles later
 (WLOAD), and then starts jobs. A request written before CORE_READY is refused
 with ``apb_pslverr``. A core reset drops the loaded weights, so the host loads
 them again before the next job; the APB side sees CORE_READY fall, sets
-CORE_RESET and raises ``irq``. ``interface.rst`` gives the full sequence.
+CORE_RESET and raises ``irq``. The Terek-DCE interface, section Core reset, gives the full sequence.
 
 Scan
 ====
@@ -438,7 +438,7 @@ three Liberty models, the two SDC files and the six hand-off SDC files are
 also committed in ``views/``
 (``make handoff-views`` copies them there), and sign-off holds the committed
 files to the ones just built. The netlists, the DEF, the SPEF and the GDS are
-rebuilt by ``make views`` and not committed; ``release.rst`` lists their
+rebuilt by ``make views`` and not committed; the release notes list their
 checksums for the release run.
 
 .. list-table::
@@ -621,7 +621,7 @@ later at SS
 port net's wire and slows the root buffer. A chip that moves from 1.0.1 to
 1.1 takes all of ``views_eco1/``. The files now committed come from the trial
 ``eco1_trial_04``; release 1.1 has not been signed off yet. Release 1.0 and
-1.0.1 lack ``STATUS[5]`` and read ID revision 0x01 (``doc/interface.rst``).
+1.0.1 lack ``STATUS[5]`` and read ID revision 0x01 (Terek-DCE interface, sections ID and STATUS).
 
 Known limitations
 =================

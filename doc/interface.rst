@@ -6,7 +6,7 @@ Terek-DCE has three valid/ready streams on the core clock (fill, offset and
 output), an APB3 register file and a level interrupt on the APB clock, and
 scan ports. This document gives what is seen at those ports and registers.
 The arithmetic that turns taps into output values is defined in the
-specification (``specification.rst``, section Function). ``COLUMNS``, the
+Terek-DCE specification, section Function. ``COLUMNS``, the
 number of array columns, is written C below. The parameter allows 3 or 4,
 and the block is built with C = 3.
 

@@ -16,7 +16,7 @@ or commit that made it. The design has been taken to GDS and through sign-off
 in full several times, and signed off in the release run ``route_11`` (commit
 ``e06f21f``, the frozen RTL with the changes whose reasons the README gives),
 which gave SIGNOFF PASS; the README lists what is open.
-The ports, registers and stream formats are specified in ``interface.rst``.
+The ports, registers and stream formats are specified in the Terek-DCE interface.
 
 Operation
 =========
