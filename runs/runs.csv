@@ -31,4 +31,5 @@ eco1_trial_01,ad778b0 (make eco1-layout on 1.0's 5_3_eco.odb),3,6_final,12.9,0.0
 eco1_trial_02,5ead0bb (make eco1-layout on 1.0's 5_3_eco.odb; chains balanced),3,6_final,12.9,0.0,3.7,,0,78994,55.97,32886.9,eco1_trial_02.rst
 eco1_trial_03,15e3096 (make signoff-eco1 --release on eco1_trial_02's database; trial),3,6_final,12.9,0.0,3.7,,0,78994,55.97,32886.9,eco1_trial_03.rst
 eco1_trial_04,ca121aa (make eco1-layout with new cells off the clock wires; repeated byte for byte; make signoff-eco1 --release; trial),3,6_final,12.9,0.0,3.9,,0,78994,55.97,32886.9,eco1_trial_04.rst
-eco1_trial_05,b05572e with one line of eco1_apply.tcl changed (M4 and M5 clock wires kept clear too; layout only; not committed),3,6_final,,,,,0,78994,55.97,32886.9,eco1_trial_05.rst
+eco1_trial_05,b05572e with one line of eco1_apply.tcl changed (M4 and M5 clock wires kept clear too; layout; frozen and slack checked alone),3,6_final,12.9,0.0,2.8,,0,78994,55.97,32886.9,eco1_trial_05.rst
+route_20,23946ca (make signoff --record: release 1.0.1 equal to route_19; release 1.1 ECO equal to eco1_trial_05; terek_dce_eco1 rows recorded),3,6_final,12.9,0.0,2.8,,0,78994,55.97,32886.9,route_20.rst

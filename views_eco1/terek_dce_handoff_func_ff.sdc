@@ -35,45 +35,45 @@ set_load 5 [all_outputs]
 # The reference registers at FF, nearest that mean, are listed below. Each input delay is
 # its budget plus the register's clock arrival and each output delay its budget minus that arrival,
 # with the late arrival in -max delays and the early arrival in -min delays.
-#   clk       u_array.g_row[0].g_column[1].u_pe.drain_sum[25]/CLK, late 201.220 ps, early 173.237 ps
-#   apb_pclk  u_apb.cfg_scale[338]/CLK, late 203.427 ps, early 179.182 ps
+#   clk       u_array.g_row[4].g_column[0].u_pe.drain_sum[13]/CLK, late 199.675 ps, early 171.812 ps
+#   apb_pclk  u_apb.core_reset/CLK, late 203.449 ps, early 179.196 ps
 
 # Fill stream
-set_input_delay -clock clk -max 664.220 [get_ports {fill_valid fill_data[*]}]
-set_input_delay -clock clk -min 173.237 [get_ports {fill_valid fill_data[*]}]
-set_output_delay -clock clk -max 177.780 [get_ports fill_ready]
-set_output_delay -clock clk -min -173.237 [get_ports fill_ready]
+set_input_delay -clock clk -max 662.675 [get_ports {fill_valid fill_data[*]}]
+set_input_delay -clock clk -min 171.812 [get_ports {fill_valid fill_data[*]}]
+set_output_delay -clock clk -max 179.325 [get_ports fill_ready]
+set_output_delay -clock clk -min -171.812 [get_ports fill_ready]
 
 # Offset stream
-set_input_delay -clock clk -max 538.220 [get_ports {offs_valid offs_data[*]}]
-set_input_delay -clock clk -min 173.237 [get_ports {offs_valid offs_data[*]}]
-set_output_delay -clock clk -max 177.780 [get_ports offs_ready]
-set_output_delay -clock clk -min -173.237 [get_ports offs_ready]
+set_input_delay -clock clk -max 536.675 [get_ports {offs_valid offs_data[*]}]
+set_input_delay -clock clk -min 171.812 [get_ports {offs_valid offs_data[*]}]
+set_output_delay -clock clk -max 179.325 [get_ports offs_ready]
+set_output_delay -clock clk -min -171.812 [get_ports offs_ready]
 
 # Output stream
-set_input_delay -clock clk -max 664.220 [get_ports out_ready]
-set_input_delay -clock clk -min 173.237 [get_ports out_ready]
-set_output_delay -clock clk -max 177.780 [get_ports {out_valid out_data[*]}]
-set_output_delay -clock clk -min -173.237 [get_ports {out_valid out_data[*]}]
+set_input_delay -clock clk -max 662.675 [get_ports out_ready]
+set_input_delay -clock clk -min 171.812 [get_ports out_ready]
+set_output_delay -clock clk -max 179.325 [get_ports {out_valid out_data[*]}]
+set_output_delay -clock clk -min -171.812 [get_ports {out_valid out_data[*]}]
 
 # Core reset
-set_input_delay -clock clk -max 664.220 [get_ports rst_n]
-set_input_delay -clock clk -min 173.237 [get_ports rst_n]
+set_input_delay -clock clk -max 662.675 [get_ports rst_n]
+set_input_delay -clock clk -min 171.812 [get_ports rst_n]
 
 # Scan data
 # Chain 0 starts on the APB flops, so its input is timed to apb_pclk.
-set_input_delay -clock clk -max 664.220 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk -min 173.237 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock apb_pclk -max 666.427 [get_ports {scan_in[0]}]
-set_input_delay -clock apb_pclk -min 179.182 [get_ports {scan_in[0]}]
-set_output_delay -clock clk -max 177.780 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -173.237 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max 662.675 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk -min 171.812 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock apb_pclk -max 666.449 [get_ports {scan_in[0]}]
+set_input_delay -clock apb_pclk -min 179.196 [get_ports {scan_in[0]}]
+set_output_delay -clock clk -max 179.325 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -171.812 [get_ports {scan_out[*]}]
 
 # APB and interrupt
-set_input_delay -clock apb_pclk -max 2703.427 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay -clock apb_pclk -min 179.182 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_output_delay -clock apb_pclk -max 2296.573 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
-set_output_delay -clock apb_pclk -min -179.182 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_input_delay -clock apb_pclk -max 2703.449 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay -clock apb_pclk -min 179.196 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay -clock apb_pclk -max 2296.551 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_output_delay -clock apb_pclk -min -179.196 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
 
 # Clock domain crossings
 # Every path between clk and apb_pclk ends on a two-flop synchronizer or on held data that a synchronized

@@ -35,45 +35,45 @@ set_load 5 [all_outputs]
 # The reference registers at SS, nearest that mean, are listed below. Each input delay is
 # its budget plus the register's clock arrival and each output delay its budget minus that arrival,
 # with the late arrival in -max delays and the early arrival in -min delays.
-#   clk       u_interp.g_slot[1].neighbor_pixel[79]/CLK, late 341.641 ps, early 290.360 ps
-#   apb_pclk  u_apb.cfg_scale[317]/CLK, late 348.594 ps, early 305.047 ps
+#   clk       u_interp.g_slot[0].neighbor_pixel[123]/CLK, late 338.581 ps, early 287.620 ps
+#   apb_pclk  u_apb.cfg_scale[317]/CLK, late 348.626 ps, early 305.083 ps
 
 # Fill stream
-set_input_delay -clock clk -max 804.641 [get_ports {fill_valid fill_data[*]}]
-set_input_delay -clock clk -min 290.360 [get_ports {fill_valid fill_data[*]}]
-set_output_delay -clock clk -max 37.359 [get_ports fill_ready]
-set_output_delay -clock clk -min -290.360 [get_ports fill_ready]
+set_input_delay -clock clk -max 801.581 [get_ports {fill_valid fill_data[*]}]
+set_input_delay -clock clk -min 287.620 [get_ports {fill_valid fill_data[*]}]
+set_output_delay -clock clk -max 40.419 [get_ports fill_ready]
+set_output_delay -clock clk -min -287.620 [get_ports fill_ready]
 
 # Offset stream
-set_input_delay -clock clk -max 678.641 [get_ports {offs_valid offs_data[*]}]
-set_input_delay -clock clk -min 290.360 [get_ports {offs_valid offs_data[*]}]
-set_output_delay -clock clk -max 37.359 [get_ports offs_ready]
-set_output_delay -clock clk -min -290.360 [get_ports offs_ready]
+set_input_delay -clock clk -max 675.581 [get_ports {offs_valid offs_data[*]}]
+set_input_delay -clock clk -min 287.620 [get_ports {offs_valid offs_data[*]}]
+set_output_delay -clock clk -max 40.419 [get_ports offs_ready]
+set_output_delay -clock clk -min -287.620 [get_ports offs_ready]
 
 # Output stream
-set_input_delay -clock clk -max 804.641 [get_ports out_ready]
-set_input_delay -clock clk -min 290.360 [get_ports out_ready]
-set_output_delay -clock clk -max 37.359 [get_ports {out_valid out_data[*]}]
-set_output_delay -clock clk -min -290.360 [get_ports {out_valid out_data[*]}]
+set_input_delay -clock clk -max 801.581 [get_ports out_ready]
+set_input_delay -clock clk -min 287.620 [get_ports out_ready]
+set_output_delay -clock clk -max 40.419 [get_ports {out_valid out_data[*]}]
+set_output_delay -clock clk -min -287.620 [get_ports {out_valid out_data[*]}]
 
 # Core reset
-set_input_delay -clock clk -max 804.641 [get_ports rst_n]
-set_input_delay -clock clk -min 290.360 [get_ports rst_n]
+set_input_delay -clock clk -max 801.581 [get_ports rst_n]
+set_input_delay -clock clk -min 287.620 [get_ports rst_n]
 
 # Scan data
 # Chain 0 starts on the APB flops, so its input is timed to apb_pclk.
-set_input_delay -clock clk -max 804.641 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk -min 290.360 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock apb_pclk -max 811.594 [get_ports {scan_in[0]}]
-set_input_delay -clock apb_pclk -min 305.047 [get_ports {scan_in[0]}]
-set_output_delay -clock clk -max 37.359 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -290.360 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max 801.581 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk -min 287.620 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock apb_pclk -max 811.626 [get_ports {scan_in[0]}]
+set_input_delay -clock apb_pclk -min 305.083 [get_ports {scan_in[0]}]
+set_output_delay -clock clk -max 40.419 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -287.620 [get_ports {scan_out[*]}]
 
 # APB and interrupt
-set_input_delay -clock apb_pclk -max 2848.594 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay -clock apb_pclk -min 305.047 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_output_delay -clock apb_pclk -max 2151.406 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
-set_output_delay -clock apb_pclk -min -305.047 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_input_delay -clock apb_pclk -max 2848.626 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay -clock apb_pclk -min 305.083 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay -clock apb_pclk -max 2151.374 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_output_delay -clock apb_pclk -min -305.083 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
 
 # Clock domain crossings
 # Every path between clk and apb_pclk ends on a two-flop synchronizer or on held data that a synchronized

@@ -33,10 +33,13 @@ Xeon models 85 and 106, AMD EPYC family 23). Its timing models and hand-off SDC 
 with its route and are committed in `views/`.
 
 **Main also holds release 1.1 in the making**, made as an ECO on the release 1.0.1 database (see
-"Release 1.1" below). `make signoff` now builds and judges both releases. On a trial build
-(`eco1_trial_04`), `make signoff-eco1 SIGNOFF_FLAGS=--release` passed every check but `record`,
-which needs the recorded run of release 1.1 that is still to come, so release 1.1 is not signed
-off. The figures below are release 1.0.1's (`route_19`) unless a run is named.
+"Release 1.1" below). `make signoff` now builds and judges both releases. Its recorded run
+`route_20` (commit `23946ca`, `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, 3 h 19 min,
+`runs/route_20.rst`) rebuilt release 1.0.1 byte for byte (SIGNOFF PASS, `record` not applicable)
+and recorded release 1.1's figures in `runs/signoff.csv`; release 1.1's verdict was SIGNOFF FAIL
+on `rebuilt` alone, since the run's new placement rule changed its timing models and hand-off SDC
+files, which `views_eco1/` now holds from that run (`--only rebuilt` then passed 12 of 12).
+Release 1.1 is not signed off until its release run passes. The figures below are release 1.0.1's (`route_19`) unless a run is named.
 
 ## RTL freeze and outline
 
@@ -355,10 +358,11 @@ Open:
   beats are taken. Releases 1.0 and 1.0.1 have this fault, and their bench does not show it.
   Release 1.1 fixes it (`eco/rtl_done_levels.patch`), and its bench run `fillstall` fails
   without the fix.
-- Release 1.1 is not signed off. Open: its recorded run and its release run (about 4 h each at
-  8 threads, from the trial's stage times), its release notes in `doc/release.rst` and its tag.
-  On the trial build `eco1_trial_04` every check of `make signoff-eco1 SIGNOFF_FLAGS=--release`
-  passed but `record`.
+- Release 1.1 is not signed off. Open: its release run (`make signoff THREADS=8
+  SIGNOFF_FLAGS=--release` from a clean clone; about 4 h 40 min from `route_20`'s times and the
+  release faults' times of the trials), its release notes in `doc/release.rst` and its tag. The
+  recorded run `route_20` passed every check of release 1.1 but `rebuilt`, whose views it
+  renewed; setup +12.9 ps at SS, hold +2.8 ps at FF on a new path (`runs/route_20.rst`).
 - Release 1.1's `clk` root is about 1.8 ps slower than 1.0.1's: a new net of the ECO
   (`eco1_net_89`) runs 11.9 um on the M5 track next to the `clk` port net's wire and adds 1.29 fF
   to it, so most `clk` registers arrive later and the hand-off budgets of 1.1 count from a later
@@ -366,8 +370,9 @@ Open:
   only, kept new cells off the clock tree's M4 and M5 wires too, and the `clk` port net's
   coupling fell to 0.93 fF (1.0.1: 0.89 fF), with `nets_rerouted` 317 (goal at most 330), the
   `frozen` and `slack` checks passing alone on it, and hold at FF +2.80 ps on a new path
-  (`runs/eco1_trial_05.rst`). Commit `23946ca` puts that rule in the flow; `views_eco1/` still
-  holds trial 04's views until the recorded run replaces them.
+  (`runs/eco1_trial_05.rst`). Commit `23946ca` puts that rule in the flow, and in `route_20` the
+  mean `clk` arrival at the port registers at SS is 313.1 ps (1.0.1: 313.0 ps) and the hand-off
+  files' `clk` reference lies within 0.5 ps of 1.0.1's (`runs/handoff_sdc_03.rst`). Closed.
 - Each layout ECO run loses about 14 minutes to two DRT-1231 stops at untouched scan-enable pins
   before its third attempt routes.
 - The database after global routing (`5_1_grt.odb`) differs in its bytes between runs whose DEF,
