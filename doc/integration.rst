@@ -384,9 +384,9 @@ Release 1.1 adds six scan flops, 9,836 in all, and its layout ECO moves three
 flops between chains to keep them within one flop of each other. Its chains
 hold 1,230 (chains 0, 3, 4 and 7) and 1,229 flops (chains 1, 2, 5 and 6), so
 chains 0, 3, 4 and 7 are non-inverting and the others inverting, and each
-ends on the same flop as in release 1.0. These figures come from the trials
-``eco1_trial_02`` and ``eco1_trial_04``, which gave the same chains, since
-release 1.1 has not been signed off yet.
+ends on the same flop as in release 1.0. These figures come from the recorded
+run ``route_20`` (the trials ``eco1_trial_02`` and ``eco1_trial_04`` gave the
+same chains); release 1.1 has not been signed off yet.
 
 In functional use ``scan_en`` and ``test_mode`` are tied or driven low. After
 test mode both resets are applied before functional use. Outside test mode
@@ -615,12 +615,11 @@ two implementation SDC files equal release 1.0.1's: the ECO keeps the
 outline, the pins and the constraints. The three timing models and the six
 hand-off SDC files differ, since they follow the ECO's routed database: its
 new logic (the ``STATUS`` read reaches ``apb_prdata``), and a mean ``clk``
-arrival at the registers, from which the port budgets count, about 2.6 ps
-later at SS
-(``runs/handoff_sdc_02.rst``): a new net of the ECO runs beside the ``clk``
-port net's wire and slows the root buffer. A chip that moves from 1.0.1 to
-1.1 takes all of ``views_eco1/``. The files now committed come from the trial
-``eco1_trial_04``; release 1.1 has not been signed off yet. Release 1.0 and
+arrival at the registers, from which the port budgets count, within 0.5 ps
+of release 1.0.1's at every corner (``runs/handoff_sdc_03.rst``). A chip that
+moves from 1.0.1 to 1.1 takes all of ``views_eco1/``. The files now committed
+come from the recorded run ``route_20``; release 1.1's release run is still
+to come, so it is not signed off yet. Release 1.0 and
 1.0.1 lack ``STATUS[5]`` and read ID revision 0x01 (Terek-DCE interface, sections ID and STATUS).
 
 Known limitations
