@@ -11,7 +11,12 @@ ECO1_LAYOUT_STAMPS := $(ECO1_LAYOUT_DIR)/stamps
 ECO1_LAYOUT_LOGS := $(ECO1_LAYOUT_DIR)/logs
 ECO1_PATCH_SCRIPT := $(PNR_DIR)/eco1_patch.py
 ECO1_APPLY_SCRIPT := $(PNR_DIR)/eco1_apply.tcl
-ECO1_ENV = BUILD_DIR=$(ECO1_LAYOUT_DIR) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(THREADS)
+# Release 1.1's constraints are the patched copy's (make eco1), copied into the ECO folder, where
+# the flow's steps, which see only their own build folder, find them.
+ECO1_CONSTRAINTS = $(ECO1_LAYOUT_DIR)/constraints
+ECO1_FUNC_SDC = $(ECO1_CONSTRAINTS)/func.sdc
+ECO1_SHIFT_SDC = $(ECO1_CONSTRAINTS)/shift.sdc
+ECO1_ENV = BUILD_DIR=$(ECO1_LAYOUT_DIR) NETLIST=$(NETLIST) FUNC_SDC=$(ECO1_FUNC_SDC) SHIFT_SDC=$(ECO1_SHIFT_SDC) THREADS=$(THREADS)
 eco1_step = $(OPENROAD_STEP) $(ECO1_LAYOUT_DIR) $(1) $(ECO1_ENV) $(4) -- -no_init -exit -threads $(THREADS) -log $(2) $(3)
 
 .PHONY: eco1-layout eco1-patch eco1-route eco1-paths
@@ -85,8 +90,12 @@ $(ECO1_LAYOUT_DIR)/5_3_eco.odb: $(ECO1_LAYOUT_STAMPS)/route.hash
 	$(call eco1_step,eco1_route_end,$(ECO1_LAYOUT_LOGS)/5_3_eco.log,$(ECO1_APPLY_SCRIPT),ECO1_ROUTE=end ECO1_LAST=$$last)
 
 # Fill, final checks and views by release 1.0's finishing script, in the ECO folder
-$(ECO1_LAYOUT_STAMPS)/finish.hash: $(ECO1_LAYOUT_DIR)/5_3_eco.odb FORCE
-	@flow/lib/stamp.sh $@ $(ECO1_LAYOUT_DIR)/5_3_eco.odb $(FUNC_SDC) $(PNR_DIR)/setup.tcl \
+$(ECO1_CONSTRAINTS)/%.sdc: $(ECO1_DIR)/patches.txt
+	@mkdir -p $(@D)
+	cp $(ECO1_DIR)/constraints/$*.sdc $@
+
+$(ECO1_LAYOUT_STAMPS)/finish.hash: $(ECO1_LAYOUT_DIR)/5_3_eco.odb $(ECO1_FUNC_SDC) $(ECO1_SHIFT_SDC) FORCE
+	@flow/lib/stamp.sh $@ $(ECO1_LAYOUT_DIR)/5_3_eco.odb $(ECO1_FUNC_SDC) $(PNR_DIR)/setup.tcl \
 	    $(PNR_DIR)/finish.tcl $(ROUTE_LIBRARY)
 
 $(ECO1_LAYOUT_DIR)/6_final.odb: $(ECO1_LAYOUT_STAMPS)/finish.hash
@@ -108,4 +117,4 @@ $(ECO1_LAYOUT_DIR)/6_final.gds: $(ECO1_LAYOUT_STAMPS)/gds.hash
 # run records (scripts/eco1_paths.sh writes $(ECO1_LAYOUT_DIR)/eco1_paths/table.txt). It names no
 # prerequisite, so that it never rebuilds the layout that it reads; it fails when a file is missing.
 eco1-paths:
-	THREADS=$(THREADS) scripts/eco1_paths.sh $(ECO1_LAYOUT_DIR)
+	THREADS=$(THREADS) CONSTRAINTS_DIR=$(ECO1_CONSTRAINTS) scripts/eco1_paths.sh $(ECO1_LAYOUT_DIR)

@@ -41,13 +41,13 @@ failed=()
 for case in "${cases[@]}"; do
     mode=${case%_*}
     corner=${case#*_}
-    implementation=constraints/$mode.sdc
+    implementation=${CONSTRAINTS_DIR:-constraints}/$mode.sdc
     handoff=$views/terek_dce_handoff_$case.sdc
     [ -f "$implementation" ] || fail "$implementation not found"
     [ -f "$handoff" ] || fail "$handoff not found"
 
     # Implementation's constraints as the flow and sign-off read them, then the hand-off file alone
-    export SLACK_CORNER=$corner
+    export SLACK_CORNER=$corner SIGNOFF_CORNER=${corner^^}
     echo "compare_handoff_sdc: $case: $implementation in OpenROAD on 6_final.odb"
     SLACK_SDC=$implementation SLACK_FIGURES=$out/implementation_$case.txt \
         timeout $session_timeout openroad -no_init -exit -threads "$threads" scripts/handoff_slacks.tcl \

@@ -27,7 +27,8 @@ fail() {
 }
 
 command -v openroad > /dev/null || fail "openroad not found"
-for file in "$build/6_final.odb" "$build/6_final.spef" "$views/terek_dce.lef" constraints/func.sdc; do
+export FUNC_SDC=${FUNC_SDC:-constraints/func.sdc}
+for file in "$build/6_final.odb" "$build/6_final.spef" "$views/terek_dce.lef" "$FUNC_SDC"; do
     [ -f "$file" ] || fail "$file not found"
 done
 mkdir -p "$out"
@@ -47,7 +48,7 @@ for corner in "${corners[@]}"; do
 
     # Flat block, then the model against it
     export BUILD_DIR=$build NETLIST=$build/1_scan.v THREADS=$threads
-    export COMPARE_CORNER=$corner COMPARE_SIDE=$side COMPARE_FIGURES=$out/flat_$corner.txt
+    export COMPARE_CORNER=$corner COMPARE_SIDE=$side COMPARE_FIGURES=$out/flat_$corner.txt SIGNOFF_CORNER=${corner^^}
     export COMPARE_TABLE=$out/table_$corner.txt
     echo "compare_models: $corner flat block"
     if ! timeout $session_timeout openroad -no_init -exit -threads "$threads" scripts/compare_models.tcl \

@@ -27,12 +27,12 @@ set load_tolerance 0.5
 # The functional constraints, with the driving cell kept off the clock ports: the chip drives the
 # block's clock pins from its own tree, and write_timing_model would add that cell to every arc.
 proc read_functional_constraints {} {
-    set sdc [open $::flow_dir/../constraints/func.sdc]
+    set sdc [open $::func_sdc]
     set text [read $sdc]
     close $sdc
     set pattern {(\n\s*set_driving_cell [^\n]*)\[all_inputs\]\s*\n}
     if {![regsub $pattern $text "\\1\[all_inputs -no_clocks\]\n" text]} {
-        error "no set_driving_cell on \[all_inputs\] in constraints/func.sdc"
+        error "no set_driving_cell on \[all_inputs\] in $::func_sdc"
     }
     set copy $::work_dir/func_$::corner.sdc
     set sdc [open $copy w]

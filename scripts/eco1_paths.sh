@@ -28,7 +28,7 @@ for mode in func shift; do
     for corner in ss tt ff; do
         case=${mode}_$corner
         echo "eco1_paths: $case"
-        PATHS_MODE=$mode PATHS_CORNER=$corner PATHS_FIGURES=$out/$case.txt \
+        SIGNOFF_CORNER=${corner^^} PATHS_MODE=$mode PATHS_CORNER=$corner PATHS_FIGURES=$out/$case.txt \
             timeout $session_timeout openroad -no_init -exit -threads "$threads" scripts/eco1_paths.tcl \
             > "$out/$case.log" 2>&1
         status=$?

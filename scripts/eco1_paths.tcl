@@ -23,7 +23,8 @@ set ::clock_tree_built 1
 # As in scripts/handoff_slacks.tcl and the flow's shift scenes: OpenSTA passes no clock edge through
 # an ICG whose test enable is held at 1, so the case analysis on scan_en and test_mode of the shift
 # constraints is left out, which times the gated registers as sign-off does.
-set fp [open constraints/$mode.sdc]
+set constraints_dir [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]
+set fp [open $constraints_dir/$mode.sdc]
 set text [read $fp]
 close $fp
 set pattern {^\s*set_case_analysis 1 \[get_ports (scan_en|test_mode)\]\s*$}

@@ -186,7 +186,7 @@ check_parasitics() {
 if [ "$mode" = routed ]; then
     check_start=$SECONDS
     rm -f "$build/parasitics.rpt"*
-    if ! POWER_DATABASE="$database" POWER_SDC="$sdc" POWER_SPEF="$spef" POWER_REPORT="$build/parasitics.rpt" \
+    if ! SIGNOFF_CORNER=TT POWER_DATABASE="$database" POWER_SDC="$sdc" POWER_SPEF="$spef" POWER_REPORT="$build/parasitics.rpt" \
             openroad -no_init -no_splash -exit -threads 1 scripts/power/run_power.tcl > "$build/parasitics.log" 2>&1; then
         log_tail "$build/parasitics.log"
         fail "$spef not read"
@@ -350,7 +350,7 @@ done
 pids=()
 for name in "${runs[@]}"; do
     rm -f "$build/runs/$name.power.rpt"*
-    POWER_DATABASE="$database" POWER_SDC="$sdc" POWER_SPEF="$spef" POWER_ACTIVITY="$build/runs/$name.vcd" \
+    SIGNOFF_CORNER=TT POWER_DATABASE="$database" POWER_SDC="$sdc" POWER_SPEF="$spef" POWER_ACTIVITY="$build/runs/$name.vcd" \
         POWER_SCOPE=power_bench/u_bench/dut POWER_REPORT="$build/runs/$name.power.rpt" \
         openroad -no_init -no_splash -exit -threads 1 scripts/power/run_power.tcl > "$build/runs/$name.power.log" 2>&1 &
     pids+=($!)

@@ -108,7 +108,8 @@ step clock_tree env BUILD_DIR="$build" CLOCK_ODB="$build/6_final.odb" \
     openroad -no_init -exit -threads "$threads" scripts/clock_report.tcl
 step scan_shift env SCAN_SHIFT_DIR="$build/scan_shift" scripts/scan_shift.sh "$build/6_final.odb"
 step four_state "$source_dir/scripts/four_state.sh" "$root/$build/6_final.v"
-step timing_models env BUILD_DIR="$build" THREADS="$threads" scripts/compare_models.sh "$build/views"
+step timing_models env BUILD_DIR="$build" THREADS="$threads" FUNC_SDC="$source_dir/constraints/func.sdc" \
+    scripts/compare_models.sh "$build/views"
 step cell_plan python3 scripts/cell_plan.py "$build/6_final.v" --def "$build/6_final.def" --csv "$build/cell_plan.csv"
 collect power_ratios
 

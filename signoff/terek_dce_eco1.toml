@@ -74,13 +74,14 @@ max = 100
 figure = "nets_rerouted"
 max = 330
 
+# release 1.1's constraints, from the patched copy
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["build/eco1/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["build/eco1/constraints/shift.sdc"]
 
 # feature banks: the kit's model, whose OR-ed writes sign-off corrects
 [[macro]]
@@ -249,8 +250,8 @@ needs = ["build/eco1-synth/1_synth.v"]
 
 [[fault]]
 name = "model_ff_late"
-build = "env FAULT_BUILD=build/terek_dce_eco1 FAULT_SCAN_NETLIST=build/terek_dce/1_scan.v signoff/faults/model_ff_late.sh"
-command = "env BUILD_DIR=build/terek_dce_eco1 THREADS=4 scripts/compare_models.sh build/terek_dce_eco1/views ff"
+build = "env FAULT_BUILD=build/terek_dce_eco1 FAULT_SCAN_NETLIST=build/terek_dce/1_scan.v FAULT_CONSTRAINTS=build/eco1/constraints signoff/faults/model_ff_late.sh"
+command = "env BUILD_DIR=build/terek_dce_eco1 THREADS=4 FUNC_SDC=build/eco1/constraints/func.sdc scripts/compare_models.sh build/terek_dce_eco1/views ff"
 says = "compare_models: FAIL"
 needs = ["build/terek_dce_eco1/6_final.odb", "build/terek_dce_eco1/6_final.spef", "build/terek_dce/1_scan.v", "build/terek_dce_eco1/views/terek_dce.lef", "build/terek_dce_eco1/views/terek_dce_model.sdc", "build/terek_dce_eco1/views/terek_dce_ff.lib"]
 release = true

@@ -9,7 +9,8 @@ suppress_message STA 1010
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set corners [dict create $corner [string toupper $corner]]
-set source_sdc constraints/$mode.sdc
+set constraints_dir [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]
+set source_sdc $constraints_dir/$mode.sdc
 set views_dir $build_dir/views
 set handoff $views_dir/${design}_handoff_${mode}_$corner.sdc
 file mkdir $views_dir
@@ -114,10 +115,18 @@ foreach item $items {
     }
     set command [lindex [split $text] 0]
 
-    # Clocks are propagated unconditionally, since the file describes the routed block.
+    # Clocks are propagated unconditionally, since the file describes the routed block. A condition
+    # that only chooses values, such as the corner of the SRAM derates, was settled when the source
+    # was read at this corner, and its values are written out below.
     if {$command eq "if"} {
         if {![regexp {^if\s+\{[^\n]*clock_tree_built[^\n]*\}\s*\{\n(.*)\n\s*\}$} $text -> body]} {
-            error "$source_sdc: a condition other than the clock tree's: $text"
+            set branches [regexp -all -inline -line {^\s*\S.*$} $text]
+            set settings [lsearch -all -inline -regexp $branches {^\s*set\s+\w+\s}]
+            set frames [lsearch -all -inline -regexp $branches {^\s*(if\s|\}\s*elseif\s|\}\s*else\s|\}\s*$)}]
+            if {[llength $settings] + [llength $frames] != [llength $branches]} {
+                error "$source_sdc: a condition other than the clock tree's: $text"
+            }
+            continue
         }
         foreach line [split $body \n] {
             set line [string trim $line]
@@ -146,7 +155,7 @@ foreach item $items {
 
     if {$command eq "set"} {
         regexp {^set\s+(\w+)} $text -> name
-        if {![dict exists $references $name] && ![dict exists $objects $name]} {
+        if {![dict exists $references $name] && ![dict exists $objects $name] && ![info exists ::$name]} {
             error "$source_sdc: a variable that the hand-off can't carry: $text"
         }
         continue
@@ -172,6 +181,14 @@ foreach item $items {
         regsub -- {\{\*\}\$\w+} $text "-clock [dict get $reference clock]" text
         regsub -- "\\s-$side\\s+\\S+\\s" $text " -$side [format %.3f $delay] " text
         dict set used $name 1
+    }
+
+    # Values looked up in a table of the source, as read at this corner
+    foreach {match table key} [regexp -all -inline {\[dict get \$(\w+) (\w+)\]} $text] {
+        if {![info exists ::$table] || ![dict exists [set ::$table] $key]} {
+            error "$source_sdc: no value of $key in \$$table: $text"
+        }
+        set text [string map [list $match [dict get [set ::$table] $key]] $text]
     }
 
     # Object lists written out

@@ -12,8 +12,10 @@ for file in "$build/6_final.odb" "$build/6_final.spef" "$scan_netlist" "$build/v
         "$build/views/terek_dce_model.sdc"; do
     [ -f "$file" ] || { echo "model_ff_late: $file not found" >&2; exit 1; }
 done
-export BUILD_DIR=$build NETLIST=$scan_netlist FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc
-export THREADS=4
+# FAULT_CONSTRAINTS names the constraints of that release.
+constraints=${FAULT_CONSTRAINTS:-constraints}
+export BUILD_DIR=$build NETLIST=$scan_netlist FUNC_SDC=$constraints/func.sdc SHIFT_SDC=$constraints/shift.sdc
+export THREADS=4 SIGNOFF_CORNER=FF
 VIEW=ff VIEW_SIDE=late openroad -no_init -exit -threads 4 flow/terek_dce/views.tcl > model_ff_late.log 2>&1 \
     || { tail -20 model_ff_late.log >&2; exit 1; }
 VIEW=ff VIEW_STEP=drivers openroad -no_init -exit -threads 4 flow/terek_dce/views.tcl >> model_ff_late.log 2>&1 \
