@@ -419,11 +419,13 @@ Memories
 ========
 
 Each macro sits behind a wrapper (``dce_sram_bank``, ``dce_sram_im2col``,
-``dce_sram_weight``). The kit ships only typical timing for them, so any
-figure that rests on their timing is an estimate, and sign-off derates them by
-10%. Before derating, clock-to-output is 218 ps and setup is 50 ps. The macro
-pins are on M4 along the west edge of each macro, and the macros block only
-M1 to M4, so signals can leave a pin channel on M5 to M7 over the macros.
+``dce_sram_weight``). The kit ships only typical timing for them (0.7 V,
+25 C), so any figure that rests on their timing is an estimate. Before
+derating, clock-to-output is 218 ps and setup and hold are 50 ps each, and the
+macros have no other timing arc. Their derates at SS and FF are derived below.
+The macro pins are on M4 along the west edge of each macro, and the macros
+block only M1 to M4, so signals can leave a pin channel on M5 to M7 over the
+macros.
 
 .. list-table::
    :header-rows: 1
@@ -460,6 +462,102 @@ word holds the INT8 weights of 8 input channels for each of the COLUMNS output
 channels. With three columns a word uses bytes 0 to 23, and 7 blocks give at
 most 21 output channels. The buffer is loaded before START and is read by the
 array during the job.
+
+Macro derates
+-------------
+
+The one typical view of each macro serves every corner, while the kit's own
+cells slow down by about half from TT to SS (0.63 V, 100 C) and speed up by
+about a quarter at FF (0.77 V, 0 C). A 10% derate would therefore time an SRAM
+read at SS almost as fast as at TT. We scale the macros instead by the kit's
+own corner ratios, taken from the cells that come closest to an SRAM's
+periphery. The flops (``DFFHQNx1`` to ``x3``, ``DFFHQx4``, ``SDFHx1`` to
+``x4``) stand for its input registers and output latch, and the buffers and
+inverters (``BUFx2`` to ``BUFx24``, ``INVx2`` to ``INVx13``) for its decoders
+and drivers, in the RVT, LVT and SLVT flavors that the block uses. Each ratio
+compares a cell's SS or FF table with its TT table at the slews and loads of
+the macros' own tables (9 and 227 ps, 5 and 500 fF). A load beyond a cell's
+table is taken at its largest load. Only values of at least 20 ps at TT are
+compared, and for setup and hold only positive ones like the macros' own.
+The smaller setup and hold times of the flops are differences of two nearly
+equal delays, and their ratios scatter from below 0.1 to above 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Arcs (points)
+     - SS/TT min
+     - SS/TT max
+     - FF/TT min
+     - FF/TT max
+     - Median SS, FF
+   * - Flop clock-to-Q (192)
+     - 1.334
+     - 1.581
+     - 0.677
+     - 0.803
+     - 1.446, 0.735
+   * - Buffer and inverter delay (193)
+     - 1.139
+     - 1.607
+     - 0.594
+     - 0.859
+     - 1.368, 0.765
+   * - Flop setup (429)
+     - 0.920
+     - 1.691
+     - 0.575
+     - 1.073
+     - 1.318, 0.816
+   * - Flop hold (62)
+     - 1.244
+     - 1.696
+     - 0.619
+     - 1.024
+     - 1.409, 0.683
+
+The late delay derate is the largest delay ratio times 1.10, and the early
+one the smallest times 0.90. The setup and hold derates are the largest ratio
+of the flops' own setup or hold times times 1.10, since a longer hold time is
+the pessimistic side too. Each value is rounded outward to 0.05, and none lies
+inside the 0.90 and 1.10 of TT, which the sign-off rule of 10% for views with
+a typical corner only asks for at every corner. ``scripts/macro_derates.py``
+reads the kit's Liberty files and prints the ratios and the derates. The
+constraints select the row by the sign-off corner. A session that names no
+corner, as the flow's do, takes the SS values for the late side and setup and
+the FF values for the early side and hold, because the flow repairs setup at
+SS and hold at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Late delay
+     - Early delay
+     - Setup
+     - Hold
+   * - SS
+     - 1.80 (392 ps)
+     - 0.90 (196 ps)
+     - 1.90 (95 ps)
+     - 1.90 (95 ps)
+   * - TT
+     - 1.10 (240 ps)
+     - 0.90 (196 ps)
+     - 1.10 (55 ps)
+     - 1.10 (55 ps)
+   * - FF
+     - 1.10 (240 ps)
+     - 0.50 (109 ps)
+     - 1.20 (60 ps)
+     - 1.15 (57.5 ps)
+
+These derates are estimates, because no SS or FF model of the macros exists,
+and no kit cell stands for an SRAM's bit lines or sense amplifier. The early
+derate at SS and the late one at FF are held at the 10% bound, which is
+pessimistic at those corners.
 
 Bank mapping
 ------------
@@ -1172,8 +1270,8 @@ offset, output and the ``rst_n`` capture) sits on one balanced subtree,
 ungated or behind clock gates of equal depth, because sign-off holds their
 arrivals within 5% of the period (42 ps) of the mean. The SRAM clock pins hang
 on the register tree one buffer level above the register leaves, so they are
-clocked about 50 ps early. Each SRAM input needs 50 ps of hold at all
-corners, and the early clock meets it with skew instead of about five hold
+clocked about 50 ps early. Each SRAM input needs 50 ps of hold before its
+derate (see Macro derates), and the early clock meets it with skew instead of about five hold
 buffers an input, which would add some 5,000 cells and up to 180 ps on the
 bank pin path. The bank pin path has the setup slack to pay for it, and the
 SRAM read paths gain the same 50 ps.
