@@ -8,7 +8,7 @@
 -    // ready level no later than it resets the toggle, so we always see the ready level fall
 -    // first and drop the change that the reset makes.
 +    // The toggle is seen one cycle later than the other two levels. After a core reset the core
-+    // clears the toggle 32 of its cycles after its reset tree has released, while its ready level
++    // clears the toggle 33 of its cycles after its reset tree has released, while its ready level
 +    // is still low, so we see the ready level fall first and drop the change that the clear
 +    // makes.
      logic ready_previous;
@@ -67,7 +67,7 @@
 +        // Status word after a core reset
 +        // A core reset leaves the status word, its toggle and the busy level as they are, so a
 +        // word loaded just before the reset stays stable while the APB side captures it. They
-+        // clear 32 cycles after the tree has released: at least 36 cycles after the last
++        // clear 33 cycles after the tree has released: at least 37 cycles after the last
 +        // flip, and while the ready level is still low, so the APB side drops the toggle
 +        // change. The spacing then starts again, so the next flip follows at least 64 cycles
 +        // later. No flip can fall in that cycle. The clear comes last, outside the reset branch,

@@ -131,17 +131,17 @@ reason = "The core-ready level falls with a core reset and rises 64 cycles after
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ctrl.core_busy"]
-reason = "The busy level rises when the core takes a request and falls with the final status word, or 32 core cycles after a core reset's release. It enters the APB domain through the two-flop u_apb.u_core_sync and sets BUSY again after an APB reset."
+reason = "The busy level rises when the core takes a request and falls with the final status word, or 33 core cycles after a core reset's release. It enters the APB domain through the two-flop u_apb.u_core_sync and sets BUSY again after an APB reset."
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ctrl.status_toggle"]
-reason = "The status toggle flips once the status word is stable and enters the APB domain through the two-flop u_apb.u_core_sync. After a core reset it clears 32 core cycles after the release, while the core-ready level is still low, and the APB side drops that change."
+reason = "The status toggle flips once the status word is stable and enters the APB domain through the two-flop u_apb.u_core_sync. After a core reset it clears 33 core cycles after the release, while the core-ready level is still low, and the APB side drops that change."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ctrl.status_word"]
-reason = "Busy, done, error and saturated are held stable from before the toggle flips until at least 64 core cycles later, or, when a core reset comes first, until 32 core cycles after its release, which is at least 36 cycles after the flip. The APB side captures the word at the fourth apb_pclk edge after the flip at the latest, within 24 core cycles. The APB side captures the whole word on u_apb.status_change, which follows the synchronized toggle: the three bits of release 1.0 into u_apb.status_captured and the saturated bit into u_apb.status_captured_saturated."
+reason = "Busy, done, error and saturated are held stable from before the toggle flips until at least 64 core cycles later, or, when a core reset comes first, until 33 core cycles after its release, which is at least 37 cycles after the flip. The APB side captures the word at the fourth apb_pclk edge after the flip at the latest, within 24 core cycles. The APB side captures the whole word on u_apb.status_change, which follows the synchronized toggle: the three bits of release 1.0 into u_apb.status_captured and the saturated bit into u_apb.status_captured_saturated."
 
 # scan
 [[allow]]
