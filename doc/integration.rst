@@ -306,8 +306,10 @@ applied alone, and the other domain keeps working. At power-up both are
 applied, in either order of release.
 
 After ``rst_n`` is released, the core reset tree releases in three registered
-stages and CORE_READY in the STATUS register rises 64 ``clk`` cycles later
-(53.9 ns). The host reads STATUS until CORE_READY is 1, loads the weights
+stages. The core's ready level rises 64 ``clk`` cycles (53.9 ns) after the
+tree has released, and CORE_READY in the STATUS register shows it from the
+second or third ``apb_pclk`` edge after that, once it has crossed the
+synchronizer. The host reads STATUS until CORE_READY is 1, loads the weights
 (WLOAD), and then starts jobs. A request written before CORE_READY is refused
 with ``apb_pslverr``. A core reset drops the loaded weights, so the host loads
 them again before the next job; the APB side sees CORE_READY fall, sets
@@ -620,7 +622,9 @@ of release 1.0.1's at every corner (``runs/handoff_sdc_03.rst``). A chip that
 moves from 1.0.1 to 1.1 takes all of ``views_eco1/``. The files now committed
 come from the recorded run ``route_20``; release 1.1's release run is still
 to come, so it is not signed off yet. Release 1.0 and
-1.0.1 lack ``STATUS[5]`` and read ID revision 0x01 (Terek-DCE interface, sections ID and STATUS).
+1.0.1 lack ``STATUS[5]``, read ID revision 0x01 and keep the reset and
+status faults that release 1.1 mends (Terek-DCE interface, sections ID,
+STATUS and Releases 1.0 and 1.0.1).
 
 Known limitations
 =================

@@ -151,7 +151,8 @@ domain and until the logic behind it raises it again.
      - 1
      - ``apb_pclk``
      - 0
-     - refused request, valid in the cycle that completes a write
+     - refused request: high only in the cycle that completes a refused
+       request write, and low on every read
    * - ``irq``
      - out
      - 1
@@ -436,7 +437,8 @@ ID (0x000)
      - revision, 0x01 in release 1.0
 
 Release 1.1 reads REVISION as 0x02, so that software can tell it from release
-1.0, which reads 0x01.
+1.0, which reads 0x01. Section Releases 1.0 and 1.0.1 gives the other
+differences.
 
 .. list-table::
    :header-rows: 1
@@ -552,7 +554,9 @@ IRQ_ENABLE (0x00C)
      - interrupt on STATUS.CORE_RESET
 
 ``irq`` is high while any of STATUS.DONE, STATUS.ERROR and STATUS.CORE_RESET
-is set together with its enable. A write to IRQ_ENABLE acts at once.
+is set together with its enable. It is registered, so it follows STATUS and
+IRQ_ENABLE one ``apb_pclk`` cycle later. A W1C write that clears DONE, for
+example, leaves ``irq`` high for one more cycle.
 STATUS.SATURATED has no enable and does not raise ``irq``, because it is only
 set together with DONE.
 
@@ -682,13 +686,28 @@ Requests and status
 A write to CTRL with START or WLOAD set is a request. It is refused at once,
 with ``apb_pslverr`` high and no effect, when both bits are set, when BUSY is
 1 or when CORE_READY is 0. A CTRL write with neither bit set has no effect and
-completes normally. An accepted request sets BUSY, clears DONE, ERROR and
-SATURATED and raises the request level, and the write holds ``apb_pready`` low
-until the core's acknowledge arrives. It then completes with ``apb_pslverr``
-low. The handshake has four phases (request up, acknowledge up, request down,
-acknowledge down), and a new request waits for the acknowledge to fall. If
-CORE_READY falls while the write waits, the write completes with
-``apb_pslverr`` high, BUSY is cleared and CORE_RESET is set.
+completes normally. An accepted request sets BUSY and clears DONE, ERROR and
+SATURATED at the end of its first access cycle. It also raises the request
+level, and the write holds ``apb_pready`` low until the core's acknowledge
+arrives. It then completes with ``apb_pslverr`` low. The handshake has four
+phases (request up, acknowledge up, request down, acknowledge down), and a new
+request waits for the acknowledge to fall.
+
+Two status words of the core, or a status word and a later acknowledge, are
+at least 64 ``clk`` cycles apart (the status spacing), so a request waits in
+the core until 64 cycles have passed since the previous status word. The
+request and the acknowledge each cross in two to three cycles of the
+receiving clock. The acknowledge therefore arrives, and the write completes,
+at most 64 ``clk`` cycles plus four ``apb_pclk`` cycles (74 ns) after the end
+of the first access cycle. When the spacing has already passed, the write
+completes three ``apb_pclk`` cycles after its first access cycle, or four when
+a synchronizer settles a cycle late.
+
+If CORE_READY falls while the write waits, the write completes with
+``apb_pslverr`` high, BUSY is cleared and CORE_RESET is set. Like every
+refused request, it has no effect. The core takes a request only while its own
+ready level is high, so a request that the APB side accepted just before it
+saw CORE_READY fall is never run after the reset.
 
 The core captures STRIP, OUTPUT, GEOMETRY, MODE and QUANT when it takes a
 request, so a register write while a job or a weight load runs affects only
@@ -698,9 +717,10 @@ level that it has seen rise after its own reset.
 The core ends a START at once with ERROR and DONE set when STRIP_W is not in
 1 to 64, STRIP_H is 0, OUT_BATCHES is not in 1 to 8, OUT_H is 0, BLOCKS is
 not in 1 to 7, or BLOCKS is greater than the number of blocks loaded by the
-last weight load since the core reset (0 after a core reset). A WLOAD with
-BLOCKS not in 1 to 7 likewise ends at once with ERROR and DONE. An operation
-that ends in error accepts no stream beat.
+last weight load that ended without error since the core reset (0 after a
+core reset). A WLOAD with BLOCKS not in 1 to 7 likewise ends at once with
+ERROR and DONE. A WLOAD that ends in ERROR leaves the weights and that count
+as they were. An operation that ends in error accepts no stream beat.
 
 The core keeps a status word (busy, done, error, and saturated in release
 1.1), holds it stable and then flips one toggle. The APB side captures the
@@ -710,7 +730,9 @@ BUSY is set when a request is accepted and afterwards follows the captured
 word. A STATUS read after a request write has completed never shows the state
 of an earlier operation. It shows BUSY set until the new operation ends, and
 then BUSY clear with DONE set. CORE_READY crosses on its own synchronizer, and
-its fall sets CORE_RESET and clears BUSY. DONE, ERROR and SATURATED keep their
+its fall sets CORE_RESET and clears BUSY one ``apb_pclk`` cycle after STATUS
+first reads CORE_READY as 0. One read can therefore show CORE_READY at 0 with
+CORE_RESET still 0 and BUSY still 1. DONE, ERROR and SATURATED keep their
 values across a core reset.
 
 The core also drives a busy level, which rises when it takes a request and
@@ -739,11 +761,17 @@ such an operation after a saturating job ends with SATURATED clear, and a
 request refused by the APB side changes nothing. The bit is cleared by
 writing 1 to STATUS[5] and by every accepted request, like ERROR.
 
-The final status word of a job is taken at the third ``clk`` edge after the
-transfer of the job's last output beat at the earliest, and later when a
-fill or offset beat of the job is still to come or the 64-cycle status
-spacing has not yet passed. By the edge at which the last beat is transferred,
-the core's flag already holds every value of the job.
+The core loads the final status word of a job at the latest of these ``clk``
+edges: the third after the transfer of the job's last output beat, the sixth
+after its last fill beat (later by any cycles that the beat waits for its
+banks), the third after its last offset beat, and the 64th after the status
+word that it loaded when it took the request. By the edge at which the last
+output beat is transferred, the core's flag already holds every value of the
+job. STATUS shows the word from the fifth rising
+``apb_pclk`` edge after the ``clk`` edge that loads it, or from the sixth when
+the toggle's synchronizer settles a cycle late. The first read that returns
+it therefore completes five to seven ``apb_pclk`` cycles after the word was
+loaded.
 
 Resets
 ======
@@ -772,6 +800,23 @@ waits in the handshake ends with ``apb_pslverr`` high. The core takes a
 request level only once it has seen it low after its own reset, so a request
 raised before the reset is never taken.
 
+A core reset leaves the core's status word, its toggle and its busy level as
+they are. They clear 33 ``clk`` cycles after the tree has released, while the
+core's ready level is still low, so the APB side ignores that change, and the
+status spacing starts again from there. An operation whose final status word
+the core has not yet loaded when the reset reaches it is dropped, even after
+its last output beat. A final word that the core loaded before the reset stays
+stable, and the APB side either takes it whole or drops the operation. It
+takes the word when its synchronizer delivers the toggle change at least two
+``apb_pclk`` cycles before the CORE_READY fall, because the toggle passes one
+register more than the ready level. STATUS then shows the word's DONE, ERROR
+and SATURATED together with CORE_RESET. Otherwise the operation is dropped.
+The ready level falls one ``clk`` cycle after the first edge that samples
+``rst_n`` low. A word loaded more than two ``apb_pclk`` periods (10 ns) before
+that fall always reaches STATUS. One loaded less than a period (5 ns) before
+it is dropped, unless the ready level's synchronizer settles a cycle late, and
+in between the phase of the clocks decides.
+
 The sources of the fill and offset streams are expected to be reset with the
 core or to withdraw their beats. A beat still offered after a core reset is
 taken as the first beat of the next operation that accepts beats on that
@@ -783,8 +828,16 @@ APB reset
 While ``apb_presetn`` is low, ``apb_pready`` and ``apb_prdata`` are 0 and
 ``irq`` is 0. An access in progress then waits, and after the release it is
 carried out as a new access, so a request write is then accepted or refused by
-the rules above. The registers return to their reset values. ``irq`` stays low
-after the release until a status bit and its enable raise it again.
+the rules above. The registers return to their reset values. The request level
+is low and no request is pending from the first ``apb_pclk`` edge that samples
+``apb_presetn`` low, whatever their state before, at power-up too. ``irq``
+stays low after the release until a status bit and its enable raise it again.
+
+If the core took the request of a write that the APB reset interrupted, that
+operation runs, and the write, carried out again after the release, is refused
+because BUSY is 1. Software can then feed that operation or reset the core.
+If the core did not take it, the write is accepted or refused after the
+release as any other.
 
 A running job or weight load continues in the core and finishes. From the
 first access after the release, STATUS reads BUSY as 1, from the core's busy
@@ -793,8 +846,11 @@ START or WLOAD written while the core still runs that operation is refused at
 once with ``apb_pslverr`` high and has no effect, as for any request while
 BUSY is 1. When the operation ends, its final status word clears BUSY and sets
 DONE, ERROR if it failed and SATURATED if it saturated, and ``irq`` rises
-where enabled. A core reset that
-happens while the APB domain is in reset does not set CORE_RESET.
+where enabled. A final status word that reaches the APB side while its reset
+tree is in reset is lost, and STATUS then shows neither BUSY nor DONE for that
+operation. A word that arrives after the release sets DONE as usual. A core
+reset that happens while the APB domain is in reset does not set CORE_RESET,
+unless its CORE_READY fall reaches the APB side after the release.
 
 When both resets are applied together, as at power-up, CORE_RESET reads 0
 after the release.
@@ -847,13 +903,16 @@ both are correct.
    * - START or WLOAD during a core reset.
      - Refused with ``apb_pslverr`` high while CORE_READY reads 0. A request
        accepted just before the APB side sees CORE_READY fall completes with
-       ``apb_pslverr`` high, BUSY cleared and CORE_RESET set. The core ignores
-       a request level that rose before its reset.
+       ``apb_pslverr`` high, BUSY cleared and CORE_RESET set, and has no
+       effect, because the core takes a request only while its ready level is
+       high. The core ignores a request level that rose before its reset.
    * - A job or weight load is running when the core is reset.
-     - It is dropped, BUSY is cleared, CORE_RESET is set and ``irq`` rises
-       while its enable is set. DONE is not set for the dropped operation,
-       and DONE, ERROR and SATURATED keep the values of the operation before
-       it.
+     - BUSY is cleared, CORE_RESET is set and ``irq`` rises while its enable
+       is set. An operation whose final status word the core has not yet
+       loaded is dropped, even after its last output beat, and DONE, ERROR and
+       SATURATED stay clear, as its request left them. A word loaded before
+       the reset reaches STATUS whole, or the operation is dropped, as given
+       under Core reset.
    * - Any APB access during an APB reset.
      - ``apb_pready`` is 0 and the access waits. It is carried out as a new
        access after the release.
@@ -873,7 +932,8 @@ both are correct.
        at once in ERROR end with it clear.
    * - A register write while a job or weight load runs.
      - The running operation keeps the values it captured. The write affects
-       only the next operation. IRQ_ENABLE acts at once.
+       only the next operation. A write to IRQ_ENABLE reaches ``irq`` one
+       ``apb_pclk`` cycle after it completes.
    * - The issue window or the reorder buffer is full.
      - ``offs_ready`` is low until an entry frees. No tap is lost, and the
        results are unchanged.
@@ -895,3 +955,24 @@ both are correct.
      - Refused with ``apb_pslverr`` high while CORE_READY still reads 0,
        otherwise accepted. The order is free, and in neither case is the
        request lost.
+
+Releases 1.0 and 1.0.1
+======================
+
+Releases 1.0 and 1.0.1 have the same RTL. They read REVISION as 0x01 and
+STATUS[5] as 0, and they keep four faults that release 1.1 mends:
+
+- A job started right after a job, or a weight load right after a weight
+  load, can end with DONE before all its fill beats have been taken, because
+  the core still sees the end of the previous operation in its first cycle.
+- A request that the APB side accepts just before it sees CORE_READY fall
+  completes with ``apb_pslverr`` high and still runs, since the core takes it
+  while its ready level is low. A weight load taken this way holds
+  ``fill_ready`` high and BUSY set for beats that never come, until the next
+  core reset.
+- At power-up with one-cycle resets, the APB handshake can raise the request
+  level for one cycle from its power-up state, so an operation that nobody
+  wrote runs (STATUS reads 0x11 or 0x16 instead of 0x10).
+- A core reset clears the status word and its toggle at once, so a final word
+  loaded shortly before the reset can be captured after it has cleared. The
+  operation then ends with BUSY clear and CORE_RESET set but without DONE.

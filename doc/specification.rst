@@ -945,7 +945,8 @@ bounded near 0.89. The goal is set for the stride-1 workload.
 
 The measured figure is the ``FIGURE taps_per_cycle`` of the bench's workload
 run (``+test=workload``). That job has six output rows of 64 pixels, a strip
-of 36 rows, ``Y0 = 11`` and ``S = 1``, so ``T(v) = v - 1``. The bench counts
+of 36 rows of 64 pixels (``STRIP_W = 64``), ``X0 = -1``, ``Y0 = 11`` and
+``S = 1``, so ``T(v) = v - 1``. The bench counts
 from the acceptance of the last offset beat of output row 0 to that of the
 job's last beat, which covers rows 1 to 5 (2,880 taps). Rows 0 to 31 are
 accepted as soon as the job starts, and the window of row 1 ends at row 31,
@@ -1079,17 +1080,27 @@ Requests use a four-phase handshake on levels, so a reset of either domain
 alone leaves the pair consistent. The synchronizers into the APB domain have
 no reset, so they are current in the first cycle after an APB reset.
 
-Three rules keep the crossings safe whatever the reset timing. The core-ready
+These rules keep the crossings safe whatever the reset timing. The core-ready
 level stays low for 64 ``clk`` cycles after any core reset, even one of a
 single cycle, which is more than ten ``apb_pclk`` periods, so the APB side
 always sees it fall, ends a waiting request with an error and clears BUSY.
-Two status changes, or a status change and an acknowledge, are at least 64
-``clk`` cycles apart, so the APB side captures every status word before the
-next one, and no pair of toggle flips can cancel. The busy level restores
-BUSY after an APB reset, so a request written to a core that still runs is
-refused with an error rather than held. ``apb_pready`` is low until both
-stages of the APB reset tree have released, so no access completes on a
-register that is still in reset.
+The core takes a request only while its own ready level is high, so a request
+that the APB side accepts before it sees the fall, and then ends with an
+error, is never run. Two status changes, or a status change and an
+acknowledge, are at least 64 ``clk`` cycles apart, so the APB side captures
+every status word before the next one, and no pair of toggle flips can
+cancel. A core reset leaves the status word, the toggle and the busy level as
+they are, so a word loaded just before the reset stays stable while the APB
+side captures it. They clear 33 cycles after the tree has released, while the
+ready level is still low, so the APB side ignores the change, and the spacing
+starts again there. The busy level restores BUSY after an APB reset, so a
+request written to a core that still runs is refused with an error rather
+than held. The APB reset port itself clears the handshake from the first
+``apb_pclk`` edge that samples it low, because at that edge the registered
+reset flag (``active``) still holds its value from before, which at power-up
+can be anything.
+``apb_pready`` is low until both stages of the APB reset tree have released,
+so no access completes on a register that is still in reset.
 
 .. list-table::
    :header-rows: 1

@@ -86,14 +86,16 @@ lowered the hard limit (`runs/route_18.rst`).
 
 | Mode | Corner | Setup WNS | Hold WNS |
 |---|---|---|---|
-| func | SS | +12.8 ps | +23.4 ps |
+| func | SS | +12.8 ps (estimate) | +23.4 ps (estimate) |
 | func | TT | +92.6 ps | +12.9 ps |
-| func | FF | +133.7 ps | +4.2 ps |
-| shift | SS | +4,606.7 ps | +23.4 ps |
+| func | FF | +133.7 ps (estimate) | +4.2 ps (estimate) |
+| shift | SS | +4,606.7 ps (estimate) | +23.4 ps (estimate) |
 | shift | TT | +4,695.7 ps | +12.9 ps |
-| shift | FF | +4,740.8 ps | +4.2 ps |
+| shift | FF | +4,740.8 ps (estimate) | +4.2 ps (estimate) |
 
-These are the sign-off command's slack check in `route_19`.
+These are the sign-off command's slack check in `route_19`. The SRAM macros have only a typical
+timing and power view in the kit, so every figure that passes through them, the slack at SS and FF,
+the power and the IR drop, is an estimate and is marked so here.
 
 ## Targets and results
 
@@ -102,15 +104,15 @@ database.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 842 ps | setup WNS +12.8 ps (+12.8 ps routed before the ECO; the ECO made one swap, for hold in shift at FF) | sign-off slack |
-| Hold | 0 ps at every corner, 8 ps uncertainty | +4.2 ps at FF, +12.9 ps at TT, +23.4 ps at SS, in both modes | sign-off slack |
+| Core clock at SS | 842 ps | setup WNS +12.8 ps, an estimate (+12.8 ps routed before the ECO; the ECO made one swap, for hold in shift at FF) | sign-off slack |
+| Hold | 0 ps at every corner, 8 ps uncertainty | +4.2 ps at FF and +23.4 ps at SS (estimates), +12.9 ps at TT, in both modes | sign-off slack |
 | Port registers | within 42.1 ps of the mean | 35.5 ps at SS | sign-off clocks |
 | Sustained throughput | at least 0.9 taps per cycle | 0.951 | bench run `test=workload` |
 | Offset port to im2col write | at most 15 cycles | 14 | `tests/latency/run_latency.sh` |
 | SLVT share | at most 28% of cells | 9.69% routed, 12.27% synthesized | `scripts/slvt_share.tcl` |
 | Idle standard-cell power | at most 15% of full load | 12.8% (4.73 of 37.11 mW) | `scripts/power_ratios.sh`, routed with SPEF, TT |
 | Quarter-load standard-cell power | at most 40% of full load | 36.1% (13.41 of 37.11 mW) | `scripts/power_ratios.sh`, routed with SPEF, TT |
-| Static IR drop | at most 3% per rail | VDD 1.15%, VSS 2.20% at 90.15 mW | sign-off ir |
+| Static IR drop | at most 3% per rail | VDD 1.15%, VSS 2.20% at 90.15 mW (estimates) | sign-off ir |
 | Cells | about 50,000 placed | 78,931 routed, 70,497 synthesized (per unit in the specification) | flow reports, `scripts/cell_plan.py` |
 | Starting utilization | 54% | 53.65% when the outline was frozen (`route_02`); 55.95% routed | `runs/route_11.rst` |
 | Outline | width 1.6 times height, `die_area_um2` 34,517 to 34,519 | die 235.008 x 146.880 um, 34,517.98 um2 | floorplan check, sign-off goals |
@@ -248,17 +250,17 @@ hold from the `slack` check, beside release 1.0.1's (`route_19`):
 
 | Mode | Corner | Setup WNS 1.0.1 | Setup WNS 1.1 | Hold WNS 1.0.1 | Hold WNS 1.1 |
 |---|---|---|---|---|---|
-| func | SS | +12.8 ps | +12.9 ps | +23.4 ps | +25.0 ps |
+| func | SS | +12.8 ps (estimate) | +12.9 ps (estimate) | +23.4 ps (estimate) | +25.0 ps (estimate) |
 | func | TT | +92.6 ps | +92.5 ps | +12.9 ps | +13.8 ps |
-| func | FF | +133.7 ps | +133.6 ps | +4.2 ps | +3.9 ps |
-| shift | SS | +4,606.7 ps | +4,609.7 ps | +23.4 ps | +25.0 ps |
+| func | FF | +133.7 ps (estimate) | +133.6 ps (estimate) | +4.2 ps (estimate) | +3.9 ps (estimate) |
+| shift | SS | +4,606.7 ps (estimate) | +4,609.7 ps (estimate) | +23.4 ps (estimate) | +25.0 ps (estimate) |
 | shift | TT | +4,695.7 ps | +4,697.8 ps | +12.9 ps | +13.8 ps |
-| shift | FF | +4,740.8 ps | +4,742.3 ps | +4.2 ps | +3.9 ps |
+| shift | FF | +4,740.8 ps (estimate) | +4,742.3 ps (estimate) | +4.2 ps (estimate) | +3.9 ps (estimate) |
 
 `frozen` against the ECO goals: 92 cells added (at most 100), 29 removed, 0 moved (at most 0),
 0 resized, 321 nets routed again (at most 330). Power 90.17 mW at TT on the workload (1.0.1:
-90.15 mW), idle and quarter-load ratios 12.8% and 36.2% (limits 15% and 40%), IR drop 2.20% at
-worst, port skew 35.6 ps, 78,994 placed cells, 9,836 registers.
+90.15 mW, both estimates), idle and quarter-load ratios 12.8% and 36.2% (limits 15% and 40%), IR
+drop 2.20% at worst (an estimate), port skew 35.6 ps, 78,994 placed cells, 9,836 registers.
 
 The hand-off SDC files of 1.0.1 and 1.1 give the implementation's port slacks within 0.001 ps
 in OpenSTA at SS, TT and FF (`runs/handoff_sdc_02.rst`). Release 1.1 is not signed off: its
@@ -309,12 +311,12 @@ Closed:
 - RTL freeze at `9b41919`, the outline frozen with it (also a sign-off goal), and the changes
   since, each with its reason.
 - Hold in both modes at every corner: the hold repair after the tree, after global route and in
-  the ECO checks the `func` and `shift` constraints at FF (+4.2 ps at FF in `route_19`).
+  the ECO checks the `func` and `shift` constraints at FF (+4.2 ps at FF in `route_19`, an estimate).
 - Crossings: each crossing starts on its own flop (`scripts/crossing_flops.py` on the
   synthesized netlist, and sign-off crossings 9 of 9).
-- Setup at every corner in both modes (+12.8 ps at SS). The routed database of `route_19` met
-  setup at SS before the ECO (+12.8 ps), so the ECO was a touch-up (one swap, for hold in shift at FF); in
-  `route_06` and `route_08`, whose trees differed, it had missed by 0.7 and 7.4 ps.
+- Setup at every corner in both modes (+12.8 ps at SS, an estimate). The routed database of `route_19` met
+  setup at SS before the ECO (+12.8 ps, an estimate), so the ECO was a touch-up (one swap, for hold in shift at FF); in
+  `route_06` and `route_08`, whose trees differed, it had missed by 0.7 and 7.4 ps (estimates).
 - Routing: the router's last marker (M3 spacing at a VSS via stack, on a flop's scan-enable pin)
   is removed by the route stage's repair, which moves the cell away from the stack and routes
   the nets around it again (`runs/route_05.rst`, `runs/route_15.rst`); `route_19` routed with 0 markers.
@@ -362,14 +364,14 @@ Open:
   SIGNOFF_FLAGS=--release` from a clean clone; about 4 h 40 min from `route_20`'s times and the
   release faults' times of the trials), its release notes in `doc/release.rst` and its tag. The
   recorded run `route_20` passed every check of release 1.1 but `rebuilt`, whose views it
-  renewed; setup +12.9 ps at SS, hold +2.8 ps at FF on a new path (`runs/route_20.rst`).
+  renewed; setup +12.9 ps at SS, hold +2.8 ps at FF on a new path (estimates, `runs/route_20.rst`).
 - Release 1.1's `clk` root is about 1.8 ps slower than 1.0.1's: a new net of the ECO
   (`eco1_net_89`) runs 11.9 um on the M5 track next to the `clk` port net's wire and adds 1.29 fF
   to it, so most `clk` registers arrive later and the hand-off budgets of 1.1 count from a later
   mean (`runs/eco1_trial_03.rst`). Setup and hold are met with it. `eco1_trial_05`, a layout run
   only, kept new cells off the clock tree's M4 and M5 wires too, and the `clk` port net's
   coupling fell to 0.93 fF (1.0.1: 0.89 fF), with `nets_rerouted` 317 (goal at most 330), the
-  `frozen` and `slack` checks passing alone on it, and hold at FF +2.80 ps on a new path
+  `frozen` and `slack` checks passing alone on it, and hold at FF +2.80 ps (an estimate) on a new path
   (`runs/eco1_trial_05.rst`). Commit `23946ca` puts that rule in the flow, and in `route_20` the
   mean `clk` arrival at the port registers at SS is 313.1 ps (1.0.1: 313.0 ps) and the hand-off
   files' `clk` reference lies within 0.5 ps of 1.0.1's (`runs/handoff_sdc_03.rst`). Closed.
