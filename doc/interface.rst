@@ -976,3 +976,10 @@ STATUS[5] as 0, and they keep four faults that release 1.1 mends:
 - A core reset clears the status word and its toggle at once, so a final word
   loaded shortly before the reset can be captured after it has cleared. The
   operation then ends with BUSY clear and CORE_RESET set but without DONE.
+
+Their constraints also differ from release 1.1's in two ways. Shift mode holds
+``scan_en`` at 1 by case analysis and gives it no input delay, so its 3 ns
+shift budget is checked in no mode, and the SRAM macros carry a flat 10%
+derate on their delays at every corner and none on their setup and hold
+checks, in place of the derates of the specification's section Macro
+derates.

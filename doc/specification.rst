@@ -559,6 +559,9 @@ and no kit cell stands for an SRAM's bit lines or sense amplifier. The early
 derate at SS and the late one at FF are held at the 10% bound, which is
 pessimistic at those corners.
 
+Release 1.1's constraints carry these derates. Releases 1.0 and 1.0.1 derate
+the macros' delays by a flat 10% at every corner and their checks not at all.
+
 Bank mapping
 ------------
 
@@ -1117,7 +1120,12 @@ so no access completes on a register that is still in reset.
    * - ``shift``
      - scan shift
      - ``clk`` and ``apb_pclk`` at 10 ns, in phase, timed together
-     - ``scan_en`` = 1, ``test_mode`` = 1
+     - ``test_mode`` = 1, ``scan_en`` timed against its 3 ns budget
+
+In shift mode ``scan_en`` is left free, so its paths to every scan flop and
+clock gate are timed against the 3 ns budget of the scan ports, and the
+functional paths are timed at the shift clock as well. Releases 1.0 and 1.0.1
+held ``scan_en`` at 1 there, which left it untimed in every mode.
 
 Scan and clock gating
 =====================
