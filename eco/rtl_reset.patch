@@ -1,6 +1,6 @@
 --- a/rtl/dce_apb.sv
 +++ b/rtl/dce_apb.sv
-@@ -115,9 +115,10 @@
+@@ -115,21 +115,36 @@
      );
  
      // Status change detection
@@ -12,9 +12,36 @@
 +    // is still low, so we see the ready level fall first and drop the change that the clear
 +    // makes.
      logic ready_previous;
++    logic ready_watch;
      logic toggle_delayed;
      logic toggle_seen;
-@@ -200,8 +201,10 @@
+     logic ready_fall;
+     logic status_change;
+ 
+     always_ff @(posedge apb_pclk) begin
+-        ready_previous <= ready_sync;
+         toggle_delayed <= toggle_sync;
+         toggle_seen <= toggle_delayed;
+     end
+ 
++    // Ready fall watch
++    // A one-cycle core reset applied with our own can drop the ready level so late that the fall
++    // leaves the synchronizer in the first cycle after our release. We watch for a fall only from
++    // the second cycle on, so such a reset does not set CORE_RESET.
++    always_ff @(posedge apb_pclk) begin
++        if (!reset_leaf_n) begin
++            ready_watch <= 1'b0;
++            ready_previous <= 1'b0;
++        end else begin
++            ready_watch <= 1'b1;
++            ready_previous <= ready_sync & ready_watch;
++        end
++    end
++
+     assign ready_fall = ready_previous & !ready_sync;
+     assign status_change = ready_sync & (toggle_delayed != toggle_seen);
+ 
+@@ -200,8 +215,10 @@
  
      // Four-phase handshake
      // A new request level rises only once the acknowledge of the previous one has fallen.
