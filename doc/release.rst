@@ -329,6 +329,28 @@ Each item below is also listed in the README.
   held back. Releases 1.0 and 1.0.1 have the fault. Release 1.1 fixes it and
   is not yet signed off.
 
+- Three reset and crossing faults, found after release 1.0.1, that releases
+  1.0 and 1.0.1 keep. Release 1.1 mends them (``eco/rtl_reset.patch``) and is
+  not yet signed off. A request that the APB side accepts just before it sees
+  CORE_READY fall after a short core reset completes with ``apb_pslverr``
+  and still runs, since the core takes it while its own ready level is low (a
+  weight load taken this way holds ``fill_ready`` high and BUSY set until the
+  next core reset). At power-up with one-cycle resets, the APB handshake can
+  raise the request level for one cycle from its power-up state, so an
+  operation that nobody wrote runs (STATUS 0x11 or 0x16 instead of 0x10), and
+  a core reset applied with the APB reset can set CORE_RESET. A core reset
+  shortly after a final status word clears the word while the APB side
+  captures it, so DONE, ERROR and SATURATED can be lost or, in silicon, mixed.
+  Release 1.1's bench and four-state check carry a case for each.
+
+- Two constraint gaps that releases 1.0 and 1.0.1 keep. Shift mode holds
+  ``scan_en`` at 1 by case analysis and gives it no input delay, so its 3 ns
+  budget is checked in no mode. The SRAM macros carry a flat 10% derate at
+  every corner and none on their setup and hold checks, which the kit's own
+  corner ratios do not support. Release 1.1's constraints time ``scan_en`` in
+  shift mode and derate the macros per corner (specification, section Macro
+  derates).
+
 - The SRAM macros have only a typical timing and power view in the kit, so
   every figure that passes through them (their paths at SS and FF, 52.8 mW of
   macro power at the workload) is an estimate.
