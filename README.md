@@ -39,7 +39,11 @@ with its route and are committed in `views/`.
 and recorded release 1.1's figures in `runs/signoff.csv`; release 1.1's verdict was SIGNOFF FAIL
 on `rebuilt` alone, since the run's new placement rule changed its timing models and hand-off SDC
 files, which `views_eco1/` now holds from that run (`--only rebuilt` then passed 12 of 12).
-Release 1.1 is not signed off until its release run passes. The figures below are release 1.0.1's (`route_19`) unless a run is named.
+Release 1.1 is not signed off until its release run passes. Since `route_20`, release 1.1 also
+carries the mends of three reset and crossing faults and of two constraint gaps that releases 1.0
+and 1.0.1 keep (`eco/rtl_reset.patch`, `eco/constraints.patch`, "Release 1.1" below); its layout
+with them has not yet been built and signed off, so `route_20`'s release 1.1 figures are those of
+the ECO without the mends. The figures below are release 1.0.1's (`route_19`) unless a run is named.
 
 ## RTL freeze and outline
 
@@ -213,8 +217,16 @@ and fixes the early DONE of release 1.0 (design review E10). It is made as an EC
 specification describes one. Release 1.0.1's RTL, scripts and database stay as they are, and:
 
 - `eco/rtl.patch`, `eco/rtl_done_levels.patch`, `eco/model.patch` and `eco/tb.patch` hold the
-  RTL, model and testbench changes, and `eco/four_state.patch` makes the four-state check's bench
-  expect ID revision 0x02. `make eco1` copies `rtl/`, `sim/`, `model/`, `tb/`, `tests/`,
+  RTL, model and testbench changes. `eco/rtl_reset.patch` mends three reset and crossing faults
+  of releases 1.0 and 1.0.1: the core takes a request only while its own ready level is high; the
+  APB handshake is also cleared by `apb_presetn` itself, and the APB side watches for a
+  CORE_READY fall only from the second cycle after its own reset; a core reset leaves the status
+  word, its toggle and the busy level stable until 33 `clk` cycles after the reset tree releases.
+  `eco/constraints.patch` times `scan_en` against its 3 ns budget in shift mode and derates the
+  SRAM macros per corner (specification, Macro derates; `scripts/macro_derates.py` prints the
+  kit's ratios and the derates). `eco/four_state.patch` runs the four-state check with one-cycle
+  resets of both domains, applied together and released in either order, in eight cases, and
+  expects ID revision 0x02. `make eco1` copies `rtl/`, `sim/`, `model/`, `tb/`, `tests/`,
   `scripts/` and `constraints/` into `build/eco1`, applies the patches and generates the cases
   again with the patched model. `make eco1-synth` synthesizes the patched RTL with release 1.0's
   scripts, and `make eco1-lint` lints it. `doc/interface.rst` and `doc/specification.rst`
