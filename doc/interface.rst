@@ -850,7 +850,9 @@ where enabled. A final status word that reaches the APB side while its reset
 tree is in reset is lost, and STATUS then shows neither BUSY nor DONE for that
 operation. A word that arrives after the release sets DONE as usual. A core
 reset that happens while the APB domain is in reset does not set CORE_RESET,
-unless its CORE_READY fall reaches the APB side after the release.
+unless its CORE_READY fall leaves the APB side's synchronizer later than one
+``apb_pclk`` cycle after the APB reset tree releases, because the APB side
+watches for the fall only from the second cycle after its release.
 
 When both resets are applied together, as at power-up, CORE_RESET reads 0
 after the release.
