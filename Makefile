@@ -15,9 +15,9 @@ include flow/cts.mk
 include flow/route.mk
 include flow/views.mk
 include flow/signoff.mk
+include flow/eco1.mk
 include flow/eco1_layout.mk
 include flow/ci.mk
-include flow/eco1.mk
 
 clean:
 	rm -rf $(BUILD_DIR)
