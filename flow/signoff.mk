@@ -55,7 +55,7 @@ signoff: eco
 
 # Release 1.1's layout and views
 eco1-views: eco1-layout
-	$(MAKE) -j3 views VIEWS_BUILD=$(ECO1_LAYOUT_DIR) FUNC_SDC=$(ECO1_FUNC_SDC) SHIFT_SDC=$(ECO1_SHIFT_SDC) \
+	$(MAKE) -j3 views VIEWS_BUILD=$(ECO1_LAYOUT_DIR) VIEWS_FUNC_SDC=$(ECO1_FUNC_SDC) VIEWS_SHIFT_SDC=$(ECO1_SHIFT_SDC) \
 	    CONSTRAINTS_DIR=$(ECO1_CONSTRAINTS) THREADS=$(THREADS)
 
 # Release 1.1's sign-off on a finished ECO build: the own checks that read the RTL or the bench run
@@ -68,5 +68,5 @@ signoff-eco1: eco1
 
 # Release 1.1's views committed for chip integration in views_eco1/
 eco1-handoff-views:
-	$(MAKE) handoff-views VIEWS_BUILD=$(ECO1_LAYOUT_DIR) FUNC_SDC=$(ECO1_FUNC_SDC) SHIFT_SDC=$(ECO1_SHIFT_SDC) \
+	$(MAKE) handoff-views VIEWS_BUILD=$(ECO1_LAYOUT_DIR) VIEWS_FUNC_SDC=$(ECO1_FUNC_SDC) VIEWS_SHIFT_SDC=$(ECO1_SHIFT_SDC) \
 	    CONSTRAINTS_DIR=$(ECO1_CONSTRAINTS) HANDOFF_FOLDER=views_eco1
