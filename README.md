@@ -42,8 +42,13 @@ files, which `views_eco1/` now holds from that run (`--only rebuilt` then passed
 Release 1.1 is not signed off until its release run passes. Since `route_20`, release 1.1 also
 carries the mends of three reset and crossing faults and of two constraint gaps that releases 1.0
 and 1.0.1 keep (`eco/rtl_reset.patch`, `eco/constraints.patch`, "Release 1.1" below); its layout
-with them has not yet been built and signed off, so `route_20`'s release 1.1 figures are those of
-the ECO without the mends. The figures below are release 1.0.1's (`route_19`) unless a run is named.
+with them has been laid out once, in the trial `eco1_trial_06` (`runs/eco1_trial_06.rst`), but
+not signed off: there `frozen` passed, the ECO added 140 cells and routed 472 nets again (goals at
+most 100 and 330, derived for the ECO without the mends), and `slack` failed at SS setup by
+26.5 ps on the feature banks' chip enables under the derived SRAM setup derate, in hold by about
+10 ps on the new `apb_presetn` path to `u_apb.pending` at every corner, and in shift hold by up to
+15.9 ps on `scan_en`, now timed, at 27 to 29 scan enables. `route_20`'s release 1.1 figures are
+those of the ECO without the mends. The figures below are release 1.0.1's (`route_19`) unless a run is named.
 
 ## RTL freeze and outline
 
@@ -365,6 +370,26 @@ Closed:
   and outline) and match them wherever the specification gives a figure.
 
 Open:
+- Release 1.1 with the reset mends and the new constraints misses timing in its layout trial
+  `eco1_trial_06` (estimates at SS and FF): setup at SS -26.5 ps on 14 SRAM chip-enable
+  endpoints of the feature banks (`u_featbuf.read_select`), whose setup check the derived SS
+  derate raises from 50 to 95 ps; hold -9.3 to -10.8 ps at every corner from `apb_presetn` to
+  `u_apb.pending`, the handshake's new reset term, which needs a hold buffer that the ECO stage
+  does not insert; and shift hold -13.1 to -15.9 ps from `scan_en` to 27 to 29 APB scan enables,
+  which releases 1.0 and 1.0.1 never timed. The ECO also exceeds its goals (140 cells added, 472
+  nets routed again, against 100 and 330), which were derived for the ECO without the mends and
+  stay as they are until a plan for the mended ECO derives new ones. The SS setup misses cannot be
+  met without moving 1.0 cells, so the next step is a hold repair of new cells in the ECO stage
+  and either a new layout run of release 1.1 or a faster bank-enable path. Release 1.1's
+  `views_eco1/` still hold `route_20`'s views, so its `rebuilt` check fails until a recorded run
+  renews them.
+- The four-state check's cases step the `rst_n` pulse in `clk` cycles at one clock phase, with
+  `apb_presetn` low for one cycle; the bench's power-up cases with random flop state were run
+  against an earlier form of the mends only (before the ready-fall watch), outside the bench.
+- The fault-3 case of the bench allows either outcome (the whole word with CORE_RESET, or the
+  operation dropped with CORE_RESET), since a word loaded 1 to 9 `clk` edges before a core reset
+  is dropped when the APB side sees CORE_READY fall first; it catches the fault through the wrong
+  STATUS that lasts one `apb_pclk` cycle.
 - Early DONE after a back-to-back operation (design review E10): in the first cycle of a run,
   `dce_ctrl` still sees the done levels that the previous operation left high, so a job started
   right after a job can end once its offsets and outputs are done while fill rows past its last
