@@ -237,7 +237,8 @@ specification describes one. Release 1.0.1's RTL, scripts and database stay as t
   scripts, and `make eco1-lint` lints it. `doc/interface.rst` and `doc/specification.rst`
   describe both releases.
 - `make eco1-layout` makes the netlist change in release 1.0.1's routed database (`5_3_eco.odb`
-  of the same build): six new scan flops and 86 gates, 29 dead cells removed, no 1.0 cell moved,
+  of the same build): with the reset mends seven new scan flops and 133 gates, 65 dead cells
+  removed (`eco1_trial_06`; without them six flops, 86 gates and 29 removed), no 1.0 cell moved,
   new cells kept clear of the M9 via stacks and of the clock tree's wires, the touched nets
   routed again, then fill and the final database in `build/terek_dce_eco1`. `make eco1-views`
   writes its views, and `make eco1-handoff-views` copies them into `views_eco1/`.
@@ -250,10 +251,17 @@ specification describes one. Release 1.0.1's RTL, scripts and database stay as t
   reached 23 GB in its checks, and the machine 38 GB of its 48 with an ECO layout beside it).
 
 Function (CI, `make ci` through `.ci/run` with an empty HOME): the bench's twelve runs pass on
-the patched RTL with the new cases folded in (1.95 s of simulation), coverage 99.60% of lines and
-99.13% of branches, mutants 30 of 30 and 19 of 20 in control logic (survivor 100, the spacing
-after a job, as in release 1.0). `fillstall` fails on the patched RTL without the done-level fix
-(DONE after 1,088 of 1,120 fill beats) and passes with it.
+the patched RTL with the new cases folded in, coverage 99.60% of lines and 99.13% of branches,
+mutants 30 of 30 and 19 of 20 in control logic (survivor 100, the spacing after a job, as in
+release 1.0), in the CI run of `7262919`. `fillstall` fails on the patched RTL without the
+done-level fix (DONE after 1,088 of 1,120 fill beats) and passes with it. Without
+`eco/rtl_reset.patch`, `core_reset` fails on its case of a WLOAD written just after a one-cycle
+core reset (`fill_ready` opens for a refused request) and `apb_reset` on its case of a request
+in the first cycle of both resets (STATUS 0x16 in place of 0x10); the case of a core reset just
+after a final status word, run alone without the patch, fails with BUSY cleared without DONE or
+CORE_RESET. All twelve runs pass with it. The four-state check with one-cycle resets fails on the
+synthesized netlist without the patch (all eight cases, `fill_ready`, `offs_ready` and `irq`
+unknown) and passes with it, on the RTL and the netlist (140 s).
 
 Layout (`eco1_trial_04`, on a copy of `route_19`'s database, `runs/eco1_trial_04.rst`): 92 cells
 added, 29 removed, 0 moved, 321 nets routed again, chains of 1,229 and 1,230 flops
@@ -307,10 +315,12 @@ are its release notes and tag.
 ## Closed and open
 
 Figures are from run `route_19`, the release run of release 1.0.1 (commit `288b94b`), and the
-runs named; release 1.1's are from the trial `eco1_trial_04`. The README's test command passed
-through `.ci/run` on a clean clone with an empty HOME, 17 steps passed and 0 failed, on
-`b05572e` and on `66df321`; the commits after it change only the README, the documents, the run
-records and a comment in `flow/signoff.mk`.
+runs named; release 1.1's are from the trial `eco1_trial_04`, and with the reset mends from
+`eco1_trial_06`. The README's test command passed through `.ci/run` on a clean clone with an
+empty HOME, 17 steps passed and 0 failed, on `7262919` (THREADS=4); the commits after it restore
+`flow/lib/timing.tcl` to release 1.0.1's, reorder the Makefile's includes, give the views their
+own constraint variables, and change the sign-off configuration's frozen exceptions, the
+documents and the run records.
 
 Closed:
 - SIGNOFF PASS with `--release` on the clean run `route_19` of commit `288b94b`, and with it
