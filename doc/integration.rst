@@ -388,7 +388,11 @@ hold 1,230 (chains 0, 3, 4 and 7) and 1,229 flops (chains 1, 2, 5 and 6), so
 chains 0, 3, 4 and 7 are non-inverting and the others inverting, and each
 ends on the same flop as in release 1.0. These figures come from the recorded
 run ``route_20`` (the trials ``eco1_trial_02`` and ``eco1_trial_04`` gave the
-same chains); release 1.1 has not been signed off yet.
+same chains); release 1.1 has not been signed off yet. With the reset mends,
+release 1.1 adds a seventh scan flop (``u_apb.ready_watch``), 9,837 in all,
+and its layout trial ``eco1_trial_06`` gave chains of 1,230 flops (chains 0,
+3, 4, 5 and 7) and 1,229 (chains 1, 2 and 6). The chain lengths of the signed
+off release will be given here once its recorded run has been made.
 
 In functional use ``scan_en`` and ``test_mode`` are tied or driven low. After
 test mode both resets are applied before functional use. Outside test mode
