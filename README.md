@@ -396,9 +396,10 @@ Open:
 - The four-state check's cases step the `rst_n` pulse in `clk` cycles at one clock phase, with
   `apb_presetn` low for one cycle; the bench's power-up cases with random flop state were run
   against an earlier form of the mends only (before the ready-fall watch), outside the bench.
-- Not run since the four-state check of release 1.1 changed: its `--self-test` on the mended
-  netlist, its planted fault in `signoff/terek_dce_eco1.toml`, and the check on a routed netlist of
-  release 1.1. A run takes about 2 minutes in place of 26 s.
+- Not run since the four-state check of release 1.1 changed: its planted fault in
+  `signoff/terek_dce_eco1.toml` and the check on a routed netlist of release 1.1. Its
+  `--self-test` passed on the synthesized netlist of the mended RTL (both mutants fail in RTL and
+  netlist, 215 s). A run takes about 2 minutes in place of 26 s.
 - The fault-3 case of the bench allows either outcome (the whole word with CORE_RESET, or the
   operation dropped with CORE_RESET), since a word loaded 1 to 9 `clk` edges before a core reset
   is dropped when the APB side sees CORE_READY fall first; it catches the fault through the wrong
