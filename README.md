@@ -317,10 +317,8 @@ are its release notes and tag.
 Figures are from run `route_19`, the release run of release 1.0.1 (commit `288b94b`), and the
 runs named; release 1.1's are from the trial `eco1_trial_04`, and with the reset mends from
 `eco1_trial_06`. The README's test command passed through `.ci/run` on a clean clone with an
-empty HOME, 17 steps passed and 0 failed, on `7262919` (THREADS=4); the commits after it restore
-`flow/lib/timing.tcl` to release 1.0.1's, reorder the Makefile's includes, give the views their
-own constraint variables, and change the sign-off configuration's frozen exceptions, the
-documents and the run records.
+empty HOME, 17 steps passed and 0 failed, on `7262919` (THREADS=4) and on `86ca847` (THREADS=8);
+the commits after `86ca847` change only the README and the integration notes.
 
 Closed:
 - SIGNOFF PASS with `--release` on the clean run `route_19` of commit `288b94b`, and with it
