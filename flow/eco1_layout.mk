@@ -19,7 +19,7 @@ ECO1_SHIFT_SDC = $(ECO1_CONSTRAINTS)/shift.sdc
 ECO1_ENV = BUILD_DIR=$(ECO1_LAYOUT_DIR) NETLIST=$(NETLIST) FUNC_SDC=$(ECO1_FUNC_SDC) SHIFT_SDC=$(ECO1_SHIFT_SDC) THREADS=$(THREADS)
 eco1_step = $(OPENROAD_STEP) $(ECO1_LAYOUT_DIR) $(1) $(ECO1_ENV) $(4) -- -no_init -exit -threads $(THREADS) -log $(2) $(3)
 
-.PHONY: eco1-layout eco1-patch eco1-route eco1-paths
+.PHONY: eco1-layout eco1-patch eco1-route eco1-timing eco1-paths
 
 # The patched netlist at its usual place is made by make eco1-synth, whose own stamps decide
 # whether it runs again.
@@ -31,7 +31,9 @@ eco1-layout: $(ECO1_LAYOUT_DIR)/6_final.gds
 
 eco1-patch: $(ECO1_LAYOUT_DIR)/eco1.patch
 
-eco1-route: $(ECO1_LAYOUT_DIR)/5_3_eco.odb
+eco1-route: $(ECO1_LAYOUT_DIR)/5_route.odb
+
+eco1-timing: $(ECO1_LAYOUT_DIR)/5_3_eco.odb
 
 # Inputs copied into the ECO folder, so that every step reads its own files
 $(ECO1_LAYOUT_STAMPS)/base.hash: $(ECO1_BASE_ODB) $(ECO1_BASE_SYNTH) FORCE
@@ -61,7 +63,7 @@ $(ECO1_LAYOUT_STAMPS)/route.hash: $(ECO1_LAYOUT_DIR)/eco1.patch FORCE
 	@flow/lib/stamp.sh $@ $(ECO1_LAYOUT_DIR)/eco1_base.odb $(ECO1_LAYOUT_DIR)/eco1.patch $(ECO1_LAYOUT_DIR)/synchronizers.txt \
 	    $(PNR_DIR)/setup.tcl $(ECO1_APPLY_SCRIPT) $(FLOW_LIBRARY) THREADS=$(THREADS)
 
-$(ECO1_LAYOUT_DIR)/5_3_eco.odb: $(ECO1_LAYOUT_STAMPS)/route.hash
+$(ECO1_LAYOUT_DIR)/5_route.odb: $(ECO1_LAYOUT_STAMPS)/route.hash
 	@mkdir -p $(ECO1_LAYOUT_LOGS)
 	rm -f $(ECO1_LAYOUT_DIR)/eco1_route.pins $(ECO1_LAYOUT_DIR)/5_3_eco1_route_*.odb $(ECO1_LAYOUT_DIR)/reports/5_3_eco1_route_*
 	last=; \
@@ -87,7 +89,21 @@ $(ECO1_LAYOUT_DIR)/5_3_eco.odb: $(ECO1_LAYOUT_STAMPS)/route.hash
 	        || exit 1; \
 	    last=4; \
 	fi; \
-	$(call eco1_step,eco1_route_end,$(ECO1_LAYOUT_LOGS)/5_3_eco.log,$(ECO1_APPLY_SCRIPT),ECO1_ROUTE=end ECO1_LAST=$$last)
+	$(call eco1_step,eco1_route_end,$(ECO1_LAYOUT_LOGS)/5_route.log,$(ECO1_APPLY_SCRIPT),ECO1_ROUTE=end ECO1_LAST=$$last)
+
+# Timing ECO on the routed database by release 1.0's script (eco.tcl) in the ECO folder, with
+# release 1.1's constraints: cells on paths that miss setup at SS move to a faster threshold flavor,
+# and cells on paths that miss hold to a slower one, with footprint, pins and wires unchanged. In
+# eco1_trial_06 the derived SRAM derates left 14 setup misses at SS, down to -26.5 ps, on paths into
+# and out of the feature banks, whose 1.0 cells the ECO may not move.
+$(ECO1_LAYOUT_STAMPS)/eco.hash: $(ECO1_LAYOUT_DIR)/5_route.odb $(ECO1_FUNC_SDC) $(ECO1_SHIFT_SDC) FORCE
+	@flow/lib/stamp.sh $@ $(ECO1_LAYOUT_DIR)/5_route.odb $(ECO1_FUNC_SDC) $(ECO1_SHIFT_SDC) $(PNR_DIR)/setup.tcl \
+	    $(PNR_DIR)/eco.tcl $(ROUTE_LIBRARY) THREADS=$(THREADS)
+
+$(ECO1_LAYOUT_DIR)/5_3_eco.odb: $(ECO1_LAYOUT_STAMPS)/eco.hash
+	@mkdir -p $(ECO1_LAYOUT_LOGS)
+	$(call eco1_step,5_3_eco,$(ECO1_LAYOUT_LOGS)/5_3_eco.log,$(PNR_DIR)/eco.tcl)
+	$(call eco1_step,5_3_eco_apply,$(ECO1_LAYOUT_LOGS)/5_3_eco_apply.log,$(PNR_DIR)/eco.tcl,ECO_APPLY=1)
 
 # Fill, final checks and views by release 1.0's finishing script, in the ECO folder
 $(ECO1_CONSTRAINTS)/%.sdc: $(ECO1_DIR)/patches.txt

@@ -55,7 +55,8 @@ proc clock_wiring {} {
     return [lsort $lines]
 }
 
-# Last step: the last attempt's database, checked and written as the one that finish.tcl reads
+# Last step of the route: the last attempt's database, checked and written as 5_route.odb, which
+# the timing ECO of release 1.0 (eco.tcl) reads in the ECO's folder as in its own
 if {$mode eq "end"} {
     set last $::env(ECO1_LAST)
     read_db [attempt_db $last]
@@ -80,7 +81,7 @@ if {$mode eq "end"} {
     set leaves [lsearch -all -inline -glob $changed clknet_leaf_*]
     set others [lsearch -all -inline -not -glob $changed clknet_leaf_*]
     puts "eco1: clock nets whose wiring changed: [llength $leaves] leaf nets ([join $leaves { }]), [llength $others] others ([join $others { }])"
-    stage_end 5_3_eco
+    stage_end 5_route
     exit
 }
 
@@ -128,6 +129,29 @@ proc touch {net} {
     }
 }
 
+# A new load of an input port joins the port's 1.0 loads behind the buffers that the port drives
+# alone (its input buffer and the hold buffers ahead of it), so that it takes the delay for which
+# the port's hold was repaired: in eco1_trial_06 the mended APB handshake read apb_presetn at the
+# port, ahead of its three hold buffers, and missed hold by 10.7 ps at FF.
+proc port_load_net {net} {
+    while {1} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![string match eco1_* [[$iterm getInst] getName]]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
+            return $net
+        }
+        set output [[[lindex $loads 0] getInst] findITerm Y]
+        if {[$output getNet] eq "NULL"} {
+            return $net
+        }
+        set net [$output getNet]
+    }
+}
+
 proc old_net {candidates} {
     foreach candidate [split $candidates ,] {
         set cut [string last / $candidate]
@@ -136,7 +160,7 @@ proc old_net {candidates} {
         if {$owner eq "port"} {
             set bterm [$::block findBTerm $pin]
             if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-                return [$bterm getNet]
+                return [port_load_net [$bterm getNet]]
             }
             continue
         }
@@ -508,6 +532,85 @@ foreach inst [$block getInsts] {
     if {[is_synchronizer [$inst getName]]} {
         dict set synchronizer_flops [$inst getName] 1
     }
+}
+
+# Scan enables of the APB domain
+# scan_en's input delay counts from the clk tree, and in shift mode the APB domain's registers,
+# whose tree starts with the root delay chain of apb_pclk, see it about 50 ps later than the clk
+# registers do: in eco1_trial_06, the first run that timed scan_en, the scan enables of 27 to 29
+# APB registers missed hold by up to 15.9 ps (TT) while the clk registers on the same net passed by
+# 29 ps or more at FF. The scan-enable pins of the apb_pclk registers on each net of scan_en's
+# buffer tree move behind a buffer of their own (the flow's hold buffer, BUFx2 of the R flavor),
+# placed at their centre. New registers that join the chain behind an APB register take its
+# scan-enable net, so they join it too.
+proc clock_port {net} {
+    while {1} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set input ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            set master [[$driver getMaster] getName]
+            if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+                set input [$driver findITerm A]
+            } elseif {[string match ICG* $master]} {
+                set input [$driver findITerm CLK]
+            }
+        }
+        if {$input eq "" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+}
+
+set scan_enable_buffers {}
+set tree_nets [list [[$block findBTerm scan_en] getNet]]
+set visited [dict create]
+while {[llength $tree_nets] > 0} {
+    set tree_nets [lassign $tree_nets net]
+    if {[dict exists $visited [$net getName]]} continue
+    dict set visited [$net getName] 1
+    set apb_pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend tree_nets $output
+            }
+        } elseif {[is_flop $inst] && [[$iterm getMTerm] getName] eq "SE" && ![is_new $inst] &&
+                  $inst ni $removed_flops && [clock_port [[$inst findITerm CLK] getNet]] eq "apb_pclk"} {
+            lappend apb_pins $iterm
+        }
+    }
+    if {[llength $apb_pins] == 0} continue
+    set name eco1_hold_scan_en_[llength $scan_enable_buffers]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $apb_pins {
+        $iterm disconnect
+        $iterm connect $output
+        lassign [centre [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    touch $net
+    touch $output
+    lappend new_cells $buffer
+    lappend scan_enable_buffers $buffer
+    dict set targets $name [list [expr {$sum_x / [llength $apb_pins]}] [expr {$sum_y / [llength $apb_pins]}]]
+    puts "eco1: $name on [$net getName] takes the scan enables of [llength $apb_pins] apb_pclk registers"
+}
+if {[llength $scan_enable_buffers] == 0} {
+    error "eco1: no apb_pclk register found on scan_en's tree"
 }
 
 proc joinable {inst} {
