@@ -537,10 +537,11 @@ foreach inst [$block getInsts] {
 # Scan enables of the APB domain
 # scan_en's input delay counts from the clk tree, and in shift mode the APB domain's registers,
 # whose tree starts with the root delay chain of apb_pclk, see it about 50 ps later than the clk
-# registers do: in eco1_trial_06, the first run that timed scan_en, the scan enables of 27 to 29
-# APB registers missed hold by up to 15.9 ps (TT) while the clk registers on the same net passed by
-# 29 ps or more at FF. The scan-enable pins of the apb_pclk registers on each net of scan_en's
-# buffer tree move behind a buffer of their own (the flow's hold buffer, BUFx2 of the R flavor),
+# registers do. In eco1_trial_06, the first run that timed scan_en, the 48 APB registers whose scan
+# enables hang on the net of scan_en's input buffer missed hold by up to 15.9 ps (TT; 27 to 29 of
+# them missed), while the clk registers on that net passed by 29 ps or more and the APB registers
+# behind the next buffers of the tree by 38.9 ps or more (FF). The APB scan enables on the input
+# buffer's net move behind a buffer of their own (the flow's hold buffer, BUFx2 of the R flavor),
 # placed at their centre. New registers that join the chain behind an APB register take its
 # scan-enable net, so they join it too.
 proc clock_port {net} {
@@ -566,52 +567,37 @@ proc clock_port {net} {
     }
 }
 
-set scan_enable_buffers {}
-set tree_nets [list [[$block findBTerm scan_en] getNet]]
-set visited [dict create]
-while {[llength $tree_nets] > 0} {
-    set tree_nets [lassign $tree_nets net]
-    if {[dict exists $visited [$net getName]]} continue
-    dict set visited [$net getName] 1
-    set apb_pins {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[is_buffer $inst]} {
-            set output [[$inst findITerm Y] getNet]
-            if {$output ne "NULL"} {
-                lappend tree_nets $output
-            }
-        } elseif {[is_flop $inst] && [[$iterm getMTerm] getName] eq "SE" && ![is_new $inst] &&
-                  $inst ni $removed_flops && [clock_port [[$inst findITerm CLK] getNet]] eq "apb_pclk"} {
-            lappend apb_pins $iterm
-        }
+set scan_enable_net [port_load_net [[$block findBTerm scan_en] getNet]]
+set apb_pins {}
+foreach iterm [$scan_enable_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_flop $inst] && [[$iterm getMTerm] getName] eq "SE" && ![is_new $inst] &&
+        $inst ni $removed_flops && [clock_port [[$inst findITerm CLK] getNet]] eq "apb_pclk"} {
+        lappend apb_pins $iterm
     }
-    if {[llength $apb_pins] == 0} continue
-    set name eco1_hold_scan_en_[llength $scan_enable_buffers]
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $apb_pins {
-        $iterm disconnect
-        $iterm connect $output
-        lassign [centre [$iterm getInst]] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    touch $net
-    touch $output
-    lappend new_cells $buffer
-    lappend scan_enable_buffers $buffer
-    dict set targets $name [list [expr {$sum_x / [llength $apb_pins]}] [expr {$sum_y / [llength $apb_pins]}]]
-    puts "eco1: $name on [$net getName] takes the scan enables of [llength $apb_pins] apb_pclk registers"
 }
-if {[llength $scan_enable_buffers] == 0} {
-    error "eco1: no apb_pclk register found on scan_en's tree"
+if {[llength $apb_pins] == 0} {
+    error "eco1: no apb_pclk register on [$scan_enable_net getName], the net of scan_en's input buffer"
 }
+set name eco1_hold_scan_en
+set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] $name]
+set output [odb::dbNet_create $block ${name}_net]
+[$buffer findITerm A] connect $scan_enable_net
+[$buffer findITerm Y] connect $output
+set sum_x 0
+set sum_y 0
+foreach iterm $apb_pins {
+    $iterm disconnect
+    $iterm connect $output
+    lassign [centre [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+touch $scan_enable_net
+touch $output
+lappend new_cells $buffer
+dict set targets $name [list [expr {$sum_x / [llength $apb_pins]}] [expr {$sum_y / [llength $apb_pins]}]]
+puts "eco1: $name on [$scan_enable_net getName] takes the scan enables of [llength $apb_pins] apb_pclk registers"
 
 proc joinable {inst} {
     return [expr {$inst ne "NULL" && [is_flop $inst] && ![is_new $inst] && $inst ni $::removed_flops &&
