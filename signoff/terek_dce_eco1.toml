@@ -66,21 +66,29 @@ except = [
 reason = "Release 1.1 ECO: the removed cells are 1.0 logic that the patched netlist no longer uses (ID.REVISION, STATUS read, done levels, and the reset, take, handshake and ready-fall logic that the reset mends replace), and the added flops are the new SATURATED registers and the APB side's ready-fall watch, clocked from existing leaf nets with no new clock gate"
 
 # ECO targets
-# Bounds from the trial routes on the 1.0 database (eco1_trial_01 and eco1_trial_02): 92 cells
-# added in both, and 304 and 311 nets routed again. The stage repeats exactly, so the bounds
-# leave room only for a hold repair on the new paths (8 buffers and their nets) and about 5% more
-# nets routed for a different balance of the scan chains.
+# Bounds of the ECO with the reset mends, from its layout trial eco1_trial_07: 141 cells added
+# (133 gates and 7 registers of the patch and the APB scan enables' hold buffer), 470 nets routed
+# again, 63 cells swapped to another threshold flavor in place (62 for setup at SS, 1 for hold),
+# none moved. The stage repeats exactly, so the bounds leave room only for a hold repair on the new
+# paths (8 buffers and their nets), about 5% more nets routed for a different balance of the scan
+# chains, and about 10% more swaps. The ECO without the reset mends had bounds of 100 cells and
+# 330 nets from its trials eco1_trial_01 and eco1_trial_02 (92 cells, 304 and 311 nets), derived
+# the same way; the mends add 49 cells and their nets.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 100
+max = 150
 
 [[goal]]
 figure = "nets_rerouted"
-max = 330
+max = 500
+
+[[goal]]
+figure = "cells_resized"
+max = 70
 
 # release 1.1's constraints, from the patched copy
 [[mode]]
