@@ -25,9 +25,31 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros have a typical view only, so they carry a wider derate.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64 */fakeram7_64x256}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64 */fakeram7_64x256}]
+# The SRAM macros have a typical view only. At SS and FF their delays and checks are scaled by the
+# kit's own corner ratios with 10% OCV on top (specification, Memories, from scripts/macro_derates.py).
+# Sign-off names the corner in SIGNOFF_CORNER. A session without it, such as the flow's, takes the
+# slow values for the late side and setup and the fast values for the early side and hold, because
+# the flow times setup at SS and hold at FF.
+set macro_derates {
+    SS   {early 0.90 late 1.80 setup 1.90 hold 1.90}
+    TT   {early 0.90 late 1.10 setup 1.10 hold 1.10}
+    FF   {early 0.50 late 1.10 setup 1.20 hold 1.15}
+    flow {early 0.50 late 1.80 setup 1.90 hold 1.15}
+}
+if {[info exists ::SIGNOFF_CORNER]} {
+    set macro_corner $::SIGNOFF_CORNER
+} elseif {[info exists ::env(SIGNOFF_CORNER)]} {
+    set macro_corner $::env(SIGNOFF_CORNER)
+} else {
+    set macro_corner flow
+}
+set macro_derate [dict get $macro_derates $macro_corner]
+
+# OpenSTA scales setup by the late check derate and hold by the early one.
+set_timing_derate -early [dict get $macro_derate early] -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64 */fakeram7_64x256}]
+set_timing_derate -late [dict get $macro_derate late] -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64 */fakeram7_64x256}]
+set_timing_derate -late [dict get $macro_derate setup] -cell_check [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64 */fakeram7_64x256}]
+set_timing_derate -early [dict get $macro_derate hold] -cell_check [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64 */fakeram7_64x256}]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
