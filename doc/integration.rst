@@ -382,17 +382,13 @@ latch adds no shift cycle: each chain shifts in as many cycles as it has
 flops. The other chains hold core flops only. No chain ends on the first stage of a synchronizer. Capture uses the
 functional clocks with ``scan_en`` low.
 
-Release 1.1 adds six scan flops, 9,836 in all, and its layout ECO moves three
-flops between chains to keep them within one flop of each other. Its chains
-hold 1,230 (chains 0, 3, 4 and 7) and 1,229 flops (chains 1, 2, 5 and 6), so
-chains 0, 3, 4 and 7 are non-inverting and the others inverting, and each
+Release 1.1 adds seven scan flops (the six of the SATURATED bit and
+``u_apb.ready_watch``), 9,837 in all, and its layout ECO moves three flops
+between chains to keep them within one flop of each other. Its chains hold
+1,230 flops (chains 0, 3, 4, 5 and 7) and 1,229 (chains 1, 2 and 6), so
+chains 0, 3, 4, 5 and 7 are non-inverting and the others inverting, and each
 ends on the same flop as in release 1.0. These figures come from the recorded
-run ``route_20`` (the trials ``eco1_trial_02`` and ``eco1_trial_04`` gave the
-same chains); release 1.1 has not been signed off yet. With the reset mends,
-release 1.1 adds a seventh scan flop (``u_apb.ready_watch``), 9,837 in all,
-and its layout trial ``eco1_trial_06`` gave chains of 1,230 flops (chains 0,
-3, 4, 5 and 7) and 1,229 (chains 1, 2 and 6). The chain lengths of the signed
-off release will be given here once its recorded run has been made.
+run ``eco1_trial_07``; release 1.1 has not been signed off yet.
 
 In functional use ``scan_en`` and ``test_mode`` are tied or driven low. After
 test mode both resets are applied before functional use. Outside test mode
@@ -595,7 +591,9 @@ OpenSTA with the kit's Liberty passes no clock through a clock gate whose test
 enable is held at 1, so with the shift files it leaves the registers behind
 clock gates untimed. The flow measures the shift references with ``scan_en``
 and ``test_mode`` free, so they are the registers that sign-off uses, and the
-files keep the case analysis of shift mode.
+files keep the case analysis of shift mode. Release 1.1's shift files hold
+only ``test_mode`` at 1 and give ``scan_en`` its 3 ns budget against ``clk``
+like the other core inputs, so that its paths to every scan enable are timed.
 
 ``scripts/compare_handoff_sdc.sh`` (``make check-handoff-sdc``) times the
 routed block under the block's constraints in OpenROAD and under each hand-off
@@ -616,15 +614,17 @@ release 1.0.1's in ``views/``. ``make eco1-views`` writes them from the ECO's
 final database (``build/terek_dce_eco1/views``), by the rules that write
 release 1.0.1's, and ``make eco1-handoff-views`` copies them into
 ``views_eco1/``, where the sign-off configuration of release 1.1 holds them
-(``[[rebuilt]]`` in ``signoff/terek_dce_eco1.toml``). The abstract LEF and the
-two implementation SDC files equal release 1.0.1's: the ECO keeps the
-outline, the pins and the constraints. The three timing models and the six
-hand-off SDC files differ, since they follow the ECO's routed database: its
-new logic (the ``STATUS`` read reaches ``apb_prdata``), and a mean ``clk``
-arrival at the registers, from which the port budgets count, within 0.5 ps
-of release 1.0.1's at every corner (``runs/handoff_sdc_03.rst``). A chip that
-moves from 1.0.1 to 1.1 takes all of ``views_eco1/``. The files now committed
-come from the recorded run ``route_20``; release 1.1's release run is still
+(``[[rebuilt]]`` in ``signoff/terek_dce_eco1.toml``). The abstract LEF
+equals release 1.0.1's: the ECO keeps the outline and the pins. The two
+implementation SDC files are release 1.1's constraints, which time
+``scan_en`` in shift mode and derate the SRAM macros per corner (Terek-DCE
+specification, Macro derates). The three timing models and the six hand-off
+SDC files follow the ECO's routed database and those constraints: its new
+logic (the ``STATUS`` read reaches ``apb_prdata``), its threshold swaps on
+the paths into and out of the feature banks, and the port budgets, which
+count from the mean clock arrival at the registers. A chip that moves from
+1.0.1 to 1.1 takes all of ``views_eco1/``. The files now committed come from
+the recorded run ``eco1_trial_07``; release 1.1's release run is still
 to come, so it is not signed off yet. Release 1.0 and
 1.0.1 lack ``STATUS[5]``, read ID revision 0x01 and keep the reset and
 status faults that release 1.1 mends (Terek-DCE interface, sections ID,

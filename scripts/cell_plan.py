@@ -31,10 +31,10 @@ TIE_PREFIXES = ("TIEHI", "TIELO")
 PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
 
 # Cells that the flow adds get rows of their own by instance name, even where the name repeats
-# a unit path (the SRAM clock taps).
+# a unit path (the SRAM clock taps). The release 1.1 ECO names its hold buffers eco1_hold_*.
 FLOW_KINDS = [
     ("clock tree", re.compile(r"^(clkbuf_|clknet_|delaybuf_|clock_)")),
-    ("hold buffers", re.compile(r"^hold\d+$")),
+    ("hold buffers", re.compile(r"^(hold\d+|eco1_hold_\w+)$")),
     ("repair, placement", re.compile(r"^place\d+$")),
     ("repair, timing", re.compile(r"^(rebuffer|split|clone)\d*$")),
     ("repair, slew and wire", re.compile(r"^(wire|load_slew|max_cap|max_length)\d+$")),

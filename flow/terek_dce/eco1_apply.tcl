@@ -541,8 +541,10 @@ foreach inst [$block getInsts] {
 # enables hang on the net of scan_en's input buffer missed hold by up to 15.9 ps (TT; 27 to 29 of
 # them missed), while the clk registers on that net passed by 29 ps or more and the APB registers
 # behind the next buffers of the tree by 38.9 ps or more (FF). The APB scan enables on the input
-# buffer's net move behind a buffer of their own (the flow's hold buffer, BUFx2 of the R flavor),
-# placed at their centre. New registers that join the chain behind an APB register take its
+# buffer's net move behind a buffer of their own, placed at their centre. It is a BUFx4 of the R
+# flavor: the flow's hold buffer, a BUFx2, slewed 455 ps at SS into the 48 pins in eco1_trial_07,
+# over the limit of 320 ps, while the APB scan enables behind it passed hold by 60 ps at FF; a
+# BUFx4 gives about 245 ps and 35 ps. New registers that join the chain behind an APB register take its
 # scan-enable net, so they join it too.
 proc clock_port {net} {
     while {1} {
@@ -580,7 +582,7 @@ if {[llength $apb_pins] == 0} {
     error "eco1: no apb_pclk register on [$scan_enable_net getName], the net of scan_en's input buffer"
 }
 set name eco1_hold_scan_en
-set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] $name]
+set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] $name]
 set output [odb::dbNet_create $block ${name}_net]
 [$buffer findITerm A] connect $scan_enable_net
 [$buffer findITerm Y] connect $output

@@ -468,16 +468,20 @@ class Cones:
         return value
 
 
-def same_function(old_cones, old_net, new_cones, new_net, limit=16, other_inputs=False):
+def same_function(old_cones, old_net, new_cones, new_net, limit=16, other_inputs=False, nested=False):
     """True or False where both cones are small enough to try every input, else None. Cones on
-    other inputs give other_inputs."""
+    other inputs give other_inputs, unless nested is set and one cone's inputs hold the other's:
+    both are then tried on every value of the larger set."""
     old_support = old_cones.support(old_net)
     new_support = new_cones.support(new_net)
-    if old_support is None or new_support is None or len(old_support) > limit:
+    if old_support is None or new_support is None:
         return None
     if old_support != new_support:
-        return other_inputs
-    leaves = sorted(old_support)
+        if not nested or not (old_support <= new_support or new_support <= old_support):
+            return other_inputs if len(old_support) <= limit else None
+    leaves = sorted(old_support | new_support)
+    if len(leaves) > limit:
+        return None
     count = 1 << len(leaves)
     mask = (1 << count) - 1
     assignment = {}
@@ -627,8 +631,13 @@ def main():
                 new_net in new_reads or old_net in old_reads):
             return True
         # Registers that synthesis merged in one netlist and not in the other can give equal
-        # cones on other inputs, which the random vectors have already judged.
-        return same_function(old_cones, old_net, new_cones, new_net, 12, None) is False
+        # cones on other inputs, which the random vectors have already judged. A cone that reads
+        # more inputs than 1.0's, or fewer, is tried on every value of them all: the random vectors
+        # missed the take of the reset mends in u_ctrl.state[0], whose cone reads u_ctrl.core_ready
+        # beside 1.0's eleven inputs (the state leaves idle only while the core's ready level is
+        # high, a narrow condition among them), which the sign-off check equiv found in
+        # eco1_trial_07.
+        return same_function(old_cones, old_net, new_cones, new_net, 12, None, nested=True) is False
 
     endpoints = []
     for flop in sorted(covered):
