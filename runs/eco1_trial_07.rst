@@ -1,6 +1,6 @@
-=========================================================================================
-eco1_trial_07: release 1.1 with the reset mends, hold buffer and threshold swaps, recorded
-=========================================================================================
+=======================================================================================
+eco1_trial_07: release 1.1 with the reset mends, hold buffer and threshold swaps
+=======================================================================================
 
 This run lays out release 1.1 with the mends of ``eco/rtl_reset.patch`` and the constraints of
 ``eco/constraints.patch`` again, after eco1_trial_06 missed setup at SS and hold in both modes.
@@ -158,4 +158,37 @@ since the input buffer now drives 48 pins fewer; the APB scan enables pass by 16
 Recorded sign-off
 =================
 
-To be filled in from ``make signoff-eco1 THREADS=8 SIGNOFF_FLAGS=--record``.
+``make signoff-eco1 THREADS=8 SIGNOFF_FLAGS=--record`` on ``f780d93`` (07:39 to 08:57, the
+sign-off command 4,694 s beside the own checks) failed; its rows in ``runs/signoff.csv`` were not
+kept::
+
+    SIGNOFF FAIL terek_dce_eco1 (not signed off): 27 passed; failed: gatesim, equiv, rtl, electrical; not applicable: antenna, levels, record
+
+- ``equiv``: ``u_ctrl.state[0]``'s next state differs from the patched netlist's. The reset mends
+  put the core's ready level into the take, so the state's cone reads ``u_ctrl.core_ready`` beside
+  the eleven inputs of release 1.0's. The patch compares such cones by random vectors, which
+  missed the narrow condition (idle, request seen, armed, spacing done, ready low), and kept
+  1.0's next state: the core still left idle on a request while its ready level was low. The
+  patch took every other changed endpoint of the mends, and ``eco1_trial_06``'s layout, which
+  ``equiv`` never judged, had the same fault.
+- ``gatesim``: ``core_reset`` failed on the final netlist at every seed: a WLOAD written right
+  after a one-cycle core reset was refused with ``apb_pslverr`` and then run, and the next write
+  waited for ``apb_pready`` in vain, the fault 1 that the mend removes in RTL.
+- ``rtl``: 1,067 registers and 48 macro inputs differ from the RTL in the random runs, which
+  diverge once ``u_ctrl.state`` does (the first named).
+- ``electrical``: the new hold buffer (BUFx2) slews 455 ps at SS into the 48 scan enables that
+  it drives, over the limit of 320 ps (49 pins, in both modes).
+- Own checks: 10 passed (latency, SLVT, crossing flops, floorplan targets, clock report, scan
+  shift, four-state on the routed netlist of release 1.1 in 143 s, timing models, power ratios,
+  and the sign-off command's own steps aside), ``cell_plan`` failed: it knew no kind for the name
+  ``eco1_hold_scan_en``.
+- Passed among others: ``frozen``, ``slack`` as above, ``goals`` (7 of 7 against the bounds
+  derived above), ``rebuilt`` (12 of 12, the views committed in ``f780d93``), ``lvs``, ``drc``,
+  ``power`` (90.17 mW), ``ir``, ``bench`` (16 of 16), ``coverage``, ``mutants`` and ``faults``
+  (5 of 5; the four planted only at a release were not run).
+
+The next layout (``eco1_trial_08``) takes the mends of ``c0666f4``: the patch tries a cone on
+every value of its inputs where one netlist's cone reads the other's inputs and more (at most 12),
+which adds exactly ``u_ctrl.state[0]`` and two gates; the hold buffer is a BUFx4 (in a trial
+timing of this build with its SS, TT and FF parasitics: about 245 ps of slew at SS and 35 ps of
+hold at FF); and ``scripts/cell_plan.py`` counts the ECO's hold buffers with the flow's.

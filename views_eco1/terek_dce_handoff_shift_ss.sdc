@@ -42,17 +42,17 @@ set_load 5 [all_outputs]
 # The reference registers at SS, nearest that mean, are listed below. Each input delay is
 # its budget plus the register's clock arrival and each output delay its budget minus that arrival,
 # with the late arrival in -max delays and the early arrival in -min delays.
-#   clk       u_array.g_row[1].g_column[0].u_pe.drain_sum[4]/CLK, late 339.431 ps, early 287.107 ps
-#   apb_pclk  u_apb.cfg_scale[354]/CLK, late 349.118 ps, early 305.434 ps
+#   clk       u_interp.g_slot[1].neighbor_pixel[172]/CLK, late 338.885 ps, early 287.746 ps
+#   apb_pclk  u_apb.cfg_scale[13]/CLK, late 348.710 ps, early 305.095 ps
 
 # Core clock ports
-set_input_delay -clock clk -max 3339.431 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_en scan_in[*]}]
-set_input_delay -clock clk -min 287.107 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_en scan_in[*]}]
-set_output_delay -clock clk -max 2660.569 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
-set_output_delay -clock clk -min -287.107 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
+set_input_delay -clock clk -max 3338.885 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_en scan_in[*]}]
+set_input_delay -clock clk -min 287.746 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_en scan_in[*]}]
+set_output_delay -clock clk -max 2661.115 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
+set_output_delay -clock clk -min -287.746 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
 
 # APB and interrupt
-set_input_delay -clock apb_pclk -max 3349.118 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay -clock apb_pclk -min 305.434 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_output_delay -clock apb_pclk -max 2650.882 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
-set_output_delay -clock apb_pclk -min -305.434 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_input_delay -clock apb_pclk -max 3348.710 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay -clock apb_pclk -min 305.095 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay -clock apb_pclk -max 2651.290 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_output_delay -clock apb_pclk -min -305.095 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
