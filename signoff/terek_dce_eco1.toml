@@ -50,7 +50,7 @@ built = "$build/views/terek_dce_handoff_shift_*.sdc"
 start = "$base/5_3_eco.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    # placement: 1.0 gates that the patched netlist leaves without a load (ID.REVISION, STATUS read, done levels, the status word's reset, the take, the APB handshake's reset and the ready-fall history), and one repair buffer between them
+    # placement: 1.0 gates that the patched netlist leaves without a load (ID.REVISION, STATUS read, done levels, the status word's reset, the take and the state's next value with it, the APB handshake's reset and the ready-fall history), and one repair buffer between them
     "_066940_", "_106697_", "_106698_", "_106699_", "_106702_", "_106705_", "_106708_", "_106709_",
     "_106719_", "_106720_", "_106721_", "_106722_", "_106831_", "_106832_", "_106833_", "_106834_",
     "_106835_", "_106836_", "_106839_", "_106842_", "_106845_", "_106848_", "_106849_", "_106859_",
@@ -59,7 +59,7 @@ except = [
     "_107033_", "_107035_", "_107036_", "_107037_", "_107040_", "_107041_", "_125958_", "_126047_",
     "_126048_", "_126427_", "_126428_", "_126429_", "_126430_", "_126431_", "_126432_", "_126436_",
     "_126437_", "_126439_", "_126447_", "_126448_", "_126449_", "_126450_", "_126451_", "_126452_",
-    "place15846",
+    "_125935_", "_125936_", "_125937_", "place15846",
     # clock_tree: the release 1.1 registers, each on the leaf net of the flop that it follows in its scan chain
     "u_apb.ready_watch", "u_apb.saturated", "u_apb.status_captured_saturated", "u_ctrl.job_saturated", "u_ctrl.status_word[3]", "u_requant.round_high_ones", "u_requant.value_saturated",
 ]
