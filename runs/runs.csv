@@ -34,3 +34,5 @@ eco1_trial_04,ca121aa (make eco1-layout with new cells off the clock wires; repe
 eco1_trial_05,b05572e with one line of eco1_apply.tcl changed (M4 and M5 clock wires kept clear too; layout; frozen and slack checked alone),3,6_final,12.9,0.0,2.8,,0,78994,55.97,32886.9,eco1_trial_05.rst
 route_20,23946ca (make signoff --record: release 1.0.1 equal to route_19; release 1.1 ECO equal to eco1_trial_05; terek_dce_eco1 rows recorded),3,6_final,12.9,0.0,2.8,,0,78994,55.97,32886.9,route_20.rst
 eco1_trial_06,f4a7fd5 on aeb4f7a's release 1.0.1 build (layout with the reset mends; frozen and slack alone with the new constraints),3,6_final,-26.5,-193.3,-10.7,,0,,,32886.9,eco1_trial_06.rst
+eco1_trial_07,57b9d00 on the release 1.0.1 build of eco1_trial_06 (reset mends with hold buffer and threshold swaps; recorded sign-off failed equiv gatesim rtl electrical),3,6_final,12.9,0.0,3.4,,0,,,32886.9,eco1_trial_07.rst
+eco1_trial_08,c0666f4 layout and 69d0d33 make signoff-eco1 --record (SIGNOFF PASS terek_dce_eco1; rows recorded),3,6_final,12.7,0.0,3.4,,0,,,32886.9,eco1_trial_08.rst

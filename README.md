@@ -33,22 +33,16 @@ Xeon models 85 and 106, AMD EPYC family 23). Its timing models and hand-off SDC 
 with its route and are committed in `views/`.
 
 **Main also holds release 1.1 in the making**, made as an ECO on the release 1.0.1 database (see
-"Release 1.1" below). `make signoff` now builds and judges both releases. Its recorded run
-`route_20` (commit `23946ca`, `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, 3 h 19 min,
-`runs/route_20.rst`) rebuilt release 1.0.1 byte for byte (SIGNOFF PASS, `record` not applicable)
-and recorded release 1.1's figures in `runs/signoff.csv`; release 1.1's verdict was SIGNOFF FAIL
-on `rebuilt` alone, since the run's new placement rule changed its timing models and hand-off SDC
-files, which `views_eco1/` now holds from that run (`--only rebuilt` then passed 12 of 12).
-Release 1.1 is not signed off until its release run passes. Since `route_20`, release 1.1 also
-carries the mends of three reset and crossing faults and of two constraint gaps that releases 1.0
-and 1.0.1 keep (`eco/rtl_reset.patch`, `eco/constraints.patch`, "Release 1.1" below); its layout
-with them has been laid out once, in the trial `eco1_trial_06` (`runs/eco1_trial_06.rst`), but
-not signed off: there `frozen` passed, the ECO added 140 cells and routed 472 nets again (goals at
-most 100 and 330, derived for the ECO without the mends), and `slack` failed at SS setup by
-26.5 ps on the feature banks' chip enables under the derived SRAM setup derate, in hold by about
-10 ps on the new `apb_presetn` path to `u_apb.pending` at every corner, and in shift hold by up to
-15.9 ps on `scan_en`, now timed, at 27 to 29 scan enables. `route_20`'s release 1.1 figures are
-those of the ECO without the mends. The figures below are release 1.0.1's (`route_19`) unless a run is named.
+"Release 1.1" below), with the mends of three reset and crossing faults and of two constraint
+gaps that releases 1.0 and 1.0.1 keep (`eco/rtl_reset.patch`, `eco/constraints.patch`). `make
+signoff` builds and judges both releases. Release 1.1's layout with the mends is
+`eco1_trial_08` (`runs/eco1_trial_08.rst`, commit `c0666f4`, views in `views_eco1/` from its
+build): the ECO adds 143 cells, removes 68, moves none, swaps 63 cells to another threshold flavor
+in place and routes the touched nets again. Its recorded sign-off (`make signoff-eco1 THREADS=8 SIGNOFF_FLAGS=--record` on `69d0d33`) gave
+`SIGNOFF PASS terek_dce_eco1: 31 passed; not applicable: antenna, levels, record`, with all twelve
+own checks passing, and wrote release 1.1's rows in `runs/signoff.csv`: setup +12.7 ps at SS, hold
++3.4 ps at FF (estimates). Release 1.1 is not signed off until its
+release run passes. The figures below are release 1.0.1's (`route_19`) unless a run is named.
 
 ## RTL freeze and outline
 
@@ -237,11 +231,16 @@ specification describes one. Release 1.0.1's RTL, scripts and database stay as t
   scripts, and `make eco1-lint` lints it. `doc/interface.rst` and `doc/specification.rst`
   describe both releases.
 - `make eco1-layout` makes the netlist change in release 1.0.1's routed database (`5_3_eco.odb`
-  of the same build): with the reset mends seven new scan flops and 133 gates, 65 dead cells
-  removed (`eco1_trial_06`; without them six flops, 86 gates and 29 removed), no 1.0 cell moved,
-  new cells kept clear of the M9 via stacks and of the clock tree's wires, the touched nets
-  routed again, then fill and the final database in `build/terek_dce_eco1`. `make eco1-views`
-  writes its views, and `make eco1-handoff-views` copies them into `views_eco1/`.
+  of the same build): seven new scan flops and 135 gates, 68 dead cells removed, no 1.0 cell
+  moved (`eco1_trial_08`), new cells kept clear of the M9 via stacks and of the clock tree's wires,
+  new loads of an input port placed behind the port's input and hold buffers, the APB scan
+  enables on `scan_en`'s input-buffer net moved behind a hold buffer of their own (`scan_en`, now
+  timed, missed hold there by up to 15.9 ps), and the touched nets routed again. Release 1.0.1's
+  timing ECO (`flow/terek_dce/eco.tcl`) then swaps threshold flavors in place on the routed
+  database with release 1.1's constraints (63 cells: the derived SRAM derates left 14 setup misses
+  at SS, down to -26.5 ps, on paths into and out of the feature banks), before fill and the final
+  database in `build/terek_dce_eco1`. `make eco1-views` writes its views, and `make
+  eco1-handoff-views` copies them into `views_eco1/`.
 - `signoff/terek_dce_eco1.toml` is its sign-off configuration, with the same locked limits, a
   `[frozen]` table that starts from release 1.0.1's `5_3_eco.odb`, the ECO goals, `[[rebuilt]]`
   entries for `views_eco1/` and nine faults for the own checks. `make signoff-eco1` runs it and
@@ -263,35 +262,31 @@ CORE_RESET. All twelve runs pass with it. The four-state check with one-cycle re
 synthesized netlist without the patch (all eight cases, `fill_ready`, `offs_ready` and `irq`
 unknown) and passes with it, on the RTL and the netlist (140 s).
 
-Layout (`eco1_trial_04`, on a copy of `route_19`'s database, `runs/eco1_trial_04.rst`): 92 cells
-added, 29 removed, 0 moved, 321 nets routed again, chains of 1,229 and 1,230 flops
-after three scan links were moved. Of the clock nets only the five leaf nets that the new flops
-join changed their wiring. The stage repeated byte for byte in a second clone and build folder
-(`5_3_eco.odb`, `6_final.odb`, DEF and netlist). The route stops twice on DRT-1231 at untouched
-scan-enable pins and routes clean on the third attempt with those nets stripped too.
-
-Sign-off (`make signoff-eco1 SIGNOFF_FLAGS=--release` on that build): `SIGNOFF FAIL terek_dce_eco1 (not signed off): 31 passed; failed: record`, faults 9 of 9, own checks 11 of 11; only `record` failed, as it must until a recorded run gives the configuration its row in `runs/signoff.csv` (design review E1). Setup and
-hold from the `slack` check, beside release 1.0.1's (`route_19`):
+Sign-off (`make signoff-eco1 THREADS=8 SIGNOFF_FLAGS=--record` on the build of `eco1_trial_08`,
+commit `69d0d33`, `runs/eco1_trial_08.rst`): `SIGNOFF PASS terek_dce_eco1: 31 passed; not
+applicable: antenna, levels, record`; own checks 12 of 12 (four-state on the routed netlist
+among them). Setup and hold from the `slack` check, beside release 1.0.1's (`route_19`):
 
 | Mode | Corner | Setup WNS 1.0.1 | Setup WNS 1.1 | Hold WNS 1.0.1 | Hold WNS 1.1 |
 |---|---|---|---|---|---|
-| func | SS | +12.8 ps (estimate) | +12.9 ps (estimate) | +23.4 ps (estimate) | +25.0 ps (estimate) |
-| func | TT | +92.6 ps | +92.5 ps | +12.9 ps | +13.8 ps |
-| func | FF | +133.7 ps (estimate) | +133.6 ps (estimate) | +4.2 ps (estimate) | +3.9 ps (estimate) |
-| shift | SS | +4,606.7 ps (estimate) | +4,609.7 ps (estimate) | +23.4 ps (estimate) | +25.0 ps (estimate) |
-| shift | TT | +4,695.7 ps | +4,697.8 ps | +12.9 ps | +13.8 ps |
-| shift | FF | +4,740.8 ps (estimate) | +4,742.3 ps (estimate) | +4.2 ps (estimate) | +3.9 ps (estimate) |
+| func | SS | +12.8 ps (estimate) | +12.7 ps (estimate) | +23.4 ps (estimate) | +24.3 ps (estimate) |
+| func | TT | +92.6 ps | +93.0 ps | +12.9 ps | +13.5 ps |
+| func | FF | +133.7 ps (estimate) | +133.6 ps (estimate) | +4.2 ps (estimate) | +3.4 ps (estimate) |
+| shift | SS | +4,606.7 ps (estimate) | +4,596.2 ps (estimate) | +23.4 ps (estimate) | +24.3 ps (estimate) |
+| shift | TT | +4,695.7 ps | +4,696.2 ps | +12.9 ps | +13.5 ps |
+| shift | FF | +4,740.8 ps (estimate) | +4,741.2 ps (estimate) | +4.2 ps (estimate) | +3.4 ps (estimate) |
 
-`frozen` against the ECO goals: 92 cells added (at most 100), 29 removed, 0 moved (at most 0),
-0 resized, 321 nets routed again (at most 330). Power 90.17 mW at TT on the workload (1.0.1:
-90.15 mW, both estimates), idle and quarter-load ratios 12.8% and 36.2% (limits 15% and 40%), IR
-drop 2.20% at worst (an estimate), port skew 35.6 ps, 78,994 placed cells, 9,836 registers.
+Release 1.1's figures use its own constraints: `scan_en` timed in shift mode and the derived SRAM
+derates, which release 1.0.1's figures do not. `frozen` against the ECO goals: 143 cells added
+(at most 150), 68 removed, 63 resized (at most 70), 0 moved (at most 0), 475 nets routed again
+(at most 500). The goals are derived from `eco1_trial_07` for the ECO with the reset mends; the
+ECO without them had bounds of 100 cells and 330 nets. Power 90.17 mW at TT on the workload (an
+estimate).
 
 The hand-off SDC files of 1.0.1 and 1.1 give the implementation's port slacks within 0.001 ps
-in OpenSTA at SS, TT and FF (`runs/handoff_sdc_02.rst`). Release 1.1 is not signed off: its
-recorded run (`make signoff SIGNOFF_FLAGS=--record` on a clean clone, which records
-`terek_dce_eco1`'s figures in `runs/signoff.csv`) and its release run are still to come, and so
-are its release notes and tag.
+in OpenSTA at SS, TT and FF for the ECO without the mends (`runs/handoff_sdc_02.rst`); release
+1.1's files with the mends were not compared so. Release 1.1 is not signed off: its release run
+is still to come, and so are its release notes and tag.
 
 ## Layout of the repository
 
@@ -315,10 +310,10 @@ are its release notes and tag.
 ## Closed and open
 
 Figures are from run `route_19`, the release run of release 1.0.1 (commit `288b94b`), and the
-runs named; release 1.1's are from the trial `eco1_trial_04`, and with the reset mends from
-`eco1_trial_06`. The README's test command passed through `.ci/run` on a clean clone with an
-empty HOME, 17 steps passed and 0 failed, on `7262919` (THREADS=4) and on `86ca847` (THREADS=8);
-the commits after `86ca847` change only the README and the integration notes.
+runs named; release 1.1's are from `eco1_trial_08` (commit `c0666f4`). The README's test command passed through `.ci/run` on a clean clone with an
+empty HOME, 17 steps passed and 0 failed, on `c0666f4` (THREADS=4); the commits after it change
+release 1.1's sign-off configuration (frozen exceptions, ECO goals), its views, the run records,
+the integration notes and the README, none of which the test command builds.
 
 Closed:
 - SIGNOFF PASS with `--release` on the clean run `route_19` of commit `288b94b`, and with it
@@ -378,26 +373,20 @@ Closed:
   and outline) and match them wherever the specification gives a figure.
 
 Open:
-- Release 1.1 with the reset mends and the new constraints misses timing in its layout trial
-  `eco1_trial_06` (estimates at SS and FF): setup at SS -26.5 ps on 14 SRAM chip-enable
-  endpoints of the feature banks (`u_featbuf.read_select`), whose setup check the derived SS
-  derate raises from 50 to 95 ps; hold -9.3 to -10.8 ps at every corner from `apb_presetn` to
-  `u_apb.pending`, the handshake's new reset term, which needs a hold buffer that the ECO stage
-  does not insert; and shift hold -13.1 to -15.9 ps from `scan_en` to 27 to 29 APB scan enables,
-  which releases 1.0 and 1.0.1 never timed. The ECO also exceeds its goals (140 cells added, 472
-  nets routed again, against 100 and 330), which were derived for the ECO without the mends and
-  stay as they are until a plan for the mended ECO derives new ones. The SS setup misses cannot be
-  met without moving 1.0 cells, so the next step is a hold repair of new cells in the ECO stage
-  and either a new layout run of release 1.1 or a faster bank-enable path. Release 1.1's
-  `views_eco1/` still hold `route_20`'s views, so its `rebuilt` check fails until a recorded run
-  renews them.
+- Release 1.1's ECO goals were derived anew for the ECO with the reset mends from its trial
+  `eco1_trial_07` (at most 150 cells added, 500 nets routed again, 70 cells resized, 0 moved);
+  the ECO without the mends had bounds of 100 and 330, which the mends' 51 cells and their nets
+  exceed. The patch's random vectors missed one changed next state (`u_ctrl.state[0]`) in
+  `eco1_trial_06` and `eco1_trial_07`, which `equiv` found; the patch now tries nested cones of at
+  most 12 inputs on every value, and wider cones still rest on the vectors and on `equiv`.
 - The four-state check's cases step the `rst_n` pulse in `clk` cycles at one clock phase, with
   `apb_presetn` low for one cycle; the bench's power-up cases with random flop state were run
   against an earlier form of the mends only (before the ready-fall watch), outside the bench.
 - Not run since the four-state check of release 1.1 changed: its planted fault in
-  `signoff/terek_dce_eco1.toml` and the check on a routed netlist of release 1.1. Its
+  `signoff/terek_dce_eco1.toml`, which runs only with `--release`. The check passed on the routed
+  netlists of `eco1_trial_07` (143 s) and `eco1_trial_08`'s recorded sign-off ran it again; its
   `--self-test` passed on the synthesized netlist of the mended RTL (both mutants fail in RTL and
-  netlist, 215 s). A run takes about 2 minutes in place of 26 s.
+  netlist, 215 s).
 - The fault-3 case of the bench allows either outcome (the whole word with CORE_RESET, or the
   operation dropped with CORE_RESET), since a word loaded 1 to 9 `clk` edges before a core reset
   is dropped when the APB side sees CORE_READY fall first; it catches the fault through the wrong
@@ -410,10 +399,10 @@ Open:
   Release 1.1 fixes it (`eco/rtl_done_levels.patch`), and its bench run `fillstall` fails
   without the fix.
 - Release 1.1 is not signed off. Open: its release run (`make signoff THREADS=8
-  SIGNOFF_FLAGS=--release` from a clean clone; about 4 h 40 min from `route_20`'s times and the
-  release faults' times of the trials), its release notes in `doc/release.rst` and its tag. The
-  recorded run `route_20` passed every check of release 1.1 but `rebuilt`, whose views it
-  renewed; setup +12.9 ps at SS, hold +2.8 ps at FF on a new path (estimates, `runs/route_20.rst`).
+  SIGNOFF_FLAGS=--release` from a clean clone; on this machine about 6 h, since release 1.0.1's
+  stages to `5_3_eco.odb` took 3 h 14 min here, the ECO branch about 1 h and each sign-off about
+  1 h 20 min), its release notes in `doc/release.rst` and its tag. That run also shows whether the
+  ECO stage, now with its timing step, repeats byte for byte.
 - Release 1.1's `clk` root is about 1.8 ps slower than 1.0.1's: a new net of the ECO
   (`eco1_net_89`) runs 11.9 um on the M5 track next to the `clk` port net's wire and adds 1.29 fF
   to it, so most `clk` registers arrive later and the hand-off budgets of 1.1 count from a later
