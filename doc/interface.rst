@@ -730,10 +730,11 @@ BUSY is set when a request is accepted and afterwards follows the captured
 word. A STATUS read after a request write has completed never shows the state
 of an earlier operation. It shows BUSY set until the new operation ends, and
 then BUSY clear with DONE set. CORE_READY crosses on its own synchronizer, and
-its fall sets CORE_RESET and clears BUSY one ``apb_pclk`` cycle after STATUS
-first reads CORE_READY as 0. One read can therefore show CORE_READY at 0 with
-CORE_RESET still 0 and BUSY still 1. DONE, ERROR and SATURATED keep their
-values across a core reset.
+its fall sets CORE_RESET one ``apb_pclk`` cycle after STATUS first reads
+CORE_READY as 0. BUSY clears at that same point and stays clear while
+CORE_READY reads 0, since no operation runs after a core reset. One read can
+therefore show CORE_READY at 0 with CORE_RESET still 0 and BUSY still 1. DONE,
+ERROR and SATURATED keep their values across a core reset.
 
 The core also drives a busy level, which rises when it takes a request and
 falls when it sends the final status word of that operation. It crosses on its
@@ -852,7 +853,11 @@ operation. A word that arrives after the release sets DONE as usual. A core
 reset that happens while the APB domain is in reset does not set CORE_RESET,
 unless its CORE_READY fall leaves the APB side's synchronizer later than one
 ``apb_pclk`` cycle after the APB reset tree releases, because the APB side
-watches for the fall only from the second cycle after its release.
+watches for the fall only from the second cycle after its release. BUSY
+clears once the APB side reads CORE_READY as 0 in either case, also where
+it was set in the first cycle after the release, from the core's busy level
+or by a request accepted there, so STATUS reads CORE_READY alone once the
+core is back.
 
 When both resets are applied together, as at power-up, CORE_RESET reads 0
 after the release.

@@ -1087,6 +1087,10 @@ These rules keep the crossings safe whatever the reset timing. The core-ready
 level stays low for 64 ``clk`` cycles after any core reset, even one of a
 single cycle, which is more than ten ``apb_pclk`` periods, so the APB side
 always sees it fall, ends a waiting request with an error and clears BUSY.
+BUSY clears in every cycle in which the APB side reads the level low, so it
+also clears after a fall that leaves the synchronizer in the first cycle after
+an APB reset, where the APB side does not watch for the fall and CORE_RESET
+stays clear.
 The core takes a request only while its own ready level is high, so a request
 that the APB side accepts before it sees the fall, and then ends with an
 error, is never run. Two status changes, or a status change and an

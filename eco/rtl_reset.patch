@@ -41,7 +41,19 @@
      assign ready_fall = ready_previous & !ready_sync;
      assign status_change = ready_sync & (toggle_delayed != toggle_seen);
  
-@@ -200,8 +215,10 @@
+@@ -167,8 +182,9 @@
+ 
+     // Status bits
+     // The busy level from the core sets BUSY again after an APB reset, and BUSY then clears with
+-    // the final status word of the running operation. The level is read only while core-ready is
+-    // high, because the two can leave their synchronizers a cycle apart after a core reset.
++    // the final status word of the running operation, or as soon as core-ready reads low. The
++    // level is read only while core-ready is high, because the two can leave their synchronizers
++    // a cycle apart after a core reset.
+     logic busy;
+     logic busy_status;
+     logic done;
+@@ -200,8 +216,10 @@
  
      // Four-phase handshake
      // A new request level rises only once the acknowledge of the previous one has fallen.
@@ -53,6 +65,22 @@
              pending <= 1'b0;
              request_level <= 1'b0;
          end else if (!pending) begin
+@@ -259,8 +277,14 @@
+                 busy <= 1'b1;
+             end
+ 
+-            if (ready_fall) begin
++            // BUSY clears in every cycle in which CORE_READY reads 0, also after a fall that the
++            // watch above ignores in the first cycle after our release: no operation runs after a
++            // core reset, and the clear of the core's status word comes while its ready level is low.
++            if (!ready_sync) begin
+                 busy <= 1'b0;
++            end
++
++            if (ready_fall) begin
+                 core_reset <= 1'b1;
+             end else if (status_write && wdata_q[3]) begin
+                 core_reset <= 1'b0;
 --- a/rtl/dce_ctrl.sv
 +++ b/rtl/dce_ctrl.sv
 @@ -81,7 +81,7 @@
