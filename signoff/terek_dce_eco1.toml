@@ -50,16 +50,16 @@ built = "$build/views/terek_dce_handoff_shift_*.sdc"
 start = "$base/5_3_eco.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    # placement: 1.0 gates that the patched netlist leaves without a load (ID.REVISION, STATUS read, done levels, the status word's reset, the take and the state's next value with it, the APB handshake's reset and the ready-fall history), and one repair buffer between them
-    "_066940_", "_106697_", "_106698_", "_106699_", "_106702_", "_106705_", "_106708_", "_106709_",
-    "_106719_", "_106720_", "_106721_", "_106722_", "_106831_", "_106832_", "_106833_", "_106834_",
-    "_106835_", "_106836_", "_106839_", "_106842_", "_106845_", "_106848_", "_106849_", "_106859_",
-    "_106860_", "_106862_", "_106863_", "_106864_", "_106865_", "_106866_", "_107021_", "_107022_",
-    "_107023_", "_107024_", "_107025_", "_107027_", "_107028_", "_107029_", "_107030_", "_107031_",
-    "_107033_", "_107035_", "_107036_", "_107037_", "_107040_", "_107041_", "_125958_", "_126047_",
-    "_126048_", "_126427_", "_126428_", "_126429_", "_126430_", "_126431_", "_126432_", "_126436_",
-    "_126437_", "_126439_", "_126447_", "_126448_", "_126449_", "_126450_", "_126451_", "_126452_",
-    "_125935_", "_125936_", "_125937_", "place15846",
+    # placement: 1.0 gates that the patched netlist leaves without a load (ID.REVISION, STATUS read, done levels, the status word's reset, the take and the state's next value with it, the APB handshake's reset, the ready-fall history and BUSY's next value), and one repair buffer between them
+    "_066940_", "_106720_", "_106721_", "_106722_", "_106816_", "_106817_", "_106820_", "_106823_",
+    "_106826_", "_106827_", "_106828_", "_106829_", "_106830_", "_106831_", "_106832_", "_106833_",
+    "_106834_", "_106835_", "_106836_", "_106860_", "_106862_", "_106863_", "_106864_", "_106865_",
+    "_106866_", "_107021_", "_107022_", "_107023_", "_107024_", "_107025_", "_107027_", "_107028_",
+    "_107029_", "_107030_", "_107031_", "_107033_", "_107035_", "_107036_", "_107037_", "_107040_",
+    "_107041_", "_125935_", "_125936_", "_125937_", "_125958_", "_126047_", "_126048_", "_126061_",
+    "_126062_", "_126066_", "_126427_", "_126428_", "_126429_", "_126430_", "_126431_", "_126432_",
+    "_126436_", "_126437_", "_126439_", "_126447_", "_126448_", "_126449_", "_126450_", "_126451_",
+    "_126452_", "place15846",
     # clock_tree: the release 1.1 registers, each on the leaf net of the flop that it follows in its scan chain
     "u_apb.ready_watch", "u_apb.saturated", "u_apb.status_captured_saturated", "u_ctrl.job_saturated", "u_ctrl.status_word[3]", "u_requant.round_high_ones", "u_requant.value_saturated",
 ]
