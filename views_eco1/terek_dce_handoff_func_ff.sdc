@@ -43,45 +43,45 @@ set_load 5 [all_outputs]
 # The reference registers at FF, nearest that mean, are listed below. Each input delay is
 # its budget plus the register's clock arrival and each output delay its budget minus that arrival,
 # with the late arrival in -max delays and the early arrival in -min delays.
-#   clk       u_interp.g_slot[0].neighbor_pixel[153]/CLK, late 199.814 ps, early 171.907 ps
-#   apb_pclk  u_apb.cfg_scale[40]/CLK, late 203.447 ps, early 179.256 ps
+#   clk       u_array.g_row[2].g_column[1].u_pe.weight[5]/CLK, late 199.792 ps, early 171.689 ps
+#   apb_pclk  u_apb.cfg_scale[38]/CLK, late 203.493 ps, early 179.281 ps
 
 # Fill stream
-set_input_delay -clock clk -max 662.814 [get_ports {fill_valid fill_data[*]}]
-set_input_delay -clock clk -min 171.907 [get_ports {fill_valid fill_data[*]}]
-set_output_delay -clock clk -max 179.186 [get_ports fill_ready]
-set_output_delay -clock clk -min -171.907 [get_ports fill_ready]
+set_input_delay -clock clk -max 662.792 [get_ports {fill_valid fill_data[*]}]
+set_input_delay -clock clk -min 171.689 [get_ports {fill_valid fill_data[*]}]
+set_output_delay -clock clk -max 179.208 [get_ports fill_ready]
+set_output_delay -clock clk -min -171.689 [get_ports fill_ready]
 
 # Offset stream
-set_input_delay -clock clk -max 536.814 [get_ports {offs_valid offs_data[*]}]
-set_input_delay -clock clk -min 171.907 [get_ports {offs_valid offs_data[*]}]
-set_output_delay -clock clk -max 179.186 [get_ports offs_ready]
-set_output_delay -clock clk -min -171.907 [get_ports offs_ready]
+set_input_delay -clock clk -max 536.792 [get_ports {offs_valid offs_data[*]}]
+set_input_delay -clock clk -min 171.689 [get_ports {offs_valid offs_data[*]}]
+set_output_delay -clock clk -max 179.208 [get_ports offs_ready]
+set_output_delay -clock clk -min -171.689 [get_ports offs_ready]
 
 # Output stream
-set_input_delay -clock clk -max 662.814 [get_ports out_ready]
-set_input_delay -clock clk -min 171.907 [get_ports out_ready]
-set_output_delay -clock clk -max 179.186 [get_ports {out_valid out_data[*]}]
-set_output_delay -clock clk -min -171.907 [get_ports {out_valid out_data[*]}]
+set_input_delay -clock clk -max 662.792 [get_ports out_ready]
+set_input_delay -clock clk -min 171.689 [get_ports out_ready]
+set_output_delay -clock clk -max 179.208 [get_ports {out_valid out_data[*]}]
+set_output_delay -clock clk -min -171.689 [get_ports {out_valid out_data[*]}]
 
 # Core reset
-set_input_delay -clock clk -max 662.814 [get_ports rst_n]
-set_input_delay -clock clk -min 171.907 [get_ports rst_n]
+set_input_delay -clock clk -max 662.792 [get_ports rst_n]
+set_input_delay -clock clk -min 171.689 [get_ports rst_n]
 
 # Scan data
 # Chain 0 starts on the APB flops, so its input is timed to apb_pclk.
-set_input_delay -clock clk -max 662.814 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk -min 171.907 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock apb_pclk -max 666.447 [get_ports {scan_in[0]}]
-set_input_delay -clock apb_pclk -min 179.256 [get_ports {scan_in[0]}]
-set_output_delay -clock clk -max 179.186 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -171.907 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max 662.792 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk -min 171.689 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock apb_pclk -max 666.493 [get_ports {scan_in[0]}]
+set_input_delay -clock apb_pclk -min 179.281 [get_ports {scan_in[0]}]
+set_output_delay -clock clk -max 179.208 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -171.689 [get_ports {scan_out[*]}]
 
 # APB and interrupt
-set_input_delay -clock apb_pclk -max 2703.447 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay -clock apb_pclk -min 179.256 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_output_delay -clock apb_pclk -max 2296.553 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
-set_output_delay -clock apb_pclk -min -179.256 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_input_delay -clock apb_pclk -max 2703.493 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay -clock apb_pclk -min 179.281 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay -clock apb_pclk -max 2296.507 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_output_delay -clock apb_pclk -min -179.281 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
 
 # Clock domain crossings
 # Every path between clk and apb_pclk ends on a two-flop synchronizer or on held data that a synchronized

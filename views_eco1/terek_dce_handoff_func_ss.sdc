@@ -43,45 +43,45 @@ set_load 5 [all_outputs]
 # The reference registers at SS, nearest that mean, are listed below. Each input delay is
 # its budget plus the register's clock arrival and each output delay its budget minus that arrival,
 # with the late arrival in -max delays and the early arrival in -min delays.
-#   clk       u_interp.g_slot[1].neighbor_pixel[172]/CLK, late 338.885 ps, early 287.746 ps
-#   apb_pclk  u_apb.cfg_scale[13]/CLK, late 348.710 ps, early 305.095 ps
+#   clk       u_array.g_row[2].g_column[2].u_pe.drain_sum[2]/CLK, late 339.212 ps, early 286.995 ps
+#   apb_pclk  u_apb.cfg_scale[350]/CLK, late 348.822 ps, early 305.188 ps
 
 # Fill stream
-set_input_delay -clock clk -max 801.885 [get_ports {fill_valid fill_data[*]}]
-set_input_delay -clock clk -min 287.746 [get_ports {fill_valid fill_data[*]}]
-set_output_delay -clock clk -max 40.115 [get_ports fill_ready]
-set_output_delay -clock clk -min -287.746 [get_ports fill_ready]
+set_input_delay -clock clk -max 802.212 [get_ports {fill_valid fill_data[*]}]
+set_input_delay -clock clk -min 286.995 [get_ports {fill_valid fill_data[*]}]
+set_output_delay -clock clk -max 39.788 [get_ports fill_ready]
+set_output_delay -clock clk -min -286.995 [get_ports fill_ready]
 
 # Offset stream
-set_input_delay -clock clk -max 675.885 [get_ports {offs_valid offs_data[*]}]
-set_input_delay -clock clk -min 287.746 [get_ports {offs_valid offs_data[*]}]
-set_output_delay -clock clk -max 40.115 [get_ports offs_ready]
-set_output_delay -clock clk -min -287.746 [get_ports offs_ready]
+set_input_delay -clock clk -max 676.212 [get_ports {offs_valid offs_data[*]}]
+set_input_delay -clock clk -min 286.995 [get_ports {offs_valid offs_data[*]}]
+set_output_delay -clock clk -max 39.788 [get_ports offs_ready]
+set_output_delay -clock clk -min -286.995 [get_ports offs_ready]
 
 # Output stream
-set_input_delay -clock clk -max 801.885 [get_ports out_ready]
-set_input_delay -clock clk -min 287.746 [get_ports out_ready]
-set_output_delay -clock clk -max 40.115 [get_ports {out_valid out_data[*]}]
-set_output_delay -clock clk -min -287.746 [get_ports {out_valid out_data[*]}]
+set_input_delay -clock clk -max 802.212 [get_ports out_ready]
+set_input_delay -clock clk -min 286.995 [get_ports out_ready]
+set_output_delay -clock clk -max 39.788 [get_ports {out_valid out_data[*]}]
+set_output_delay -clock clk -min -286.995 [get_ports {out_valid out_data[*]}]
 
 # Core reset
-set_input_delay -clock clk -max 801.885 [get_ports rst_n]
-set_input_delay -clock clk -min 287.746 [get_ports rst_n]
+set_input_delay -clock clk -max 802.212 [get_ports rst_n]
+set_input_delay -clock clk -min 286.995 [get_ports rst_n]
 
 # Scan data
 # Chain 0 starts on the APB flops, so its input is timed to apb_pclk.
-set_input_delay -clock clk -max 801.885 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk -min 287.746 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock apb_pclk -max 811.710 [get_ports {scan_in[0]}]
-set_input_delay -clock apb_pclk -min 305.095 [get_ports {scan_in[0]}]
-set_output_delay -clock clk -max 40.115 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -287.746 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max 802.212 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk -min 286.995 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock apb_pclk -max 811.822 [get_ports {scan_in[0]}]
+set_input_delay -clock apb_pclk -min 305.188 [get_ports {scan_in[0]}]
+set_output_delay -clock clk -max 39.788 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -286.995 [get_ports {scan_out[*]}]
 
 # APB and interrupt
-set_input_delay -clock apb_pclk -max 2848.710 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay -clock apb_pclk -min 305.095 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_output_delay -clock apb_pclk -max 2151.290 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
-set_output_delay -clock apb_pclk -min -305.095 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_input_delay -clock apb_pclk -max 2848.822 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay -clock apb_pclk -min 305.188 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay -clock apb_pclk -max 2151.178 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_output_delay -clock apb_pclk -min -305.188 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
 
 # Clock domain crossings
 # Every path between clk and apb_pclk ends on a two-flop synchronizer or on held data that a synchronized

@@ -43,45 +43,45 @@ set_load 5 [all_outputs]
 # The reference registers at TT, nearest that mean, are listed below. Each input delay is
 # its budget plus the register's clock arrival and each output delay its budget minus that arrival,
 # with the late arrival in -max delays and the early arrival in -min delays.
-#   clk       u_array.g_row[3].g_column[1].u_pe.accumulator[7]/CLK, late 249.454 ps, early 213.328 ps
-#   apb_pclk  u_apb.cfg_scale[340]/CLK, late 257.322 ps, early 225.892 ps
+#   clk       u_interp.g_slot[0].neighbor_pixel[254]/CLK, late 249.362 ps, early 213.155 ps
+#   apb_pclk  u_apb.cfg_scale[333]/CLK, late 257.394 ps, early 225.937 ps
 
 # Fill stream
-set_input_delay -clock clk -max 712.454 [get_ports {fill_valid fill_data[*]}]
-set_input_delay -clock clk -min 213.328 [get_ports {fill_valid fill_data[*]}]
-set_output_delay -clock clk -max 129.546 [get_ports fill_ready]
-set_output_delay -clock clk -min -213.328 [get_ports fill_ready]
+set_input_delay -clock clk -max 712.362 [get_ports {fill_valid fill_data[*]}]
+set_input_delay -clock clk -min 213.155 [get_ports {fill_valid fill_data[*]}]
+set_output_delay -clock clk -max 129.638 [get_ports fill_ready]
+set_output_delay -clock clk -min -213.155 [get_ports fill_ready]
 
 # Offset stream
-set_input_delay -clock clk -max 586.454 [get_ports {offs_valid offs_data[*]}]
-set_input_delay -clock clk -min 213.328 [get_ports {offs_valid offs_data[*]}]
-set_output_delay -clock clk -max 129.546 [get_ports offs_ready]
-set_output_delay -clock clk -min -213.328 [get_ports offs_ready]
+set_input_delay -clock clk -max 586.362 [get_ports {offs_valid offs_data[*]}]
+set_input_delay -clock clk -min 213.155 [get_ports {offs_valid offs_data[*]}]
+set_output_delay -clock clk -max 129.638 [get_ports offs_ready]
+set_output_delay -clock clk -min -213.155 [get_ports offs_ready]
 
 # Output stream
-set_input_delay -clock clk -max 712.454 [get_ports out_ready]
-set_input_delay -clock clk -min 213.328 [get_ports out_ready]
-set_output_delay -clock clk -max 129.546 [get_ports {out_valid out_data[*]}]
-set_output_delay -clock clk -min -213.328 [get_ports {out_valid out_data[*]}]
+set_input_delay -clock clk -max 712.362 [get_ports out_ready]
+set_input_delay -clock clk -min 213.155 [get_ports out_ready]
+set_output_delay -clock clk -max 129.638 [get_ports {out_valid out_data[*]}]
+set_output_delay -clock clk -min -213.155 [get_ports {out_valid out_data[*]}]
 
 # Core reset
-set_input_delay -clock clk -max 712.454 [get_ports rst_n]
-set_input_delay -clock clk -min 213.328 [get_ports rst_n]
+set_input_delay -clock clk -max 712.362 [get_ports rst_n]
+set_input_delay -clock clk -min 213.155 [get_ports rst_n]
 
 # Scan data
 # Chain 0 starts on the APB flops, so its input is timed to apb_pclk.
-set_input_delay -clock clk -max 712.454 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk -min 213.328 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock apb_pclk -max 720.322 [get_ports {scan_in[0]}]
-set_input_delay -clock apb_pclk -min 225.892 [get_ports {scan_in[0]}]
-set_output_delay -clock clk -max 129.546 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -213.328 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max 712.362 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk -min 213.155 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock apb_pclk -max 720.394 [get_ports {scan_in[0]}]
+set_input_delay -clock apb_pclk -min 225.937 [get_ports {scan_in[0]}]
+set_output_delay -clock clk -max 129.638 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -213.155 [get_ports {scan_out[*]}]
 
 # APB and interrupt
-set_input_delay -clock apb_pclk -max 2757.322 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay -clock apb_pclk -min 225.892 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_output_delay -clock apb_pclk -max 2242.678 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
-set_output_delay -clock apb_pclk -min -225.892 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_input_delay -clock apb_pclk -max 2757.394 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay -clock apb_pclk -min 225.937 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay -clock apb_pclk -max 2242.606 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_output_delay -clock apb_pclk -min -225.937 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
 
 # Clock domain crossings
 # Every path between clk and apb_pclk ends on a two-flop synchronizer or on held data that a synchronized

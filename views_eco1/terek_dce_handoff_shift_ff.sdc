@@ -42,17 +42,17 @@ set_load 5 [all_outputs]
 # The reference registers at FF, nearest that mean, are listed below. Each input delay is
 # its budget plus the register's clock arrival and each output delay its budget minus that arrival,
 # with the late arrival in -max delays and the early arrival in -min delays.
-#   clk       u_interp.g_slot[0].neighbor_pixel[153]/CLK, late 199.814 ps, early 171.907 ps
-#   apb_pclk  u_apb.cfg_scale[40]/CLK, late 203.447 ps, early 179.256 ps
+#   clk       u_array.g_row[2].g_column[1].u_pe.weight[5]/CLK, late 199.792 ps, early 171.689 ps
+#   apb_pclk  u_apb.cfg_scale[38]/CLK, late 203.493 ps, early 179.281 ps
 
 # Core clock ports
-set_input_delay -clock clk -max 3199.814 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_en scan_in[*]}]
-set_input_delay -clock clk -min 171.907 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_en scan_in[*]}]
-set_output_delay -clock clk -max 2800.186 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
-set_output_delay -clock clk -min -171.907 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
+set_input_delay -clock clk -max 3199.792 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_en scan_in[*]}]
+set_input_delay -clock clk -min 171.689 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_en scan_in[*]}]
+set_output_delay -clock clk -max 2800.208 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
+set_output_delay -clock clk -min -171.689 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
 
 # APB and interrupt
-set_input_delay -clock apb_pclk -max 3203.447 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay -clock apb_pclk -min 179.256 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_output_delay -clock apb_pclk -max 2796.553 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
-set_output_delay -clock apb_pclk -min -179.256 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_input_delay -clock apb_pclk -max 3203.493 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay -clock apb_pclk -min 179.281 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay -clock apb_pclk -max 2796.507 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_output_delay -clock apb_pclk -min -179.281 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]

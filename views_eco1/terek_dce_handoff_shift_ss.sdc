@@ -42,17 +42,17 @@ set_load 5 [all_outputs]
 # The reference registers at SS, nearest that mean, are listed below. Each input delay is
 # its budget plus the register's clock arrival and each output delay its budget minus that arrival,
 # with the late arrival in -max delays and the early arrival in -min delays.
-#   clk       u_interp.g_slot[1].neighbor_pixel[172]/CLK, late 338.885 ps, early 287.746 ps
-#   apb_pclk  u_apb.cfg_scale[13]/CLK, late 348.710 ps, early 305.095 ps
+#   clk       u_array.g_row[2].g_column[2].u_pe.drain_sum[2]/CLK, late 339.212 ps, early 286.995 ps
+#   apb_pclk  u_apb.cfg_scale[350]/CLK, late 348.822 ps, early 305.188 ps
 
 # Core clock ports
-set_input_delay -clock clk -max 3338.885 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_en scan_in[*]}]
-set_input_delay -clock clk -min 287.746 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_en scan_in[*]}]
-set_output_delay -clock clk -max 2661.115 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
-set_output_delay -clock clk -min -287.746 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
+set_input_delay -clock clk -max 3339.212 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_en scan_in[*]}]
+set_input_delay -clock clk -min 286.995 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_en scan_in[*]}]
+set_output_delay -clock clk -max 2660.788 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
+set_output_delay -clock clk -min -286.995 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
 
 # APB and interrupt
-set_input_delay -clock apb_pclk -max 3348.710 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay -clock apb_pclk -min 305.095 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_output_delay -clock apb_pclk -max 2651.290 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
-set_output_delay -clock apb_pclk -min -305.095 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_input_delay -clock apb_pclk -max 3348.822 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay -clock apb_pclk -min 305.188 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay -clock apb_pclk -max 2651.178 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_output_delay -clock apb_pclk -min -305.188 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]

@@ -42,17 +42,17 @@ set_load 5 [all_outputs]
 # The reference registers at TT, nearest that mean, are listed below. Each input delay is
 # its budget plus the register's clock arrival and each output delay its budget minus that arrival,
 # with the late arrival in -max delays and the early arrival in -min delays.
-#   clk       u_array.g_row[3].g_column[1].u_pe.accumulator[7]/CLK, late 249.454 ps, early 213.328 ps
-#   apb_pclk  u_apb.cfg_scale[340]/CLK, late 257.322 ps, early 225.892 ps
+#   clk       u_interp.g_slot[0].neighbor_pixel[254]/CLK, late 249.362 ps, early 213.155 ps
+#   apb_pclk  u_apb.cfg_scale[333]/CLK, late 257.394 ps, early 225.937 ps
 
 # Core clock ports
-set_input_delay -clock clk -max 3249.454 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_en scan_in[*]}]
-set_input_delay -clock clk -min 213.328 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_en scan_in[*]}]
-set_output_delay -clock clk -max 2750.546 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
-set_output_delay -clock clk -min -213.328 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
+set_input_delay -clock clk -max 3249.362 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_en scan_in[*]}]
+set_input_delay -clock clk -min 213.155 [get_ports {rst_n fill_valid fill_data[*] offs_valid offs_data[*] out_ready scan_en scan_in[*]}]
+set_output_delay -clock clk -max 2750.638 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
+set_output_delay -clock clk -min -213.155 [get_ports {fill_ready offs_ready out_valid out_data[*] scan_out[*]}]
 
 # APB and interrupt
-set_input_delay -clock apb_pclk -max 3257.322 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay -clock apb_pclk -min 225.892 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_output_delay -clock apb_pclk -max 2742.678 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
-set_output_delay -clock apb_pclk -min -225.892 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_input_delay -clock apb_pclk -max 3257.394 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay -clock apb_pclk -min 225.937 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay -clock apb_pclk -max 2742.606 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_output_delay -clock apb_pclk -min -225.937 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
