@@ -34,15 +34,16 @@ with its route and are committed in `views/`.
 
 **Main also holds release 1.1 in the making**, made as an ECO on the release 1.0.1 database (see
 "Release 1.1" below), with the mends of three reset and crossing faults and of two constraint
-gaps that releases 1.0 and 1.0.1 keep (`eco/rtl_reset.patch`, `eco/constraints.patch`). `make
-signoff` builds and judges both releases. Release 1.1's layout with the mends is
-`eco1_trial_08` (`runs/eco1_trial_08.rst`, commit `c0666f4`, views in `views_eco1/` from its
-build): the ECO adds 143 cells, removes 68, moves none, swaps 63 cells to another threshold flavor
-in place and routes the touched nets again. Its recorded sign-off (`make signoff-eco1 THREADS=8 SIGNOFF_FLAGS=--record` on `69d0d33`) gave
-`SIGNOFF PASS terek_dce_eco1: 31 passed; not applicable: antenna, levels, record`, with all twelve
-own checks passing, and wrote release 1.1's rows in `runs/signoff.csv`: setup +12.7 ps at SS, hold
-+3.4 ps at FF (estimates). Release 1.1 is not signed off until its
-release run passes. The figures below are release 1.0.1's (`route_19`) unless a run is named.
+gaps that releases 1.0 and 1.0.1 keep (`eco/rtl_reset.patch`, `eco/constraints.patch`), and
+BUSY's clear after a CORE_READY fall that the APB side's ready watch leaves out. `make signoff`
+builds and judges both releases. Release 1.1's layout with the mends is `eco1_trial_09`
+(`runs/eco1_trial_09.rst`, commit `2577cb1`, views in `views_eco1/` from its build): the ECO adds
+145 cells, removes 66, moves none, swaps 63 cells to another threshold flavor in place and routes
+the touched nets again. Its recorded sign-off (`make signoff-eco1 THREADS=8
+SIGNOFF_FLAGS=--record` on `095a7b1`) gave `SIGNOFF PASS terek_dce_eco1: 31 passed; not
+applicable: antenna, levels, record`, with all twelve own checks passing, and wrote release 1.1's
+rows in `runs/signoff.csv`: setup +12.9 ps at SS, hold +3.4 ps at FF (estimates). Release 1.1 is
+not signed off until its release run passes. The figures below are release 1.0.1's (`route_19`) unless a run is named.
 
 ## RTL freeze and outline
 
@@ -221,6 +222,9 @@ specification describes one. Release 1.0.1's RTL, scripts and database stay as t
   APB handshake is also cleared by `apb_presetn` itself, and the APB side watches for a
   CORE_READY fall only from the second cycle after its own reset; a core reset leaves the status
   word, its toggle and the busy level stable until 33 `clk` cycles after the reset tree releases.
+  The same patch clears BUSY in every cycle in which the APB side reads CORE_READY as 0, since
+  its ready watch leaves out a fall in the first cycle after an APB reset, which would otherwise
+  leave BUSY set for good (a fault of the watch alone, not of releases 1.0 and 1.0.1).
   `eco/constraints.patch` times `scan_en` against its 3 ns budget in shift mode and derates the
   SRAM macros per corner (specification, Macro derates; `scripts/macro_derates.py` prints the
   kit's ratios and the derates). `eco/four_state.patch` runs the four-state check with one-cycle
@@ -231,14 +235,14 @@ specification describes one. Release 1.0.1's RTL, scripts and database stay as t
   scripts, and `make eco1-lint` lints it. `doc/interface.rst` and `doc/specification.rst`
   describe both releases.
 - `make eco1-layout` makes the netlist change in release 1.0.1's routed database (`5_3_eco.odb`
-  of the same build): seven new scan flops and 135 gates, 68 dead cells removed, no 1.0 cell
-  moved (`eco1_trial_08`), new cells kept clear of the M9 via stacks and of the clock tree's wires,
+  of the same build): seven new scan flops and 137 gates, 66 dead cells removed, no 1.0 cell
+  moved (`eco1_trial_09`), new cells kept clear of the M9 via stacks and of the clock tree's wires,
   new loads of an input port placed behind the port's input and hold buffers, the APB scan
   enables on `scan_en`'s input-buffer net moved behind a hold buffer of their own (`scan_en`, now
   timed, missed hold there by up to 15.9 ps), and the touched nets routed again. Release 1.0.1's
   timing ECO (`flow/terek_dce/eco.tcl`) then swaps threshold flavors in place on the routed
-  database with release 1.1's constraints (63 cells: the derived SRAM derates left 14 setup misses
-  at SS, down to -26.5 ps, on paths into and out of the feature banks), before fill and the final
+  database with release 1.1's constraints (63 cells: the derived SRAM derates left setup misses
+  at SS, down to -26.4 ps, on paths into and out of the feature banks), before fill and the final
   database in `build/terek_dce_eco1`. `make eco1-views` writes its views, and `make
   eco1-handoff-views` copies them into `views_eco1/`.
 - `signoff/terek_dce_eco1.toml` is its sign-off configuration, with the same locked limits, a
@@ -250,35 +254,38 @@ specification describes one. Release 1.0.1's RTL, scripts and database stay as t
   reached 23 GB in its checks, and the machine 38 GB of its 48 with an ECO layout beside it).
 
 Function (CI, `make ci` through `.ci/run` with an empty HOME): the bench's twelve runs pass on
-the patched RTL with the new cases folded in, coverage 99.60% of lines and 99.13% of branches,
+the patched RTL with the new cases folded in, coverage 99.60% of lines and 99.14% of branches,
 mutants 30 of 30 and 19 of 20 in control logic (survivor 100, the spacing after a job, as in
-release 1.0), in the CI run of `7262919`. `fillstall` fails on the patched RTL without the
+release 1.0), in the CI run of `2577cb1`. `fillstall` fails on the patched RTL without the
 done-level fix (DONE after 1,088 of 1,120 fill beats) and passes with it. Without
 `eco/rtl_reset.patch`, `core_reset` fails on its case of a WLOAD written just after a one-cycle
 core reset (`fill_ready` opens for a refused request) and `apb_reset` on its case of a request
 in the first cycle of both resets (STATUS 0x16 in place of 0x10); the case of a core reset just
 after a final status word, run alone without the patch, fails with BUSY cleared without DONE or
-CORE_RESET. All twelve runs pass with it. The four-state check with one-cycle resets fails on the
+CORE_RESET. With `eco/rtl_reset.patch` as of `8650905`, which lacked BUSY's clear, `apb_reset`
+fails on its case of a one-cycle core reset near a one-cycle APB reset (STATUS 0x11 once
+CORE_READY reads 1, with a WLOAD write waiting through the APB reset). All twelve runs pass with
+the patch. The four-state check with one-cycle resets fails on the
 synthesized netlist without the patch (all eight cases, `fill_ready`, `offs_ready` and `irq`
 unknown) and passes with it, on the RTL and the netlist (140 s).
 
-Sign-off (`make signoff-eco1 THREADS=8 SIGNOFF_FLAGS=--record` on the build of `eco1_trial_08`,
-commit `69d0d33`, `runs/eco1_trial_08.rst`): `SIGNOFF PASS terek_dce_eco1: 31 passed; not
+Sign-off (`make signoff-eco1 THREADS=8 SIGNOFF_FLAGS=--record` on the build of `eco1_trial_09`,
+commit `095a7b1`, `runs/eco1_trial_09.rst`): `SIGNOFF PASS terek_dce_eco1: 31 passed; not
 applicable: antenna, levels, record`; own checks 12 of 12 (four-state on the routed netlist
 among them). Setup and hold from the `slack` check, beside release 1.0.1's (`route_19`):
 
 | Mode | Corner | Setup WNS 1.0.1 | Setup WNS 1.1 | Hold WNS 1.0.1 | Hold WNS 1.1 |
 |---|---|---|---|---|---|
-| func | SS | +12.8 ps (estimate) | +12.7 ps (estimate) | +23.4 ps (estimate) | +24.3 ps (estimate) |
-| func | TT | +92.6 ps | +93.0 ps | +12.9 ps | +13.5 ps |
-| func | FF | +133.7 ps (estimate) | +133.6 ps (estimate) | +4.2 ps (estimate) | +3.4 ps (estimate) |
-| shift | SS | +4,606.7 ps (estimate) | +4,596.2 ps (estimate) | +23.4 ps (estimate) | +24.3 ps (estimate) |
-| shift | TT | +4,695.7 ps | +4,696.2 ps | +12.9 ps | +13.5 ps |
-| shift | FF | +4,740.8 ps (estimate) | +4,741.2 ps (estimate) | +4.2 ps (estimate) | +3.4 ps (estimate) |
+| func | SS | +12.8 ps (estimate) | +12.9 ps (estimate) | +23.4 ps (estimate) | +23.7 ps (estimate) |
+| func | TT | +92.6 ps | +92.9 ps | +12.9 ps | +13.5 ps |
+| func | FF | +133.7 ps (estimate) | +133.5 ps (estimate) | +4.2 ps (estimate) | +3.4 ps (estimate) |
+| shift | SS | +4,606.7 ps (estimate) | +4,597.2 ps (estimate) | +23.4 ps (estimate) | +23.7 ps (estimate) |
+| shift | TT | +4,695.7 ps | +4,695.6 ps | +12.9 ps | +13.5 ps |
+| shift | FF | +4,740.8 ps (estimate) | +4,740.7 ps (estimate) | +4.2 ps (estimate) | +3.4 ps (estimate) |
 
 Release 1.1's figures use its own constraints: `scan_en` timed in shift mode and the derived SRAM
-derates, which release 1.0.1's figures do not. `frozen` against the ECO goals: 143 cells added
-(at most 150), 68 removed, 63 resized (at most 70), 0 moved (at most 0), 475 nets routed again
+derates, which release 1.0.1's figures do not. `frozen` against the ECO goals: 145 cells added
+(at most 150), 66 removed, 63 resized (at most 70), 0 moved (at most 0), 475 nets routed again
 (at most 500). The goals are derived from `eco1_trial_07` for the ECO with the reset mends; the
 ECO without them had bounds of 100 cells and 330 nets. Power 90.17 mW at TT on the workload (an
 estimate).
@@ -310,10 +317,10 @@ is still to come, and so are its release notes and tag.
 ## Closed and open
 
 Figures are from run `route_19`, the release run of release 1.0.1 (commit `288b94b`), and the
-runs named; release 1.1's are from `eco1_trial_08` (commit `c0666f4`). The README's test command passed through `.ci/run` on a clean clone with an
-empty HOME, 17 steps passed and 0 failed, on `c0666f4` (THREADS=4); the commits after it change
-release 1.1's sign-off configuration (frozen exceptions, ECO goals), its views, the run records,
-the integration notes and the README, none of which the test command builds.
+runs named; release 1.1's are from `eco1_trial_09` (commit `2577cb1`). The README's test command
+passed through `.ci/run` on a clean clone with an empty HOME, 17 steps passed and 0 failed, on
+`2577cb1` (THREADS=4); the commits after it change release 1.1's sign-off configuration (frozen
+exceptions), its views, the run records and the README, none of which the test command builds.
 
 Closed:
 - SIGNOFF PASS with `--release` on the clean run `route_19` of commit `288b94b`, and with it
@@ -384,7 +391,8 @@ Open:
   against an earlier form of the mends only (before the ready-fall watch), outside the bench.
 - Not run since the four-state check of release 1.1 changed: its planted fault in
   `signoff/terek_dce_eco1.toml`, which runs only with `--release`. The check passed on the routed
-  netlists of `eco1_trial_07` (143 s) and `eco1_trial_08`'s recorded sign-off ran it again; its
+  netlists of `eco1_trial_07` (143 s), and the recorded sign-offs of `eco1_trial_08` and
+  `eco1_trial_09` ran it again; its
   `--self-test` passed on the synthesized netlist of the mended RTL (both mutants fail in RTL and
   netlist, 215 s).
 - The fault-3 case of the bench allows either outcome (the whole word with CORE_RESET, or the
@@ -402,7 +410,13 @@ Open:
   SIGNOFF_FLAGS=--release` from a clean clone; on this machine about 6 h, since release 1.0.1's
   stages to `5_3_eco.odb` took 3 h 14 min here, the ECO branch about 1 h and each sign-off about
   1 h 20 min), its release notes in `doc/release.rst` and its tag. That run also shows whether the
-  ECO stage, now with its timing step, repeats byte for byte.
+  ECO stage, now with its timing step, repeats byte for byte. `make eco THREADS=8` in a clean
+  clone of `8650905` with an empty build folder rebuilt release 1.0.1's `5_3_eco.odb` and
+  `1_synth.v` equal to those of the build behind `eco1_trial_09` (SHA-256 `ac3b382facbe...` and
+  `e95d30ddf407...`), in about 4 h beside the trial's runs; the release run itself was not made.
+- The bench case of a one-cycle core reset near a one-cycle APB reset was seen to fail without
+  BUSY's clear only at its first miss, a WLOAD point (the run stops there); its job points were
+  not run alone without the mend.
 - Release 1.1's `clk` root is about 1.8 ps slower than 1.0.1's: a new net of the ECO
   (`eco1_net_89`) runs 11.9 um on the M5 track next to the `clk` port net's wire and adds 1.29 fF
   to it, so most `clk` registers arrive later and the hand-off budgets of 1.1 count from a later
