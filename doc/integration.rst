@@ -388,7 +388,7 @@ between chains to keep them within one flop of each other. Its chains hold
 1,230 flops (chains 0, 3, 4, 5 and 7) and 1,229 (chains 1, 2 and 6), so
 chains 0, 3, 4, 5 and 7 are non-inverting and the others inverting, and each
 ends on the same flop as in release 1.0. These figures come from the recorded
-run ``eco1_trial_08``; release 1.1 has not been signed off yet.
+run ``eco1_trial_09``; release 1.1 has not been signed off yet.
 
 In functional use ``scan_en`` and ``test_mode`` are tied or driven low. After
 test mode both resets are applied before functional use. Outside test mode
@@ -624,7 +624,7 @@ logic (the ``STATUS`` read reaches ``apb_prdata``), its threshold swaps on
 the paths into and out of the feature banks, and the port budgets, which
 count from the mean clock arrival at the registers. A chip that moves from
 1.0.1 to 1.1 takes all of ``views_eco1/``. The files now committed come from
-the recorded run ``eco1_trial_08``; release 1.1's release run is still
+the recorded run ``eco1_trial_09``; release 1.1's release run is still
 to come, so it is not signed off yet. Release 1.0 and
 1.0.1 lack ``STATUS[5]``, read ID revision 0x01 and keep the reset and
 status faults that release 1.1 mends (Terek-DCE interface, sections ID,
