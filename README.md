@@ -320,7 +320,8 @@ Figures are from run `route_19`, the release run of release 1.0.1 (commit `288b9
 runs named; release 1.1's are from `eco1_trial_09` (commit `2577cb1`). The README's test command
 passed through `.ci/run` on a clean clone with an empty HOME, 17 steps passed and 0 failed, on
 `2577cb1` (THREADS=4); the commits after it change release 1.1's sign-off configuration (frozen
-exceptions), its views, the run records and the README, none of which the test command builds.
+exceptions), its views, the run records, the integration notes and the README, none of which the
+test command builds.
 
 Closed:
 - SIGNOFF PASS with `--release` on the clean run `route_19` of commit `288b94b`, and with it
