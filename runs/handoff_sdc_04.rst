@@ -32,13 +32,13 @@ Reference registers
 
 From the files' headers, ps at the register's ``CLK`` pin (the same in both modes):
 
-========  ==================================================  =======  =======  ==========================  =======  =======
-Corner    ``clk`` reference                                   Late     Early    ``apb_pclk`` reference      Late     Early
-========  ==================================================  =======  =======  ==========================  =======  =======
-SS        ``u_array.g_row[2].g_column[2].u_pe.drain_sum[2]``  339.212  286.995  ``u_apb.cfg_scale[350]``   348.822  305.188
-TT        ``u_interp.g_slot[0].neighbor_pixel[254]``          249.362  213.155  ``u_apb.cfg_scale[333]``   257.394  225.937
-FF        ``u_array.g_row[2].g_column[1].u_pe.weight[5]``     199.792  171.689  ``u_apb.cfg_scale[38]``    203.493  179.281
-========  ==================================================  =======  =======  ==========================  =======  =======
+======  ==================================================  =======  =======  ========================  =======  =======
+Corner  ``clk`` reference                                   Late     Early    ``apb_pclk`` reference    Late     Early
+======  ==================================================  =======  =======  ========================  =======  =======
+SS      ``u_array.g_row[2].g_column[2].u_pe.drain_sum[2]``  339.212  286.995  ``u_apb.cfg_scale[350]``  348.822  305.188
+TT      ``u_interp.g_slot[0].neighbor_pixel[254]``          249.362  213.155  ``u_apb.cfg_scale[333]``  257.394  225.937
+FF      ``u_array.g_row[2].g_column[1].u_pe.weight[5]``     199.792  171.689  ``u_apb.cfg_scale[38]``   203.493  179.281
+======  ==================================================  =======  =======  ========================  =======  =======
 
 Release 1.0.1's ``clk`` reference at SS arrives at 339.084 ps late and 286.871 ps early
 (``runs/handoff_sdc_02.rst``), so 1.1's lies 0.13 ps later.
