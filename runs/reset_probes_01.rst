@@ -1,6 +1,6 @@
-=====================================================================
-powerup_01: power-up from random flop state with one-cycle resets
-=====================================================================
+============================================================================================
+reset_probes_01: power-up from random flop state, and the BUSY-clear case's job points alone
+============================================================================================
 
 Release 1.1's bench has a case for a request written in the first cycle of both resets (run
 ``apb_reset``), and its four-state check applies one-cycle resets of both domains in eight
@@ -20,7 +20,8 @@ Two scratch copies of release 1.1's patched sources as ``make eco1`` writes them
   ``dce_ctrl.sv`` as release 1.1 has them without the reset mends, so with releases 1.0 and
   1.0.1's reset and handshake logic).
 
-The bench of each copy got a scratch run ``powerup`` (53 lines of diff, not committed): the
+The bench of each copy got a scratch run ``powerup`` (53 lines of diff with the plusarg of the next section, not
+committed): the
 bench's own power-up, with ``rst_n`` low for one ``clk`` cycle (as in run ``apb_reset``) and
 ``apb_presetn`` low for a number of ``apb_pclk`` cycles given by a plusarg; then the bench's
 ``prologue`` (ID, STATUS polled until CORE_READY reads 1, STATUS equal to 0x10, IRQ_ENABLE at its
@@ -63,7 +64,7 @@ Results
      -
 
 Of ``base``'s failures, 77 had a one-cycle APB reset, 12 two cycles and 11 three. The runs took
-about 10 ms each; the two builds took 68 min each, beside the release run of release 1.1.
+about 10 ms each; each build took 68 to 69 min, beside the release run of release 1.1.
 
 What this does not show
 =======================
@@ -73,3 +74,22 @@ values are not propagated. The four-state check (``scripts/four_state.sh``, eigh
 one-cycle resets in Icarus) covers that side. The ``rst_n`` pulse was one ``clk`` cycle in every
 run, and the core reset's phase against ``clk`` was the bench's (changes on falling edges). The
 harness is a scratch change and is not part of the bench or of CI.
+
+The BUSY-clear case's job points alone
+======================================
+
+Bench run ``apb_reset``'s case of a one-cycle core reset near a one-cycle APB reset alternates
+a point with a job running and a point with a WLOAD write waiting through the APB reset. Without
+BUSY's clear it had been seen to fail only at its first miss, a WLOAD point
+(``runs/eco1_trial_09.rst``). The scratch bench above got a plusarg that leaves the WLOAD points
+out, and was built a third time, on release 1.1's patched RTL of ``8650905`` (the reset mends
+without BUSY's clear), as ``pre``. Run ``apb_reset`` with the job points alone:
+
+- ``pre``: fails at the job point 3,137 ps after the APB reset's edge: ``STATUS 00000011 (BUSY 1,
+  DONE 0, ERROR 0, CORE_RESET 0, CORE_READY 1, SATURATED 0) once CORE_READY reads 1``.
+- ``post``: passes (CORE_RESET set in 9 of the 21 job points, clear in 12); the whole run
+  ``apb_reset`` of the same build passes too (set in 17 of 42 points, clear in 25).
+
+In the whole run the same job point passed on ``pre`` before the WLOAD point after it failed: the
+points before it leave the two clocks at another phase, so a point's outcome depends on the
+points run before it.
