@@ -291,8 +291,9 @@ ECO without them had bounds of 100 cells and 330 nets. Power 90.17 mW at TT on t
 estimate).
 
 The hand-off SDC files of 1.0.1 and 1.1 give the implementation's port slacks within 0.001 ps
-in OpenSTA at SS, TT and FF for the ECO without the mends (`runs/handoff_sdc_02.rst`); release
-1.1's files with the mends were not compared so. Release 1.1 is not signed off: its release run
+in OpenSTA at SS, TT and FF, for the ECO without the mends (`runs/handoff_sdc_02.rst`) and for
+release 1.1's files of `eco1_trial_09` with the mends and its new constraints
+(`runs/handoff_sdc_04.rst`). Release 1.1 is not signed off: its release run
 is still to come, and so are its release notes and tag.
 
 ## Layout of the repository
@@ -363,7 +364,11 @@ Closed:
   with the port delays as numbers against sign-off's reference registers, need no sign-off
   command. In OpenSTA they give every port group's worst setup and hold slack within 0.001 ps of
   the block's constraints, on `route_11` (`runs/handoff_sdc_01.rst`), on release 1.0.1's files
-  of `route_19` and on release 1.1's of `eco1_trial_04` (`runs/handoff_sdc_02.rst`).
+  of `route_19` and on release 1.1's of `eco1_trial_04` (`runs/handoff_sdc_02.rst`), and on
+  release 1.1's of `eco1_trial_09`, with the mends and its own constraints (`runs/handoff_sdc_04.rst`).
+- The bench case of a one-cycle core reset near a one-cycle APB reset fails without BUSY's clear
+  on its WLOAD points and, run alone in a scratch copy of the bench, on its job points (STATUS
+  0x11 once CORE_READY reads 1), and passes with it (`runs/reset_probes_01.rst`).
 - The specification's refill timeline follows a trace of the workload run (rows written in
   cycles t+7 to t+38, next row's first beat at t+40, 37 cycles lost per refill), so the
   derived bound of 0.940 and the measured 0.951 rest on the RTL's own timing.
@@ -388,8 +393,10 @@ Open:
   `eco1_trial_06` and `eco1_trial_07`, which `equiv` found; the patch now tries nested cones of at
   most 12 inputs on every value, and wider cones still rest on the vectors and on `equiv`.
 - The four-state check's cases step the `rst_n` pulse in `clk` cycles at one clock phase, with
-  `apb_presetn` low for one cycle; the bench's power-up cases with random flop state were run
-  against an earlier form of the mends only (before the ready-fall watch), outside the bench.
+  `apb_presetn` low for one cycle. Power-ups from random flop state with one-cycle resets were
+  run outside the bench, in a scratch copy of it (`runs/reset_probes_01.rst`): 12,000 of 12,000
+  reach STATUS 0x10 on release 1.1's RTL, and 100 of 2,000 fail without `eco/rtl_reset.patch`.
+  They are not part of the bench or of CI.
 - Not run since the four-state check of release 1.1 changed: its planted fault in
   `signoff/terek_dce_eco1.toml`, which runs only with `--release`. The check passed on the routed
   netlists of `eco1_trial_07` (143 s), and the recorded sign-offs of `eco1_trial_08` and
@@ -415,9 +422,6 @@ Open:
   clone of `8650905` with an empty build folder rebuilt release 1.0.1's `5_3_eco.odb` and
   `1_synth.v` equal to those of the build behind `eco1_trial_09` (SHA-256 `ac3b382facbe...` and
   `e95d30ddf407...`), in about 4 h beside the trial's runs; the release run itself was not made.
-- The bench case of a one-cycle core reset near a one-cycle APB reset was seen to fail without
-  BUSY's clear only at its first miss, a WLOAD point (the run stops there); its job points were
-  not run alone without the mend.
 - Release 1.1's `clk` root is about 1.8 ps slower than 1.0.1's: a new net of the ECO
   (`eco1_net_89`) runs 11.9 um on the M5 track next to the `clk` port net's wire and adds 1.29 fF
   to it, so most `clk` registers arrive later and the hand-off budgets of 1.1 count from a later
