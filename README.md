@@ -320,9 +320,8 @@ is still to come, and so are its release notes and tag.
 Figures are from run `route_19`, the release run of release 1.0.1 (commit `288b94b`), and the
 runs named; release 1.1's are from `eco1_trial_09` (commit `2577cb1`). The README's test command
 passed through `.ci/run` on a clean clone with an empty HOME, 17 steps passed and 0 failed, on
-`2577cb1` (THREADS=4); the commits after it change release 1.1's sign-off configuration (frozen
-exceptions), its views, the run records, the integration notes and the README, none of which the
-test command builds.
+`9985fd1` (THREADS=4, and before on `2577cb1`); the commits after it change only run records and
+the README, which the test command does not build.
 
 Closed:
 - SIGNOFF PASS with `--release` on the clean run `route_19` of commit `288b94b`, and with it
@@ -414,14 +413,18 @@ Open:
   beats are taken. Releases 1.0 and 1.0.1 have this fault, and their bench does not show it.
   Release 1.1 fixes it (`eco/rtl_done_levels.patch`), and its bench run `fillstall` fails
   without the fix.
-- Release 1.1 is not signed off. Open: its release run (`make signoff THREADS=8
-  SIGNOFF_FLAGS=--release` from a clean clone; on this machine about 6 h, since release 1.0.1's
-  stages to `5_3_eco.odb` took 3 h 14 min here, the ECO branch about 1 h and each sign-off about
-  1 h 20 min), its release notes in `doc/release.rst` and its tag. That run also shows whether the
-  ECO stage, now with its timing step, repeats byte for byte. `make eco THREADS=8` in a clean
-  clone of `8650905` with an empty build folder rebuilt release 1.0.1's `5_3_eco.odb` and
-  `1_synth.v` equal to those of the build behind `eco1_trial_09` (SHA-256 `ac3b382facbe...` and
-  `e95d30ddf407...`), in about 4 h beside the trial's runs; the release run itself was not made.
+- Release 1.1 is not signed off. Its release run `route_21` (`make signoff THREADS=8
+  SIGNOFF_FLAGS=--release` in a fresh clone of `077d8cf`, record `runs/route_21.rst`) started
+  from a build folder in which release 1.0.1's stages up to `5_3_eco.odb` had been built from
+  nothing at `8650905`, whose inputs to them `077d8cf` does not change. In it release 1.0.1
+  passed again (`SIGNOFF PASS terek_dce: 31 passed; not applicable: frozen, antenna, levels`,
+  `rebuilt` 12 of 12, `faults` 9 of 9, `record` 19 of 19, own checks 12 of 12), the ECO branch
+  rebuilt every file of `eco1_trial_09` byte for byte (so the ECO stage with its timing step
+  repeats), and release 1.1's twelve own checks passed; its sign-off command was still in its
+  planted faults when this landed, so its verdict, its release notes in `doc/release.rst` and
+  its tag are still to come. A release run from an empty build folder takes about 7 to 8 h on
+  this machine (release 1.0.1's stages 3 to 4 h, then `route_21`'s steps, which had run 5 h 36
+  min when this landed), past the six hours of design review E6.
 - Release 1.1's `clk` root is about 1.8 ps slower than 1.0.1's: a new net of the ECO
   (`eco1_net_89`) runs 11.9 um on the M5 track next to the `clk` port net's wire and adds 1.29 fF
   to it, so most `clk` registers arrive later and the hand-off budgets of 1.1 count from a later
