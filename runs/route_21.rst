@@ -79,14 +79,14 @@ Release 1.1's sign-off
 ======================
 
 Release 1.1's sign-off started at 03:00 (``make signoff-eco1`` within the run, with
-``--release``). Its own checks all passed: latency 14 cycles, SLVT 12.40% synthesized and 9.70%
+``--release``). The eleven own checks beside the sign-off command all passed: latency 14 cycles, SLVT 12.40% synthesized and 9.70%
 routed, crossing flops, floorplan targets, clock report, scan shift through all eight chains,
 four-state on the routed netlist in its eight one-cycle reset cases, timing models, cell plan,
 and power ratios (idle 12.8% and quarter load 36.2% of 37.13 mW, 5,380 s). The sign-off command
-(``signoff run signoff/terek_dce_eco1.toml --release``) had passed through its checks to the
-planted faults, and was still in them, compiling the power bench of the fault
-``interp_gates_on``, when this record was written at 05:25; the session's landing time came
-before its verdict. Release 1.1 is therefore not signed off by this run, and its verdict is still
+(``signoff run signoff/terek_dce_eco1.toml --release``) had written the folders of its other
+checks and was in its planted faults, compiling the power bench of the fault ``interp_gates_on``,
+when this record was written at 05:25; it reports its checks only at its end, and the session's
+landing time came before that. Release 1.1 is therefore not signed off by this run, and its verdict is still
 to come.
 
 Worst paths through the SRAM macros in ``func`` (estimates, under the derived derates), from an

@@ -420,7 +420,7 @@ Open:
   passed again (`SIGNOFF PASS terek_dce: 31 passed; not applicable: frozen, antenna, levels`,
   `rebuilt` 12 of 12, `faults` 9 of 9, `record` 19 of 19, own checks 12 of 12), the ECO branch
   rebuilt every file of `eco1_trial_09` byte for byte (so the ECO stage with its timing step
-  repeats), and release 1.1's twelve own checks passed; its sign-off command was still in its
+  repeats), and release 1.1's eleven own checks beside the command passed; the command was still in its
   planted faults when this landed, so its verdict, its release notes in `doc/release.rst` and
   its tag are still to come. A release run from an empty build folder takes about 7 to 8 h on
   this machine (release 1.0.1's stages 3 to 4 h, then `route_21`'s steps, which had run 5 h 36
