@@ -150,7 +150,7 @@ three hours to the views (2 h 3 min in `route_19`, 3 h 24 min in `route_17`, on 
 machines), and the sign-off command with its planted faults and the own checks 50 to 100
 minutes more (50 min in `route_19`'s second pass, 96 min in `route_11`); release 1.1's branch
 took 22 to 30 min and its sign-off 77 min in the trials (`runs/eco1_trial_03.rst`,
-`runs/eco1_trial_04.rst`). No full `make signoff` of both releases has run yet. Each stage redoes itself when the content of its inputs changes.
+`runs/eco1_trial_04.rst`). The one `make signoff` of both releases so far, `route_21`, had not finished release 1.1's sign-off command after 5 h 36 min (`runs/route_21.rst`). Each stage redoes itself when the content of its inputs changes.
 OpenROAD runs with address randomization off, the clock-tree stage at one thread, and neither
 the clock-tree nor the hold stage runs `optimize_mirroring`, which flipped one flop from run to
 run on equal databases and so changed every later stage (`runs/route_07.rst`). Each OpenROAD
