@@ -17,6 +17,7 @@ include flow/views.mk
 include flow/signoff.mk
 include flow/eco1.mk
 include flow/eco1_layout.mk
+include flow/grid.mk
 include flow/ci.mk
 
 clean:

@@ -49,6 +49,10 @@ step placement make global_place THREADS="$threads"
 step floorplan_targets make check-floorplan THREADS="$threads"
 step signoff_early signoff run signoff/terek_dce.toml --early build/terek_dce/3_1_gpl.odb -j "$threads"
 
+# Power grid's top layers: the measurement's own cases, then the floorplan's grid
+step grid_gaps_cases python3 tests/grid_gaps/test_grid_gaps.py
+step floorplan_grid make check-grid THREADS="$threads"
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

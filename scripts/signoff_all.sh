@@ -110,6 +110,7 @@ step scan_shift env SCAN_SHIFT_DIR="$build/scan_shift" scripts/scan_shift.sh "$b
 step four_state "$source_dir/scripts/four_state.sh" "$root/$build/6_final.v"
 step timing_models env BUILD_DIR="$build" THREADS="$threads" FUNC_SDC="$source_dir/constraints/func.sdc" \
     scripts/compare_models.sh "$build/views"
+step grid_gaps python3 scripts/grid_gaps.py "$build/6_final.gds" terek_dce
 step cell_plan python3 scripts/cell_plan.py "$build/6_final.v" --def "$build/6_final.def" --csv "$build/cell_plan.csv"
 collect power_ratios
 

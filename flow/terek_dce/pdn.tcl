@@ -50,3 +50,106 @@ define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains Core \
 add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch $upper_cut_pitch
 
 pdngen
+
+# Cuts where two grids meet
+# Where a row ends part-way under an M9 strap (east of the weight buffer's halo), the rail's via
+# stack and the M8 strap's via array cross the same M8 and M9 overlap, but each centres its V8 cut on
+# its own overlap: the rail and the strap end a few nanometres apart, so the two cuts overlap without
+# being equal and the merged cut breaks the kit's exact V8 width (rule V8.W.1). Of each such pair the
+# via with fewer cuts, the stack's single cut, goes: its M8 pad lies on the strap, which the array
+# joins to M9, so the rail keeps its path. Afterwards no two supply cuts on V2 to V8 may overlap
+# unless they are equal, or lie closer than the layer's spacing at any corner or short edge.
+proc supply_cuts {layers} {
+    set cuts {}
+    foreach net_name {VDD VSS} {
+        set net [[ord::get_db_block] findNet $net_name]
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia]} continue
+                set via [$sbox getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$sbox getTechVia]
+                }
+                lassign [$sbox getViaXY] x y
+                set boxes {}
+                foreach box [$via getBoxes] {
+                    set layer [$box getTechLayer]
+                    if {$layer eq "NULL" || [$layer getType] ne "CUT"} continue
+                    if {[lsearch -exact $layers [$layer getName]] < 0} continue
+                    lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                }
+                foreach box $boxes {
+                    lappend cuts [list {*}$box $net_name $sbox [llength $boxes]]
+                }
+            }
+        }
+    }
+    return $cuts
+}
+
+# Pairs of cuts on one layer, in any net, that overlap unequally or lie closer than spacing.
+proc close_cuts {cuts} {
+    set tech [ord::get_db_tech]
+    set bucket 500
+    set cells [dict create]
+    set index 0
+    foreach cut $cuts {
+        lassign $cut layer x0 y0 x1 y1
+        for {set gx [expr {$x0 / $bucket}]} {$gx <= $x1 / $bucket} {incr gx} {
+            for {set gy [expr {$y0 / $bucket}]} {$gy <= $y1 / $bucket} {incr gy} {
+                dict lappend cells "$layer $gx $gy" $index
+            }
+        }
+        incr index
+    }
+    set pairs [dict create]
+    dict for {key members} $cells {
+        set spacing [[$tech findLayer [lindex $key 0]] getSpacing]
+        set count [llength $members]
+        for {set a 0} {$a < $count} {incr a} {
+            set i [lindex $members $a]
+            lassign [lindex $cuts $i] layer ax0 ay0 ax1 ay1
+            for {set b [expr {$a + 1}]} {$b < $count} {incr b} {
+                set j [lindex $members $b]
+                lassign [lindex $cuts $j] - bx0 by0 bx1 by1
+                if {$ax0 == $bx0 && $ay0 == $by0 && $ax1 == $bx1 && $ay1 == $by1} continue
+                set dx [expr {max(0, max($ax0, $bx0) - min($ax1, $bx1))}]
+                set dy [expr {max(0, max($ay0, $by0) - min($ay1, $by1))}]
+                # Touching or overlapping, or a gap below spacing measured corner to corner
+                if {$dx * $dx + $dy * $dy < $spacing * $spacing} {
+                    dict set pairs "[expr {min($i, $j)}] [expr {max($i, $j)}]" 1
+                }
+            }
+        }
+    }
+    return [dict keys $pairs]
+}
+
+set cut_layers {V2 V3 V4 V5 V6 V7 V8}
+set cuts [supply_cuts $cut_layers]
+set removed {}
+foreach pair [close_cuts $cuts] {
+    lassign $pair i j
+    lassign [lindex $cuts $i] layer ax0 ay0 - - a_net a_sbox a_count
+    lassign [lindex $cuts $j] - bx0 by0 - - b_net b_sbox b_count
+    if {$a_net ne $b_net || $a_count == $b_count} {
+        error "supply cuts on $layer at ([expr {$ax0 / 1000.0}], [expr {$ay0 / 1000.0}]) and\
+            ([expr {$bx0 / 1000.0}], [expr {$by0 / 1000.0}]) um: nets $a_net and $b_net, $a_count and\
+            $b_count cuts; no rule here says which goes"
+    }
+    set sbox [expr {$a_count < $b_count ? $a_sbox : $b_sbox}]
+    if {[lsearch -exact $removed $sbox] < 0} {
+        lappend removed $sbox
+        puts [format "pdn: %s stack cut at (%.3f, %.3f) um removed beside the strap's array" $layer \
+            [expr {[lindex [$sbox getViaXY] 0] / 1000.0}] [expr {[lindex [$sbox getViaXY] 1] / 1000.0}]]
+    }
+}
+foreach sbox $removed {
+    odb::dbSBox_destroy $sbox
+}
+set left [close_cuts [supply_cuts $cut_layers]]
+if {[llength $left] > 0} {
+    error "[llength $left] pairs of supply cuts still overlap or lie closer than spacing"
+}
+puts "pdn: [llength $removed] stack cuts removed; no supply cuts on $cut_layers overlap or lie closer than spacing"
