@@ -19,6 +19,12 @@ slack differs from ``route_11``'s by at most 2 ps: setup +12.8 ps at SS, hold
 macros' timing or power is an estimate, because the kit gives those macros
 only a typical view.
 
+The GDS that commits ``e06f21f`` and ``288b94b`` build breaks the kit's rule
+V8.W.1 at four supply cuts east of the weight buffer (release notes, "Supply
+grid cuts east of the weight buffer"). Take the DEF and the GDS from a build
+of commit ``b4eb323`` or later, whose grid script removes them; the netlists
+and the committed views are the same.
+
 Outline and orientation
 =======================
 

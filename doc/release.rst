@@ -8,6 +8,10 @@ result no longer depends on the build machine's environment, paths or
 processor. Its timing models and hand-off SDC files changed with its route.
 The section on release 1.0.1 below gives the cause, the fix and its sign-off.
 
+The GDS of releases 1.0 and 1.0.1 breaks the kit's rule V8.W.1 at four
+supply cuts; see "Supply grid cuts east of the weight buffer" below. The
+verdicts in these notes were given on layouts with those cuts.
+
 Release 1.0 is commit ``e06f21f``. Its clean ``make signoff THREADS=8
 SIGNOFF_FLAGS=--release`` (a fresh clone, an empty build folder,
 uninterrupted, beside the locked limits; run ``route_11``, record
@@ -294,6 +298,36 @@ SHA-256 of the views of ``route_17`` (equal to those of ``route_15`` and
      - no
      - ``8a84b54d6b953e91414652aae11e4e35df060ab5aef63d98989e13122c04a386``
 
+Supply grid cuts east of the weight buffer
+==========================================
+
+The rows east of the weight buffer's halo start at x = 221.038 um, part-way
+under a VSS M9 strap (220.588 to 221.132 um), and the M8 straps there start
+at 221.048 um. Where such an M8 strap lies over a VSS rail, the rail's M2-M9
+via stack and the strap's M8-M9 via array each centre a V8 cut on their own
+overlap with the M9 strap, 13 nm apart, and the two merge into one cut of
+53 x 40 nm. The kit's rule V8.W.1 allows V8 cuts of 40 x 40 and 40 x 120 nm
+only, so the GDS of release 1.0.1 fails it at x = 221.057 um and y = 96.64,
+107.44, 118.24 and 129.04 um. Release 1.0 has the same outline, floorplan
+script and grid script, so it has the same four cuts (not measured on its
+own build). The DRC deck of the sign-off command ran on 72 of the die's 360
+windows (below), and none of the four lay in them.
+
+From commit ``b4eb323`` the grid script removes the stack's cut of each such
+pair, and ``scripts/grid_gaps.py`` measures the V8, M8 and M9 shapes of the
+whole die. Nothing on M1 to M7 changes. Run ``route_22`` built release
+1.0.1's design with the mended grid: the netlists ``1_synth.v``,
+``1_scan.v`` and ``6_final.v`` and all twelve committed views equal those
+listed above, and only the DEF and the GDS differ. The DEF of ``route_22``
+has the SHA-256 checksum
+``592c8d5f7dc4d59f4f78bfeb8c5659c693df211061287609ccf664817008ca34``.
+On that build ``signoff run signoff/terek_dce.toml --release`` gave
+``SIGNOFF PASS terek_dce: 31 passed; not applicable: frozen, antenna,
+levels`` (``rebuilt`` 12 of 12, ``faults`` 9 of 9, ``record`` 19 of 19),
+every own check passed, the grid measurement among them, and slack, power and
+IR equal those of ``route_19`` above. With seed 4 the deck's windows hold the
+first of the four places and find nothing there.
+
 What sign-off left out
 ======================
 
@@ -315,6 +349,9 @@ Known limitations, misses and weaknesses
 
 Each item below is also listed in the README.
 
+- The GDS breaks the kit's rule V8.W.1 at four supply cuts east of the weight
+  buffer ("Supply grid cuts east of the weight buffer" above). The flow from
+  commit ``b4eb323`` builds the same design without them.
 - Early DONE after a back-to-back operation (design review E10). New testbench
   cases written for release 1.1, not part of this release's bench, fail on
   this release's RTL:

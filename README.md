@@ -15,9 +15,19 @@ integration, with the hand-off views, are `doc/integration.rst`.
 
 Routed layout of release 1.0.1, from the final DEF of run `route_15`, which equals `route_19`'s (banks in two rows on the west, weight buffer in the north-east
 beside the keep-out, im2col buffer in the east half; M8 and M9 supply straps drawn over the
-cells).
+cells). `runs/img/route_22.png` is the same layout with the mended supply grid.
 
-**Release 1.0.1 is commit `288b94b`, signed off.** Its clean `make signoff THREADS=8
+**The GDS of every release so far breaks one rule of the kit.** As their commits build them, the
+layouts of releases 1.0.1 and 1.1 have four V8 cuts of 53 x 40 nm east of the weight buffer,
+where the kit's rule V8.W.1 allows only 40 x 40 and 40 x 120 nm (see "Power grid cuts" below);
+release 1.0 has the same grid script and outline. The sign-off command's DRC runs the kit's deck
+on 72 of the die's 360 windows of 10 um, and its draws in the release runs held none of the four.
+The verdicts below for `route_11`, `route_19` and `eco1_trial_09` were given on layouts with the
+fault. Main's flow, from commit `b4eb323`, removes the four cuts and changes nothing else
+(`route_22`).
+
+**Release 1.0.1 is commit `288b94b`, signed off**, on a GDS that breaks one rule of the kit at
+four places (below). Its clean `make signoff THREADS=8
 SIGNOFF_FLAGS=--release` in a changed environment, build folder and stack limit (run `route_19`,
 record in `runs/route_18.rst`) rebuilt every database and view byte for byte and gave SIGNOFF
 PASS, with nothing pending. The release notes are `doc/release.rst`. Release 1.0.1 has release
@@ -101,6 +111,42 @@ These are the sign-off command's slack check in `route_19`. The SRAM macros have
 timing and power view in the kit, so every figure that passes through them, the slack at SS and FF,
 the power and the IR drop, is an estimate and is marked so here.
 
+## Power grid cuts
+
+The rows east of the weight buffer's halo start at x = 221.038 um, part-way under a VSS M9 strap
+(220.588 to 221.132 um), and the M8 straps there start at 221.048 um. Where such an M8 strap lies
+over a VSS rail, the rail's M2-M9 via stack and the strap's M8-M9 via array each centre a V8 cut on
+their own overlap with the M9 strap, 13 nm apart, and the two merge into one cut of 53 x 40 nm.
+The kit's rule V8.W.1 fails on it at x = 221.057 um and y = 96.64, 107.44, 118.24 and 129.04 um.
+
+`flow/terek_dce/pdn.tcl` now removes the stack's single cut of each such pair after the grid is
+made: the stack's M8 pad lies on the M8 strap, which the array's three cuts join to M9, so the rail
+keeps its path, and `check_power_grid` still finds both nets whole. The floorplan stage then stops
+if any two supply cuts on V2 to V8 overlap without being equal or lie closer than their layer's
+spacing, corner to corner. Nothing on M1 to M7 changes, so placement, clock tree and routing are
+those of before: in `route_22` the synthesized and final netlists equal `route_19`'s, the detailed
+route's violations per iteration were the same, and all twelve committed views came out equal.
+
+`scripts/grid_gaps.py` measures a GDS over the whole die: every merged V8 shape is 40 x 40 or
+40 x 120 nm, V8 shapes lie 57 nm apart corner to corner, and every M8 or M9 edge shorter than
+80 nm keeps the kit's spacing for its pair of edge lengths (43, 46 or 60 nm), measured corner to
+corner, where the kit's deck measures by projection and so passes gaps between edges that do not
+face each other. On a stream of the floorplan before the change it reports the four 53 x 40 nm
+cuts; on the floorplan and both final layouts of `route_22` it reports none, with the smallest V8
+gap 68.0 nm and no M8 or M9 shape within 60 nm of another's short edge. CI runs its cases
+(`tests/grid_gaps`) and the floorplan's grid (`make check-grid`); `make signoff` runs it on each
+release's final GDS among the own checks.
+
+Run `route_22` (commit `b4eb323`, `runs/route_22.rst`) built both releases' layouts with the
+mended grid from an empty build folder. Release 1.0.1's design passed its sign-off with the
+release bars again, on the mended GDS: `SIGNOFF PASS terek_dce: 31 passed; not applicable:
+frozen, antenna, levels`, with `rebuilt` 12 of 12, `faults` 9 of 9, `record` 19 of 19, all
+thirteen own checks, and slack, power and IR equal to `route_19`'s. Release 1.1's layout passed
+placement, macros, grid, routing, lvs and drc (`signoff run --only`, seed 4 and the default
+draw) and the grid measurement, and its final netlist and twelve views equal `eco1_trial_09`'s;
+its full sign-off was not run. With seed 4 the deck's windows hold the first of the four places
+in both layouts and find nothing there.
+
 ## Targets and results
 
 Figures come from run `route_19` (release 1.0.1, commit `288b94b`) and the sign-off checks on its
@@ -121,7 +167,7 @@ database.
 | Starting utilization | 54% | 53.65% when the outline was frozen (`route_02`); 55.95% routed | `runs/route_11.rst` |
 | Outline | width 1.6 times height, `die_area_um2` 34,517 to 34,519 | die 235.008 x 146.880 um, 34,517.98 um2 | floorplan check, sign-off goals |
 | Routing | no overflow, no DRC marker | global route 0 overflow; detailed route 0 markers | flow, sign-off routing |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, nothing pending | `signoff run --release`, `route_19` |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, nothing pending; again on the mended grid | `signoff run --release`, `route_19`, `route_22` |
 
 ## Running it
 
@@ -134,8 +180,9 @@ It runs the model self-check, RTL lint, `signoff run --only lock,design,bench,co
 self-check, lint, `signoff run signoff/terek_dce_eco1.toml --only
 lock,design,bench,coverage,mutants` and latency check, synthesis, the SLVT check, the crossing
 flops, release 1.1's synthesis and crossing flops, the flow through global placement, the
-floorplan target check and `signoff run --early` on the placed database, and ends with a count
-of passed and failed steps.
+floorplan target check, `signoff run --early` on the placed database, the cases of the power
+grid measurement and the floorplan's grid (`make check-grid`), and ends with a count of passed
+and failed steps.
 
     make signoff THREADS=8
 
@@ -169,7 +216,7 @@ ECO stage moves cells on failing setup paths one threshold flavor faster and dat
 failing hold paths one slower, on the extracted routed database, and applies the swaps to the
 routed database as it was, in a session of its own, so every wire stays. Other targets: `make
 synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `eco`, `finish`, `gds`, `views`,
-`clock-report`, `check-floorplan`, `handoff-sdc` (plain SDC of each mode at SS, TT and FF for
+`clock-report`, `check-floorplan`, `check-grid`, `handoff-sdc` (plain SDC of each mode at SS, TT and FF for
 the chip's timer) and `check-handoff-sdc`; for release 1.1 `eco1`, `eco1-synth`, `eco1-lint`,
 `eco1-layout`, `eco1-views`, `eco1-handoff-views` and `signoff-eco1`.
 
@@ -186,12 +233,16 @@ Own checks, each seen to fail once on a bad input:
 | Clock tree: skew by group, port-register spread, SRAM advance, clock-pin slew | `make clock-report CLOCK_ODB=DATABASE` |
 | Every clock-domain crossing of the sign-off configuration starts on flops of its own in the synthesized netlist | `python3 scripts/crossing_flops.py signoff/terek_dce.toml NETLIST` |
 | Timing models against the flat block at SS, TT and FF (setup and hold at inputs, the carried side of clock-to-output) | `scripts/compare_models.sh VIEWS_DIR` |
+| Power grid's top layers over the whole die: exact V8 cuts, V8 gaps and M8 and M9 gaps at short edges, corner to corner | `python3 scripts/grid_gaps.py GDS [TOP]`, `make check-grid [GRID_ODB=DATABASE]` |
 
-Each of these has a `[[fault]]` in `signoff/terek_dce.toml`, and again in
+Each of these but the last has a `[[fault]]` in `signoff/terek_dce.toml`, and again in
 `signoff/terek_dce_eco1.toml` on release 1.1's sources and database, a bug planted in a copy of
 the project (`signoff/faults/`) that the check must catch; the four that damage the routed database
 or its views (scan enable tied low, a delayed clock branch, the interpolator's clock gates held
-on, the FF model written from the latest paths) run only with `--release`.
+on, the FF model written from the latest paths) run only with `--release`. The power grid
+measurement has no `[[fault]]`, since a planted grid fault needs a layout of its own; it fails on
+the floorplan of the grid script before `b4eb323` (four 53 x 40 nm cuts) and on its drawn cases
+in CI (overlapping cuts, cuts corner to corner, a 120 nm square cut, M8 pads corner to corner).
 `scripts/cell_plan.py NETLIST` counts cells, flops and area per unit for the cell plan in the
 specification. `make signoff` runs the sign-off command beside the own checks.
 `scripts/compare_handoff_sdc.sh VIEWS_DIR` (`make check-handoff-sdc`) compares the hand-off SDC
@@ -318,12 +369,17 @@ is still to come, and so are its release notes and tag.
 ## Closed and open
 
 Figures are from run `route_19`, the release run of release 1.0.1 (commit `288b94b`), and the
-runs named; release 1.1's are from `eco1_trial_09` (commit `2577cb1`). The README's test command
-passed through `.ci/run` on a clean clone with an empty HOME, 17 steps passed and 0 failed, on
-`9985fd1` (THREADS=4, and before on `2577cb1`); the commits after it change only run records and
-the README, which the test command does not build.
+runs named; release 1.1's are from `eco1_trial_09` (commit `2577cb1`); the mended power grid's
+are from `route_22` (commit `b4eb323`). The README's test command passed through `.ci/run` on a
+clean clone with an empty HOME, 19 steps passed and 0 failed, on `b4eb323` (THREADS=4); the
+commits after it change only run records and documents, which the test command does not build.
 
 Closed:
+- The kit's rule V8.W.1 at four cuts of the supply grid east of the weight buffer, in the GDS of
+  every release so far: the grid script removes the rail stack's cut where it overlaps an M8
+  strap's via array, and the whole-die measurement `scripts/grid_gaps.py` finds no V8, M8 or M9
+  fault in either layout of `route_22` (see "Power grid cuts"). Release 1.0.1's design on the mended grid passed
+  `signoff run --release` in `route_22`.
 - SIGNOFF PASS with `--release` on the clean run `route_19` of commit `288b94b`, and with it
   release 1.0.1 (`doc/release.rst`); `route_18` recorded its figures. Release 1.0 passed the same
   way in `route_11` (commit `e06f21f`).
@@ -385,6 +441,16 @@ Closed:
   and outline) and match them wherever the specification gives a figure.
 
 Open:
+- Release 1.1 on the mended grid (`route_22`): only its layout checks (placement, macros, grid,
+  routing, lvs, drc on two draws of windows) and the grid measurement have run. Its full
+  sign-off, like its release run, is still to come.
+- The kit's deck runs on the sign-off command's sampled windows only (72 of 360 per draw), and no
+  run covers the whole die. The whole-die measurement `scripts/grid_gaps.py` covers V8, M8 and M9
+  only, not notches within one merged shape, gaps between two long edges, or gaps at short edges
+  on M1 to M7; the floorplan's own scan of supply cuts covers V2 to V8, not V1.
+- The GDS that the release commits `e06f21f` (1.0) and `288b94b` (1.0.1) build keeps the four
+  53 x 40 nm V8 cuts; release 1.0's were inferred from its identical outline and grid scripts, not
+  measured.
 - Release 1.1's ECO goals were derived anew for the ECO with the reset mends from its trial
   `eco1_trial_07` (at most 150 cells added, 500 nets routed again, 70 cells resized, 0 moved);
   the ECO without the mends had bounds of 100 and 330, which the mends' 51 cells and their nets
