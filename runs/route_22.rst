@@ -148,14 +148,31 @@ The default draw (``signoff run signoff/terek_dce_eco1.toml ... -j 4 --only drc`
             note: the deck ran on 72 of the die's 360 windows; --seed draws others
             note: 52716 markers lie in 19 rules that stock blocks break too, and are not judged
 
+Sign-off of release 1.1
+-----------------------
+
+``make signoff-eco1 THREADS=8`` (without ``SIGNOFF_FLAGS``) on this build, from 06:42::
+
+    SIGNOFF PASS terek_dce_eco1: 32 passed; not applicable: antenna, levels
+    signoff: failed steps: none
+    13 passed, 0 failed
+
+``rebuilt`` found the twelve views in ``views_eco1/`` equal, ``frozen`` found pins, pin order,
+outline, placement and clock tree unchanged against release 1.0.1's ``5_3_eco.odb``, with 145
+cells added, 66 removed, 63 resized, 0 moved and 475 nets routed again, as in ``eco1_trial_09``
+and within the goals, ``faults`` caught 5 of 5 (the four ``--release`` ones
+not run) in 246 s, and ``record`` found 19 of 19 figures within their tolerance. Slack equals
+``eco1_trial_09``'s: setup +12.9, +92.9 and +133.5 ps at SS, TT and FF in ``func``, hold +23.7,
++13.5 and +3.4 ps; power 90.17 mW at TT; IR drop 1.15% on VDD and 2.20% on VSS (at SS and FF, the
+power and IR, estimates). Every own check passed, the grid measurement among them, with power ratios
+idle 12.8% and quarter load 36.2% (4.742 and 13.422 of 37.1 mW); the step took 3,250 s.
+
 What was not run
 ================
 
-- Release 1.1's full sign-off (``make signoff-eco1``) was not run on this build. Its command with
-  the planted faults has taken over 2 h 25 min on this machine (``route_21``), more than was left
-  of the landing window once the ECO branch had ended. Of its checks only placement, macros,
-  grid, routing, drc and lvs ran (above); its power and IR were not run again, and the four V8
-  cuts fewer change neither the netlist nor the signal wires.
+- Release 1.1's sign-off with ``--release`` was not run on this build: with the four planted
+  faults that only ``--release`` runs, its command has taken over 2 h 25 min on this machine
+  (``route_21``), more than was left of the landing window.
 - The kit's deck ran on sampled windows only: 72 of the die's 360 per draw, with the default draw
   and seed 4 on each layout. No run of the deck covered the whole die. The whole-die measurement
   (``scripts/grid_gaps.py``) covers V8, M8 and M9, and not notches within one merged shape, gaps

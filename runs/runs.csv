@@ -38,4 +38,4 @@ eco1_trial_07,57b9d00 on the release 1.0.1 build of eco1_trial_06 (reset mends w
 eco1_trial_08,c0666f4 layout and 69d0d33 make signoff-eco1 --record (SIGNOFF PASS terek_dce_eco1; rows recorded),3,6_final,12.7,0.0,3.4,,0,,,32886.9,eco1_trial_08.rst
 eco1_trial_09,2577cb1 layout (BUSY clear) and 095a7b1 make signoff-eco1 --record (SIGNOFF PASS terek_dce_eco1; rows recorded),3,6_final,12.9,0.0,3.4,,0,,,32886.9,eco1_trial_09.rst
 route_21,077d8cf (make signoff --release on release 1.0.1 stages prebuilt at 8650905: release 1.0.1 SIGNOFF PASS and equal to route_19; release 1.1 equal to eco1_trial_09 with own checks passing; its sign-off command unfinished at landing),3,6_final,12.9,0.0,3.4,,0,79010,55.98,32886.9,route_21.rst
-route_22,b4eb323 (both releases with the mended supply grid from an empty build folder: release 1.0.1 SIGNOFF PASS with --release and equal to route_19 but for the grid; release 1.1 layout checks and grid measurement passed and netlist and views equal to eco1_trial_09; its full sign-off not run),3,6_final,12.8,0.0,4.2,0,0,78931,55.95,32886.9,route_22.rst
+route_22,b4eb323 (both releases with the mended supply grid from an empty build folder: release 1.0.1 SIGNOFF PASS with --release and equal to route_19 but for the grid; release 1.1 SIGNOFF PASS without --release and netlist and views equal to eco1_trial_09),3,6_final,12.8,0.0,4.2,0,0,78931,55.95,32886.9,route_22.rst

@@ -142,10 +142,11 @@ mended grid from an empty build folder. Release 1.0.1's design passed its sign-o
 release bars again, on the mended GDS: `SIGNOFF PASS terek_dce: 31 passed; not applicable:
 frozen, antenna, levels`, with `rebuilt` 12 of 12, `faults` 9 of 9, `record` 19 of 19, all
 thirteen own checks, and slack, power and IR equal to `route_19`'s. Release 1.1's layout passed
-placement, macros, grid, routing, lvs and drc (`signoff run --only`, seed 4 and the default
-draw) and the grid measurement, and its final netlist and twelve views equal `eco1_trial_09`'s;
-its full sign-off was not run. With seed 4 the deck's windows hold the first of the four places
-in both layouts and find nothing there.
+`make signoff-eco1 THREADS=8` without the release bars: `SIGNOFF PASS terek_dce_eco1: 32
+passed; not applicable: antenna, levels` (`rebuilt` 12 of 12, `frozen`, `faults` 5 of 5 without
+the four `--release` ones, `record` 19 of 19), all thirteen own checks (the grid measurement among them), and slack, power and IR equal to
+`eco1_trial_09`'s; its final netlist and twelve views equal `eco1_trial_09`'s. With seed 4 the
+deck's windows hold the first of the four places in both layouts and find nothing there.
 
 ## Targets and results
 
@@ -441,9 +442,9 @@ Closed:
   and outline) and match them wherever the specification gives a figure.
 
 Open:
-- Release 1.1 on the mended grid (`route_22`): only its layout checks (placement, macros, grid,
-  routing, lvs, drc on two draws of windows) and the grid measurement have run. Its full
-  sign-off, like its release run, is still to come.
+- Release 1.1 on the mended grid passed its sign-off without the release bars in `route_22`;
+  its release run (`--release`, with the four planted faults that rebuild or damage the layout)
+  is still to come, as before the mend.
 - The kit's deck runs on the sign-off command's sampled windows only (72 of 360 per draw), and no
   run covers the whole die. The whole-die measurement `scripts/grid_gaps.py` covers V8, M8 and M9
   only, not notches within one merged shape, gaps between two long edges, or gaps at short edges
